@@ -1,0 +1,132 @@
+Interface
+=========
+
+This page gives what you see at the ports and registers of ``tbu``: the signals, their
+handshakes, and the outcome wherever two requests meet on one address or resource. Formats of
+the primitive record, the lists, the bitmaps and the replay records, and the register map, are
+in the specification (``doc/plan.rst``), sections Primitive record, List format, Visibility,
+Replay and APB registers.
+
+Ports
+-----
+
+================== ===== ======= ===============================================================
+port               dir   width   meaning
+================== ===== ======= ===============================================================
+clk                in    1       core clock, 1.1 GHz
+rst_n              in    1       core reset, asynchronous, low active
+por_n              in    1       power-on reset of the core domain, asynchronous, low active
+pclk               in    1       APB clock, 100 MHz, asynchronous to ``clk``
+presetn            in    1       APB reset, asynchronous, low active
+scan_en            in    1       scan shift enable; 0 in functional mode
+test_mode          in    1       test mode: resets from the raw ports; 0 in functional mode
+scan_in            in    144     scan chain inputs (128 + 16 with 8 slices, 112 with 6)
+scan_out           out   144     scan chain outputs
+prim_valid         in    1       primitive record valid
+prim_ready         out   1       primitive record accepted when both are 1
+prim_data          in    256     primitive record
+m_axi_aw*          out           AXI4 write address (``awready`` in)
+m_axi_w*           out           AXI4 write data (``wready`` in)
+m_axi_b*           in            AXI4 write response (``bready`` out)
+m_axi_ar*          out           AXI4 read address (``arready`` in)
+m_axi_r*           in            AXI4 read data (``rready`` out)
+replay0_valid      out   1       replay record valid, even slices
+replay0_ready      in    1       replay record accepted when both are 1
+replay0_data       out   64      replay record
+replay1_*                        the same for odd slices
+apb_*              in/out        APB3 slave, ``pclk`` domain
+apb_irq            out   1       ``IRQ_STATUS[0] & IRQ_ENABLE[0]``, ``pclk`` domain
+================== ===== ======= ===============================================================
+
+Every output is driven from a register. A valid/ready pair transfers on a rising edge of
+``clk`` where both are 1. ``prim_ready`` and ``replay*_valid`` never depend on the same cycle's
+``prim_valid`` or ``replay*_ready``.
+
+Primitive port
+--------------
+
+``prim_ready`` is 1 only during a ``bin`` pass, out of reset, before the record with ``last`` is
+accepted, and while the broadcast has room. With no backpressure the port accepts one record a
+cycle. A record accepted with ``last = 1`` ends the pass's input: ``prim_ready`` stays 0 until
+the next ``bin`` command. A pause of any length in ``prim_valid`` does not end the pass.
+
+AXI4 manager port
+-----------------
+
+=========== =====================================================================
+signal      value
+=========== =====================================================================
+AxLEN       0 (one beat)
+AxSIZE      5 (32 bytes)
+AxBURST     1 (INCR)
+AxID        ``{1'b0, slice}``
+AxADDR      32-byte aligned
+WSTRB       all ones
+WLAST       1
+RREADY      1 out of reset
+BREADY      1 out of reset
+=========== =====================================================================
+
+The unit writes list lines and bitmap words and reads them back; it never reads an address that
+it has written in the same pass, and a pass that reads (visibility, replay) starts only after
+every write of the slice has returned its B, so the L2 needs no ordering between IDs. Reads of
+one slice use one ID and are taken in order of issue. Writes from different slices interleave in
+any order. An AW may be accepted before or after its W. An error response is counted and the
+pass goes on.
+
+Replay ports
+------------
+
+Each replay port carries the visible entries of four slices (even slices on ``replay0``, odd on
+``replay1``). Records of one slice keep the slice's order (local tile order, then list order).
+Records of different slices interleave in any order. ``replay*_ready`` may be held low for any
+time; the pass then waits.
+
+APB port
+--------
+
+Accesses follow APB3. ``apb_pready`` is 1 in the access phase of every access except a ``CMD``
+write that is taken, which waits until the core has acknowledged the command (a few ``clk`` and
+``pclk`` cycles).
+
+Where requests meet
+-------------------
+
+=================================================== ===========================================
+case                                                outcome
+=================================================== ===========================================
+Two primitives on one tile, back to back            Both entries are appended in order of
+                                                    arrival, and the occluder sees both.
+Two tiles of one combiner slot (``l`` and ``l+64``)  The first tile's open line is written to
+in alternation                                      memory when the second takes the slot; the
+                                                    first tile's next entry opens its next line.
+APB write to a configuration register during a pass The running pass keeps the values captured
+                                                    with its command; the next command uses the
+                                                    new ones.
+``CMD`` write while ``busy = 1``                    ``apb_pslverr = 1``, no effect.
+``CMD`` write while the core is in reset            ``apb_pslverr = 1``, no effect.
+``CMD`` write of an undefined code                  ``apb_pslverr = 1``, no effect.
+``IRQ_STATUS`` write of 1 in the cycle a done event The done event wins: ``IRQ_STATUS[0]``
+arrives                                             stays 1.
+Visibility and replay of the same tile              Cannot overlap: one pass runs at a time, and
+                                                    replay reads the bitmaps that the finished
+                                                    visibility pass wrote.
+Two slices' requests on AW or AR in one cycle       Both are issued, in an order left to the
+                                                    merge; no slice waits for ever.
+Two slices' records for one replay port             Interleaved, each slice's order kept.
+``rst_n`` falling with an AW accepted and its W     The W beat is sent with its data before
+not yet accepted                                    the internal reset; B is awaited.
+``rst_n`` falling with reads outstanding            The R beats are accepted and discarded.
+``presetn`` during a pass                           The pass continues; ``busy`` reads 1 until
+                                                    it ends; no interrupt is raised by it.
+Access in the first cycle after a reset ends        Served as in normal operation: the
+                                                    primitive port opens only after a ``bin``
+                                                    command, the APB port takes the access.
+=================================================== ===========================================
+
+Resets
+------
+
+The reset sequence and the minimum reset lengths are in the specification, sections Core reset
+sequence, Minimum reset lengths and Reset alone and crossings. While the core is in reset,
+``prim_ready = 0`` and ``replay*_valid = 0``; AXI requests are only those of the drain.

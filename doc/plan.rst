@@ -1,0 +1,559 @@
+Tile binning unit: specification
+================================
+
+The tile binning unit takes screen-space triangles from the geometry engine, sorts them into
+per-tile lists in memory, works out which list entries are hidden behind a tile's final occluder
+depth, and replays the visible entries to the rasterizers at render time. It runs at 1.1 GHz in
+ASAP7 and is built as a top level (``tbu``) with ``NUM_SLICES`` identical hardened slices
+(``tbu_slice``). Each slice owns an interleave of up to 512 tiles of 32 x 32 pixels.
+
+A frame goes through five passes, each started by an APB command:
+
+#. ``clear`` sets every tile's state to empty.
+#. ``bin`` accepts primitives on the primitive port until one carries the ``last`` flag. Each
+   slice tests the tiles of the primitive's bounding box that it owns, appends an entry to the
+   list of every tile the primitive may touch, and keeps each tile's occluder depth.
+#. ``flush`` writes every open list line to memory.
+#. ``visibility`` rereads every list against its tile's final occluder and writes one
+   visibility bit per entry.
+#. ``replay`` rereads every list with its visibility bits and sends the visible entries to the
+   two replay ports.
+
+A frame may hold several ``bin`` passes before its ``flush``. ``replay`` may be repeated.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Levels and sizing
+-----------------
+
+========== ========= ========== ===================================================
+level      module    instances  macros
+========== ========= ========== ===================================================
+top        tbu       1          the slices
+slice      tbu_slice NUM_SLICES 2 x fakeram_256x64, 2 x fakeram7_64x256
+========== ========= ========== ===================================================
+
+``NUM_SLICES`` is a parameter of ``tbu`` (8 or 6). The slice has no parameter. Its number
+arrives on ``slice_id[2:0]`` and the number of slice columns ``C = NUM_SLICES / 2`` on
+``slice_columns[2:0]``, both tied at the top. The choice of ``NUM_SLICES`` and the cell counts
+that decided it are recorded in `Size and slice count`_.
+
+Clocks, modes and resets
+------------------------
+
+======= ======== ============== =============== =========================================
+clock   port     func period    shift period    domain
+======= ======== ============== =============== =========================================
+clk     clk      909 ps         10 ns           everything except the APB registers
+pclk    pclk     10 ns          10 ns           APB slave and its registers
+======= ======== ============== =============== =========================================
+
+The two clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps for hold in both
+modes. In mode ``func`` the inputs ``scan_en`` and ``test_mode`` are 0. In mode ``shift`` both
+are 1 and both clock ports carry the 100 MHz shift clock.
+
+Scan flops have no asynchronous reset, so every register has a synchronous reset or none. The
+asynchronous reset inputs enter their domains through ``sync_2ff`` wrappers. In test mode
+(``test_mode = 1``) the raw port replaces the synchronized reset.
+
+=========== =========== ===================================================================
+port        domain      effect
+=========== =========== ===================================================================
+por_n       clk         power-on reset of the core domain: clears the AXI port at once
+rst_n       clk         core reset: drains the AXI port, then resets the core domain
+presetn     pclk        APB reset: resets the APB registers
+=========== =========== ===================================================================
+
+Core reset sequence
+~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` low, seen for one cycle after its synchronizer, latches a reset request. The request
+is kept until the sequence below has finished, so a pulse of any length that the synchronizer
+catches gives a whole reset.
+
+#. The core stops. The primitive port and the replay ports close (``prim_ready = 0``,
+   ``replay*_valid = 0``), and the AXI port drains: no new AR or AW is issued, an asserted
+   AWVALID, WVALID or ARVALID is held until it is accepted, every W beat owed to an accepted AW
+   is sent with its data, and B and R are accepted and discarded until the outstanding write
+   and read counts are zero.
+#. The internal reset is asserted for 64 ``clk`` cycles. It reaches the top's registers one
+   cycle later and every slice two cycles later, through pipeline registers along the spine.
+#. Each slice reports ``reset_done`` once it has left reset. The top opens its ports when every
+   slice has reported.
+
+``por_n`` low skips the drain: the AXI VALIDs, the outstanding counts and the drain state are
+cleared unconditionally, and the sequence continues at step 2. It is meant for power-on, when
+the L2 is also in reset and the registers hold random values. ``rst_n`` alone must not be used
+at power-on, because a random outstanding count would never drain.
+
+The core counts as in reset, as seen from APB, from the reset request to the end of step 3.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+====== =============================== =====================================================
+reset  minimum low time                derivation
+====== =============================== =====================================================
+por_n  3 ``clk`` cycles                2 synchronizer stages and the request latch
+rst_n  3 ``clk`` cycles                2 synchronizer stages and the request latch; the latch
+                                       holds the request through the drain and the 64-cycle
+                                       internal reset
+presetn 3 ``pclk`` periods             2 synchronizer stages and one register
+====== =============================== =====================================================
+
+The 64-cycle internal reset (58 ns) spans more than three ``pclk`` periods, so the ``pclk``
+domain always sees a core reset, however short the ``rst_n`` pulse was.
+
+Reset alone and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset acts on its own domain only. The core-reset level is synchronized into ``pclk`` and
+the APB-reset level into ``clk``. While either side is in reset, the receiving register of every
+crossing loads from its synchronizer output, so no command, done event or interrupt appears
+when a reset ends.
+
+* Core reset alone: the running pass is abandoned. In ``pclk`` ``busy`` is cleared while the
+  core is in reset, a ``CMD`` write in that time completes at once with ``apb_pslverr = 1`` and
+  no effect, and the configuration registers keep their values.
+* APB reset alone: the APB registers return to their reset values. A running pass continues.
+  When ``presetn`` ends, ``busy`` is loaded from the core's pass-active level (synchronized into
+  ``pclk``), so a driver still sees the pass as running, and the pass's done event clears it.
+  The done event of that pass does not raise ``apb_irq``, because ``IRQ_ENABLE`` is 0 after
+  reset.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is a ``clk_gate`` (ICG cell, test enable from ``scan_en``). Every enable is a
+register beside its gate, computed a cycle ahead, and ORed with the registered reset. Enable
+registers reset to 1, so every gated register sees the reset.
+
+============== ====================================================================
+gate           enabled while
+============== ====================================================================
+slice root     a command is pending or running, a broadcast record is queued or in
+               flight, a read or write is outstanding, or reset is on
+slice units    the unit's pass is running or its input queue is not empty
+top setup      a primitive is in the setup pipeline or at the port
+top bcast      a record is queued or credits are owed
+top merges     a request is queued, or the outstanding read or write count is not zero
+               (R and B capture are gated by these counters, never by a valid seen a
+               cycle ahead)
+top rp_merge   a replay pass is running
+============== ====================================================================
+
+The slice's port input registers and its command and credit logic run on the ungated clock.
+
+Scan
+~~~~
+
+Every flop is on a scan chain. A slice has 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``) of
+at most 497 flops, none leaving the slice, none ending on a synchronizer's first stage. The top
+has its own chains; ``pclk`` flops are on chains of their own. Scan ports are declared in the RTL
+of both levels with outputs tied low; the flops are swapped and stitched by location in the flow.
+
+Top-level ports
+---------------
+
+================ ==================================================== ====== ================
+interface        ports                                                edge   budget (func)
+================ ==================================================== ====== ================
+primitive in     prim_valid, prim_ready, prim_data[255:0]             west   360 ps each way
+AXI4 manager     m_axi_aw*, m_axi_w*, m_axi_b*, m_axi_ar*, m_axi_r*   east   500 ps each way
+replay           replay0_valid, replay0_ready, replay0_data[63:0],    east   410 ps each way
+                 same for replay1
+APB3             apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0],  north  5 ns each way
+                 apb_pwdata[31:0], apb_prdata[31:0], apb_pready,
+                 apb_pslverr, apb_irq, pclk, presetn
+clock, reset,    clk, rst_n, por_n, scan_en, test_mode, scan_in[*],   west   shift: 20% of the
+test             scan_out[*]                                                 period
+================ ==================================================== ====== ================
+
+Every port has the driving cell ``BUFx4_ASAP7_75t_R`` and a 5 fF load. Budgets count from the
+mean clock arrival at the registers. Every top-level signal port is registered at the top
+(inputs into a flop, outputs from a flop), except ``apb_pready`` and ``apb_prdata``, which come
+from registers of the APB slave, and the ready outputs, which are registers too.
+
+The AXI port uses single-beat transfers only: ``AxLEN = 0``, ``AxSIZE = 5`` (32 bytes),
+``AxBURST = 1`` (INCR), ``WSTRB`` all ones, ``WLAST = 1``. Addresses are 32-byte aligned.
+``AxID[2:0]`` is the issuing slice, ``AxID[3] = 0``. ``RREADY`` and ``BREADY`` are always 1 out
+of reset, so R and B are never stalled. A response other than OKAY is counted in
+``AXI_ERRORS``; the data of an errored R beat are used as they are.
+
+Primitive record
+----------------
+
+One primitive is one transfer of ``prim_data[255:0]``. Coordinates are signed 12.4 fixed point
+pixels (x to the right, y down). Depth is 24-bit unsigned, smaller is nearer.
+
+========== =========== ==============================================================
+bits       field       meaning
+========== =========== ==============================================================
+15:0       x0          vertex 0 x, signed 12.4
+31:16      y0          vertex 0 y, signed 12.4
+55:32      z0          vertex 0 depth
+71:56      x1          vertex 1
+87:72      y1
+111:88     z1
+127:112    x2          vertex 2
+143:128    y2
+167:144    z2
+191:168    prim_num    primitive number
+192        opaque      the primitive writes every pixel it covers (no blending)
+193        depth_test  the depth test is enabled for this draw
+194        discard     the shader may discard pixels
+195        cull        back faces are culled
+196        last        the last record of the bin pass
+197        null        the record carries no geometry (only meaningful with ``last``)
+199:198    reserved    0
+215:200    draw_id     draw identifier (not used by binning)
+255:216    reserved    0
+========== =========== ==============================================================
+
+``prim_ready`` is 0 outside a ``bin`` pass, while the core is in reset, and after the record with
+``last`` has been accepted. A record with ``null = 1`` and ``last = 0`` is accepted and dropped.
+
+Setup
+-----
+
+Setup accepts one primitive a cycle. All arithmetic is exact integer arithmetic on the 12.4
+values; nothing is rounded.
+
+Bounding box. With ``W`` and ``H`` the screen size in tiles (``SCREEN``), the pixel bounding box
+``[xmin, xmax] x [ymin, ymax]`` of the three vertices gives tile columns
+``tx_min = clamp(floor(xmin / 32))``, ``tx_max = clamp(floor(xmax / 32))`` in ``0 .. W-1``, and
+rows likewise in ``0 .. H-1``. In 12.4 units ``floor(x / 32)`` is an arithmetic shift right by 9.
+A primitive whose box lies wholly outside the screen (``xmax < 0``, ``ymax < 0``,
+``floor(xmin/32) >= W`` or ``floor(ymin/32) >= H``) is dropped.
+
+Edges. The vertices are first made relative to the box origin ``(32 tx_min, 32 ty_min)``:
+``x' = x - 512 tx_min`` and ``y' = y - 512 ty_min`` in 12.4 units (17 bits signed). For edge
+``i`` from vertex ``i`` to vertex ``j = (i+1) mod 3``::
+
+   A_i = y'_i - y'_j                       (17 bits signed)
+   B_i = x'_j - x'_i                       (17 bits signed)
+   C_i = x'_i * y'_j - x'_j * y'_i         (35 bits signed, units of 1/256 pixel squared)
+   E_i(x', y') = A_i x' + B_i y' + C_i
+
+The six products use six 17 x 17 signed multipliers. ``D = C_0 + C_1 + C_2`` is twice the signed
+area. ``D = 0`` drops the primitive. ``D < 0`` drops it when ``cull = 1``, and otherwise negates
+every ``A``, ``B`` and ``C`` so that the inside of the triangle has ``E_i >= 0`` for all three
+edges.
+
+Depth. ``zmin`` and ``zmax`` are the smallest and largest of ``z0, z1, z2``. The quantized depth
+of the primitive is ``qz = zmin[23:16]`` (rounded down), or 0 when ``depth_test = 0``, so that a
+primitive without the depth test is never culled.
+
+A dropped primitive that has ``last = 1`` is sent on as a record with ``null = 1``.
+
+Broadcast record
+~~~~~~~~~~~~~~~~
+
+Setup sends each primitive to every slice as one 320-bit record ``bc_data[319:0]``:
+
+========== ========== ====================================================================
+bits       field      meaning
+========== ========== ====================================================================
+5:0        tx_min     bounding box, tiles
+11:6       tx_max
+17:12      ty_min
+23:18      ty_max
+40:24      a0         edge 0 ``A``
+57:41      b0         edge 0 ``B``
+92:58      c0         edge 0 ``C``, relative to the box origin
+109:93     a1
+126:110    b1
+161:127    c1
+178:162    a2
+195:179    b2
+230:196    c2
+254:231    zmax
+262:255    qz         quantized depth (0 without the depth test)
+286:263    prim_num
+287        opaque
+288        depth_test
+289        discard    carried unused; stepping B uses it
+290        last
+291        null       no geometry: slices only note ``last``
+319:292    reserved   0
+========== ========== ====================================================================
+
+``bcast`` sends a record only when every slice has a credit. A slice has a 4-entry input FIFO
+and returns one credit (``bc_credit`` pulse) for each record it pops. The credit counters start
+at 4 when reset ends.
+
+Tile interleave
+---------------
+
+With ``C = NUM_SLICES / 2`` slice columns, slice ``s`` owns the tiles with
+``tx mod C = s mod C`` and ``ty mod 2 = s div C``. Its local tile index is
+``l = (ty div 2) * 16 + (tx div C)``, so ``l`` runs over 512 tiles covering 64 x 64 tiles
+(2048 x 2048 pixels) with 8 slices and 48 x 64 with 6. The screen must not exceed that
+(``W <= 16 C``, ``H <= 64``).
+
+=========== ====== ========== ============================
+tile        slice  local ``l`` note
+=========== ====== ========== ============================
+(0, 0)      0      0          8 slices, ``C = 4``
+(5, 0)      1      1
+(5, 3)      5      17         ``ty div 2 = 1``, ``tx div 4 = 1``
+(63, 63)    7      511
+(47, 63)    5      511        6 slices, ``C = 3``
+=========== ====== ========== ============================
+
+The global tile number used for memory addresses is ``tile_id = ty * 64 + tx`` in both builds.
+
+Walker and edge test
+--------------------
+
+The walker visits the slice's candidate tiles of the bounding box in row-major order: rows
+``ty = ty_first, ty_first + 2, ...`` up to ``ty_max``, and in each row the columns
+``tx = tx_first, tx_first + C, ...`` up to ``tx_max``, where ``tx_first`` is the smallest
+``tx >= tx_min`` with ``tx mod C = s mod C`` and ``ty_first`` the smallest ``ty >= ty_min`` with
+``ty mod 2 = s div C``. It tests two consecutive candidates of that order a cycle. When a row
+has one candidate the pair spans two rows, so a thin primitive with a single candidate column
+also takes two candidates a cycle.
+
+At candidate tile ``(tx, ty)`` the edge value at the tile's top-left corner is
+``E_i = C_i + 512 A_i (tx - tx_min) + 512 B_i (ty - ty_min)`` (36 bits signed), computed by adding
+``512 A_i C`` from one candidate to the next in a row and ``1024 B_i`` from one row start to the
+next. With ``pos(v) = max(v, 0)`` and ``neg(v) = min(v, 0)``:
+
+* the tile is rejected if ``E_i + 512 pos(A_i) + 512 pos(B_i) < 0`` for any edge (the corner that
+  maximizes the edge is outside);
+* the tile is fully covered if ``E_i + 512 neg(A_i) + 512 neg(B_i) >= 0`` for every edge.
+
+An edge value of exactly 0 counts as inside, so the test is conservative: every tile that holds
+a pixel centre inside the triangle is accepted. Tiles outside the bounding box are never
+candidates.
+
+A slice takes ``ceil(N / 2)`` cycles for ``N`` candidates (one cycle at least). Accepted tiles
+enter a 4-entry queue to the tile pipeline.
+
+Tile state
+----------
+
+Each slice keeps a 64-bit state word per local tile in two ``fakeram_256x64`` banks
+(bank ``l[0]``, address ``l[8:1]``):
+
+======= =========== =======================================================================
+bits    field       meaning
+======= =========== =======================================================================
+23:0    occluder    occluder depth; ``0xFFFFFF`` when cleared
+40:24   offset      list length in bytes, counting the open line up to its last entry
+56:41   count       entries in the list
+57      overflow    the list was truncated
+63:58   reserved    0
+======= =========== =======================================================================
+
+``clear`` writes ``occluder = 0xFFFFFF``, zeros elsewhere, into all 512 words and marks every
+combiner slot empty.
+
+The occluder is updated when the tile is fully covered and the primitive has ``opaque = 1`` and
+``depth_test = 1`` and ``zmax < occluder``; it becomes ``zmax``. Stepping B adds the condition
+``discard = 0``. The occluder is updated also when the entry is dropped for overflow.
+
+List format
+-----------
+
+A tile's list lies at ``LIST_BASE + (tile_id << STRIDE_LOG2)`` and holds up to
+``2^STRIDE_LOG2`` bytes as 32-byte lines. Line ``k`` is at byte ``32 k`` of the list. A line is
+one AXI beat; byte ``b`` of the line is ``data[8b+7:8b]``.
+
+Entries. Each entry encodes ``P = (delta << 8) | qz`` in 1 to 5 bytes, seven bits at a time, least
+significant group first. Bit 7 of a byte is the stop bit, set only on the entry's last byte. The
+length is the smallest ``n`` with ``P < 2^(7n)``. The first entry of every line has
+``delta = prim_num`` (absolute); each later entry in the line has
+``delta = (prim_num - base) mod 2^24``, where ``base`` is the primitive number of the line's first
+entry. A line is therefore decoded on its own. Bytes after the line's last stop bit are padding
+(``0x00``) and hold no entry. A line holds at most 16 entries.
+
+Worked example. Tile line opened by primitive ``0x000123`` with ``qz = 0x40``:
+``P = 0x12340`` gives the bytes ``40 46 84``. Primitive ``0x000130`` (``qz = 0x3F``) follows with
+``delta = 0x0D``, ``P = 0xD3F``, bytes ``3F 9A``. The line reads ``40 46 84 3F 9A 00 ... 00`` and
+the tile's offset is 5.
+
+Line combiner
+~~~~~~~~~~~~~
+
+Open lines are combined in ``fakeram7_64x256`` number 0, one slot per ``l mod 64``. Slot records
+are kept in ``fakeram7_64x256`` number 1 during ``bin`` and ``flush`` (bits 2:0 ``l[8:6]``,
+13:3 line index, 37:14 base, 43:38 bytes used, others 0), and each slot's valid bit in a
+register. For each
+accepted tile the tile pipeline reads the state word, the slot record and the slot's line in
+one cycle, and writes all three back two cycles later. The next operation starts two cycles
+after the last, so the slice appends one entry every two cycles at most.
+
+For an entry of length ``L`` (computed from ``delta`` against the slot's base when the slot
+holds this tile's line, else against 0):
+
+#. If the tile has ``overflow = 1``, the entry is dropped.
+#. If the slot holds this tile's line and ``used + L <= 32``, the entry is inserted at byte
+   ``used``, and ``offset`` grows by ``L``.
+#. Otherwise a new line is opened at line index ``k = ceil(offset / 32)``. If
+   ``32 k + L > 2^STRIDE_LOG2``, the entry is dropped and ``overflow`` is set (the slot is
+   unchanged). Else the slot's current line, if any, is written to memory (the tile's own full
+   line, or another tile's line evicted by the conflict), the slot is given to this tile with
+   ``base = prim_num``, the entry is written at byte 0 and ``offset = 32 k + L``.
+#. ``count`` grows by one for every entry inserted.
+
+``offset`` therefore follows evictions: the next line always starts after the last one written.
+
+Back-to-back operations on one tile or one slot forward the whole state word, slot record and
+line from the previous operation's result, selected by a tile-index and a slot-index match, so
+the loop is one compare and one select deep. Worked case: tiles 0 and 64 share slot 0.
+Primitive 1 on tile 0 puts 5 bytes in line 0 (offset 5). Primitive 2 on tile 64 evicts that line
+to tile 0's list line 0. Primitive 3 on tile 0 misses the slot and opens line
+``ceil(5/32) = 1``: its offset becomes ``32 + L``.
+
+``flush`` writes every valid slot's line to memory and marks the slot empty. Padding bytes are
+0.
+
+Visibility
+----------
+
+``visibility`` starts only when every write of the slice has returned its B. For each local
+tile with ``count > 0`` the slice reads its ``ceil(offset / 32)`` lines. Entry ``e`` of a line is
+visible when ``overflow = 1`` or ``qz <= occluder[23:16]``. The bits are collected into bitmap
+words of 256 bits, one per 16 lines: bit ``16 (k mod 16) + e`` of word ``k div 16`` is entry
+``e`` of line ``k``. Bits of absent entries are 0. Word ``w`` of a tile is written to
+``VIS_BASE + (tile_id << (STRIDE_LOG2 - 4)) + 32 w``.
+
+A primitive's quantized depth is rounded down and the occluder's likewise, so an entry whose
+primitive could show is never culled.
+
+Replay
+------
+
+``replay`` starts only when every write of the slice has returned its B. For each local tile with
+``count > 0``, in increasing ``l``, the slice reads the tile's bitmap words and list lines into
+``fakeram7_64x256`` number 1, used as a 64-line buffer; it issues a read only when the buffer has
+room, so R is never stalled. Each beat is written into the buffer as it arrives, and the
+decoder's line register loads the beat that it needs next straight from the slice's input
+register (write-through). The decoder sends the visible entries of each line in order, one a
+cycle, as 64-bit records:
+
+======= ========= ==============================================
+bits    field     meaning
+======= ========= ==============================================
+23:0    prim_num  primitive number
+29:24   tx        tile column
+35:30   ty        tile row
+43:36   qz        the entry's quantized depth
+44      overflow  the tile's list was truncated
+63:45   reserved  0
+======= ========= ==============================================
+
+Even slices send on ``replay0``, odd slices on ``replay1``. ``rp_merge`` takes records from its
+slices round robin, so records of one slice keep their order and records of different slices
+interleave freely.
+
+Replay latency, from the R beat at the port to the first record of that line at a replay port
+with the replay port ready, is at most 11 cycles for the farthest slice. The pipeline is: R input
+register, spine stage, slice input register, decoder line register (write-through), select and
+decode, slice output register, spine stage, merge, output register: 9 cycles.
+
+APB registers
+-------------
+
+``apb_pready`` is 1 in the access phase except for a ``CMD`` write, which waits for the core's
+acknowledge. Reads of unmapped addresses return 0; writes to them are ignored. ``apb_pslverr`` is
+1 only for a ``CMD`` write that was refused.
+
+======= ============== ===== =================================================================
+offset  name           type  contents
+======= ============== ===== =================================================================
+0x000   ID             RO    ``0x7B1A0001``
+0x004   CMD            WO    [2:0] 1 clear, 2 bin, 3 flush, 4 visibility, 5 replay
+0x008   STATUS         RO    [0] busy, [1] core in reset, [6:4] last command, [8] AXI error
+                             seen, [9] overflow seen
+0x00C   SCREEN         RW    [5:0] W - 1, [13:8] H - 1
+0x010   LIST_BASE_LO   RW    list base address [31:5] in [31:5]
+0x014   LIST_BASE_HI   RW    list base address [39:32] in [7:0]
+0x018   VIS_BASE_LO    RW    bitmap base address [31:5] in [31:5]
+0x01C   VIS_BASE_HI    RW    bitmap base address [39:32] in [7:0]
+0x020   STRIDE_LOG2    RW    [4:0] list size a tile, log2 bytes, 9 to 16
+0x024   IRQ_ENABLE     RW    [0] done interrupt enable
+0x028   IRQ_STATUS     W1C   [0] a pass has finished
+0x030   PRIM_COUNT     RO    primitives accepted in the last ``bin`` pass
+0x034   OVERFLOWS      RO    tiles truncated, since the last ``clear``
+0x038   AXI_ERRORS     RO    AXI error responses, since the last ``clear``
+0x03C   REPLAYED       RO    records sent in the last ``replay`` pass
+======= ============== ===== =================================================================
+
+Configuration registers may be written at any time. The core captures them with each command,
+so a write during a pass takes effect at the next command. The counters are captured into the
+``pclk`` domain with each done event, so they show the values at the end of the last pass.
+
+Command handshake. A ``CMD`` write with an undefined code, while ``busy = 1``, or while the core
+is in reset completes with ``apb_pslverr = 1`` and no effect. Otherwise ``busy`` is set, the
+command crosses to ``clk`` by a toggle synchronizer, and ``apb_pready`` stays low until the
+core's acknowledge returns. When the pass has finished in every slice and the top's write path is
+empty, a done event crosses back, clears ``busy`` and sets ``IRQ_STATUS[0]``. ``apb_irq`` is
+``IRQ_STATUS[0] & IRQ_ENABLE[0]``.
+
+Pass completion
+---------------
+
+========== ======================================================================================
+pass       finished when
+========== ======================================================================================
+clear      all state words and slot valid bits are written
+bin        the record with ``last`` has left the walker and tile pipeline of every slice, and every
+           write issued has returned its B
+flush      every valid slot's line is written and has returned its B
+visibility every tile's bitmap words are written and have returned their B
+replay     every visible record has been accepted at the replay ports
+========== ======================================================================================
+
+A slice's root clock gate may close only when its outstanding read and write counts are zero.
+
+The order of a frame is ``clear``, one or more ``bin``, ``flush``, ``visibility``, then ``replay``
+once or more. Another order never hangs the unit, but the lists and bitmaps are then undefined.
+
+Overflow and errors
+-------------------
+
+A truncated tile (``overflow = 1``) keeps the entries it had, in order, and drops every later one.
+Visibility marks all its entries visible and replay sends them with ``overflow = 1``, so the
+rasterizer can draw that tile by other means. ``OVERFLOWS`` counts tiles as they are truncated.
+AXI error responses are counted in ``AXI_ERRORS`` and set ``STATUS[8]``.
+
+Floorplan
+---------
+
+Slice. The outline is a rectangle at 52% utilization (cell and macro area over core area on the
+final layout), about 150 x 115 um, routed on M1 to M6. Every signal pin is on the south edge, on
+M3 and M5: broadcast and credits in the west third, write and read buses in the middle, replay
+and status in the east third. The four macros stand along the north edge with their pins facing
+inward: the state banks at the west with the state logic between them, the two wide SRAMs at the
+east with the packer between them. Walker and FIFO sit south-west, queues and readers south-east.
+
+Top. About 630 x 290 um, routed on M1 to M7. Two rows of four slices either side of a horizontal
+spine about 60 um high; the north row at R0, the south row mirrored (MX) so that every slice's
+pin edge faces the spine. Channels between slices are at most 12 um. Spine order, west to east:
+primitive pins, ``setup``, ``bcast`` trunk, ``apb_regs`` under the central channel, merge chains,
+AXI and replay pins on the east edge within the spine band.
+
+Power grid. Slice: M1 followpins, M2 rails, M5 and M6 straps, supply pins on M6. Top: M7 straps
+over the die onto the slices' M6 and the spine's grid. The static IR-drop limit of 3% per rail is
+split into 2.0% in the slice and 1.0% at the top, because the drops of the two levels add.
+
+Clock tree. From ``clk`` a balanced trunk runs along the spine to each column, with one branch
+to each slice's clock pin (middle of its pin edge) and leaves to the spine registers, delayed to
+match the slices' insertion delay from their timing views.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice signal input has an input delay of 364 ps and every signal output an output delay of
+364 ps (40% of the period), against ``clk``. Slice outputs come straight from registers and
+inputs go into registers through at most a select, so 545 ps remain inside the slice and the top
+has 545 ps for a spine hop between a top register and a slice pin.
+
+Size and slice count
+--------------------
+
+To be filled in from the first synthesis of both levels.

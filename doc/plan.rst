@@ -380,21 +380,22 @@ Line combiner
 
 Open lines are combined in ``fakeram7_64x256`` number 0, one slot per ``l mod 64``. Slot records
 are kept in ``fakeram7_64x256`` number 1 during ``bin`` and ``flush`` (bits 2:0 ``l[8:6]``,
-13:3 line index, 37:14 base, 43:38 bytes used, others 0), and each slot's valid bit in a
-register. For each
-accepted tile the tile pipeline reads the state word, the slot record and the slot's line in
-one cycle, and writes all three back two cycles later. The next operation starts two cycles
-after the last, so the slice appends one entry every two cycles at most.
+13:3 line index, 37:14 base, 43:38 bytes used, 48:44 entries in the line, others 0), and each
+slot's valid bit in a register. For each accepted tile the tile pipeline reads the state word,
+the slot record and the slot's line in one cycle (read), registers them (capture), computes the
+update (update) and writes all three back in the next cycle (write). The next operation reads
+two cycles after the last, so reads and writes alternate and the slice appends one entry every
+two cycles at most.
 
-For an entry of length ``L`` (computed from ``delta`` against the slot's base when the slot
-holds this tile's line, else against 0):
+With ``Lh`` the entry's length against the slot's base and ``La`` its length as a first
+(absolute) entry:
 
 #. If the tile has ``overflow = 1``, the entry is dropped.
-#. If the slot holds this tile's line and ``used + L <= 32``, the entry is inserted at byte
-   ``used``, and ``offset`` grows by ``L``.
-#. Otherwise a new line is opened at line index ``k = ceil(offset / 32)``. If
-   ``32 k + L > 2^STRIDE_LOG2``, the entry is dropped and ``overflow`` is set (the slot is
-   unchanged). Else the slot's current line, if any, is written to memory (the tile's own full
+#. If the slot holds this tile's line, ``used + Lh <= 32`` and the line has fewer than 16
+   entries, the entry is inserted at byte ``used``, and ``offset`` grows by ``Lh``.
+#. Otherwise a new line is opened at line index ``k = ceil(offset / 32)``, with the entry as its
+   first entry of length ``L = La``. If ``32 k + L > 2^STRIDE_LOG2``, the entry is dropped and
+   ``overflow`` is set (the slot is unchanged). Else the slot's current line, if any, is written to memory (the tile's own full
    line, or another tile's line evicted by the conflict), the slot is given to this tile with
    ``base = prim_num``, the entry is written at byte 0 and ``offset = 32 k + L``.
 #. ``count`` grows by one for every entry inserted.
@@ -402,8 +403,9 @@ holds this tile's line, else against 0):
 ``offset`` therefore follows evictions: the next line always starts after the last one written.
 
 Back-to-back operations on one tile or one slot forward the whole state word, slot record and
-line from the previous operation's result, selected by a tile-index and a slot-index match, so
-the loop is one compare and one select deep. Worked case: tiles 0 and 64 share slot 0.
+line from the previous operation's result (then in its write cycle) into the capture
+registers, selected by a tile-index and a slot-index match, so the loop is one compare and one
+select deep. Worked case: tiles 0 and 64 share slot 0.
 Primitive 1 on tile 0 puts 5 bytes in line 0 (offset 5). Primitive 2 on tile 64 evicts that line
 to tile 0's list line 0. Primitive 3 on tile 0 misses the slot and opens line
 ``ceil(5/32) = 1``: its offset becomes ``32 + L``.
@@ -432,7 +434,8 @@ Replay
 ``fakeram7_64x256`` number 1, used as a 64-line buffer; it issues a read only when the buffer has
 room, so R is never stalled. Each beat is written into the buffer as it arrives, and the
 decoder's line register loads the beat that it needs next straight from the slice's input
-register (write-through). The decoder sends the visible entries of each line in order, one a
+register (write-through). A tile's reads go in the order bitmap word 0, lines 0 to 15, bitmap
+word 1, lines 16 to 31, and so on. The decoder sends the visible entries of each line in order, one a
 cycle, as 64-bit records:
 
 ======= ========= ==============================================

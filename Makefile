@@ -1,0 +1,37 @@
+# Tile binning unit: build, test and sign-off
+
+SHELL := /bin/bash
+PYTHON ?= python3
+
+include flow/flow.mk
+
+.PHONY: help cases bench bench-poppy check-design ci early signoff-slice signoff-top signoff clean
+
+help:
+	@echo "make cases          regenerate tests/cases from the reference model"
+	@echo "make bench          run every bench test on the RTL (Verilator)"
+	@echo "make check-design   sign-off checks lock, design and bench at both levels"
+	@echo "make ci             the CI suite (README: Tests)"
+	@echo "make synth-slice place-slice synth-top place-top   implementation stages"
+	@echo "make signoff        every level from a clean checkout to sign-off"
+
+# Reference model and bench
+cases:
+	$(PYTHON) model/gen_cases.py tests/cases
+
+bench:
+	scripts/run_bench.sh
+
+bench-poppy:
+	scripts/run_bench_poppy.sh
+
+# Sign-off checks on the sources alone
+check-design:
+	signoff run signoff/tbu.toml --only lock,design,bench --out build/signoff/tbu.design
+	signoff run signoff/tbu_slice.toml --only lock,design,bench --out build/signoff/tbu_slice.design
+
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,18 @@
+# Hold repair on the global routes
+
+# Read the constraints again, so that the port budgets follow the clock
+# arrivals on the global routes rather than those of the placement estimate
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Repair hold, then route the changed nets again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min

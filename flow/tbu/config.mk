@@ -1,0 +1,78 @@
+# Top flow settings
+
+export DESIGN_NAME = tbu
+export DESIGN_NICKNAME = tbu
+export PLATFORM = asap7
+
+# Netlist from synthesis, constraints of the functional mode
+export SYNTH_NETLIST_FILES = build/tbu/synth/tbu.v
+export SDC_FILE = constraints/tbu_func.sdc
+# The flow drops SDC_FILE after synthesis; the clock tree and global route
+# hooks read the constraints again under this name
+export FLOW_SDC_FILE = constraints/tbu_func.sdc
+
+# Libraries as in the slice, with the slice's own views at each corner
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLICE_VIEWS = build/tbu_slice/views
+export ADDITIONAL_LEFS += $(SLICE_VIEWS)/tbu_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/tbu_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_fast.lib
+
+# DFFHQx4 has no scan twin, and scan flops have no asynchronous reset
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# Floorplan: two rows of four slices either side of a 60 um spine, with 8 um
+# channels between slices and a 4 um margin at the die edge
+export SLICE_CHANNEL = 8
+SPINE_HEIGHT = 60
+DIE_EDGE = 4
+SLICE_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(SLICE_VIEWS)/tbu_slice.lef 2>/dev/null)
+DIE_WIDTH := $(shell echo $(SLICE_SIZE) | awk '{printf "%.3f", 4 * $$1 + 3 * $(SLICE_CHANNEL) + 2 * $(DIE_EDGE)}')
+DIE_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{printf "%.3f", 2 * $$2 + $(SPINE_HEIGHT) + 2 * $(DIE_EDGE)}')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - 1.08, $(DIE_HEIGHT) - 1.08}')
+export PRE_FLOORPLAN_TCL = flow/common/floorplan_pre.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+
+# Slices in two rows facing the spine
+export MACRO_PLACEMENT_TCL = flow/tbu/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Power grid
+export PDN_TCL = flow/tbu/pdn.tcl
+
+# Pins: primitive, clock, resets and test west, AXI and replay east, APB north
+export PRE_IO_PLACEMENT_TCL = flow/tbu/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Routing layers M1 to M7
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement; scan chains are stitched by location after the first global placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export SCAN_CHAINS = clk 15 pclk 1
+export SCAN_FIRST_PORT = 128
+export SCAN_CHAIN_LIMIT = 497
+export SCAN_NOT_LAST = *stage1*
+
+# Clock tree: skew bounded, since the tree builder otherwise spends skew on
+# timing; the constraints are read again after the tree for the port budgets
+export CTS_ARGS = -repair_clock_nets -max_skew 25
+export PRE_CTS_TCL = flow/common/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/common/cts_post.tcl
+
+# Repair; hold once more on the global routes
+export POST_GLOBAL_ROUTE_TCL = flow/common/grt_post.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100

@@ -1,0 +1,52 @@
+#!/bin/bash
+# Build and run the testbench in Verilator
+#
+# Usage: scripts/run_bench.sh [TEST ...]   (every test when none is named)
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+build=build/bench
+tests=("$@")
+if [ ${#tests[@]} -eq 0 ]; then
+  tests=(workload frame bypass replay_latency axi_delay core_reset apb_reset reset_sweep por stall depth_off)
+fi
+
+# Extra arguments of a test
+extra_args() {
+  case "$1" in
+    por) echo "+verilator+rand+reset+2 +verilator+seed+11" ;;
+    *) echo "" ;;
+  esac
+}
+
+rtl=(rtl/common/*.sv rtl/macro/*.sv rtl/slice/*.sv rtl/top/*.sv tb/cells/*.sv)
+bench=(tb/tb_pkg.sv tb/tb_clock.sv tb/tb_apb_master.sv tb/tb_prim_source.sv tb/tb_axi_memory.sv
+       tb/tb_axi_checker.sv tb/tb_write_scoreboard.sv tb/tb_replay_sink.sv tb/tb_replay_scoreboard.sv
+       tb/tb_latency_monitor.sv tb/tb_watchdog.sv tb/tbu_tb.sv)
+
+mkdir -p "$build"
+echo "building the testbench in $build"
+start=$(date +%s)
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tbu_tb -Mdir "$build/obj" -o tbu_tb -CFLAGS -O1 "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1 || {
+  tail -40 "$build/build.log"
+  echo "build failed"
+  exit 1
+}
+echo "built in $(( $(date +%s) - start )) s"
+
+failed=0
+for test in "${tests[@]}"; do
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2046
+  "$build/obj/tbu_tb" +test="$test" $(extra_args "$test") +period_ns=0.909 > "$build/$test.log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  result=$(grep -E "^BENCH (PASS|FAIL)" "$build/$test.log" | tail -1 || true)
+  figures=$(grep '^FIGURE' "$build/$test.log" | tr '\n' ' ' || true)
+  printf "%-16s %-12s %6.1f s  %s\n" "$test" "${result:-no result}" "$seconds" "$figures"
+  if [ "$result" != "BENCH PASS" ]; then
+    failed=1
+    grep -m 5 'ERROR' "$build/$test.log" || true
+  fi
+done
+exit $failed

@@ -4,7 +4,7 @@ module zstate (
   input  logic        reset,
   input  logic        pipe_allowed,
   input  logic        write_room,
-  input  logic [1:0]  wq_count,
+  input  logic [2:0]  wq_count,
   input  logic [11:0] line_limit_mask,
   input  logic        tile_valid,
   input  logic        tile_is_tile,
@@ -77,7 +77,8 @@ module zstate (
 
   // Issue one operation every two cycles at most, never in a write cycle of the
   // single-port SRAMs. An evicted line enters wq at the end of update, so wq must hold
-  // room for this operation and for the one in update
+  // room for this operation and for the one in update; four entries ride out the merge's
+  // handshake latency without a stall
   logic can_issue;
   logic issue;
 
@@ -86,7 +87,7 @@ module zstate (
                 && write_room
                 && !capture_valid
                 && !write_valid
-                && (wq_count == 2'd0 || (wq_count == 2'd1 && !update_valid));
+                && (wq_count + {2'b00, update_valid} <= 3'd3);
     tile_pop = can_issue && tile_valid;
     flush_take = can_issue && !tile_valid && flush_valid;
     issue = tile_pop || flush_take;

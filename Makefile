@@ -5,11 +5,12 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: help cases bench bench-poppy check-design ci early signoff-slice signoff-top signoff clean
+.PHONY: help cases bench bench-4state check-design ci early signoff-slice signoff-top signoff clean
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
 	@echo "make bench          run every bench test on the RTL (Verilator)"
+	@echo "make bench-4state   run every bench test in the four-state simulator"
 	@echo "make check-design   sign-off checks lock, design and bench at both levels"
 	@echo "make ci             the CI suite (README: Tests)"
 	@echo "make synth-slice place-slice synth-top place-top   implementation stages"
@@ -22,8 +23,8 @@ cases:
 bench:
 	scripts/run_bench.sh
 
-bench-poppy:
-	scripts/run_bench_poppy.sh
+bench-4state:
+	tools/bench_4state.sh
 
 # Sign-off checks on the sources alone
 check-design:

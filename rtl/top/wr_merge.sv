@@ -1,0 +1,190 @@
+// Write merge: slice line writes onto AW and W, B back to the slices
+module wr_merge #(
+  parameter int NUM_SLICES = 8
+) (
+  input  logic                              clk,
+  input  logic                              reset,
+  input  logic                              scan_en,
+  input  logic                              core_stop,
+  input  logic [NUM_SLICES-1:0]             wr_valid,
+  output logic [NUM_SLICES-1:0]             wr_ready,
+  input  logic [NUM_SLICES-1:0][34:0]       wr_addr,
+  input  logic [NUM_SLICES-1:0][255:0]      wr_data,
+  output logic [NUM_SLICES-1:0]             b_valid,
+  output logic [NUM_SLICES-1:0]             b_error,
+  output logic                              awvalid,
+  input  logic                              awready,
+  output logic [34:0]                       awaddr,
+  output logic [2:0]                        awid,
+  output logic                              wvalid,
+  input  logic                              wready,
+  output logic [255:0]                      wdata,
+  input  logic                              bvalid,
+  output logic                              bready,
+  input  logic [2:0]                        bid,
+  input  logic [1:0]                        bresp,
+  output logic                              idle,
+  output logic                              empty
+);
+
+  logic                                gated_clk;
+  logic                                gate_enable;
+
+  logic [NUM_SLICES-1:0][290:0]        slice_payload;
+  logic                                chain_valid;
+  logic [2:0]                          chain_id;
+  logic [290:0]                        chain_payload;
+  logic                                chain_empty;
+  logic                                chain_active_next;
+  logic                                chain_take;
+
+  logic                                skid_valid;
+  logic                                skid_valid_next;
+  logic [2:0]                          skid_id;
+  logic [290:0]                        skid_payload;
+
+  logic                                out_free;
+  logic                                load;
+  logic                                awvalid_next;
+  logic                                wvalid_next;
+
+  logic [9:0]                          outstanding;
+  logic [9:0]                          outstanding_next;
+  logic                                aw_accepted;
+
+  logic                                b_captured;
+  logic [2:0]                          b_id;
+  logic                                b_bad;
+
+  // Gate while no request is queued and no write is outstanding
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gate_enable <= 1'b1;
+    end else begin
+      // A superset of the next cycle's needs, from registers and the slices' valids only
+      gate_enable <= chain_active_next | chain_valid | skid_valid | awvalid | wvalid | aw_accepted
+                   | (outstanding != 10'd0);
+    end
+  end
+
+  clk_gate u_clk_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Merge the slice requests along the spine
+  for (genvar i = 0; i < NUM_SLICES; i++) begin : g_payload
+    assign slice_payload[i] = {wr_addr[i], wr_data[i]};
+  end
+
+  merge_chain #(
+    .NUM_SLICES (NUM_SLICES),
+    .WIDTH      (291)
+  ) u_chain (
+    .clk           (gated_clk),
+    .reset         (reset),
+    .slice_valid   (wr_valid),
+    .slice_ready   (wr_ready),
+    .slice_payload (slice_payload),
+    .out_valid     (chain_valid),
+    .out_ready     (!skid_valid),
+    .out_id        (chain_id),
+    .out_payload   (chain_payload),
+    .empty         (chain_empty),
+    .active_next   (chain_active_next)
+  );
+
+  // Load AW and W together once both are free; the skid entry keeps the chain's ready registered
+  assign chain_take = chain_valid & !skid_valid;
+  assign out_free = (!awvalid | awready) & (!wvalid | wready);
+  assign load = out_free & !core_stop & !outstanding[9] & (skid_valid | chain_take);
+  assign skid_valid_next = skid_valid ? !load : chain_take & !load;
+  assign awvalid_next = (awvalid & !awready) | load;
+  assign wvalid_next = (wvalid & !wready) | load;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+      awvalid <= 1'b0;
+      wvalid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
+      awvalid <= awvalid_next;
+      wvalid <= wvalid_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!skid_valid) begin
+      skid_id <= chain_id;
+      skid_payload <= chain_payload;
+    end
+  end
+
+  // Load the line whenever AW and W are free, so that only the ready ports enable it; the valids qualify it
+  always_ff @(posedge gated_clk) begin
+    if (out_free) begin
+      awid <= skid_valid ? skid_id : chain_id;
+      {awaddr, wdata} <= skid_valid ? skid_payload : chain_payload;
+    end
+  end
+
+  // Count writes from AW to B; the handshake is registered first, so that awready drives one register
+  always_comb begin
+    outstanding_next = outstanding;
+    if (aw_accepted & !b_captured) begin
+      outstanding_next = outstanding + 10'd1;
+    end else if (!aw_accepted & b_captured) begin
+      outstanding_next = outstanding - 10'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      aw_accepted <= 1'b0;
+      outstanding <= 10'd0;
+    end else begin
+      aw_accepted <= awvalid & awready;
+      outstanding <= outstanding_next;
+    end
+  end
+
+  // Capture B; the gate follows the outstanding count, never the response valid
+  always_ff @(posedge clk) begin
+    bready <= !reset;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      b_captured <= 1'b0;
+    end else begin
+      b_captured <= bvalid & bready;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    b_id <= bid;
+    b_bad <= bresp != 2'b00;
+  end
+
+  // Return B to the issuing slice; responses are dropped while the core stops
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      b_valid <= '0;
+    end else begin
+      for (int i = 0; i < NUM_SLICES; i++) begin
+        b_valid[i] <= b_captured & (b_id == 3'(i)) & !core_stop;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    b_error <= {NUM_SLICES{b_bad}};
+  end
+
+  assign idle = !awvalid & !wvalid & !aw_accepted & (outstanding == 10'd0);
+  assign empty = idle & !skid_valid & chain_empty;
+
+endmodule

@@ -78,7 +78,8 @@ catches gives a whole reset.
    AWVALID, WVALID or ARVALID is held until it is accepted, every W beat owed to an accepted AW
    is sent with its data, and B and R are accepted and discarded until the outstanding write
    and read counts are zero.
-#. The internal reset is asserted for 64 ``clk`` cycles. It reaches the top's registers one
+#. The internal reset is asserted for 64 ``clk`` cycles, counted again from the start while
+   ``rst_n`` stays low. It reaches the top's registers one
    cycle later and every slice two cycles later, through pipeline registers along the spine.
 #. Each slice reports ``reset_done`` once it has left reset. The top opens its ports when every
    slice has reported.
@@ -119,7 +120,8 @@ when a reset ends.
   no effect, and the configuration registers keep their values.
 * APB reset alone: the APB registers return to their reset values. A running pass continues.
   When ``presetn`` ends, ``busy`` is loaded from the core's pass-active level (synchronized into
-  ``pclk``), so a driver still sees the pass as running, and the pass's done event clears it.
+  ``pclk``), and follows that level until the next command is taken, so a driver sees the pass
+  as running until it ends.
   The done event of that pass does not raise ``apb_irq``, because ``IRQ_ENABLE`` is 0 after
   reset.
 
@@ -229,15 +231,17 @@ A primitive whose box lies wholly outside the screen (``xmax < 0``, ``ymax < 0``
 ``floor(xmin/32) >= W`` or ``floor(ymin/32) >= H``) is dropped.
 
 Edges. The vertices are first made relative to the box origin ``(32 tx_min, 32 ty_min)``:
-``x' = x - 512 tx_min`` and ``y' = y - 512 ty_min`` in 12.4 units (17 bits signed). For edge
+``x' = x - 512 tx_min`` and ``y' = y - 512 ty_min`` in 12.4 units. Because ``tx_min`` is 0
+whenever a vertex lies left of the screen, ``x'`` and ``y'`` keep the 16-bit range of ``x`` and
+``y``. For edge
 ``i`` from vertex ``i`` to vertex ``j = (i+1) mod 3``::
 
    A_i = y'_i - y'_j                       (17 bits signed)
    B_i = x'_j - x'_i                       (17 bits signed)
-   C_i = x'_i * y'_j - x'_j * y'_i         (35 bits signed, units of 1/256 pixel squared)
+   C_i = x'_i * y'_j - x'_j * y'_i         (33 bits signed, units of 1/256 pixel squared)
    E_i(x', y') = A_i x' + B_i y' + C_i
 
-The six products use six 17 x 17 signed multipliers. ``D = C_0 + C_1 + C_2`` is twice the signed
+The six products use six 16 x 16 signed multipliers. ``D = C_0 + C_1 + C_2`` is twice the signed
 area. ``D = 0`` drops the primitive. ``D < 0`` drops it when ``cull = 1``, and otherwise negates
 every ``A``, ``B`` and ``C`` so that the inside of the triangle has ``E_i >= 0`` for all three
 edges.
@@ -480,7 +484,7 @@ offset  name           type  contents
 0x020   STRIDE_LOG2    RW    [4:0] list size a tile, log2 bytes, 9 to 16
 0x024   IRQ_ENABLE     RW    [0] done interrupt enable
 0x028   IRQ_STATUS     W1C   [0] a pass has finished
-0x030   PRIM_COUNT     RO    primitives accepted in the last ``bin`` pass
+0x030   PRIM_COUNT     RO    records accepted in the last ``bin`` pass, null and dropped ones too
 0x034   OVERFLOWS      RO    tiles truncated, since the last ``clear``
 0x038   AXI_ERRORS     RO    AXI error responses, since the last ``clear``
 0x03C   REPLAYED       RO    records sent in the last ``replay`` pass
@@ -489,9 +493,15 @@ offset  name           type  contents
 Configuration registers may be written at any time. The core captures them with each command,
 so a write during a pass takes effect at the next command. The counters are captured into the
 ``pclk`` domain with each done event, so they show the values at the end of the last pass.
+``STATUS[8]`` and ``STATUS[9]`` are sticky from the ``clear`` command on, like the counters
+they go with. ``STATUS[0]`` reads 0 while ``STATUS[1]`` is 1.
+
+An access whose setup phase falls while ``presetn`` is low or in the three ``pclk`` cycles
+after it rises is answered once the slave has left reset, with ``apb_pready`` low until then.
 
 Command handshake. A ``CMD`` write with an undefined code, while ``busy = 1``, or while the core
-is in reset completes with ``apb_pslverr = 1`` and no effect. Otherwise ``busy`` is set, the
+is in reset completes with ``apb_pslverr = 1`` and no effect. A ``CMD`` write still waiting for
+its acknowledge when the core enters reset also ends with ``apb_pslverr = 1``. Otherwise ``busy`` is set, the
 command crosses to ``clk`` by a toggle synchronizer, and ``apb_pready`` stays low until the
 core's acknowledge returns. When the pass has finished in every slice and the top's write path is
 empty, a done event crosses back, clears ``busy`` and sets ``IRQ_STATUS[0]``. ``apb_irq`` is
@@ -511,7 +521,9 @@ visibility every tile's bitmap words are written and have returned their B
 replay     every visible record has been accepted at the replay ports
 ========== ======================================================================================
 
-A slice's root clock gate may close only when its outstanding read and write counts are zero.
+The top reports a pass done only when every slice has reported it and its own write, read and
+replay paths are empty. A slice's root clock gate may close only when its outstanding read and
+write counts are zero.
 
 The order of a frame is ``clear``, one or more ``bin``, ``flush``, ``visibility``, then ``replay``
 once or more. Another order never hangs the unit, but the lists and bitmaps are then undefined.

@@ -251,7 +251,7 @@ module tbu_slice (
   );
 
   // Tile pipeline
-  logic [1:0]   wq_count;
+  logic [2:0]   wq_count;
   logic [1:0]   pipe_state_enable;
   logic         pipe_state_write;
   logic [7:0]   pipe_state_address;
@@ -599,7 +599,7 @@ module tbu_slice (
     .count      (wq_count)
   );
 
-  assign wq_nonempty = wq_count != 2'd0;
+  assign wq_nonempty = wq_count != 3'd0;
 
   // Read queue onto the read port
   logic        reader_rd_valid;

@@ -104,6 +104,9 @@ def tiles_per_slice(prim, cfg):
     return max(len(m.walk(record, s)) for s in range(m.NUM_SLICES))
 
 
+CASES_ROOT = os.path.join("tests", "cases")
+
+
 def write_hex(path, values, digits):
     with open(path, "w") as handle:
         handle.write(HEADER)
@@ -115,7 +118,7 @@ def write_case(name, cfg, prims, thin_range=(0, 0), checks=None):
     frame = m.Frame(cfg).run(prims)
     if checks:
         checks(frame)
-    folder = os.path.join("tests", "cases", name)
+    folder = os.path.join(CASES_ROOT, name)
     os.makedirs(folder, exist_ok=True)
 
     registers = cfg.registers()
@@ -456,6 +459,9 @@ def case_stall():
 
 
 def main():
+    global CASES_ROOT
+    if len(sys.argv) > 1:
+        CASES_ROOT = sys.argv[1]
     m.self_check()
     case_workload()
     case_frame()

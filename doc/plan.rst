@@ -571,4 +571,24 @@ has 545 ps for a spine hop between a top register and a slice pin.
 Size and slice count
 --------------------
 
-To be filled in from the first synthesis of both levels.
+Both levels were synthesized at the slow corner with every register kept (``make synth-slice``
+and ``make synth-top``, RTL of the commit that adds this section).
+
+============== ========== ========== ================================================
+level          cells      estimate   note
+============== ========== ========== ================================================
+tbu_slice      30,488     29,000     plus 4 SRAMs; 8,667 um2 with them, 4,256 without
+tbu (own)      25,088     17,000     slices apart, ``NUM_SLICES = 8``
+tbu (own)      22,716                ``NUM_SLICES = 6``
+8 slices       268,992    250,000    ``8 * 30,488 + 25,088``
+6 slices       205,644    250,000    ``6 * 30,488 + 22,716``
+============== ========== ========== ================================================
+
+``NUM_SLICES = 8`` brings the total nearest 250,000 cells and gives the 32 SRAM macros.
+
+The top is 48% over its estimate. Its registers are mostly wide data held along the spine: the
+320-bit broadcast record in setup's output and one copy for each pair of slice columns, the
+256-bit R data with one spine copy for each pair of columns, the write merge's address and
+256-bit data in each column stage with a skid entry at the AXI port, and a skid entry for each
+slice's replay record. The 7,028 registers and the six 16 x 16 multipliers account for most of
+the cells. The slice is 5% over, mainly in the two readers (about 9,700 cells together).

@@ -4,8 +4,9 @@ Design review
 The plan of the tile binning unit was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below is a case that failed on the plan as it stood, the
 fix that the specification now holds, and the bench run that covers it. Bench runs are named by
-their ``+test=`` argument in ``designs/tbu.json``. A row is closed when its run exists and passes;
-the status column gives the state at the commit that last changed this file.
+their ``+test=`` argument in ``designs/tbu.json``. A row is closed when its run exists and passes.
+The status column gives the result of ``signoff run signoff/tbu.toml --only design,bench`` at the
+commit that last changed this file.
 
 First review
 ------------
@@ -27,7 +28,7 @@ First review
      - serious
      - The walker tests two consecutive candidates a cycle.
      - ``workload``
-     - open
+     - passes
    * - R2
      - Back-to-back primitives on one tile: the second reads the old offset and count while only
        the depth is forwarded, so its entry overwrites the first.
@@ -35,7 +36,7 @@ First review
      - The whole state word, slot record and line are forwarded; offset and stride are computed
        after the select.
      - ``bypass``
-     - open
+     - passes
    * - R3
      - Tiles 5 and 69 share combiner slot 5, and evicting tile 5's line needs a line address and a
        delta base that no memory holds. A sequential delta chain cannot be decoded at one entry a
@@ -44,14 +45,14 @@ First review
      - Slot records in the second wide SRAM; every line decodes on its own (first entry
        absolute); evicted lines written whole and padded.
      - ``bypass``, ``replay_latency``
-     - open
+     - passes
    * - R4
      - A read returns after the read-merge gate has closed, because the gate followed a valid seen
        one cycle earlier. The beat is lost and the pass hangs.
      - serious
      - R and B capture are gated by outstanding-read and outstanding-write counters.
      - ``axi_delay``
-     - open
+     - passes
    * - R5
      - Flush hands a line to AW/W and reports done before B; the visibility pass then reads the
        old line.
@@ -59,7 +60,7 @@ First review
      - A pass ends only with zero outstanding reads and writes; visibility and replay start
        only after every B.
      - ``axi_delay`` (stale-read memory model)
-     - open
+     - passes
    * - R6
      - The replay buffer has one port and R is never stalled, so a 3-line list delays the first
        record to cycle 12.
@@ -67,7 +68,7 @@ First review
      - Write-through from the slice input register into the decoder's line register; 9-cycle
        pipeline for any list length.
      - ``replay_latency``
-     - open
+     - passes
    * - R7
      - A unit whose clock gate is closed at reset never sees the synchronous reset, and the top's
        ports open while slices are still in reset.
@@ -75,14 +76,14 @@ First review
      - Gate enables ORed with the registered reset and reset to 1; ports open after every slice
        reports ``reset_done``.
      - ``por`` (random start state)
-     - open
+     - passes
    * - R8
      - Core reset while the L2 holds WREADY low after accepting an AW: the W beat is lost and every
        later write pairs with the wrong address.
      - serious
      - AXI drain before the internal reset.
      - ``core_reset``
-     - open
+     - passes
    * - R9
      - Toggle crossings with one-sided resets give a spurious replay, a spurious interrupt, a stale
        status, or a lost command.
@@ -90,14 +91,14 @@ First review
      - Each reset synchronized into the other domain; receivers reload while either side is in
        reset; command writes wait for the acknowledge; busy set at the write.
      - ``reset_sweep``, ``apb_reset``
-     - open
+     - passes
    * - R10
      - Three multipliers give one primitive per two cycles, so time lost to a credit stall is
        never made up.
      - minor
      - Six multipliers; setup accepts one primitive a cycle.
      - ``stall``
-     - open
+     - passes
 
 Second review
 -------------
@@ -119,7 +120,7 @@ Second review
      - Port ``por_n`` clears the AXI port unconditionally; a ``rst_n`` request is latched until
        the drain and the internal reset have finished.
      - ``por``, ``reset_sweep``
-     - open
+     - passes
    * - S2
      - An opaque background drawn with the depth test off becomes the occluder, and an overlay
        with the test off is culled.
@@ -127,28 +128,28 @@ Second review
      - The occluder is updated only with ``depth_test = 1``; a primitive without the depth test
        gets ``qz = 0``.
      - ``depth_off``
-     - open
+     - passes
    * - S3
      - A thin triangle with a 4 x 5 tile box has three candidates in one local column, which
        horizontal pairs take in three cycles.
      - serious
      - Candidates are paired in row-major order, so a pair may span two rows.
      - ``workload``
-     - open
+     - passes
    * - S4
      - The state's list offset does not follow an eviction, so a later line overwrites an evicted
        one.
      - serious
      - The slot record is read with the state; a new line starts at ``ceil(offset / 32)``.
      - ``bypass``
-     - open
+     - passes
    * - S5
      - ``busy`` stays set after a core reset alone and is lost after an APB reset alone.
      - serious
      - ``busy`` is cleared while the core is in reset and reloaded from the core's pass-active
        level when ``presetn`` ends.
      - ``apb_reset``, ``core_reset``
-     - open
+     - passes
    * - S6
      - Nothing says when the bin pass ends, so a pause in the stream either ends it early or a
        driver waits for ever.
@@ -156,4 +157,4 @@ Second review
      - The primitive record has a ``last`` flag (with ``null`` for an empty record); bin ends
        when that record has passed every slice and all writes have returned.
      - ``frame`` (2,000-cycle pause)
-     - open
+     - passes

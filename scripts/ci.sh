@@ -1,0 +1,46 @@
+#!/bin/bash
+# Continuous-integration suite
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+failed=0
+passed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start
+  start=$(date +%s)
+  if "$@"; then
+    echo "=== $name: pass ($(( $(date +%s) - start )) s)"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: FAIL ($(( $(date +%s) - start )) s)"
+    failed=$((failed + 1))
+  fi
+}
+
+# Check that the committed cases are what the model generates
+cases_current() {
+  rm -rf build/ci/cases
+  mkdir -p build/ci/cases
+  python3 model/gen_cases.py build/ci/cases > build/ci/gen_cases.log 2>&1 || return 1
+  diff -r -q tests/cases build/ci/cases
+}
+
+# Sign-off checks on the sources: locked limits, design, bench, coverage and mutants
+signoff_sources() {
+  signoff run signoff/tbu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff.tbu || return 1
+  signoff run signoff/tbu_slice.toml --only lock,design -j 8 --out build/ci/signoff.tbu_slice
+}
+
+step cases cases_current
+step signoff-sources signoff_sources
+step flow make --no-print-directory ci-flow
+step floorplan make --no-print-directory check-floorplan
+step equivalence make --no-print-directory ci-eqcheck
+step early make --no-print-directory early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -89,7 +89,8 @@
       "+test=reset_sweep",
       "+test=por +verilator+rand+reset+2",
       "+test=stall",
-      "+test=depth_off"
+      "+test=depth_off",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/plan.rst",

@@ -458,6 +458,133 @@ def case_stall():
         write_case(name, cfg, prims, (300, 699))
 
 
+def margin_deficit(record, tx, ty):
+    """Return (edge, deficit) when exactly one edge keeps an accepted tile from full cover,
+    with deficit = -(E + 512 neg(A) + 512 neg(B)) > 0 at the tile; else None."""
+    failing = []
+    for i in range(3):
+        a, b = record.a[i], record.b[i]
+        edge = record.c[i] + 512 * a * (tx - record.tx_min) + 512 * b * (ty - record.ty_min)
+        low = edge + 512 * min(a, 0) + 512 * min(b, 0)
+        if low < 0:
+            failing.append((i, -low))
+    return failing[0] if len(failing) == 1 else None
+
+
+def narrow_occluder(rng, cfg, tx, ty, z, number):
+    """An opaque triangle that just misses full cover of tile (tx, ty): one edge with a negative
+    B whose |B| has bit 4 set passes within 16 x 512 units of the tile's inner corner, so a
+    margin |A| + |B| that lost that bit would call the tile fully covered."""
+    while True:
+        vertices = []
+        for _ in range(3):
+            x = rng.randrange(TILE * (tx - 2) * 16, TILE * (tx + 3) * 16)
+            y = rng.randrange(TILE * (ty - 2) * 16, TILE * (ty + 3) * 16)
+            vertices.append((x, y, z))
+        prim = m.Primitive(vertices, number)
+        record = m.setup(prim, cfg.width, cfg.height)
+        if record is None or record.null:
+            continue
+        if (tx, ty) not in [(x, y) for x, y, _ in m.walk(record, m.slice_of(tx, ty))]:
+            continue
+        found = margin_deficit(record, tx, ty)
+        if found is None:
+            continue
+        edge, deficit = found
+        b = record.b[edge]
+        if b < 0 and (-b) & 16 and deficit <= 16 * 512:
+            return prim
+
+
+def case_backpressure():
+    """Write stalls in bin and visibility, slices that finish bin last, narrow full-cover margins
+    and lines of one-byte entries."""
+    rng = random.Random(9)
+    cfg = m.Config(16, 16, 0x0E00000000, 0x0F00000000, 10)
+    prims = []
+
+    # One bin pass for each slice: fifteen entries on one of its tiles, while the other slices
+    # get nothing, then an entry on the tile of the same slot, which writes the first line
+    # out at the very end of the pass
+    for s in range(m.NUM_SLICES):
+        tx = s % m.COLUMNS
+        ty = s // m.COLUMNS
+        number = 0x1000 + 0x20 * s
+        for index in range(15):
+            prims.append(tiny(tx, ty, rng.randrange(0, 0xFFFFFF), number + index))
+        prims.append(tiny(tx, ty + 8, rng.randrange(0, 0xFFFFFF), number + 15))
+        end_pass(prims)
+
+    # Transparent triangles over columns 0 to 11, so that most tiles there hold entries
+    number = 0x2000
+    for index in range(90):
+        big = index % 10 == 0
+        cx = rng.uniform(0, 12 * TILE - 40)
+        cy = rng.uniform(0, 16 * TILE)
+        radius = rng.uniform(40, 120) if big else rng.uniform(10, 60)
+        z = rng.randrange(0, 0xF00000)
+        vertices = []
+        for _ in range(3):
+            x = min(max(cx + rng.uniform(-radius, radius), -16.0), 12 * TILE - 8.0)
+            y = min(max(cy + rng.uniform(-radius, radius), -16.0), 16 * TILE + 16.0)
+            vertices.append((int(round(x * 16)), int(round(y * 16)), z + rng.randrange(0, 0x100000)))
+        prims.append(m.Primitive(vertices, number, opaque=0, cull=int(rng.random() < 0.2)))
+        number += 1
+
+    # Near misses of full cover, one tile of each slice, each with an entry behind the occluder
+    margin_tiles = [(4, 4), (1, 4), (10, 4), (7, 4), (4, 11), (1, 11), (10, 11), (7, 11)]
+    for tx, ty in margin_tiles:
+        prims.append(narrow_occluder(rng, cfg, tx, ty, 0x100000, number))
+        number += 1
+    for tx, ty in margin_tiles:
+        prims.append(tiny(tx, ty, 0x800000, number))
+        number += 1
+
+    # Lines of one-byte entries (delta 0 and qz < 128) that fill a whole group of 8 bytes, with
+    # entries in the groups after it. Tile (13, 13): 3 + 5 bytes, 8 one-byte entries in bytes 8
+    # to 15, 5 + 3 bytes, four 2-byte entries. Tile (15, 15): 3 + 5 + 5 + 3 bytes, 8 one-byte
+    # entries in bytes 16 to 23, four 2-byte entries. Each first entry is an occluder at 0x30
+    one_byte = [0x10, 0x50, 0x10, 0x50, 0x7F, 0x10, 0x31, 0x00]
+    two_byte = [0x05, 0xA0, 0x30, 0x31]
+    base = 0x300
+    prims.append(cover(13, 13, 0x300000, base))
+    prims.append(tiny(13, 13, 0x100000, base - 1))
+    for qz in one_byte:
+        prims.append(tiny(13, 13, qz << 16, base))
+    prims.append(tiny(13, 13, 0x200000, base - 2))
+    prims.append(tiny(13, 13, 0x900000, base + 100))
+    for index, qz in enumerate(two_byte):
+        prims.append(tiny(13, 13, qz << 16, base + 3 + index))
+    base = 0x400
+    prims.append(cover(15, 15, 0x300000, base))
+    prims.append(tiny(15, 15, 0x100000, base - 1))
+    prims.append(tiny(15, 15, 0x900000, base - 2))
+    prims.append(tiny(15, 15, 0x200000, base + 100))
+    for qz in one_byte:
+        prims.append(tiny(15, 15, qz << 16, base))
+    for index, qz in enumerate(two_byte):
+        prims.append(tiny(15, 15, qz << 16, base + 3 + index))
+    end_pass(prims)
+
+    def checks(frame):
+        # Most tiles of every slice hold entries, so that visibility writes many bitmap words
+        for piece in frame.slices:
+            assert len(list(piece.tiles())) >= 16, len(list(piece.tiles()))
+        # The entries behind the near misses stay visible
+        for tx, ty in margin_tiles:
+            state = frame.slices[m.slice_of(tx, ty)].states[m.local_index(tx, ty)]
+            assert state.occluder == m.CLEARED_OCCLUDER, (tx, ty)
+        behind = {r & m.MASK24 for per_slice in frame.records for r in per_slice}
+        for index in range(len(margin_tiles)):
+            assert number - len(margin_tiles) + index in behind
+        # The lines of one-byte entries are laid out as planned
+        for (tx, ty), stops in (((13, 13), [2, 7] + list(range(8, 16)) + [20, 23, 25, 27, 29, 31]),
+                                ((15, 15), [2, 7, 12, 15] + list(range(16, 24)) + [25, 27, 29, 31])):
+            line = m.word_line(frame.memory[cfg.list_address(m.tile_id(tx, ty), 0)])
+            assert [b for b in range(32) if line[b] & 0x80] == stops, (tx, ty, line)
+    write_case("backpressure", cfg, prims, checks=checks)
+
+
 def main():
     global CASES_ROOT
     if len(sys.argv) > 1:
@@ -472,6 +599,7 @@ def main():
     case_replay_latency()
     case_depth_off()
     case_stall()
+    case_backpressure()
 
 
 if __name__ == "__main__":

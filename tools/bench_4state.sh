@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 build=build/bench_poppy
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload frame bypass replay_latency axi_delay core_reset apb_reset reset_sweep por stall depth_off)
+  tests=(workload frame bypass replay_latency axi_delay core_reset apb_reset reset_sweep por stall depth_off backpressure)
 fi
 
 mkdir -p "$build"

@@ -33,7 +33,11 @@ read_rtl -top $::env(DESIGN_NAME) {*}$rtl_options {*}$::env(VERILOG_FILES)
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort medium
+# Keep the inner stages and the hints for the equivalence check. They change
+# the netlist a little: the write queue keeps the entries of its RTL, which
+# synthesis otherwise codes anew past what eqcheck can pair
+synthesize -effort medium -stages $::env(SYNTH_REPORTS)/stages
+write_hints $::env(SYNTH_REPORTS)/stages
 
 # Write the netlist and the reports
 write_netlist $::env(SYNTH_NETLIST)

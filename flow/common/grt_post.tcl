@@ -5,7 +5,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+# Time no setup from it here: it switches only in the shift mode, whose
+# period is 10 ns
+set_false_path -setup -from [get_ports scan_en]
 
 # Repair hold, then route the changed nets again
 estimate_parasitics -global_routing

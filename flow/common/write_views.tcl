@@ -23,8 +23,13 @@ if {$::env(VIEW_ROUTED)} {
   estimate_parasitics -placement
 }
 
-# Write the Liberty view of this corner and the abstract LEF
+# Write the Liberty view of this corner and the abstract LEF. The abstract
+# keeps the block's own shapes within a micron of its edge, grown by the
+# default factor, and closes the rest of each layer in use: a layer closed up
+# to the edge, as -bloat_occupied_layers writes it, covers the pins, and the
+# top's router finds no way onto them (nor onto 20 to 100 of them with shapes
+# grown by a factor of 5 or 1)
 write_timing_model -library_name $::env(VIEW_NAME) -cell_name [[ord::get_db_block] getName] $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  write_abstract_lef -edge_detail 1.0 $::env(VIEW_LEF)
 }

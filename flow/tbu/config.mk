@@ -18,6 +18,7 @@ export CORNERS = slow fast
 export SLICE_VIEWS = build/tbu_slice/views
 export ADDITIONAL_LEFS += $(SLICE_VIEWS)/tbu_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/tbu_slice_slow.lib
+export ADDITIONAL_GDS = build/tbu_slice/final/tbu_slice.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_fast.lib
 
@@ -35,6 +36,7 @@ DIE_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{printf "%.3f", 2 * $$2 + $(SPIN
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - 1.08, $(DIE_HEIGHT) - 1.08}')
 export PRE_FLOORPLAN_TCL = flow/common/floorplan_pre.tcl
+export KEEP_PORT_BUFFERS = 1
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 
 # Slices in two rows facing the spine
@@ -56,23 +58,51 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# Placement; scan chains are stitched by location after the first global placement
+# Placement; scan chains are stitched by location after the first global
+# placement, and the first stages of the reset synchronizers are fixed beside
+# their ports before the second
 export PLACE_DENSITY_LB_ADDON = 0.20
+export PRE_GLOBAL_PLACE_TCL = flow/tbu/place_syncs.tcl
+export SYNC_PORTS = rst_n por_n presetn
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export SCAN_CHAINS = clk 15 pclk 1
 export SCAN_FIRST_PORT = 128
 export SCAN_CHAIN_LIMIT = 497
 export SCAN_NOT_LAST = *stage1*
 
-# Clock tree: skew bounded, since the tree builder otherwise spends skew on
-# timing; the constraints are read again after the tree for the port budgets
+# Clock tree: an own trunk along the spine to a tap at each slice column, with
+# a branch to each slice's clock pin and a delay chain to the column's spine
+# registers (flow/tbu/clock_trunk.tcl); the tree builder makes the trees below
+# the chains, behind the clock gates and of pclk, with skew bounded. After the
+# tree the chains are evened out against the slices' insertion delay from
+# their slow view (flow/tbu/clock_balance.tcl), then the constraints are read
+# again for the port budgets and timing is repaired.
 export CTS_ARGS = -repair_clock_nets -max_skew 25
-export PRE_CTS_TCL = flow/common/cts_pre.tcl
+export PRE_CTS_TCL = flow/tbu/clock_trunk.tcl
+export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_BRANCH_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_REPEATER_DISTANCE = 170
+export CLOCK_CHAIN_LENGTH = 6
+export CLOCK_CHAIN_CELL = BUFx4f_ASAP7_75t_L
+export CLOCK_TRUNK_LAYERS = M6-M7
+export CLOCK_BALANCE_TOLERANCE = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/common/cts_post.tcl
+export POST_CTS_TCL = flow/tbu/clock_balance.tcl
+# test_mode runs to every slice and is held constant in each mode: buffer it
+export STATIC_PORTS = test_mode
+export STATIC_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
-# Repair; hold once more on the global routes
+# Repair; hold once more on the global routes. The repair of the global
+# routes buffers every net into or over the slices against crosstalk, which no
+# limit asks for (19,009 buffers in 16,786 nets at the first try): it is left
+# out, and setup stays as the clock tree left it
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_post.tcl
+
+# Repair once more on the extracted detailed routes
+export POST_DETAIL_ROUTE_TCL = flow/common/drt_post.tcl
+export ROUTED_SETUP_MARGIN = 20
+export ROUTED_HOLD_MARGIN = 3
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100

@@ -69,6 +69,9 @@ export POST_CTS_TCL = flow/common/cts_post.tcl
 
 # Repair; hold once more on the global routes
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_post.tcl
-export SETUP_SLACK_MARGIN = 0
+# A setup margin, since the slice's timing view states a minimum period
+# without the common clock path's credit: 911 ps at the slow corner against
+# the 909 ps clock when the slice met it with 33 ps to spare
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100

@@ -11,6 +11,10 @@ set left [expr {double([$die xMin]) / $dbu}]
 set right [expr {double([$die xMax]) / $dbu}]
 set bottom [expr {double([$die yMin]) / $dbu}]
 
+# Make the signal pins 0.3 um long, so that the slice's own wires join them
+# away from the edge and leave the top's wires room to reach each pin's end
+set_pin_length -ver_length 0.3
+
 # Place the clock pin on the M5 track nearest the middle of the edge
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]

@@ -1,0 +1,346 @@
+# Floorplan and scan check of a placed level
+
+# Holds a placed database (FLOORPLAN_ODB) to the floorplan and scan targets of
+# the specification; FLOORPLAN_LEVEL is slice or top. Every check prints one
+# line, PASS or FAIL, and a failed check ends the run with exit code 1.
+#
+# Settings (environment):
+#   FLOORPLAN_ODB          the database
+#   FLOORPLAN_LEVEL        slice or top
+#   MAX_ROUTING_LAYER      the flow's setting of the level
+#   TOP_LAYER              the specification's top routing layer (M6 slice, M7 top)
+#   UTIL_TARGET            utilization target in percent (slice: 52)
+#   UTIL_BELOW, UTIL_ABOVE tolerance in points below and above the target
+#   PIN_LAYERS             layers of the slice's signal pins (M3 M5)
+#   SCAN_CHAIN_LIMIT       most flops on a chain (497)
+#   SCAN_CHAIN_COUNT       chains of the level (slice: 16)
+#   CHANNEL_LIMIT          widest channel between slices at the top, in um (12)
+read_db $::env(FLOORPLAN_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set level $::env(FLOORPLAN_LEVEL)
+set failures 0
+
+proc verdict {ok text} {
+  if {$ok} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Return the side of a box that the box's pins are nearest: W, E, S or N
+proc pin_side {box pins_box} {
+  set x [expr {([$pins_box xMin] + [$pins_box xMax]) / 2.0}]
+  set y [expr {([$pins_box yMin] + [$pins_box yMax]) / 2.0}]
+  set gaps [list \
+    W [expr {$x - [$box xMin]}] E [expr {[$box xMax] - $x}] \
+    S [expr {$y - [$box yMin]}] N [expr {[$box yMax] - $y}]]
+  set side W
+  set nearest [dict get $gaps W]
+  dict for {name gap} $gaps {
+    if {$gap < $nearest} {
+      set side $name
+      set nearest $gap
+    }
+  }
+  return $side
+}
+
+# Return the box around the signal pins of a placed macro
+proc macro_pins_box {inst} {
+  set transform [$inst getTransform]
+  set xs {}
+  set ys {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set rect [odb::Rect]
+        $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        $transform apply $rect
+        lappend xs [$rect xMin] [$rect xMax]
+        lappend ys [$rect yMin] [$rect yMax]
+      }
+    }
+  }
+  set rect [odb::Rect]
+  $rect init [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+  return $rect
+}
+
+# Return the edge of the die that a port's pin lies on, and its layers
+proc port_place {port} {
+  set die [[ord::get_db_block] getDieArea]
+  set edges {}
+  set layers {}
+  foreach bpin [$port getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+      if {[$box yMin] <= [$die yMin]} {
+        lappend edges S
+      } elseif {[$box yMax] >= [$die yMax]} {
+        lappend edges N
+      } elseif {[$box xMin] <= [$die xMin]} {
+        lappend edges W
+      } elseif {[$box xMax] >= [$die xMax]} {
+        lappend edges E
+      } else {
+        lappend edges inside
+      }
+    }
+  }
+  return [list [lsort -unique $edges] [lsort -unique $layers]]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts [format "Floorplan check of %s (%s): die %.2f x %.2f um" [$block getName] $level [um [$die dx]] [um [$die dy]]]
+
+# Routing layers: the flow's setting is the specification's top layer, and no
+# signal pin or wire lies above it
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $::env(TOP_LAYER)] getRoutingLevel]
+verdict [expr {$::env(MAX_ROUTING_LAYER) eq $::env(TOP_LAYER)}] \
+  "routing layers: MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), the specification's top layer $::env(TOP_LAYER)"
+set above {}
+foreach port [$block getBTerms] {
+  foreach layer [lindex [port_place $port] 1] {
+    if {[[$tech findLayer $layer] getRoutingLevel] > $top_level && [$port getSigType] ni {POWER GROUND}} {
+      lappend above "[$port getName] on $layer"
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach {layer_name} [lsort -unique [lmap shape [$wire getShapes] {
+      expr {[$shape isVia] ? [[[$shape getTechVia] getTopLayer] getName] : [[$shape getTechLayer] getName]} }]] {
+    if {[[$tech findLayer $layer_name] getRoutingLevel] > $top_level} {
+      lappend above "[$net getName] on $layer_name"
+    }
+  }
+}
+verdict [expr {[llength $above] == 0}] "routing layers: [llength $above] signal pins or wires above $::env(TOP_LAYER)"
+foreach text [lrange $above 0 9] {
+  puts "  $text"
+}
+
+if {$level eq "slice"} {
+  # Utilization: cells, taps and macros over the core, within the tolerance
+  # of the target at this stage
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILL* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+  set low [expr {$::env(UTIL_TARGET) - $::env(UTIL_BELOW)}]
+  set high [expr {$::env(UTIL_TARGET) + $::env(UTIL_ABOVE)}]
+  verdict [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization: %.1f%% of the core, target %s%% with %s%% to %s%% allowed here" $utilization $::env(UTIL_TARGET) $low $high]
+
+  # Macros: along the north edge of the core, each pair's pins facing the
+  # logic between them
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend macros [[$inst getMaster] getName] $inst
+    }
+  }
+  dict for {master insts} $macros {
+    set insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts]
+    verdict [expr {[llength $insts] == 2}] "macros: [llength $insts] of $master, a pair expected"
+    foreach inst $insts wanted {E W} {
+      set box [$inst getBBox]
+      set gap [expr {[$core yMax] - [$box yMax]}]
+      verdict [expr {$gap >= 0 && $gap < $row_height}] \
+        [format "macros: %s (%s) %.3f um below the north edge of the core" [$inst getName] [$inst getOrient] [um $gap]]
+      set side [pin_side $box [macro_pins_box $inst]]
+      verdict [expr {$side eq $wanted}] "macros: [$inst getName] ([$inst getOrient]) has its pins on its $side side, facing its pair ($wanted)"
+    }
+  }
+
+  # Signal pins: all on the south edge, on the pin layers
+  set misplaced {}
+  set count 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr count
+    lassign [port_place $port] edges layers
+    set other_layers {}
+    foreach layer $layers {
+      if {$layer ni $::env(PIN_LAYERS)} {
+        lappend other_layers $layer
+      }
+    }
+    if {$edges ne "S" || [llength $other_layers]} {
+      lappend misplaced "[$port getName] on edge $edges, layers $layers"
+    }
+  }
+  verdict [expr {[llength $misplaced] == 0}] "pins: [llength $misplaced] of $count signal pins off the south edge or off $::env(PIN_LAYERS)"
+  foreach text [lrange $misplaced 0 9] {
+    puts "  $text"
+  }
+}
+
+if {$level eq "top"} {
+  # Channels: the gaps between neighbouring slices of each row
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+  }
+  set widest 0.0
+  dict for {y insts} $rows {
+    set insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts]
+    foreach west [lrange $insts 0 end-1] east [lrange $insts 1 end] {
+      set widest [expr {max($widest, [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]])}]
+    }
+  }
+  verdict [expr {$widest <= $::env(CHANNEL_LIMIT)}] \
+    [format "channels: widest %.2f um between slices of %d rows, %s um allowed" $widest [dict size $rows] $::env(CHANNEL_LIMIT)]
+
+  # Ports: primitive, clock, resets and test west, AXI and replay east, APB north
+  set wrong {}
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$port getName]
+    if {[regexp {^(m_axi_|replay)} $name]} {
+      set wanted E
+    } elseif {[regexp {^(apb_|pclk$|presetn$)} $name]} {
+      set wanted N
+    } else {
+      set wanted W
+    }
+    set edges [lindex [port_place $port] 0]
+    if {$edges ne $wanted} {
+      lappend wrong "$name on $edges, $wanted wanted"
+    }
+  }
+  verdict [expr {[llength $wrong] == 0}] "ports: [llength $wrong] ports off their edge"
+  foreach text [lrange $wrong 0 9] {
+    puts "  $text"
+  }
+}
+
+# Scan chains: trace each chain from its scan input port through the SI pins
+# to its scan output port; every scan flop on one chain, none over the limit
+
+# Follow a net through buffers and inverters, which repair puts on ports and
+# hold paths, to the next scan flop of a chain or to a scan output port
+proc chain_step {net} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list $inst ""]
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list "" [$bterm getName]]
+      }
+    }
+  }
+  return {"" ""}
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+set chains 0
+set longest 0
+set broken {}
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} {
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set end ""
+  while {$net ne "NULL"} {
+    lassign [chain_step $net] next end
+    if {$next eq ""} {
+      break
+    }
+    if {[dict get $scan_flops [$next getName]]} {
+      lappend broken "chain $index loops at [$next getName]"
+      break
+    }
+    dict set scan_flops [$next getName] 1
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  if {$length == 0} {
+    continue
+  }
+  incr chains
+  set longest [expr {max($longest, $length)}]
+  if {$end ne "scan_out\[$index\]"} {
+    lappend broken "chain $index of $length flops ends at '$end'"
+  }
+  if {$length > $::env(SCAN_CHAIN_LIMIT)} {
+    lappend broken "chain $index has $length flops"
+  }
+}
+set off_chain 0
+dict for {name on} $scan_flops {
+  if {!$on} {
+    incr off_chain
+  }
+}
+verdict [expr {$chains == $::env(SCAN_CHAIN_COUNT)}] "scan: $chains chains stitched, $::env(SCAN_CHAIN_COUNT) wanted"
+verdict [expr {$longest <= $::env(SCAN_CHAIN_LIMIT) && [llength $broken] == 0}] \
+  "scan: longest chain $longest flops, at most $::env(SCAN_CHAIN_LIMIT), each from scan_in\[k\] to scan_out\[k\] inside the [$block getName]"
+foreach text [lrange $broken 0 9] {
+  puts "  $text"
+}
+verdict [expr {$off_chain == 0}] "scan: $off_chain of [dict size $scan_flops] scan flops on no chain"
+
+if {$failures} {
+  puts "Floorplan check: $failures failed"
+  exit 1
+}
+puts "Floorplan check: all passed"

@@ -316,3 +316,29 @@ early-slice: $(SLICE_WORK)/place/tbu_slice.def
 
 early-top: $(TOP_EARLY_INPUT)
 	signoff run $(SIGNOFF_TOP) --early $<
+
+# CI: early sign-off of both levels from what CI builds itself: the slice on its
+# globally placed DEF, the top on a synthesis in which the slice is a black box
+CI_TOP_WORK := build/ci/tbu
+CI_TOP_NETLIST := $(CI_TOP_WORK)/synth/tbu.v
+
+$(CI_TOP_NETLIST): DESIGN_NAME := tbu
+$(CI_TOP_NETLIST): VERILOG_FILES = $(TOP_RTL)
+$(CI_TOP_NETLIST): SDC_FILE := constraints/tbu_func.sdc
+$(CI_TOP_NETLIST): LIB_FILES := $(SLOW_CELL_LIBS)
+$(CI_TOP_NETLIST): LEF_FILES := $(CELL_LEFS)
+$(CI_TOP_NETLIST): DONT_USE_CELLS := $(SYNTH_DONT_USE)
+$(CI_TOP_NETLIST): SYNTH_BLACKBOXES := tbu_slice
+$(CI_TOP_NETLIST): SYNTH_REPORTS := $(CI_TOP_WORK)/synth
+$(CI_TOP_NETLIST): $(TOP_RTL) constraints/tbu_func.sdc $(SYNTH_SCRIPT)
+	$(run-synthesis)
+
+$(CI_SLICE_WORK)/place/tbu_slice.def: $(CI_SLICE_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(@D)
+	FINAL_ODB=$< FINAL_DEF=$@ FLOW_HOME=$(FLOW_HOME) \
+	$(call run-pnr-script,flow/common/write_final.tcl,$(@D)/def.log)
+
+.PHONY: ci-early
+ci-early: $(CI_SLICE_WORK)/place/tbu_slice.def $(CI_TOP_NETLIST)
+	signoff run $(SIGNOFF_SLICE) --early $(CI_SLICE_WORK)/place/tbu_slice.def --out build/ci/early.tbu_slice
+	signoff run $(SIGNOFF_TOP) --early $(CI_TOP_NETLIST) --out build/ci/early.tbu

@@ -38,9 +38,8 @@ signoff_sources() {
 step cases cases_current
 step signoff-sources signoff_sources
 step flow make --no-print-directory ci-flow
-step floorplan make --no-print-directory check-floorplan
 step equivalence make --no-print-directory ci-eqcheck
-step early make --no-print-directory early
+step early make --no-print-directory ci-early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

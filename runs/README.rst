@@ -1,0 +1,27 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS for setup and at FF for hold, in
+picoseconds. Flow figures use estimated parasitics up to the clock tree and extracted ones after
+routing; sign-off figures are the sign-off command's, from fresh extraction. The SRAMs have a
+typical-only timing view (derated by 10%), so every figure on an SRAM path is an estimate.
+
+===================== ========= ================ ======== ========= ====== ========== ===== ================
+run                   level     stage            WNS      TNS       hold   overflow   DRC   area (um2)
+===================== ========= ================ ======== ========= ====== ========== ===== ================
+first-layouts         tbu_slice placed           +37.2    0         -6.0   --         --    4,632 cells
+first-layouts         tbu_slice routed           +21.5    0         +10.6  0          0     5,137 cells
+first-layouts         tbu       placed           -37.1    -140      +1.1   --         --    5,310 cells
+first-layouts         tbu       clock tree       -171.5   -10,600   +2.6   --         --    5,625 cells
+second-layouts        tbu_slice placed           +25.6    0         -4.1   --         --    4,988 cells
+second-layouts        tbu_slice routed           +33.0    0         +11.0  0          0     5,505 cells
+second-layouts        tbu_slice sign-off         +42.2    0         +10.6  0          0     19,458 core
+second-layouts        tbu       placed           -87.4    -864      +1.7   --         --    5,371 cells
+second-layouts        tbu       clock tree       +27.5    0         +10.0  --         --    5,630 cells
+second-layouts        tbu       routed           +20.2    0         +6.7   0          0     5,806 cells
+second-layouts        tbu       sign-off         -1.6     -3.6      +11.4  0          0     214,896 die
+third-layouts         tbu       sign-off         +6.7     0         +6.6   0          0     214,896 die
+===================== ========= ================ ======== ========= ====== ========== ===== ================
+
+Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
+tracks. Placed hold is before hold repair. Records: ``first-layouts.rst``, ``second-layouts.rst`` (with the third top run).

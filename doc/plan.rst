@@ -550,7 +550,9 @@ Top. About 630 x 290 um, routed on M1 to M7. Two rows of four slices either side
 spine about 60 um high; the north row at R0, the south row mirrored (MX) so that every slice's
 pin edge faces the spine. Channels between slices are at most 12 um. Spine order, west to east:
 primitive pins, ``setup``, ``bcast`` trunk, ``apb_regs`` under the central channel, merge chains,
-AXI and replay pins on the east edge within the spine band.
+AXI and replay pins on the east edge within the spine band. The first stages of the reset
+synchronizers are placed beside their ports, because the bound on ``rst_n``, ``por_n`` and
+``presetn`` (one period) counts from the mean clock arrival of about 0.6 ns.
 
 Power grid. Slice: M1 followpins, M2 rails, M5 and M6 straps, supply pins on M6. Top: M7 straps
 over the die onto the slices' M6 and the spine's grid. The static IR-drop limit of 3% per rail is
@@ -560,6 +562,16 @@ Clock tree. From ``clk`` a balanced trunk runs along the spine to each column, w
 to each slice's clock pin (middle of its pin edge) and leaves to the spine registers, delayed to
 match the slices' insertion delay from their timing views.
 
+Measured outline
+~~~~~~~~~~~~~~~~
+
+The routed slice of run second-layouts (``runs/second-layouts.rst``) holds 5,505 um2 of
+standard cells (taps, fill and decap apart) and 4,517 um2 of SRAMs in a core of 19,458 um2,
+51.9% utilization, in a die of 161.3 x 124.7 um. The core is sized at the floorplan for 44% from
+the synthesized netlist, because scan, taps, the clock tree and repair add about 8 points. The
+top's die is 677.1 x 317.4 um with 8.1 um channels between slices. Both outlines are frozen
+with the RTL.
+
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
@@ -567,6 +579,12 @@ Every slice signal input has an input delay of 364 ps and every signal output an
 364 ps (40% of the period), against ``clk``. Slice outputs come straight from registers and
 inputs go into registers through at most a select, so 545 ps remain inside the slice and the top
 has 545 ps for a spine hop between a top register and a slice pin.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a04b9c3. A later change to it needs a reason from a report, a
+review or a failing test, written in its commit message.
 
 Size and slice count
 --------------------

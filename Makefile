@@ -39,3 +39,20 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# Layout pictures for runs/pictures, drawn from the placed and final DEFs
+PICTURE = DEF=$< PNG=$@ HEIGHT_PX=$(2) EXTRA_LEFS='$(1)' FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -exit scripts/layout_picture.tcl > $@.log 2>&1 && rm -f $@.log
+
+.PHONY: pictures
+pictures: runs/pictures/tbu_slice_placed.png runs/pictures/tbu_slice_routed.png \
+  runs/pictures/tbu_placed.png runs/pictures/tbu_routed.png
+
+runs/pictures/tbu_slice_placed.png: $(SLICE_WORK)/place/tbu_slice.def
+	$(call PICTURE,,480)
+runs/pictures/tbu_slice_routed.png: $(SLICE_FINAL)/tbu_slice.def
+	$(call PICTURE,,480)
+runs/pictures/tbu_placed.png: $(TOP_WORK)/place/tbu.def
+	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
+runs/pictures/tbu_routed.png: $(TOP_FINAL)/tbu.def
+	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)

@@ -95,3 +95,29 @@ scheme = "static"
 from = ["scan_in"]
 to = ["g_slice[*].u_slice.scan_in"]
 reason = "scan data, used only in shift mode, where the SDC times it; functional mode holds scan_en at 0"
+
+# Inputs and outputs that the function leaves unused or constant
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]"]
+reason = "every transfer is one 32-byte line, so addresses are 32-byte aligned"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_wstrb", "m_axi_wlast"]
+reason = "single-beat INCR transfers of 32 bytes with every byte written, as the interface specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arid[3]", "m_axi_awid[3]"]
+reason = "IDs carry the slice number in bits 2:0; bit 3 is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid[3]", "m_axi_rid[3]", "m_axi_rlast"]
+reason = "the unit issues IDs 0 to 7 and single-beat reads, so ID bit 3 is 0 and every beat is the last"
+
+[[allow]]
+what = "unread_input"
+names = ["prim_data[198]", "prim_data[199]", "prim_data[200]", "prim_data[201]", "prim_data[202]", "prim_data[203]", "prim_data[204]", "prim_data[205]", "prim_data[206]", "prim_data[207]", "prim_data[208]", "prim_data[209]", "prim_data[210]", "prim_data[211]", "prim_data[212]", "prim_data[213]", "prim_data[214]", "prim_data[215]", "prim_data[216]", "prim_data[217]", "prim_data[218]", "prim_data[219]", "prim_data[220]", "prim_data[221]", "prim_data[222]", "prim_data[223]", "prim_data[224]", "prim_data[225]", "prim_data[226]", "prim_data[227]", "prim_data[228]", "prim_data[229]", "prim_data[230]", "prim_data[231]", "prim_data[232]", "prim_data[233]", "prim_data[234]", "prim_data[235]", "prim_data[236]", "prim_data[237]", "prim_data[238]", "prim_data[239]", "prim_data[240]", "prim_data[241]", "prim_data[242]", "prim_data[243]", "prim_data[244]", "prim_data[245]", "prim_data[246]", "prim_data[247]", "prim_data[248]", "prim_data[249]", "prim_data[250]", "prim_data[251]", "prim_data[252]", "prim_data[253]", "prim_data[254]", "prim_data[255]"]
+reason = "reserved bits and the draw identifier of the primitive record, which binning does not use"

@@ -10,33 +10,33 @@ Replay and APB registers.
 Ports
 -----
 
-================== ===== ======= ===============================================================
-port               dir   width   meaning
-================== ===== ======= ===============================================================
-clk                in    1       core clock, 1.1 GHz
-rst_n              in    1       core reset, asynchronous, low active
-por_n              in    1       power-on reset of the core domain, asynchronous, low active
-pclk               in    1       APB clock, 100 MHz, asynchronous to ``clk``
-presetn            in    1       APB reset, asynchronous, low active
-scan_en            in    1       scan shift enable; 0 in functional mode
-test_mode          in    1       test mode: resets from the raw ports; 0 in functional mode
-scan_in            in    144     scan chain inputs (128 + 16 with 8 slices, 112 with 6)
-scan_out           out   144     scan chain outputs
-prim_valid         in    1       primitive record valid
-prim_ready         out   1       primitive record accepted when both are 1
-prim_data          in    256     primitive record
-m_axi_aw*          out           AXI4 write address (``awready`` in)
-m_axi_w*           out           AXI4 write data (``wready`` in)
-m_axi_b*           in            AXI4 write response (``bready`` out)
-m_axi_ar*          out           AXI4 read address (``arready`` in)
-m_axi_r*           in            AXI4 read data (``rready`` out)
-replay0_valid      out   1       replay record valid, even slices
-replay0_ready      in    1       replay record accepted when both are 1
-replay0_data       out   64      replay record
-replay1_*                        the same for odd slices
-apb_*              in/out        APB3 slave, ``pclk`` domain
-apb_irq            out   1       ``IRQ_STATUS[0] & IRQ_ENABLE[0]``, ``pclk`` domain
-================== ===== ======= ===============================================================
+================== ====== ======= ===============================================================
+port               dir    width   meaning
+================== ====== ======= ===============================================================
+clk                in     1       core clock, 1.1 GHz
+rst_n              in     1       core reset, asynchronous, low active
+por_n              in     1       power-on reset of the core domain, asynchronous, low active
+pclk               in     1       APB clock, 100 MHz, asynchronous to ``clk``
+presetn            in     1       APB reset, asynchronous, low active
+scan_en            in     1       scan shift enable; 0 in functional mode
+test_mode          in     1       test mode: resets from the raw ports; 0 in functional mode
+scan_in            in     144     scan chain inputs (128 + 16 with 8 slices, 112 with 6)
+scan_out           out    144     scan chain outputs
+prim_valid         in     1       primitive record valid
+prim_ready         out    1       primitive record accepted when both are 1
+prim_data          in     256     primitive record
+m_axi_aw*          out            AXI4 write address (``awready`` in)
+m_axi_w*           out            AXI4 write data (``wready`` in)
+m_axi_b*           in             AXI4 write response (``bready`` out)
+m_axi_ar*          out            AXI4 read address (``arready`` in)
+m_axi_r*           in             AXI4 read data (``rready`` out)
+replay0_valid      out    1       replay record valid, even slices
+replay0_ready      in     1       replay record accepted when both are 1
+replay0_data       out    64      replay record
+replay1_*                         the same for odd slices
+apb_*              in/out         APB3 slave, ``pclk`` domain
+apb_irq            out    1       ``IRQ_STATUS[0] & IRQ_ENABLE[0]``, ``pclk`` domain
+================== ====== ======= ===============================================================
 
 Every output is driven from a register. A valid/ready pair transfers on a rising edge of
 ``clk`` where both are 1. ``prim_ready`` and ``replay*_valid`` never depend on the same cycle's

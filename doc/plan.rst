@@ -94,15 +94,15 @@ The core counts as in reset, as seen from APB, from the reset request to the end
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-====== =============================== =====================================================
-reset  minimum low time                derivation
-====== =============================== =====================================================
-por_n  3 ``clk`` cycles                2 synchronizer stages and the request latch
-rst_n  3 ``clk`` cycles                2 synchronizer stages and the request latch; the latch
-                                       holds the request through the drain and the 64-cycle
-                                       internal reset
-presetn 3 ``pclk`` periods             2 synchronizer stages and one register
-====== =============================== =====================================================
+======= =============================== =====================================================
+reset   minimum low time                derivation
+======= =============================== =====================================================
+por_n   3 ``clk`` cycles                2 synchronizer stages and the request latch
+rst_n   3 ``clk`` cycles                2 synchronizer stages and the request latch; the latch
+                                        holds the request through the drain and the 64-cycle
+                                        internal reset
+presetn 3 ``pclk`` periods              2 synchronizer stages and one register
+======= =============================== =====================================================
 
 The 64-cycle internal reset (58 ns) spans more than three ``pclk`` periods, so the ``pclk``
 domain always sees a core reset, however short the ``rst_n`` pulse was.
@@ -297,15 +297,15 @@ With ``C = NUM_SLICES / 2`` slice columns, slice ``s`` owns the tiles with
 (2048 x 2048 pixels) with 8 slices and 48 x 64 with 6. The screen must not exceed that
 (``W <= 16 C``, ``H <= 64``).
 
-=========== ====== ========== ============================
-tile        slice  local ``l`` note
-=========== ====== ========== ============================
-(0, 0)      0      0          8 slices, ``C = 4``
+=========== ====== =========== ====================================
+tile        slice  local l     note
+=========== ====== =========== ====================================
+(0, 0)      0      0           8 slices, ``C = 4``
 (5, 0)      1      1
-(5, 3)      5      17         ``ty div 2 = 1``, ``tx div 4 = 1``
+(5, 3)      5      17          ``ty div 2 = 1``, ``tx div 4 = 1``
 (63, 63)    7      511
-(47, 63)    5      511        6 slices, ``C = 3``
-=========== ====== ========== ============================
+(47, 63)    5      511         6 slices, ``C = 3``
+=========== ====== =========== ====================================
 
 The global tile number used for memory addresses is ``tile_id = ty * 64 + tx`` in both builds.
 

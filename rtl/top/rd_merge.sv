@@ -6,6 +6,7 @@ module rd_merge #(
   input  logic                              reset,
   input  logic                              scan_en,
   input  logic                              core_stop,
+  input  logic                              axi_clear,
   input  logic [NUM_SLICES-1:0]             rd_valid,
   output logic [NUM_SLICES-1:0]             rd_ready,
   input  logic [NUM_SLICES-1:0][34:0]       rd_addr,
@@ -73,9 +74,10 @@ module rd_merge #(
     end
   end
 
+  // Open the gate for the power-on clear, since the enable register may hold any value then
   clk_gate u_clk_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable | axi_clear),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -105,8 +107,9 @@ module rd_merge #(
   assign skid_valid_next = skid_valid ? !load : chain_take & !load;
   assign arvalid_next = (arvalid & !arready) | load;
 
+  // Clear the valids at once on a power-on request
   always_ff @(posedge gated_clk) begin
-    if (reset) begin
+    if (reset | axi_clear) begin
       skid_valid <= 1'b0;
       arvalid <= 1'b0;
     end else begin

@@ -9,6 +9,7 @@ module rst_ctl #(
   input  logic                  axi_idle,
   input  logic [NUM_SLICES-1:0] slice_reset_done,
   output logic                  core_stop,
+  output logic                  axi_clear,
   output logic                  top_reset,
   output logic [NUM_SLICES-1:0] slice_reset
 );
@@ -47,6 +48,9 @@ module rst_ctl #(
 
   assign rst_request = test_mode ? !rst_n : !rst_sync_n;
   assign por_request = test_mode ? !por_n : !por_sync_n;
+
+  // Clear the AXI valids at the edge that latches the power-on request, before the L2 leaves reset
+  assign axi_clear = por_request;
 
   // Step the sequence; the state holds the request until the end
   always_comb begin

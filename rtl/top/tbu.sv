@@ -75,6 +75,7 @@ module tbu #(
 
   // Reset and stop
   logic                             core_stop;
+  logic                             axi_clear;
   logic                             top_reset;
   logic [NUM_SLICES-1:0]            slice_reset;
   logic [NUM_SLICES-1:0]            slice_reset_done;
@@ -159,6 +160,7 @@ module tbu #(
     .axi_idle         (write_idle & read_idle),
     .slice_reset_done (slice_reset_done),
     .core_stop        (core_stop),
+    .axi_clear        (axi_clear),
     .top_reset        (top_reset),
     .slice_reset      (slice_reset)
   );
@@ -277,6 +279,7 @@ module tbu #(
     .reset     (top_reset),
     .scan_en   (scan_en),
     .core_stop (core_stop),
+    .axi_clear (axi_clear),
     .wr_valid  (slice_wr_valid),
     .wr_ready  (slice_wr_ready),
     .wr_addr   (slice_wr_addr),
@@ -306,6 +309,7 @@ module tbu #(
     .reset     (top_reset),
     .scan_en   (scan_en),
     .core_stop (core_stop),
+    .axi_clear (axi_clear),
     .rd_valid  (slice_rd_valid),
     .rd_ready  (slice_rd_ready),
     .rd_addr   (slice_rd_addr),

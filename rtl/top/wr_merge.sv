@@ -6,6 +6,7 @@ module wr_merge #(
   input  logic                              reset,
   input  logic                              scan_en,
   input  logic                              core_stop,
+  input  logic                              axi_clear,
   input  logic [NUM_SLICES-1:0]             wr_valid,
   output logic [NUM_SLICES-1:0]             wr_ready,
   input  logic [NUM_SLICES-1:0][34:0]       wr_addr,
@@ -67,9 +68,10 @@ module wr_merge #(
     end
   end
 
+  // Open the gate for the power-on clear, since the enable register may hold any value then
   clk_gate u_clk_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable | axi_clear),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -104,8 +106,9 @@ module wr_merge #(
   assign awvalid_next = (awvalid & !awready) | load;
   assign wvalid_next = (wvalid & !wready) | load;
 
+  // Clear the valids at once on a power-on request
   always_ff @(posedge gated_clk) begin
-    if (reset) begin
+    if (reset | axi_clear) begin
       skid_valid <= 1'b0;
       awvalid <= 1'b0;
       wvalid <= 1'b0;

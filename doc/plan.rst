@@ -85,7 +85,9 @@ catches gives a whole reset.
    slice has reported.
 
 ``por_n`` low skips the drain: the AXI VALIDs, the outstanding counts and the drain state are
-cleared unconditionally, and the sequence continues at step 2. It is meant for power-on, when
+cleared unconditionally, and the sequence continues at step 2. The synchronized request clears
+AWVALID, WVALID and ARVALID at the edge that latches it, and opens the merges' clock gates for
+that edge, so no VALID of the power-up state reaches an L2 that leaves reset with ``por_n``. It is meant for power-on, when
 the L2 is also in reset and the registers hold random values. ``rst_n`` alone must not be used
 at power-on, because a random outstanding count would never drain.
 
@@ -583,8 +585,11 @@ has 545 ps for a spine hop between a top register and a slice pin.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a04b9c3. A later change to it needs a reason from a report, a
-review or a failing test, written in its commit message.
+The RTL was frozen at commit a04b9c3. A later change to it needs a reason from a report, a
+review or a failing test, written in its commit message. The changes since then:
+
+* the power-on clear of the AXI valids, after a failing gate-level run (commit message of the
+  change gives the run).
 
 Size and slice count
 --------------------

@@ -4,6 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 
 include flow/flow.mk
+include measure.mk
 
 .PHONY: help cases bench bench-4state check-design ci early signoff-slice signoff-top signoff clean
 
@@ -17,6 +18,7 @@ help:
 	@echo "make check-floorplan                placed layout against the floorplan and scan targets"
 	@echo "make final-slice final-top          final DEF, GDS and the slice's views"
 	@echo "make synth-slice place-slice synth-top place-top   implementation stages"
+	@echo "make measure        the project's own measurements (measure.mk)"
 	@echo "make signoff        every level from a clean checkout to sign-off"
 
 # Reference model and bench
@@ -56,3 +58,11 @@ runs/pictures/tbu_placed.png: $(TOP_WORK)/place/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
 runs/pictures/tbu_routed.png: $(TOP_FINAL)/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
+
+# Every level from the sources to sign-off, then the project's own measurements
+signoff:
+	$(MAKE) synth-slice floorplan-slice place-slice cts-slice route-slice final-slice
+	signoff run signoff/tbu_slice.toml
+	$(MAKE) synth-top floorplan-top place-top cts-top route-top final-top
+	signoff run signoff/tbu.toml
+	$(MAKE) measure

@@ -1,0 +1,79 @@
+# Project measurements beside the sign-off command: the targets of the
+# specification that it does not measure, and the scan, four-state and flat
+# timing checks. Each prints 'MEASURE name value limit PASS|FAIL' and writes
+# its report under build/measure. Include after flow/flow.mk.
+
+MEASURE_DIR := build/measure
+
+# Inputs: the final DEFs of the flow, and the whole sign-off runs of both
+# levels, which hold layout/final.v and parasitics/CORNER.spef
+MEASURE_SLICE_DEF ?= build/tbu_slice/final/tbu_slice.def
+MEASURE_TOP_DEF ?= build/tbu/final/tbu.def
+MEASURE_SLICE_RUN ?= build/signoff/tbu_slice
+MEASURE_TOP_RUN ?= build/signoff/tbu
+
+# Limits: the specification's, or tighter ones to see a check fail
+MEASURE_VT_LIMIT ?= 28
+MEASURE_IDLE_LIMIT ?= 15
+MEASURE_CHAIN_LIMIT ?= 500
+MEASURE_SLACK_LIMIT ?= 0
+MEASURE_XPROP_CYCLES ?= 1000
+
+# Another slice netlist for the scan check (default: the final DEF's), and
+# RTL files that stand in for those of the same name in the four-state run
+MEASURE_SCAN_NETLIST ?=
+MEASURE_XPROP_REPLACE ?=
+
+MEASURE_LEFS = $(CELL_LEFS) $(SRAM_LEFS)
+MEASURE_CELL_MODELS := $(MEASURE_DIR)/cells/cells.v
+MEASURE_BENCH := tb/tb_pkg.sv tb/tb_clock.sv tb/tb_apb_master.sv tb/tb_prim_source.sv tb/tb_axi_memory.sv \
+  tb/tb_axi_checker.sv tb/tb_write_scoreboard.sv tb/tb_replay_sink.sv tb/tb_replay_scoreboard.sv \
+  tb/tb_latency_monitor.sv tb/tb_watchdog.sv tb/tbu_tb.sv
+
+.PHONY: measure measure-vt measure-idle measure-scan measure-xprop measure-flat
+
+measure: measure-vt measure-scan measure-xprop measure-idle measure-flat
+
+# Simulation models of the cells, from the Liberty functions of every threshold
+$(MEASURE_CELL_MODELS): $(TYPICAL_CELL_LIBS)
+	@echo "writing the cell models from the typical Liberty files to $@"
+	@mkdir -p $(@D)
+	@TMPDIR=/tmp yosys -q -p '$(foreach lib,$(TYPICAL_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp' \
+	  > $(@D)/yosys.log 2>&1 || { tail -20 $(@D)/yosys.log; exit 1; }
+	@mv $@.tmp $@
+
+# SLVT share of the logic cells at each level, at most 28%
+measure-vt:
+	@mkdir -p $(MEASURE_DIR)
+	@tclsh scripts/measure_vt.tcl $(MEASURE_VT_LIMIT) $(MEASURE_DIR)/vt.rpt \
+	  '$(MEASURE_LEFS) build/tbu_slice/views/tbu_slice.lef' \
+	  slice $(MEASURE_SLICE_DEF) 8 top $(MEASURE_TOP_DEF) 1
+
+# Scan shift through every chain of the final slice netlist, at most 500
+# flops a chain
+MEASURE_SCAN_WORK := $(MEASURE_DIR)/scan
+
+measure-scan: $(MEASURE_CELL_MODELS)
+	@mkdir -p $(MEASURE_SCAN_WORK)
+	@if [ -z "$(MEASURE_SCAN_NETLIST)" ]; then \
+	  echo "writing the slice netlist from $(MEASURE_SLICE_DEF)"; \
+	  LEF_FILES='$(MEASURE_LEFS)' DEF=$(MEASURE_SLICE_DEF) NETLIST=$(MEASURE_SCAN_WORK)/tbu_slice.v \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/def_netlist.tcl > $(MEASURE_SCAN_WORK)/netlist.log 2>&1 \
+	  || { tail -20 $(MEASURE_SCAN_WORK)/netlist.log; echo "MEASURE scan none $(MEASURE_CHAIN_LIMIT) FAIL"; exit 1; }; \
+	fi
+	@LEF_FILES='$(MEASURE_LEFS)' scripts/measure_scan.sh $(or $(MEASURE_SCAN_NETLIST),$(MEASURE_SCAN_WORK)/tbu_slice.v) \
+	  $(MEASURE_CELL_MODELS) $(MEASURE_CHAIN_LIMIT) $(MEASURE_SCAN_WORK)
+
+# Control outputs known after the shortest resets, in four states
+measure-xprop:
+	@tools/measure_xprop.sh $(MEASURE_DIR)/xprop $(MEASURE_XPROP_CYCLES) $(MEASURE_XPROP_REPLACE)
+
+# Idle power over full-load power of the slice's standard cells, at most 15%
+measure-idle: $(MEASURE_CELL_MODELS)
+	@TYPICAL_LIBS='$(TYPICAL_CELL_LIBS)' SRAM_LIBS='$(SRAM_LIBS)' BENCH='$(MEASURE_BENCH)' \
+	  scripts/measure_idle.sh $(MEASURE_SLICE_RUN) $(MEASURE_CELL_MODELS) $(MEASURE_IDLE_LIMIT) $(MEASURE_DIR)/idle
+
+# Flat timing of the top with its eight slices, in both modes
+measure-flat:
+	@SLOW_LIBS='$(SLOW_CELL_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS)' SRAM_LIBS='$(SRAM_LIBS)' \
+	  scripts/measure_flat.sh $(MEASURE_TOP_RUN) $(MEASURE_SLICE_RUN) $(MEASURE_SLACK_LIMIT) $(MEASURE_DIR)/flat

@@ -1,0 +1,97 @@
+# Flat timing of the top with its slices
+set mode $::env(MODE)
+set margin $::env(SLACK_LIMIT)
+set report_file $::env(REPORT)
+
+# Read the cells at both corners; the SRAMs have one view for both
+define_corners SS FF
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner SS $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner FF $lib
+}
+foreach lib $::env(SRAM_LIBS) {
+  read_liberty -corner SS $lib
+  read_liberty -corner FF $lib
+}
+
+# Link the top's netlist with the slice's netlist in each slice instance
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design tbu
+set slices [get_cells -filter "ref_name == tbu_slice" *]
+puts "[llength $slices] slice instances: [join [lmap slice $slices {get_full_name $slice}] {, }]"
+
+# Annotate the top's wires, then each slice's
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(TOP_SPEF_$corner)
+  foreach slice $slices {
+    read_spef -corner $corner -path [get_full_name $slice] $::env(SLICE_SPEF_$corner)
+  }
+}
+
+# Read the mode's constraints with the clock tree built, so that port
+# delays count from the propagated clock arrival
+set clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Pins of every slice boundary
+set boundary {}
+foreach slice $slices {
+  lappend boundary {*}[get_pins -of_objects $slice]
+}
+
+set out [open $report_file w]
+puts $out "Flat timing, mode $mode: $::env(TOP_NETLIST) with $::env(SLICE_NETLIST) in [llength $slices] slices"
+puts $out "parasitics: $::env(TOP_SPEF_SS) and $::env(SLICE_SPEF_SS) (SS), $::env(TOP_SPEF_FF) and $::env(SLICE_SPEF_FF) (FF)"
+close $out
+
+# Judge setup at SS and hold at SS and FF, over all paths and over the
+# paths through a slice boundary
+set failed 0
+set worst_all ""
+foreach {check delay corner} {setup max SS hold min SS hold min FF} {
+  # Read each search's paths before the next search, which deletes them
+  set slack none
+  set worst_path ""
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] {
+    set path_slack [get_property $path slack]
+    if {$slack eq "none" || $path_slack < $slack} {
+      set slack $path_slack
+      set worst_path "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+    }
+  }
+  set crossing {}
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -through $boundary \
+                  -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    lappend crossing [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  set verdict [expr {$slack ne "none" && $slack >= $margin ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    set failed 1
+  }
+  if {$slack ne "none" && ($worst_all eq "" || $slack < $worst_all)} {
+    set worst_all $slack
+  }
+  set line [format "%s %s %s: worst slack %s ps over all paths, %s\n    worst path %s\n    worst paths through a slice boundary:" \
+    $mode $check $corner $slack $verdict $worst_path]
+  puts $line
+  set out [open $report_file a]
+  puts $out $line
+  foreach path $crossing {
+    set text [format "  %8.1f ps  %s -> %s" {*}$path]
+    puts $text
+    puts $out $text
+  }
+  close $out
+  if {[llength $crossing] > 0} {
+    report_checks -path_delay $delay -scenes $corner -through $boundary -format full_clock_expanded \
+      -fields {slew capacitance fanout} -digits 1 >> $report_file
+  }
+}
+
+puts [format "MEASURE flat_%s %s %s %s" $mode $worst_all $margin [expr {$failed ? "FAIL" : "PASS"}]]
+exit $failed

@@ -21,7 +21,10 @@ second-layouts        tbu       clock tree       +27.5    0         +10.0  --   
 second-layouts        tbu       routed           +20.2    0         +6.7   0          0     5,806 cells
 second-layouts        tbu       sign-off         -1.6     -3.6      +11.4  0          0     214,896 die
 third-layouts         tbu       sign-off         +6.7     0         +6.6   0          0     214,896 die
+power-on-fix          tbu       placed           -145.8   -658      +1.3   --         --    5,315 cells
+power-on-fix          tbu       routed           +20.4    0         +11.4  0          0     5,634 cells
 ===================== ========= ================ ======== ========= ====== ========== ===== ================
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
-tracks. Placed hold is before hold repair. Records: ``first-layouts.rst``, ``second-layouts.rst`` (with the third top run).
+tracks. Placed hold is before hold repair. Records: ``first-layouts.rst``, ``second-layouts.rst`` (with the third top run),
+``third-layouts.rst`` (the top rebuilt after the power-on fix, row power-on-fix).

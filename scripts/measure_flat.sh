@@ -47,7 +47,7 @@ for mode in func shift; do
     failed=1
     continue
   fi
-  grep -E '^[0-9]+ slice instances|^(func|shift) |^  ' "$work/$mode.log" | tee -a "$report"
+  grep -E '^[0-9]+ (slice instances|registers)|^(func|shift) |^  ' "$work/$mode.log" | tee -a "$report"
   [ $status -ne 0 ] && failed=1
   slack=$(echo "$summary" | awk '{print $3}')
   if [ -z "$worst" ] || awk -v a="$slack" -v b="$worst" 'BEGIN {exit !(a < b)}'; then

@@ -48,21 +48,34 @@ puts $out "Flat timing, mode $mode: $::env(TOP_NETLIST) with $::env(SLICE_NETLIS
 puts $out "parasitics: $::env(TOP_SPEF_SS) and $::env(SLICE_SPEF_SS) (SS), $::env(TOP_SPEF_FF) and $::env(SLICE_SPEF_FF) (FF)"
 close $out
 
-# Judge setup at SS and hold at SS and FF, over all paths and over the
-# paths through a slice boundary
-set failed 0
-set worst_all ""
-foreach {check delay corner} {setup max SS hold min SS hold min FF} {
-  # Read each search's paths before the next search, which deletes them
+# Registers and SRAMs of both levels. Port paths are left to each level's
+# own run: the SDC times ports from the mean clock arrival at the registers,
+# which a flat reading takes over the slices' registers too.
+set sequential [concat [all_registers] [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]]
+puts "[llength $sequential] registers and SRAMs"
+
+# Read a search's worst slack and path, before the next search deletes them
+proc worst {paths} {
   set slack none
-  set worst_path ""
-  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] {
+  set text ""
+  foreach path $paths {
     set path_slack [get_property $path slack]
     if {$slack eq "none" || $path_slack < $slack} {
       set slack $path_slack
-      set worst_path "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+      set text "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
     }
   }
+  return [list $slack $text]
+}
+
+# Judge setup at SS and hold at SS and FF between registers, and list the
+# worst paths through a slice boundary
+set failed 0
+set worst_all ""
+foreach {check delay corner} {setup max SS hold min SS hold min FF} {
+  lassign [worst [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]] port_slack port_path
+  lassign [worst [find_timing_paths -path_delay $delay -scenes $corner -from $sequential -to $sequential \
+                    -group_path_count 1]] slack worst_path
   set crossing {}
   foreach path [find_timing_paths -path_delay $delay -scenes $corner -through $boundary \
                   -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
@@ -76,8 +89,8 @@ foreach {check delay corner} {setup max SS hold min SS hold min FF} {
   if {$slack ne "none" && ($worst_all eq "" || $slack < $worst_all)} {
     set worst_all $slack
   }
-  set line [format "%s %s %s: worst slack %s ps over all paths, %s\n    worst path %s\n    worst paths through a slice boundary:" \
-    $mode $check $corner $slack $verdict $worst_path]
+  set line [format "%s %s %s: worst slack %s ps between registers, %s\n    worst path %s\n    with ports: %s ps, %s\n    worst paths through a slice boundary:" \
+    $mode $check $corner $slack $verdict $worst_path $port_slack $port_path]
   puts $line
   set out [open $report_file a]
   puts $out $line

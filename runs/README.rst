@@ -23,6 +23,7 @@ second-layouts        tbu       sign-off         -1.6     -3.6      +11.4  0    
 third-layouts         tbu       sign-off         +6.7     0         +6.6   0          0     214,896 die
 power-on-fix          tbu       placed           -145.8   -658      +1.3   --         --    5,315 cells
 power-on-fix          tbu       routed           +20.4    0         +11.4  0          0     5,634 cells
+power-on-fix          tbu       sign-off         +16.0    0         +12.0  0          0     214,896 die
 ===================== ========= ================ ======== ========= ====== ========== ===== ================
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free

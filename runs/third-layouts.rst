@@ -27,7 +27,8 @@ routed       +20.4     0         +11.4   global route: edges over the adjusted
 ============ ========= ========= ======= ==========================================
 
 The whole sign-off run of the top (``signoff run signoff/tbu.toml --record``) then passed every
-check but one::
+check but one, with setup +16.0 ps at SS, hold +12.0 ps at FF, 0.66% drop, clock slew 28.7 ps,
+DRC and LVS clean and the ``levels`` check passed on the slice's SIGNOFF PASS::
 
    PASS  gatesim     24 of 24 items passed
    PASS  structure   7 of 7 items passed

@@ -38,3 +38,6 @@ DRC and LVS clean and the ``levels`` check passed on the slice's SIGNOFF PASS::
 The four pins are the loads of an INVx1 on the buffered ``test_mode`` (``_30435_``), which drives
 long wires from the reset control to the APB registers. The fix, buffering the whole
 ``test_mode`` cone, is open and listed in ``signoff/pending``.
+
+The picture ``pictures/tbu_routed.png`` shows this routed top; the slice pictures show the slice
+of run second-layouts, which this run did not change.

@@ -5,6 +5,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 include measure.mk
+include eco/eco.mk
 
 .PHONY: help cases bench bench-4state check-design ci early signoff-slice signoff-top signoff clean
 

@@ -15,7 +15,7 @@ help:
 	@echo "make bench-4state   run every bench test in the four-state simulator"
 	@echo "make check-design   sign-off checks lock, design and bench at both levels"
 	@echo "make ci             the CI suite (README: Tests)"
-	@echo "make ci-flow ci-eqcheck ci-early   the CI suite's flow, equivalence and early steps"
+	@echo "make ci-flow ci-equivalence ci-early   the CI suite's flow, equivalence and early steps"
 	@echo "make check-floorplan                placed layout against the floorplan and scan targets"
 	@echo "make final-slice final-top          final DEF, GDS and the slice's views"
 	@echo "make synth-slice place-slice synth-top place-top   implementation stages"

@@ -280,16 +280,16 @@ ci-flow:
 # CI: prove the netlist after that global placement (scan swapped in and
 # stitched) equal to the RTL, with scan_en held at 0 and the scan outputs,
 # which the RTL ties low, taken off both
-CI_EQCHECK_WORK := build/ci/eqcheck
+CI_EQUIV_WORK := build/ci/equivalence
 
 $(CI_SLICE_RESULTS)/3_3_place_gp.odb:
 	$(MAKE) --no-print-directory ci-flow
 
-.PHONY: ci-eqcheck
-ci-eqcheck: $(CI_SLICE_RESULTS)/3_3_place_gp.odb
-	EQCHECK_ODB=$< EQCHECK_REMOVE_PORTS='scan_out*' EQCHECK_NETLIST=$(CI_SLICE_WORK)/eqcheck_net.v \
-	$(call run-pnr-script,flow/common/write_eqcheck_netlist.tcl,$(CI_SLICE_WORK)/eqcheck_net.log)
-	$(call run-eqcheck,$(CI_EQCHECK_WORK),tbu_slice,$(SLICE_RTL),$(CI_SLICE_WORK)/eqcheck_net.v,$(SLOW_CELL_LIBS) $(SRAM_LIBS),$(CI_SLICE_WORK)/synth/stages,scan_out,scan_en: 0,clk)
+.PHONY: ci-equivalence
+ci-equivalence: $(CI_SLICE_RESULTS)/3_3_place_gp.odb
+	EQUIV_ODB=$< EQUIV_REMOVE_PORTS='scan_out*' EQUIV_NETLIST=$(CI_SLICE_WORK)/equiv_net.v \
+	$(call run-pnr-script,flow/common/write_equiv_netlist.tcl,$(CI_SLICE_WORK)/equiv_net.log)
+	$(call run-equivalence,$(CI_EQUIV_WORK),tbu_slice,$(SLICE_RTL),$(CI_SLICE_WORK)/equiv_net.v,$(SLOW_CELL_LIBS) $(SRAM_LIBS),$(CI_SLICE_WORK)/synth/stages,scan_out,scan_en: 0,clk)
 
 # Early sign-off: constraints and taps of the placed slice, and of the top on
 # its placed DEF once placed, else on its synthesized netlist

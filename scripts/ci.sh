@@ -38,7 +38,7 @@ signoff_sources() {
 step cases cases_current
 step signoff-sources signoff_sources
 step flow make --no-print-directory ci-flow
-step equivalence make --no-print-directory ci-eqcheck
+step equivalence make --no-print-directory ci-equivalence
 step early make --no-print-directory ci-early
 
 echo "$passed passed, $failed failed"

@@ -59,14 +59,14 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 endef
 
 # Prove a netlist equal to its RTL:
-# $(call run-eqcheck,FOLDER,TOP,RTL,NETLIST,LIBS,STAGES,REMOVED_PORTS,CONSTANTS,CLOCKS)
+# $(call run-equivalence,FOLDER,TOP,RTL,NETLIST,LIBS,STAGES,REMOVED_PORTS,CONSTANTS,CLOCKS)
 # The reference is written from the RTL without the removed output ports (the
 # netlist must lack them too), and the stages of the netlist's own synthesis
 # guide the proof. eqcheck refuses paths through links and inputs in its
 # working folder, so it runs in the real path of FOLDER with the inputs in
 # FOLDER/in. An x in the RTL (findings x, undriven, full_case, parallel_case)
 # lets the netlist take any value there. Only exit code 0 is a proof.
-define run-eqcheck
+define run-equivalence
 rm -rf $(1)
 mkdir -p $(1)/in
 $(SYNTH_EXE) ref --top $(2) $(addprefix --lib ,$(5)) $(addprefix --remove-port ,$(7)) \

@@ -3,16 +3,16 @@
 # The RTL ties the scan outputs low and the flow stitches the chains onto them,
 # so the check compares the block without them: take the scan output ports
 # off this copy of the design, then write it without physical-only cells
-read_db $::env(EQCHECK_ODB)
+read_db $::env(EQUIV_ODB)
 set block [ord::get_db_block]
 set removed 0
 foreach port [$block getBTerms] {
-  if {[string match $::env(EQCHECK_REMOVE_PORTS) [$port getName]]} {
+  if {[string match $::env(EQUIV_REMOVE_PORTS) [$port getName]]} {
     odb::dbBTerm_destroy $port
     incr removed
   }
 }
-puts "Equivalence netlist: $removed ports matching $::env(EQCHECK_REMOVE_PORTS) removed"
+puts "Equivalence netlist: $removed ports matching $::env(EQUIV_REMOVE_PORTS) removed"
 
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -22,4 +22,4 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $::env(EQCHECK_NETLIST)
+write_verilog -remove_cells $physical $::env(EQUIV_NETLIST)

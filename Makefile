@@ -6,6 +6,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include measure.mk
 include eco/eco.mk
+include flow/handoff.mk
 include flow/stepping_b.mk
 
 .PHONY: help cases bench bench-4state check-design ci early signoff-slice signoff-top signoff clean
@@ -21,6 +22,7 @@ help:
 	@echo "make final-slice final-top          final DEF, GDS and the slice's views"
 	@echo "make synth-slice place-slice synth-top place-top   implementation stages"
 	@echo "make measure        the project's own measurements (measure.mk)"
+	@echo "make handoff        GDS, LEF, Liberty, netlists, SPEF and SDC of both revisions (handoff-base, handoff-b)"
 	@echo "make reserves-b synth-slice-b      stepping B: reserves of the base slice, synthesis (flow/stepping_b.mk)"
 	@echo "make signoff        every level from a clean checkout to sign-off"
 

@@ -75,5 +75,5 @@ measure-idle: $(MEASURE_CELL_MODELS)
 
 # Flat timing of the top with its eight slices, in both modes
 measure-flat:
-	@SLOW_LIBS='$(SLOW_CELL_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS)' SRAM_LIBS='$(SRAM_LIBS)' \
+	@SLOW_LIBS='$(SLOW_CELL_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS)' SRAM_LIBS='$(SRAM_LIBS)' PNR_EXE=$(PNR_EXE) \
 	  scripts/measure_flat.sh $(MEASURE_TOP_RUN) $(MEASURE_SLICE_RUN) $(MEASURE_SLACK_LIMIT) $(MEASURE_DIR)/flat

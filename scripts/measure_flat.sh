@@ -4,7 +4,8 @@
 # Usage: scripts/measure_flat.sh TOP_RUN SLICE_RUN SLACK_LIMIT WORK
 # TOP_RUN and SLICE_RUN are the folders of whole sign-off runs, which hold
 # layout/final.v and parasitics/SS.spef and FF.spef. Libraries come from the
-# environment: SLOW_LIBS, FAST_LIBS, SRAM_LIBS.
+# environment: SLOW_LIBS, FAST_LIBS, SRAM_LIBS, and the place and route tool
+# PNR_EXE, whose read_spef -path adds each slice's parasitics to the top's.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,7 +39,7 @@ for mode in func shift; do
   TOP_NETLIST=$top_run/layout/final.v SLICE_NETLIST=$slice_run/layout/final.v \
   TOP_SPEF_SS=$top_run/parasitics/SS.spef TOP_SPEF_FF=$top_run/parasitics/FF.spef \
   SLICE_SPEF_SS=$slice_run/parasitics/SS.spef SLICE_SPEF_FF=$slice_run/parasitics/FF.spef \
-    sta -no_init -no_splash -threads 4 -exit scripts/measure_flat.tcl > "$work/$mode.log" 2>&1
+    $PNR_EXE -no_init -threads 4 -exit scripts/measure_flat.tcl > "$work/$mode.log" 2>&1
   status=$?
   summary=$(grep '^MEASURE flat_' "$work/$mode.log")
   if [ $status -ne 0 ] && [ -z "$summary" ]; then
@@ -47,7 +48,7 @@ for mode in func shift; do
     failed=1
     continue
   fi
-  grep -E '^[0-9]+ (slice instances|registers)|^(func|shift) |^  ' "$work/$mode.log" | tee -a "$report"
+  grep -E '^[0-9]+ (slice instances|registers|of [0-9]+ drivers)|too many|^(func|shift) |^  ' "$work/$mode.log" | tee -a "$report"
   [ $status -ne 0 ] && failed=1
   slack=$(echo "$summary" | awk '{print $3}')
   if [ -z "$worst" ] || awk -v a="$slack" -v b="$worst" 'BEGIN {exit !(a < b)}'; then

@@ -31,6 +31,25 @@ foreach corner {SS FF} {
   }
 }
 
+# Every driver must carry its parasitics: count those that carry none, and
+# fail where more than one in a hundred of them do (unconnected outputs and constant nets have no
+# wires); one parasitics set a corner that each read replaced would leave
+# all but the last instance bare
+set drivers_text ""
+with_output_to_variable drivers_text { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $drivers_text -> unannotated]} {
+  puts "the parasitic annotation report could not be read"
+  puts "MEASURE flat_$mode none $margin FAIL"
+  exit 1
+}
+set all_drivers [llength [get_pins -hierarchical -filter "direction == output"]]
+puts "$unannotated of $all_drivers drivers carry no parasitics"
+if {$unannotated > $all_drivers / 100} {
+  puts "too many drivers carry no parasitics: the timing would be that of bare wires"
+  puts "MEASURE flat_$mode none $margin FAIL"
+  exit 1
+}
+
 # Read the mode's constraints with the clock tree built, so that port
 # delays count from the propagated clock arrival
 set clock_tree_built 1
@@ -73,11 +92,11 @@ proc worst {paths} {
 set failed 0
 set worst_all ""
 foreach {check delay corner} {setup max SS hold min SS hold min FF} {
-  lassign [worst [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]] port_slack port_path
-  lassign [worst [find_timing_paths -path_delay $delay -scenes $corner -from $sequential -to $sequential \
+  lassign [worst [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]] port_slack port_path
+  lassign [worst [find_timing_paths -path_delay $delay -corner $corner -from $sequential -to $sequential \
                     -group_path_count 1]] slack worst_path
   set crossing {}
-  foreach path [find_timing_paths -path_delay $delay -scenes $corner -through $boundary \
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -through $boundary \
                   -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
     lappend crossing [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
       [get_full_name [get_property $path endpoint]]]
@@ -101,7 +120,7 @@ foreach {check delay corner} {setup max SS hold min SS hold min FF} {
   }
   close $out
   if {[llength $crossing] > 0} {
-    report_checks -path_delay $delay -scenes $corner -through $boundary -format full_clock_expanded \
+    report_checks -path_delay $delay -corner $corner -through $boundary -format full_clock_expanded \
       -fields {slew capacitance fanout} -digits 1 >> $report_file
   }
 }

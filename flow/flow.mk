@@ -110,9 +110,12 @@ views-slice: $(SLICE_VIEWS)/tbu_slice.lef $(SLICE_VIEWS)/tbu_slice_slow.lib $(SL
 $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb:
 	$(call run-flow,$(SLICE_CONFIG),$(SLICE_WORK),$@)
 
-$(SLICE_VIEWS)/views.sdc: constraints/tbu_slice_func.sdc
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+# The views' constraints follow the content of the functional SDC, not its
+# date, so that a new checkout does not write the views again
+$(SLICE_VIEWS)/views.sdc: FORCE
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' constraints/tbu_slice_func.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE_VIEWS)/tbu_slice.lef $(SLICE_VIEWS)/tbu_slice_slow.lib: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(SLICE_VIEWS)/views.sdc flow/common/write_views.tcl
 	VIEW_LIB_FILES='$(SLOW_CELL_LIBS) $(SRAM_LIBS)' VIEW_NAME=tbu_slice_slow \
@@ -214,8 +217,9 @@ $(TOP_FINAL)/tbu.gds: $(TOP_FINAL)/tbu.def $(SLICE_FINAL)/tbu_slice.gds
 	! grep -E '^\[ERROR\]' $(TOP_FINAL)/gds.log
 	cp $(TOP_RESULTS)/6_final.gds $@
 
+# The placed top is reported against the constraints that placement had
 report-place-top:
-	$(call report-stage,$(TOP_RESULTS),3_place,constraints/tbu_func.sdc,0,$(TOP_WORK)/place_report.txt,$(SLICE_VIEWS)/tbu_slice_slow.lib,$(SLICE_VIEWS)/tbu_slice_fast.lib)
+	$(call report-stage,$(TOP_RESULTS),3_place,$(TOP_RESULTS)/3_place.sdc,0,$(TOP_WORK)/place_report.txt,$(SLICE_VIEWS)/tbu_slice_slow.lib,$(SLICE_VIEWS)/tbu_slice_fast.lib)
 
 # Floorplan and scan check of a placed level (scripts/check_floorplan.tcl).
 # The slice's utilization counts cells, taps and macros over the core, with a

@@ -31,21 +31,9 @@ if {[info exists ::env(STATIC_PORTS)]} {
   }
   repair_design
 
-  # Keep the buffers of these nets: once the ports are held again, no repair
-  # sees what they are for
+  # Hold the ports again; their nets are repaired once more on the global
+  # routes (static_nets.tcl)
   foreach port $::env(STATIC_PORTS) {
-    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-    while {[llength $nets]} {
-      set nets [lassign $nets net]
-      set_dont_touch [list [$net getName]]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-          set_dont_touch [list [$inst getName]]
-          lappend nets [[$inst findITerm Y] getNet]
-        }
-      }
-    }
     set_case_analysis 0 [get_ports $port]
   }
   estimate_parasitics -placement

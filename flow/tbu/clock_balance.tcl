@@ -12,38 +12,8 @@ set block [ord::get_db_block]
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
 set corner slow
 
-# Read the insertion delay of the slice's clock pin from its view: a table of
-# rising delays over the input slew, for the shortest and the longest path
-proc view_insertion {lib_file} {
-  set channel [open $lib_file]
-  set text [read $channel]
-  close $channel
-  set found {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}]
-    if {![regexp $pattern $text -> template values]} {
-      error "Clock balance: no $kind in $lib_file"
-    }
-    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
-    regexp $pattern $text -> slews
-    dict set found $kind [list [split $slews ,] [split $values ,]]
-  }
-  return $found
-}
-
-# Interpolate a table at a slew
-proc table_at {table slew} {
-  lassign $table slews values
-  for {set k 1} {$k < [llength $slews]} {incr k} {
-    if {$slew <= [lindex $slews $k] || $k == [llength $slews] - 1} {
-      set s0 [lindex $slews $k-1]
-      set s1 [lindex $slews $k]
-      set v0 [lindex $values $k-1]
-      set v1 [lindex $values $k]
-      return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
-    }
-  }
-}
+# The insertion delay of the slices' clock pins, read from their view
+source flow/tbu/view_insertion.tcl
 
 # Mean of the early and late rising clock arrival at a pin
 proc clock_arrival {pin corner} {
@@ -116,8 +86,7 @@ proc column_gaps {columns view corner} {
     set target 0.0
     foreach pin $pins {
       set slew [get_property [get_pins $pin] slew_max]
-      set insertion [expr {([table_at [dict get $view min_clock_tree_path] $slew] \
-        + [table_at [dict get $view max_clock_tree_path] $slew]) / 2}]
+      set insertion [mean_insertion $view $slew]
       set target [expr {$target + [clock_arrival $pin $corner] + $insertion}]
     }
     set target [expr {$target / [llength $pins]}]

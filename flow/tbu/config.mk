@@ -65,6 +65,9 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export PRE_GLOBAL_PLACE_TCL = flow/tbu/place_syncs.tcl
 export SYNC_PORTS = rst_n por_n presetn
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+# Setup repair after the placement's own repair, before legalization
+export POST_RESIZE_TCL = flow/tbu/place_repair.tcl
+export PLACE_SETUP_MARGIN = 0
 export SCAN_CHAINS = clk 15 pclk 1
 export SCAN_FIRST_PORT = 128
 export SCAN_CHAIN_LIMIT = 497
@@ -92,12 +95,19 @@ export POST_CTS_TCL = flow/tbu/clock_balance.tcl
 export STATIC_PORTS = test_mode
 export STATIC_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
-# Repair; hold once more on the global routes. The repair of the global
-# routes buffers every net into or over the slices against crosstalk, which no
-# limit asks for (19,009 buffers in 16,786 nets at the first try): it is left
-# out, and setup stays as the clock tree left it
+# Repair; hold once more on the global routes. The flow's design repair of
+# the global routes is left out: on the routes of the third layouts it found
+# one net over a limit (the inverted test_mode net, a slew of 438 ps against
+# 320), and buffered 21,241 nets with 28,115 buffers, for 19,805 nets into or
+# over the slices "that need sharper edges" against the switching of
+# neighbouring wires (RSZ-9972, RSZ-9976), which no limit asks for; setup then
+# read -518 ps (runs/fourth-layouts.rst). The nets of the static test ports
+# are repaired alone there instead (flow/common/static_nets.tcl), with a
+# margin for the detailed routes, and setup stays as the clock tree left it.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_post.tcl
+export STATIC_SLEW_MARGIN = 40
+export STATIC_WIRE_LENGTH = 100
 
 # Repair once more on the extracted detailed routes
 export POST_DETAIL_ROUTE_TCL = flow/common/drt_post.tcl

@@ -23,7 +23,7 @@ help:
 	@echo "make synth-slice place-slice synth-top place-top   implementation stages"
 	@echo "make measure        the project's own measurements (measure.mk)"
 	@echo "make handoff        GDS, LEF, Liberty, netlists, SPEF and SDC of both revisions (handoff-base, handoff-b)"
-	@echo "make reserves-b synth-slice-b      stepping B: reserves of the base slice, synthesis (flow/stepping_b.mk)"
+	@echo "make reserves-b synth-slice-b eco-slice-b final-top-b   stepping B: reserves, synthesis, the ECO on the routed slice, the top (flow/stepping_b.mk)"
 	@echo "make signoff        every level from a clean checkout to sign-off"
 
 # Reference model and bench

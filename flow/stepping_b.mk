@@ -1,8 +1,11 @@
 # Stepping B: the functional ECO on the routed base slice, and the top with
 # the stepping-B slice in place of the base one
 
+# Results go under B_OUT; the sources are the patched copy of eco/eco.mk
+B_OUT ?= $(STEPPING_B)
+
 # Synthesis of the patched slice RTL, with the script and settings of the base
-B_SLICE_SYNTH := $(STEPPING_B)/synth
+B_SLICE_SYNTH := $(B_OUT)/synth
 B_SLICE_NETLIST := $(B_SLICE_SYNTH)/tbu_slice.v
 B_SLICE_SDC := $(STEPPING_B_SRC)/constraints/tbu_slice_func.sdc
 B_SLICE_RTL_LIST = ls $(STEPPING_B_SRC)/rtl/common/*.sv $(STEPPING_B_SRC)/rtl/slice/*.sv
@@ -34,7 +37,7 @@ synth-slice-b: $(B_SLICE_NETLIST)
 B_NEW_FLOPS := 12
 B_SIBLINGS := bc_data_q[288] $(foreach entry,0 1 2 3,u_bc_fifo.entry[$(entry)][264]) u_walker.depth_test \
   $(foreach entry,0 1 2 3,u_walker.queue[$(entry)][0]) u_zstate.capture_depth_test u_zstate.update_depth_test
-B_RESERVES := $(STEPPING_B)/reserves/reserves.txt
+B_RESERVES := $(B_OUT)/reserves/reserves.txt
 
 .PHONY: reserves-b
 reserves-b: $(B_RESERVES)
@@ -48,3 +51,108 @@ $(B_RESERVES): $(SLICE_RESULTS)/5_route.odb flow/stepping_b/reserves.tcl
 	$(call run-pnr-script,flow/stepping_b/reserves.tcl,$@.log)
 	grep -E '^(PASS|SHORT|Bypass|Clock|  leaf|  density|Scan|Parasitics|Reserves)' $@.log > $@
 	cat $@
+
+# The change as an ECO on the routed base slice (flow/stepping_b/eco.tcl),
+# after a check that flow/stepping_b/change.tcl describes the new synthesis
+B_ECO := $(B_OUT)/eco
+B_ECO_ODB := $(B_ECO)/tbu_slice.odb
+B_ECO_SCRIPTS := flow/stepping_b/change.tcl flow/stepping_b/check_change.tcl flow/stepping_b/eco.tcl
+B_SLICE_SHIFT_SDC := $(STEPPING_B_SRC)/constraints/tbu_slice_shift.sdc
+# The platform's fill cells, LVT first as in the flow
+B_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+$(B_ECO)/inputs.sha256: FORCE $(SLICE_RESULTS)/5_route.odb $(B_SLICE_NETLIST)
+	$(call content-stamp,$@,$(SLICE_RESULTS)/5_route.odb $(SLICE_NETLIST) $(B_SLICE_NETLIST) $(B_SLICE_SDC) $(B_SLICE_SHIFT_SDC) $(B_ECO_SCRIPTS))
+
+$(B_ECO)/change.txt: $(B_ECO)/inputs.sha256
+	CHECK_LEF_FILES='$(CELL_LEFS) $(SRAM_LEFS)' CHECK_NETLIST=$(B_SLICE_NETLIST) CHECK_BASE_NETLIST=$(SLICE_NETLIST) \
+	$(call run-pnr-script,flow/stepping_b/check_change.tcl,$@.log)
+	grep -E '^(PASS|FAIL)' $@.log > $@
+
+$(B_ECO_ODB): $(B_ECO)/change.txt
+	SLOW_LIB_FILES='$(SLOW_CELL_LIBS) $(SRAM_LIBS)' FAST_LIB_FILES='$(FAST_CELL_LIBS) $(SRAM_LIBS)' \
+	ECO_BASE_ODB=$(SLICE_RESULTS)/5_route.odb ECO_SDC=$(B_SLICE_SDC) ECO_SHIFT_SDC=$(B_SLICE_SHIFT_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS='$(B_FILL_CELLS)' \
+	MIN_ROUTING_LAYER=$(call config-value,$(SLICE_CONFIG),MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call config-value,$(SLICE_CONFIG),MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call config-value,$(SLICE_CONFIG),MIN_CLK_ROUTING_LAYER) \
+	ECO_INVERTER=INVx1_ASAP7_75t_R ECO_OR=OR2x2_ASAP7_75t_R \
+	ECO_DIR=$(B_ECO) ECO_PLACED_ODB=$(B_ECO)/placed.odb ECO_ODB=$@.tmp \
+	$(call run-pnr-script,flow/stepping_b/eco.tcl,$(B_ECO)/eco.log)
+	mv $@.tmp $@
+	grep -E '^(ECO|\[INFO (DRT-0199|ANT-000[12])\])' $(B_ECO)/eco.log
+
+# Final DEF and GDS of the stepping-B slice, as the base's final-slice makes
+# them: the GDS is merged by the flow's KLayout step in a work folder of its own
+B_SLICE := $(B_OUT)/slice
+B_SLICE_FLOW_RESULTS = $(call flow-results,$(SLICE_CONFIG),$(B_SLICE)/flow)
+
+$(B_SLICE)/tbu_slice.def: $(B_ECO_ODB)
+	mkdir -p $(@D)
+	FINAL_ODB=$< FINAL_DEF=$@.tmp FLOW_HOME=$(FLOW_HOME) \
+	$(call run-pnr-script,flow/common/write_final.tcl,$(B_SLICE)/def.log)
+	mv $@.tmp $@
+
+$(B_SLICE)/tbu_slice.gds: $(B_SLICE)/tbu_slice.def
+	mkdir -p $(B_SLICE_FLOW_RESULTS) $(subst /results/,/logs/,$(B_SLICE_FLOW_RESULTS))
+	cp $< $(B_SLICE_FLOW_RESULTS)/6_final.def
+	$(call run-flow,$(SLICE_CONFIG),$(B_SLICE)/flow,do-gds) > $(B_SLICE)/gds.log 2>&1 \
+	  || { tail -30 $(B_SLICE)/gds.log; exit 1; }
+	! grep -E '^\[ERROR\]' $(B_SLICE)/gds.log
+	cp $(B_SLICE_FLOW_RESULTS)/6_final.gds $@
+
+# Slice views, one corner a session, from constraints without port drivers
+B_VIEW_SETTINGS = VIEW_ODB=$(B_ECO_ODB) VIEW_SDC=$(B_SLICE)/views.sdc VIEW_TREE_BUILT=1 VIEW_ROUTED=1 PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(B_SLICE)/views.sdc: $(B_SLICE_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(B_SLICE)/tbu_slice.lef $(B_SLICE)/tbu_slice_slow.lib: $(B_ECO_ODB) $(B_SLICE)/views.sdc flow/common/write_views.tcl
+	VIEW_LIB_FILES='$(SLOW_CELL_LIBS) $(SRAM_LIBS)' VIEW_NAME=tbu_slice_slow \
+	VIEW_LIB=$(B_SLICE)/tbu_slice_slow.lib VIEW_LEF=$(B_SLICE)/tbu_slice.lef $(B_VIEW_SETTINGS) \
+	$(call run-pnr-script,flow/common/write_views.tcl,$(B_SLICE)/slow.log)
+
+$(B_SLICE)/tbu_slice_fast.lib: $(B_ECO_ODB) $(B_SLICE)/views.sdc flow/common/write_views.tcl
+	VIEW_LIB_FILES='$(FAST_CELL_LIBS) $(SRAM_LIBS)' VIEW_NAME=tbu_slice_fast \
+	VIEW_LIB=$@ $(B_VIEW_SETTINGS) \
+	$(call run-pnr-script,flow/common/write_views.tcl,$(B_SLICE)/fast.log)
+
+$(B_SLICE)/tbu_slice_typical.lib: $(B_ECO_ODB) $(B_SLICE)/views.sdc flow/common/write_views.tcl
+	VIEW_LIB_FILES='$(TYPICAL_CELL_LIBS) $(SRAM_LIBS)' VIEW_NAME=tbu_slice_typical \
+	VIEW_LIB=$@ $(B_VIEW_SETTINGS) \
+	$(call run-pnr-script,flow/common/write_views.tcl,$(B_SLICE)/typical.log)
+
+# The same reserves read on the changed slice, which must hold: its scan
+# chains at most 500 flops, with no new flop left to place
+.PHONY: eco-slice-b
+eco-slice-b: $(B_SLICE)/tbu_slice.def $(B_SLICE)/tbu_slice.gds $(B_SLICE)/tbu_slice.lef \
+  $(B_SLICE)/tbu_slice_slow.lib $(B_SLICE)/tbu_slice_fast.lib $(B_SLICE)/tbu_slice_typical.lib $(B_ECO)/reserves.txt
+
+$(B_ECO)/reserves.txt: $(B_ECO_ODB) flow/stepping_b/reserves.tcl
+	RESERVES_ODB=$< RESERVES_SDC=$(B_SLICE_SDC) RESERVES_LIB_FILES='$(SLOW_CELL_LIBS) $(SRAM_LIBS)' \
+	PLATFORM_DIR=$(PLATFORM_DIR) NEW_FLOPS=0 NEIGHBOUR_REGISTERS='$(B_SIBLINGS)' SLACK_TARGET_PS=40 \
+	DENSITY_LIMIT_PCT=65 CLOCK_SLEW_LIMIT_PS=60 SCAN_CHAIN_LIMIT=500 DENSITY_WINDOW_UM=10 RESERVES_STRICT=1 \
+	$(call run-pnr-script,flow/stepping_b/reserves.tcl,$@.log)
+	grep -E '^(PASS|SHORT|Bypass|Clock|  leaf|  density|Scan|Parasitics|Reserves)' $@.log > $@
+	cat $@
+
+# Stepping-B top: the base top's layout with the stepping-B slice views; only
+# the GDS is merged again, with the stepping-B slice's GDS
+B_TOP := $(B_OUT)/top
+B_TOP_FLOW_RESULTS = $(call flow-results,$(TOP_CONFIG),$(B_TOP)/flow)
+
+$(B_TOP)/tbu.def: $(TOP_FINAL)/tbu.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(B_TOP)/tbu.gds: $(B_TOP)/tbu.def $(B_SLICE)/tbu_slice.gds $(B_SLICE)/tbu_slice.lef
+	mkdir -p $(B_TOP_FLOW_RESULTS) $(subst /results/,/logs/,$(B_TOP_FLOW_RESULTS))
+	cp $< $(B_TOP_FLOW_RESULTS)/6_final.def
+	$(call run-flow,$(TOP_CONFIG),$(B_TOP)/flow,do-gds,SLICE_VIEWS=$(B_SLICE) ADDITIONAL_GDS=$(B_SLICE)/tbu_slice.gds) \
+	  > $(B_TOP)/gds.log 2>&1 || { tail -30 $(B_TOP)/gds.log; exit 1; }
+	! grep -E '^\[ERROR\]' $(B_TOP)/gds.log
+	cp $(B_TOP_FLOW_RESULTS)/6_final.gds $@
+
+.PHONY: final-top-b
+final-top-b: $(B_TOP)/tbu.def $(B_TOP)/tbu.gds

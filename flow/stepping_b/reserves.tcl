@@ -15,7 +15,7 @@ if {[info exists ::env(RESERVES_SPEF)] && [file exists $::env(RESERVES_SPEF)]} {
   read_spef $::env(RESERVES_SPEF)
   puts "Parasitics: $::env(RESERVES_SPEF)"
 } else {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   puts "Parasitics: extracted with the platform's rules"
 }
 
@@ -272,6 +272,9 @@ verdict [expr {$longest + $new_flops <= $chain_limit}] \
 
 if {$failures} {
   puts "Reserves: $failures short"
+  if {[info exists ::env(RESERVES_STRICT)]} {
+    exit 1
+  }
 } else {
   puts "Reserves: all held"
 }

@@ -9,6 +9,10 @@ Each case holds:
   replay.hex   expected replay records, slice 0's first, each slice's in order
   latency.hex  line address and the first visible record of every line that has one
 
+These are the base revision's results. Where stepping B's results differ, tests/cases/NAME_b/
+holds its cfg.hex, writes.hex, replay.hex and latency.hex; the primitives stay in NAME/.
+A case without a NAME_b/ folder has the same results in both revisions.
+
 Run from the project root: python3 model/gen_cases.py
 """
 
@@ -114,13 +118,9 @@ def write_hex(path, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
-def write_case(name, cfg, prims, thin_range=(0, 0), checks=None):
-    frame = m.Frame(cfg).run(prims)
-    if checks:
-        checks(frame)
-    folder = os.path.join(CASES_ROOT, name)
-    os.makedirs(folder, exist_ok=True)
-
+def expected_files(frame, cfg, prims, thin_range):
+    """The expected results of a frame, as the lines of cfg.hex, writes.hex, replay.hex and
+    latency.hex."""
     registers = cfg.registers()
     records = [r for per_slice in frame.records for r in per_slice]
     fields = dict(registers)
@@ -135,22 +135,53 @@ def write_case(name, cfg, prims, thin_range=(0, 0), checks=None):
         "thin_first": thin_range[0],
         "thin_last": thin_range[1],
     })
-    write_hex(os.path.join(folder, "cfg.hex"), [fields[f] for f in CFG_FIELDS], 8)
-    write_hex(os.path.join(folder, "prims.hex"), [p.pack() for p in prims], 64)
     image = []
     for address, data, kind, slice_id in frame.writes:
         image.append(address | (kind << 40) | (slice_id << 44))
         image.append(data)
-    write_hex(os.path.join(folder, "writes.hex"), image, 64)
-    write_hex(os.path.join(folder, "replay.hex"), records, 16)
     latency = []
     for address, record in frame.first_of_line:
         latency.append(address)
         latency.append(record)
-    write_hex(os.path.join(folder, "latency.hex"), latency, 16)
-    print("%-15s %5d prims %5d writes %6d records %3d overflows" %
-          (name, len(prims), len(frame.writes), len(records), frame.overflows))
-    return frame
+    return {
+        "cfg.hex": ([fields[f] for f in CFG_FIELDS], 8),
+        "writes.hex": (image, 64),
+        "replay.hex": (records, 16),
+        "latency.hex": (latency, 16),
+    }
+
+
+def write_expected(folder, files):
+    os.makedirs(folder, exist_ok=True)
+    for name, (values, digits) in files.items():
+        write_hex(os.path.join(folder, name), values, digits)
+
+
+def report(name, prims, frame):
+    records = sum(len(per_slice) for per_slice in frame.records)
+    print("%-17s %5d prims %5d writes %6d records %3d overflows" %
+          (name, len(prims), len(frame.writes), records, frame.overflows))
+
+
+def write_case(name, cfg, prims, thin_range=(0, 0), checks=None, checks_b=None):
+    """Write a case for the base revision, and stepping B's results where they differ."""
+    frame = m.Frame(cfg, "A").run(prims)
+    if checks:
+        checks(frame)
+    folder = os.path.join(CASES_ROOT, name)
+    files = expected_files(frame, cfg, prims, thin_range)
+    write_expected(folder, files)
+    write_hex(os.path.join(folder, "prims.hex"), [p.pack() for p in prims], 64)
+    report(name, prims, frame)
+
+    frame_b = m.Frame(cfg, "B").run(prims)
+    if checks_b:
+        checks_b(frame_b)
+    files_b = expected_files(frame_b, cfg, prims, thin_range)
+    if files_b != files:
+        write_expected(folder + "_b", files_b)
+        report(name + "_b", prims, frame_b)
+    return frame, frame_b
 
 
 def end_pass(prims):
@@ -180,16 +211,17 @@ def case_workload():
     end_pass(prims)
     check_thin(prims, cfg, 0, 1199)
 
-    # Second pass: occluders and random triangles
+    # Second pass: occluders, every other one a discard draw, and random triangles
     for index in range(160):
         if index % 5 == 0:
             prims.append(cover(rng.randrange(0, 30), rng.randrange(0, 30), rng.randrange(0x200000, 0xC00000),
-                               number, size=rng.randrange(1, 4)))
+                               number, size=rng.randrange(1, 4), discard=int(index % 10 == 5)))
         else:
             prims.append(random_triangle(rng, 32, 32, number))
         number += 1
     end_pass(prims)
     write_case("workload", cfg, prims, (0, 1199))
+    assert os.path.isdir(os.path.join(CASES_ROOT, "workload_b")), "the discard occluders change nothing"
 
 
 def case_frame():
@@ -585,6 +617,149 @@ def case_backpressure():
     write_case("backpressure", cfg, prims, checks=checks)
 
 
+# Discard and the occluder
+
+def single_cover(tx, ty, z, number, **flags):
+    """A triangle that fully covers tile (tx, ty) and reaches no other tile of its slice: its box
+    runs from column tx - 1 to tx + 3 and from row ty - 1 to ty + 1."""
+    x0 = TILE * tx - 1
+    y0 = TILE * ty - 1
+    vertices = [m.pixels(x0, y0, z), m.pixels(x0 + 101, y0, z), m.pixels(x0, y0 + 64, z)]
+    return m.Primitive(vertices, number, **flags)
+
+
+DISCARD_LOW = 0x100000
+DISCARD_HIGH = 0x500000
+DISCARD_LOWER = 0x080000
+
+# Operations of a group on one tile, each (zmax, discard, depth_test), and the occluder that
+# each revision ends with
+DISCARD_PATTERNS = [
+    ([(DISCARD_LOW, 1, 1), (DISCARD_HIGH, 0, 1)], DISCARD_LOW, DISCARD_HIGH),
+    ([(DISCARD_HIGH, 0, 1), (DISCARD_LOW, 1, 1)], DISCARD_LOW, DISCARD_HIGH),
+    ([(DISCARD_LOW, 1, 1), (DISCARD_HIGH, 0, 1), (DISCARD_LOWER, 1, 1)], DISCARD_LOWER, DISCARD_HIGH),
+    ([(DISCARD_LOW, 1, 0), (DISCARD_HIGH, 0, 1)], DISCARD_HIGH, DISCARD_HIGH),
+    ([(DISCARD_HIGH, 0, 0), (DISCARD_LOW, 1, 1)], DISCARD_LOW, m.CLEARED_OCCLUDER),
+    ([(DISCARD_HIGH, 0, 1), (DISCARD_LOW, 0, 1)], DISCARD_LOW, DISCARD_LOW),
+]
+
+# What goes between two operations of a group: entries on other tiles of slice 0, which keep
+# its tile pipeline busy so that the operations issue exactly 2, 4 or 6 cycles apart, or records
+# for other slices only, which leave gaps of 4 to 8 cycles
+DISCARD_SPACINGS = [("busy", 0), ("busy", 1), ("busy", 2), ("gap", 2), ("gap", 4)]
+DRAIN = 6
+
+# Local tiles 60 to 63 of slice 0, which no group uses, take the entries that keep it busy
+DISCARD_SCRATCH = [(48, 6), (52, 6), (56, 6), (60, 6)]
+
+
+def case_discard():
+    """Discard draws before and after occluders on one tile of slice 0, back to back at every
+    spacing, on both state banks, with the depth test off in some, then large covers over tile
+    pairs and a truncated tile."""
+    rng = random.Random(10)
+    cfg = m.Config(64, 16, 0x0400000000, 0x0500000000, 9)
+    prims = []
+    number = 0x200
+    fillers = 0
+
+    def add(prim):
+        nonlocal number
+        prims.append(prim)
+        number += 1
+
+    # Fill the gaps with records for slices 1 to 7, so that slice 0 only steps its walker
+    def fill(count):
+        nonlocal fillers
+        for _ in range(count):
+            s = 1 + fillers % 7
+            tx = s % m.COLUMNS + m.COLUMNS * ((fillers // 7) % 4)
+            ty = 8 + s // m.COLUMNS
+            add(tiny(tx, ty, rng.randrange(0, 0xFFFFFF), number))
+            fillers += 1
+
+    # Groups: each on a tile of its own, local tiles 0 to 63 of slice 0, even and odd banks
+    even = [(tx, ty) for ty in (0, 2, 4, 6) for tx in range(0, 64, 4) if (tx // 4) % 2 == 0]
+    odd = [(tx, ty) for ty in (0, 2, 4, 6) for tx in range(0, 64, 4) if (tx // 4) % 2 == 1]
+    groups = []
+    for tiles in (even, odd):
+        index = 0
+        for operations, occluder_a, occluder_b in DISCARD_PATTERNS:
+            for spacing in DISCARD_SPACINGS:
+                groups.append((tiles[index], operations, spacing, occluder_a, occluder_b))
+                index += 1
+    for (tx, ty), operations, (kind, count), _, _ in groups:
+        add(tiny(tx, ty, 0x600000 + rng.randrange(0, 0x10000), number))
+        fill(DRAIN)
+        # Two entries ahead of the group fill the tile queue
+        if kind == "busy":
+            for scratch in DISCARD_SCRATCH[:2]:
+                add(tiny(scratch[0], scratch[1], rng.randrange(0, 0xFFFFFF), number))
+        for step, (zmax, discard, depth_test) in enumerate(operations):
+            if step and kind == "busy":
+                for index in range(count):
+                    scratch = DISCARD_SCRATCH[(m.local_index(tx, ty) + 1 + index) % 2 + 2 * index]
+                    add(tiny(scratch[0], scratch[1], rng.randrange(0, 0xFFFFFF), number))
+            elif step:
+                fill(count)
+            add(single_cover(tx, ty, zmax, number, discard=discard, depth_test=depth_test))
+        fill(DRAIN)
+        add(tiny(tx, ty, 0x300000 + rng.randrange(0, 0x10000), number))
+        add(tiny(tx, ty, 0x600000 + rng.randrange(0, 0x10000), number))
+        fill(DRAIN)
+
+    # Large covers over rows 8 to 15: pairs of fully covered tiles in one walker cycle, the
+    # discard flag in both candidates of a pair
+    covers = []
+    for index in range(24):
+        tx = 4 * rng.randrange(0, 14) + rng.randrange(0, 2)
+        ty = rng.randrange(8, 13)
+        prim = cover(tx, ty, rng.randrange(0x100000, 0x700000), number, size=rng.randrange(2, 5),
+                     discard=index % 2)
+        covers.append(prim)
+        add(prim)
+        for _ in range(3):
+            add(tiny(4 * rng.randrange(0, 16), 2 * rng.randrange(4, 8), rng.randrange(0x080000, 0x800000), number))
+    for tx in range(0, 64, 4):
+        for ty in range(8, 16, 2):
+            add(tiny(tx, ty, 0x400000 + rng.randrange(0, 0x10000), number))
+
+    # A truncated tile: its occluder reaches no output, since every entry of it is visible
+    for index in range(100):
+        prims.append(tiny(4, 14, rng.randrange(0, 0xFFFFFF), rng.randrange(0, 1 << 24)))
+    add(single_cover(4, 14, DISCARD_LOW, number, discard=1))
+    add(single_cover(4, 14, DISCARD_HIGH, number))
+    add(tiny(4, 14, 0x300000, number))
+    end_pass(prims)
+
+    # Each group's operations are the only ones that slice 0 sees in the group
+    for (tx, ty), operations, _, _, _ in groups:
+        prim = single_cover(tx, ty, DISCARD_LOW, 0)
+        record = m.setup(prim, cfg.width, cfg.height)
+        assert m.walk(record, 0) == [(tx, ty, True)], (tx, ty)
+
+    # Some discard cover is fully covered in the second candidate of a walker pair
+    seconds = 0
+    for prim in covers:
+        record = m.setup(prim, cfg.width, cfg.height)
+        tiles = m.candidates(record, 0)
+        for pair in range(1, len(tiles), 2):
+            if prim.discard and m.edge_test(record, *tiles[pair])[1]:
+                seconds += 1
+    assert seconds >= 4, seconds
+    print("discard covers fully covering a walker pair's second tile: %d" % seconds)
+
+    def occluders(frame, column):
+        for (tx, ty), _, _, occluder_a, occluder_b in groups:
+            state = frame.slices[0].states[m.local_index(tx, ty)]
+            expected = (occluder_a, occluder_b)[column]
+            assert state.occluder == expected, (tx, ty, hex(state.occluder), hex(expected))
+        assert frame.slices[0].states[m.local_index(4, 14)].overflow == 1
+    write_case("discard", cfg, prims, checks=lambda frame: occluders(frame, 0),
+               checks_b=lambda frame: occluders(frame, 1))
+    assert os.path.isdir(os.path.join(CASES_ROOT, "discard_b")), "the revisions give one result"
+
+
 def main():
     global CASES_ROOT
     if len(sys.argv) > 1:
@@ -600,6 +775,7 @@ def main():
     case_depth_off()
     case_stall()
     case_backpressure()
+    case_discard()
 
 
 if __name__ == "__main__":

@@ -13,6 +13,9 @@ CLEARED_OCCLUDER = 0xFFFFFF
 KIND_LIST = 1
 KIND_BITMAP = 2
 
+# Revisions: the base, and stepping B, in which a discard primitive leaves the occluder alone
+STEPPINGS = ("A", "B")
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -383,7 +386,10 @@ class Slice:
                     state.count += 1
 
         # Update the occluder
-        if covered and record.opaque and record.depth_test and record.zmax < state.occluder:
+        occludes = covered and record.opaque and record.depth_test and record.zmax < state.occluder
+        if self.frame.stepping == "B" and record.discard:
+            occludes = False
+        if occludes:
             state.occluder = record.zmax
 
     def flush(self):
@@ -452,8 +458,10 @@ def record_fields(record):
 class Frame:
     """One frame: clear, bin passes, flush, visibility, replay."""
 
-    def __init__(self, cfg):
+    def __init__(self, cfg, stepping="A"):
+        assert stepping in STEPPINGS
         self.cfg = cfg
+        self.stepping = stepping
         self.memory = {}
         self.writes = []
         self.written = set()
@@ -553,6 +561,17 @@ def self_check():
     piece.append(0, 0, False, record)
     assert piece.states[0].offset == 32 + 5
     assert piece.slots[0].line_index == 1
+
+    # A fully covering opaque discard primitive sets the occluder only in the base revision
+    for stepping, occluder in (("A", 0x400000), ("B", CLEARED_OCCLUDER)):
+        frame = Frame(cfg, stepping)
+        record = Broadcast()
+        record.opaque = 1
+        record.depth_test = 1
+        record.discard = 1
+        record.zmax = 0x400000
+        frame.slices[0].append(0, 0, True, record)
+        assert frame.slices[0].states[0].occluder == occluder, stepping
 
 
 if __name__ == "__main__":

@@ -3,6 +3,8 @@
 #
 #   make stepping-b-src    build/stepping_b/src: rtl, tb, model, tests, designs, constraints
 #                          and scripts of the base, patched
+#   make bench-b           every bench test on the patched copy, against stepping B's
+#                          expected results
 
 STEPPING_B := build/stepping_b
 STEPPING_B_SRC := $(STEPPING_B)/src
@@ -25,3 +27,8 @@ $(STEPPING_B_SRC)/patched.sha256: FORCE
 	  mv $(STEPPING_B)/inputs.sha256.new $@ && \
 	  echo "patched copy in $(STEPPING_B_SRC)"; \
 	fi
+
+# Run the bench on the patched copy against stepping B's expected results
+.PHONY: bench-b
+bench-b: stepping-b-src
+	cd $(STEPPING_B_SRC) && STEPPING=B scripts/run_bench.sh

@@ -2,13 +2,17 @@
 # Build and run the testbench in Verilator
 #
 # Usage: scripts/run_bench.sh [TEST ...]   (every test when none is named)
+#
+# STEPPING=B checks against stepping B's expected results; BENCH_JOBS sets the build's threads
 set -euo pipefail
 cd "$(dirname "$0")/.."
+
+stepping=${STEPPING:-A}
 
 build=build/bench
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload frame bypass replay_latency axi_delay core_reset apb_reset reset_sweep por stall depth_off backpressure)
+  tests=(workload frame bypass replay_latency axi_delay core_reset apb_reset reset_sweep por stall depth_off discard backpressure)
 fi
 
 # Extra arguments of a test
@@ -27,7 +31,7 @@ bench=(tb/tb_pkg.sv tb/tb_clock.sv tb/tb_apb_master.sv tb/tb_prim_source.sv tb/t
 mkdir -p "$build"
 echo "building the testbench in $build"
 start=$(date +%s)
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module tbu_tb -Mdir "$build/obj" -o tbu_tb -CFLAGS -O1 "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"
   echo "build failed"
@@ -35,11 +39,12 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 }
 echo "built in $(( $(date +%s) - start )) s"
 
+echo "expected results of stepping $stepping"
 failed=0
 for test in "${tests[@]}"; do
   start=$(date +%s.%N)
   # shellcheck disable=SC2046
-  "$build/obj/tbu_tb" +test="$test" $(extra_args "$test") +period_ns=0.909 > "$build/$test.log" 2>&1 || true
+  "$build/obj/tbu_tb" +test="$test" +stepping="$stepping" $(extra_args "$test") +period_ns=0.909 > "$build/$test.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   result=$(grep -E "^BENCH (PASS|FAIL)" "$build/$test.log" | tail -1 || true)
   figures=$(grep '^FIGURE' "$build/$test.log" | tr '\n' ' ' || true)

@@ -77,7 +77,7 @@
       "+test=reset_sweep",
       "+test=por +verilator+rand+reset+2",
       "+test=stall",
-      "+test=depth_off",
+      "+test=depth_off,discard",
       "+test=backpressure"
     ]
   },

@@ -97,6 +97,9 @@ case                                                outcome
 =================================================== ===========================================
 Two primitives on one tile, back to back            Both entries are appended in order of
                                                     arrival, and the occluder sees both.
+A primitive with ``discard = 1`` and an occluder    Base: either may set the occluder, and the
+on one tile, back to back, in either order          nearer wins. Stepping B: only the one with
+                                                    ``discard = 0`` can set it.
 Two tiles of one combiner slot (``l`` and ``l+64``)  The first tile's open line is written to
 in alternation                                      memory when the second takes the slot; the
                                                     first tile's next entry opens its next line.
@@ -123,6 +126,28 @@ Access in the first cycle after a reset ends        Served as in normal operatio
                                                     primitive port opens only after a ``bin``
                                                     command, the APB port takes the access.
 =================================================== ===========================================
+
+Revisions
+---------
+
+The unit is built in two revisions, the base revision and stepping B, with the same ports,
+register map and register values. They differ only in what the ``discard`` bit of the primitive
+record (``prim_data[194]``) does. Setup passes the bit to every slice as ``bc_data[289]`` of the
+broadcast record, an input of the hardened slice in both revisions.
+
+=========== ========================================= ==========================================
+revision    ``prim_data[194]`` and ``bc_data[289]``   what changes at the ports
+=========== ========================================= ==========================================
+base        carried to the slice and read by no       nothing
+            logic there
+stepping B  read: a primitive with ``discard = 1``    entries behind such a primitive may stay
+            never updates a tile's occluder           visible: more replay records and a higher
+                                                      ``REPLAYED``, other bitmap words
+=========== ========================================= ==========================================
+
+For one primitive stream both revisions write the same list lines, in the same order. The
+``ID`` register reads ``0x7B1A0001`` in both, so a driver learns the revision from outside the
+unit.
 
 Resets
 ------

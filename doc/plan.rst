@@ -280,7 +280,7 @@ bits       field      meaning
 286:263    prim_num
 287        opaque
 288        depth_test
-289        discard    carried unused; stepping B uses it
+289        discard    the shader may discard; read only by stepping B (see `Stepping B`_)
 290        last
 291        null       no geometry: slices only note ``last``
 319:292    reserved   0
@@ -359,7 +359,8 @@ combiner slot empty.
 
 The occluder is updated when the tile is fully covered and the primitive has ``opaque = 1`` and
 ``depth_test = 1`` and ``zmax < occluder``; it becomes ``zmax``. Stepping B adds the condition
-``discard = 0``. The occluder is updated also when the entry is dropped for overflow.
+``discard = 0`` (see `Stepping B`_). The occluder is updated also when the entry is dropped for
+overflow.
 
 List format
 -----------
@@ -615,3 +616,80 @@ The top is 48% over its estimate. Its registers are mostly wide data held along 
 256-bit data in each column stage with a skid entry at the AXI port, and a skid entry for each
 slice's replay record. The 7,028 registers and the six 16 x 16 multipliers account for most of
 the cells. The slice is 5% over, mainly in the two readers (about 9,700 cells together).
+
+Stepping B
+----------
+
+Stepping B is the base design with one functional change: a primitive whose ``discard`` flag is
+set never updates the occluder depth. The base revision reads the flag nowhere, because its
+driver disables visibility for draws that may discard. Ports, the register map and register
+values are the same in both revisions, and so is every other rule of this specification. At the
+slice's ports nothing changes either: its input ``bc_data[289]``, unread in the base, is read.
+
+Rule
+~~~~
+
+In stepping B a tile's occluder becomes ``zmax`` when the tile is fully covered, the primitive
+has ``opaque = 1``, ``depth_test = 1`` and ``discard = 0``, and ``zmax < occluder``. A primitive
+with ``discard = 1`` is binned as before: its entries are appended, and the tile's offset, count
+and overflow follow the same rules, so both revisions write the same list lines. Only the
+occluders differ, and with them the visibility bitmaps, the replay records and ``REPLAYED``.
+
+Two cases follow from the rule. An entry dropped for overflow updates the occluder only when
+``discard = 0``, but the occluder of a truncated tile reaches no output, since all its entries
+are visible. A primitive with the depth test off never updates the occluder in either revision,
+whatever its ``discard`` flag.
+
+Path of the flag
+~~~~~~~~~~~~~~~~
+
+The flag enters as ``prim_data[194]``, and setup sends it in every broadcast record as
+``bc_data[289]``. The top and the first three slice stages already carry it in the base RTL.
+Stepping B adds the bit to each entry of the walker's tile queue and to the tile pipeline's
+capture and update stages, where it gates the occluder update:
+
+================================= ============ ============== ==============================
+register                          clock        base           stepping B
+================================= ============ ============== ==============================
+``bc_data_q[289]``                ``clk``      in RTL, unread read
+broadcast FIFO, 4 entries         FIFO gate    in RTL, unread read
+walker record ``discard``         walker gate  in RTL, unread read
+tile queue, 4 entries             walker gate  absent         added
+``capture_discard``               tile gate    absent         added
+``update_discard``                tile gate    absent         added
+================================= ============ ============== ==============================
+
+The flag travels with its own tile through the queue, the capture and the update stage. The
+update enable is ``full && opaque && depth_test && !discard && zmax < occluder`` on the update
+stage's fields, inside the bypass loop (update, write, forward into capture). The loop itself is
+unchanged: it forwards the state word that the previous operation wrote, so a discard primitive
+two cycles behind an occluder on the same tile sees that occluder and keeps it, and an occluder
+two cycles behind a discard primitive sees the state word that the discard primitive left as it
+was. The new input arrives from a register at the start of the cycle, beside the 24-bit compare
+that sets the loop's delay.
+
+The first estimate of three flops assumed one tile register between the walker and the tile
+pipeline. The design holds accepted tiles in a four-entry queue, so the flag needs a bit in each
+entry, and the RTL change adds six flops: four in the queue, one in capture, one in update. The
+netlist gains twelve, because synthesis removes registers whose outputs nothing reads: the base
+netlist has no ``bc_data_q[289]``, no discard bit in the four FIFO entries and no walker
+``discard`` register, and stepping B makes all six live again. Slice synthesis of the RTL of
+commit 571a931 (``make build/tbu_slice/synth/tbu_slice.v``, on the base sources and with
+``SLICE_RTL`` set to the patched copy) gives 6,640 flops for the base and 6,652 for stepping B,
+and the twelve new names are exactly those above. The new sinks fall on four clocks: one on
+``clk``, four on the FIFO gate, five on the walker gate and two on the tile gate. The logic
+besides the flops is estimated, not measured, at about 15 cells: the FIFO's shift and load
+selects, the queue's write selects, a four-way select at the queue head, the walker register's
+load select, and one more input of the update enable.
+
+Sources and checks
+~~~~~~~~~~~~~~~~~~
+
+The base sources stay as they are. ``eco/stepping_b.patch`` holds the RTL change, and
+``make stepping-b-src`` applies it to a copy in ``build/stepping_b/src``. The testbench, the
+model and the cases are shared: ``model/tbu_model.py`` takes the revision, ``model/gen_cases.py``
+writes stepping B's expected results into ``tests/cases/NAME_b/`` wherever they differ from the
+base's, and the bench reads them with ``+stepping=B``. ``designs/tbu_b.json`` and
+``designs/tbu_slice_b.json`` name the patched copy and add that argument to every run, and
+``make bench-b`` runs the bench on the copy. The Verification document, section Stepping B,
+gives the runs and their results.

@@ -158,3 +158,108 @@ Second review
        when that record has passed every slice and all writes have returned.
      - ``frame`` (2,000-cycle pause)
      - passes
+
+Stepping B review
+-----------------
+
+Stepping B (specification, section Stepping B) changes the architecture. Its cases were worked
+step by step through the specification and the patched RTL, and each row names the run that
+covers it. Rows marked "holds" are cases that were worked and found correct. This pass was not
+made by reviewers independent of the stepping's testbench and model. Runs are those of
+``designs/tbu_b.json`` (the patched copy, ``+stepping=B``), and every one of them also passes on
+the base design with the base's expected results. The status is that of ``make bench-b`` and of
+``signoff ... --only design,bench`` with the stepping-B design files at the commit that last
+changed this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 12 8
+
+   * - id
+     - case
+     - severity
+     - fix or reason
+     - covered by
+     - status
+   * - B1
+     - The first estimate took the flag through one tile register. The walker holds accepted
+       tiles in a four-entry queue: a discard cover for tile 5 waits in the queue while the
+       walker's record register already holds the next record, an occluder without discard. A
+       flag taken from that register gates the wrong primitive.
+     - serious
+     - A flag bit in each queue entry, then in capture and update: six flops in the RTL.
+     - ``discard``: a fault that holds the bit of any one queue entry at 0 or at 1 fails it
+     - passes
+   * - B2
+     - The base netlist has none of the flag's first registers: synthesis removes
+       ``bc_data_q[289]``, the four FIFO bits and the walker's ``discard`` register, since
+       nothing reads them. Stepping B makes them live, so the netlist gains twelve flops, not
+       six, with five new sinks on the walker gate and four on the FIFO gate, more than a clock
+       leaf with room for three sinks can take.
+     - serious
+     - No RTL change. The ECO places the twelve flops at leaves with room, the walker's five and
+       the FIFO's four spread over more than one leaf, and counts them in its cell budget.
+     - slice synthesis of both revisions, specification section Stepping B (6,640 and 6,652
+       flops)
+     - open
+   * - B3
+     - Occluder (``zmax`` 0x500000) then discard cover (0x100000) on one tile, two cycles apart:
+       the discard cover captures the forwarded state word and must leave the occluder at
+       0x500000. In the other order, the occluder must see the cleared occluder that the discard
+       cover left. Four cycles apart, the second reads the bank in the cycle after the first
+       wrote it.
+     - holds
+     - The flag travels with its own tile; the forward carries the written state word.
+     - ``discard`` (spacings of 2, 4 and 6 cycles and gaps of 4 to 8 on both banks, measured by
+       ``scripts/tile_spacing.sh``)
+     - passes
+   * - B4
+     - A discard cover on a truncated tile is dropped for overflow; stepping B leaves its
+       occluder, the base sets it. No output shows the difference, since every entry of a
+       truncated tile is visible.
+     - holds
+     - The rule is the same for dropped entries; the occluder of a truncated tile is not
+       observable.
+     - ``discard`` (truncated tile), ``bypass`` (overflow)
+     - passes
+   * - B5
+     - Occluder with the depth test off, then a discard cover with the depth test on: the base
+       sets the occluder from the discard cover, stepping B leaves it cleared and every entry of
+       the tile stays visible. A discard cover with the depth test off changes nothing in either
+       revision.
+     - holds
+     - ``depth_test`` and ``discard`` gate the update independently.
+     - ``discard``, ``depth_off``
+     - passes
+   * - B6
+     - A flush operation takes the queue head's flag into capture, since the capture registers
+       load in every cycle.
+     - holds
+     - A flush operation writes no state word, so its flag is never used.
+     - every run with a flush pass
+     - passes
+   * - B7
+     - The six new flops have no reset. After ``por_n`` from a random state, a queue entry or
+       stage holds a random flag.
+     - holds
+     - Like the other data fields of the queue and the pipeline, the flag is used only with its
+       entry's or stage's valid bit, which is reset.
+     - ``por``, ``core_reset``, ``reset_sweep``
+     - passes
+   * - B8
+     - Visibility and replay: the base driver disables visibility for discard draws. In
+       stepping B the entries behind a discard cover stay visible: the discard case replays
+       3,629 records against the base's 3,249, the workload 10,128 against 9,599 (output of
+       ``model/gen_cases.py``). List lines are the same in both revisions.
+     - holds
+     - Intended; the expected results of each revision come from the model.
+     - ``discard``, ``workload``
+     - passes
+   * - B9
+     - Both revisions read ``ID = 0x7B1A0001``, so software cannot tell them apart from the
+       unit.
+     - minor
+     - None: the stepping keeps the register map and values. The revision is known from
+       outside the unit.
+     - none
+     - open

@@ -30,14 +30,17 @@ part                           what it does
 Runs
 ----
 
-Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. A
+comma-separated list (``+test=depth_off,discard``) plays the tests in turn, each from its own
+power-on, because the sign-off command takes at most twelve runs; ``designs/tbu.json`` groups
+``depth_off`` and ``discard`` that way. ``scripts/run_bench.sh`` runs every test on its own.
 
 =================== =================================================================================
 run                 what it covers
 =================== =================================================================================
 ``workload``        1,200 thin one-tile-per-slice primitives (5 x 4 and 4 x 5 tile boxes) and
-                    occluders at full rate; prints ``single_tile_cycles_per_prim``; its activity
-                    gives the power figures
+                    occluders at full rate, every other occluder a discard draw; prints
+                    ``single_tile_cycles_per_prim``; its activity gives the power figures
 ``frame``           random triangles, extreme 12.4 values, null and dropped ``last`` records, a
                     2,000-cycle pause in the stream, configuration writes during a pass, refused
                     commands, AXI error responses, replay twice
@@ -57,7 +60,71 @@ run                 what it covers
 ``depth_off``       an opaque background and an overlay with the depth test off
 ``backpressure``    W held for hundreds of cycles while every slice evicts lines, late evictions at
                     the end of a bin pass, narrowly missed full covers, lines of one-byte entries
+``discard``         discard covers before and after occluders on one tile, back to back through the
+                    bypass at every spacing it has, on both state banks, some with the depth test
+                    off; large discard covers over walker pairs; a truncated tile
 =================== =================================================================================
+
+Stepping B
+----------
+
+Both revisions run the same bench and cases. ``+stepping=B`` makes the bench take a case's
+expected results from ``tests/cases/NAME_b/`` where that folder exists; the model writes one for
+every case whose results differ between the revisions, which are ``discard`` and ``workload``.
+The other cases expect the same results in both. ``make bench-b`` runs every test on the patched
+copy against stepping B's results, and ``designs/tbu_b.json`` and ``designs/tbu_slice_b.json``
+give the sign-off command the same runs.
+
+The discard run works on tiles of slice 0, each with one pattern of two or three full covers:
+discard then occluder, occluder then discard, discard, occluder and a nearer discard, a discard
+cover with the depth test off before an occluder, an occluder with the depth test off before a
+discard cover, and two occluders without discard. Entries at quantized depths 0x30 and 0x60 on
+the tile show which occluder it ended with. Between two
+covers go entries on other tiles of slice 0, which keep its tile pipeline busy, or records for
+other slices only, which leave gaps. Two operations on one tile can issue 2 cycles apart, when
+the second captures the first's state word from the forward, or 4 cycles and more, when it reads
+the bank (a cycle 3 apart is a write cycle, in which nothing issues). ``scripts/tile_spacing.sh``
+builds the bench under a probe of slice 0's tile pipeline and counts the cycles between
+operations on one tile. On the patched copy at commit 9a46bb2 the discard run gives:
+
+============= ======== ============================================================
+state bank    forwards pairs of full covers on one tile, by cycles apart
+============= ======== ============================================================
+even          34       2: 7, 4: 9, 5: 5, 6: 7, 7: 2, 8: 5, 9 or more: 6
+odd           140      2: 8, 4: 9, 5: 5, 6: 7, 7: 1, 8: 6, 9 or more: 6
+============= ======== ============================================================
+
+With ``+spacing_trace`` the probe lists every pair: each pattern meets spacings of exactly 2, 4
+and 6 cycles on both banks, and gaps of 4 to 8.
+
+The expected results tell the revisions apart (``scripts/run_bench.sh`` with and without
+``STEPPING=B``, in the base tree and in the patched copy, at commit 9a46bb2; the bench stops at
+20 errors):
+
+============ ======================== ======================== ===================================
+run          base RTL                 stepping-B RTL           expected results of the other
+                                                                revision
+============ ======================== ======================== ===================================
+``discard``  passes with the base's   passes with B's          fail on both: 20 errors, the first
+                                                                a bitmap word 0x2 for 0xe (base
+                                                                RTL) and 0xe for 0x2 (B RTL)
+``workload`` passes with the base's   passes with B's          fail on both: 20 errors, the first
+                                                                a bitmap word 0x3 for 0x7 and 0x7
+                                                                for 0x3
+============ ======================== ======================== ===================================
+
+Every other run passes on both designs with its revision's results. ``signoff run ... --only
+design,bench`` passes for ``tbu`` and ``tbu_slice`` with the base design files, and with the
+stepping-B design files through configurations that differ from ``signoff/tbu.toml`` and
+``signoff/tbu_slice.toml`` only in the design file, the macro models of the patched copy, and
+(for the slice) no unread-input entry for ``bc_data[289]``. Stepping B's own sign-off
+configurations are not yet in the repository.
+
+Thirteen faults were planted by hand in the patched copy, one at a time, and the discard run
+failed on each: the flag of the walker's first or second candidate held at 0; the flag of each
+queue entry held at 0 and at 1 (eight faults); the update enable taking the capture stage's flag
+for the update stage's; the flag lost only when the state word is forwarded; and the flag lost
+only when the bank is read.
 
 Mutants
 -------

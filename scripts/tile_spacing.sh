@@ -1,7 +1,8 @@
 #!/bin/bash
 # Spacing of same-tile operations in slice 0's tile pipeline during a bench test
 #
-# Usage: scripts/tile_spacing.sh [TEST]   (default discard); STEPPING as for run_bench.sh
+# Usage: scripts/tile_spacing.sh [TEST [PLUSARG ...]]   (default discard); STEPPING as for
+# run_bench.sh; +spacing_trace lists every pair of operations
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,6 +28,6 @@ verilator --binary --timing -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps -Wno-fatal
 
 # Run the test and print the counts
 echo "running $test against stepping $stepping's expected results"
-"$build/obj/probe" +test="$test" +stepping="$stepping" +period_ns=0.909 > "$build/$test.log" 2>&1 || true
+"$build/obj/probe" +test="$test" +stepping="$stepping" "${@:2}" +period_ns=0.909 > "$build/$test.log" 2>&1 || true
 grep -E "^BENCH (PASS|FAIL)" "$build/$test.log" | tail -1
 grep '^SPACING' "$build/$test.log"

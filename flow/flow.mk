@@ -346,3 +346,12 @@ $(CI_SLICE_WORK)/place/tbu_slice.def: $(CI_SLICE_RESULTS)/3_3_place_gp.odb
 ci-early: $(CI_SLICE_WORK)/place/tbu_slice.def $(CI_TOP_NETLIST)
 	signoff run $(SIGNOFF_SLICE) --early $(CI_SLICE_WORK)/place/tbu_slice.def --out build/ci/early.tbu_slice
 	signoff run $(SIGNOFF_TOP) --early $(CI_TOP_NETLIST) --out build/ci/early.tbu
+
+# Probe of the flow's design repair on the top's global routes, which the top
+# leaves out (flow/tbu/config.mk): its report lines, nothing written back
+.PHONY: probe-grt-repair-top
+probe-grt-repair-top:
+	STAGE_ODB=$(TOP_RESULTS)/4_cts.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	SLOW_LIB_FILES='$(SLOW_CELL_LIBS) $(SLICE_VIEWS)/tbu_slice_slow.lib' \
+	$(call run-pnr-script,scripts/probe_grt_repair.tcl,$(TOP_WORK)/probe_grt_repair.log)
+	grep -E 'RSZ-00(34|35|36|37|38|39)|RSZ-99(72|76)|worst slack' $(TOP_WORK)/probe_grt_repair.log

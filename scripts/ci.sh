@@ -35,8 +35,17 @@ signoff_sources() {
   signoff run signoff/tbu_slice.toml --only lock,design -j 8 --out build/ci/signoff.tbu_slice
 }
 
+# Stepping B: the patched copy of the sources, its design and bench at both
+# levels
+stepping_b_sources() {
+  make --no-print-directory stepping-b-src || return 1
+  signoff run signoff/tbu_b.toml --only lock,design,bench -j 8 --out build/ci/signoff.tbu_b || return 1
+  signoff run signoff/tbu_slice_b.toml --only lock,design -j 8 --out build/ci/signoff.tbu_slice_b
+}
+
 step cases cases_current
 step signoff-sources signoff_sources
+step stepping-b stepping_b_sources
 step flow make --no-print-directory ci-flow
 step equivalence make --no-print-directory ci-equivalence
 step early make --no-print-directory ci-early

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 build=build/bench
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload frame bypass replay_latency axi_delay core_reset apb_reset reset_sweep por stall depth_off backpressure)
+  tests=(workload frame bypass replay_latency axi_delay core_reset apb_reset reset_sweep por stall depth_off backpressure scan_clock)
 fi
 
 # Extra arguments of a test
@@ -24,11 +24,14 @@ bench=(tb/tb_pkg.sv tb/tb_clock.sv tb/tb_apb_master.sv tb/tb_prim_source.sv tb/t
        tb/tb_axi_checker.sv tb/tb_write_scoreboard.sv tb/tb_replay_sink.sv tb/tb_replay_scoreboard.sv
        tb/tb_latency_monitor.sv tb/tb_watchdog.sv tb/tbu_tb.sv)
 
+# Clock gate and SRAM checks, bound into the design
+checks=(tb/tb_gate_checker.sv tb/tb_spine_gate_checker.sv tb/tb_gate_bind.sv)
+
 mkdir -p "$build"
 echo "building the testbench in $build"
 start=$(date +%s)
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tbu_tb -Mdir "$build/obj" -o tbu_tb -CFLAGS -O1 "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1 || {
+  --top-module tbu_tb -Mdir "$build/obj" -o tbu_tb -CFLAGS -O1 "${rtl[@]}" "${bench[@]}" "${checks[@]}" > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"
   echo "build failed"
   exit 1

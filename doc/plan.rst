@@ -130,25 +130,90 @@ when a reset ends.
 Clock gating
 ~~~~~~~~~~~~
 
-Every clock gate is a ``clk_gate`` (ICG cell, test enable from ``scan_en``). Every enable is a
-register beside its gate, computed a cycle ahead, and ORed with the registered reset. Enable
-registers reset to 1, so every gated register sees the reset.
+Every clock gate is a ``clk_gate`` (ICG cell, test enable from ``scan_en``). With ``scan_en = 1``
+every gate passes every clock edge. Otherwise each gate is controlled by an enable register
+beside it, computed a cycle ahead. Enable registers reset to 1, so every gated register sees
+the reset. In the slice the registered reset is also ORed into every gate's enable.
 
-============== ====================================================================
-gate           enabled while
-============== ====================================================================
-slice root     a command is pending or running, a broadcast record is queued or in
-               flight, a read or write is outstanding, or reset is on
-slice units    the unit's pass is running or its input queue is not empty
-top setup      a primitive is in the setup pipeline or at the port
-top bcast      a record is queued or credits are owed
-top merges     a request is queued, or the outstanding read or write count is not zero
-               (R and B capture are gated by these counters, never by a valid seen a
-               cycle ahead)
-top rp_merge   a replay pass is running
-============== ====================================================================
+Cycle ``n`` runs from clock edge ``n`` to edge ``n + 1``. An enable register takes the
+conditions of cycle ``n`` at edge ``n + 1``, and its gate passes edge ``n + 2``. A pass "in
+cycle ``n + 1``" below means the pass that the slice's sequencer runs in that cycle, so the
+enable rises with the start of the pass and falls with its end.
 
-The slice's port input registers and its command and credit logic run on the ungated clock.
+Each slice has a root gate at its clock pin and six unit gates below it. The slice's port input
+registers, its pass sequencer with the outstanding-transfer counters, and its credit and event
+logic run on the ungated clock.
+
+========== =============================== =====================================================
+gate       clocks                          enable register set from cycle ``n`` when
+========== =============================== =====================================================
+root       the four SRAMs, the read        a command at the pin or in its input register, a
+           queue and the unit gates        pass in cycle ``n``, any unit condition below, a
+                                           replay pass in cycle ``n + 1``, an entry in the read
+                                           queue, or an outstanding read or write
+fifo       broadcast FIFO                  a record at the pin, in the input register or in the
+                                           FIFO
+walker     walker and tile queue           a bin pass in cycle ``n + 1``, a record in the input
+                                           register or the FIFO, the walker busy, or the tile
+                                           queue not empty
+tile       tile pipeline and packer        the walker's conditions, a clear or flush pass in
+                                           cycle ``n + 1``, or an operation in the tile pipeline
+wq         write queue                     an entry in the write queue, an operation in the tile
+                                           pipeline, or a visibility pass in cycle ``n + 1``
+vis        visibility reader               a visibility pass in cycle ``n + 1``
+replay     replay reader                   a replay pass in cycle ``n + 1``
+========== =============================== =====================================================
+
+Seen at the slice's pins, a pass runs from the cycle in which ``cmd_valid`` is 1 to the cycle
+before ``cmd_done`` is 1 (the sequencer starts it two cycles after ``cmd_valid``). A cycle is
+quiet when the reset input and the registered reset are 0, no pass runs, ``cmd_valid``,
+``cmd_done``, ``bc_valid``, ``b_valid``, ``wr_valid``, ``rd_valid``, ``rp_valid`` and an R beat
+for the slice are all 0, and no read or write is outstanding (counted at the pins from accepted
+requests and their B and R). The table gives these rules at the pins:
+
+* Every gate passes edge ``n + 2`` when the reset input is 1 in cycle ``n``.
+* The root passes every edge from the second after ``cmd_valid`` to the one after the edge that
+  raises ``cmd_done``. Through the same pass, from the third edge after ``cmd_valid`` to the edge
+  that raises ``cmd_done``, the walker passes every edge of a bin pass, the tile gate every edge
+  of a clear, bin or flush pass, the vis and wq gates every edge of a visibility pass and the
+  replay gate every edge of a replay pass.
+* Every transfer at the pins is clocked in: fifo passes the second edge after a record at the
+  pin, the root and the running reader's gate the second edge after an R beat for the slice, wq
+  the edge after a write is accepted, the root the edge after a read is accepted, and replay the
+  edge after a replay record is accepted.
+* A unit gate passes an edge only when its pass runs in one of the two cycles before that edge
+  (fifo and walker: bin; tile: clear, bin, flush; wq: bin, flush, visibility; vis: visibility;
+  replay: replay), or the reset input is 1 in one of the three cycles before it.
+* The root passes no edge that follows three quiet cycles.
+
+At the top, ``setup``, ``bcast``, ``wr_merge``, ``rd_merge`` and ``rp_merge`` each have one gate
+for all their registers but the enable register and the ready registers of the AXI port. Their
+enable registers reset to 1, so they pass edge ``n + 2`` when the top's reset is 1 in cycle
+``n``. A pass runs at the top from the command's arrival in the ``clk`` domain to its done event.
+
+========== =========================================================================================
+gate       enable register set from cycle ``n`` when
+========== =========================================================================================
+setup      a primitive is in stages 0 to 3 or the output record in cycle ``n + 1``, and the output
+           record will not wait for credits then (a record waiting for credits stops the pipeline
+           and its clock)
+bcast      a record is queued in cycle ``n + 1`` or sent in cycle ``n``, or a slice is owed a credit
+wr_merge   a request is in the chain or its skid entry, AWVALID or WVALID is 1, an AW is accepted,
+           or a write is outstanding
+rd_merge   a request is in the chain or its skid entry, ARVALID is 1, an AR is accepted, or a read
+           is outstanding
+rp_merge   a replay pass runs at the top
+========== =========================================================================================
+
+R and B capture are gated by the outstanding counts, never by a valid seen a cycle ahead, so
+``rd_merge`` passes the edge after every R beat at the port and ``wr_merge`` the edge after every
+B. The power-on clear opens both merge gates as well (`Core reset sequence`_). ``setup`` and
+``bcast`` pass an edge only when a bin pass runs at the top in one of the two cycles before it.
+``wr_merge`` does so only for a bin, flush or visibility pass or with a write outstanding or
+requested at the port, and ``rd_merge`` only for a visibility or replay pass or with a read
+outstanding or requested, in one of the two cycles before the edge. ``rp_merge`` passes edge
+``n + 2`` exactly when a replay pass runs at the top in cycle ``n``. The top's reset in one of
+the three cycles before an edge lifts these limits.
 
 Scan
 ~~~~
@@ -157,6 +222,7 @@ Every flop is on a scan chain. A slice has 16 chains (``scan_in[15:0]``, ``scan_
 at most 497 flops, none leaving the slice, none ending on a synchronizer's first stage. The top
 has its own chains; ``pclk`` flops are on chains of their own. Scan ports are declared in the RTL
 of both levels with outputs tied low; the flops are swapped and stitched by location in the flow.
+In mode ``shift`` every clock gate passes the clock (`Clock gating`_), so every flop shifts.
 
 Top-level ports
 ---------------
@@ -463,6 +529,37 @@ Replay latency, from the R beat at the port to the first record of that line at 
 with the replay port ready, is at most 11 cycles for the farthest slice. The pipeline is: R input
 register, spine stage, slice input register, decoder line register (write-through), select and
 decode, slice output register, spine stage, merge, output register: 9 cycles.
+
+SRAM accesses
+-------------
+
+Each SRAM is enabled only for the accesses below. In every other cycle its enable is 0, so no
+read is made whose data nothing uses. Accesses in the cycles of a core reset and the two cycles
+after it are not specified, because the reset abandons the pass.
+
+=========== =============================== =============================== ========================
+pass        state banks                     slot SRAM (``fakeram7_64x256``  line SRAM (number 0)
+                                            number 1)
+=========== =============================== =============================== ========================
+clear       one write of ``occluder =       none                            none
+            0xFFFFFF``, zeros elsewhere, to
+            each of the 512 words
+bin         for each tile operation, a read a read of slot ``l mod 64`` in  the same cycles, address
+            of tile ``l``'s word and its    the cycle of the state read,    and direction as the
+            write three cycles later        and its write three cycles      slot SRAM
+                                            later
+flush       none                            a read of each slot that flush  as in bin
+                                            takes
+visibility  one read of each of the 512     none                            none
+            words, in increasing ``l``
+replay      as in visibility                a write in each cycle with an R none
+                                            beat for the slice in its input
+                                            register; in other cycles at
+                                            most one read, of a word
+                                            written in this pass and not
+                                            read since
+no pass     none                            none                            none
+=========== =============================== =============================== ========================
 
 APB registers
 -------------

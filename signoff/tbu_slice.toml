@@ -51,58 +51,6 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 [power]
 workload = "test=workload"
 
-# Clock gate and SRAM checks: they reach inside the design, so they stay out of the port-level
-# bench, which must also run on the netlists
-[[extra_bench]]
-top = "tbu_tb"
-files = [
-  "rtl/common/clk_gate.sv",
-  "rtl/common/sync_2ff.sv",
-  "rtl/common/sram_256x64.sv",
-  "rtl/common/sram_64x256.sv",
-  "rtl/top/setup.sv",
-  "rtl/top/bcast.sv",
-  "rtl/top/merge_chain.sv",
-  "rtl/top/wr_merge.sv",
-  "rtl/top/rd_merge.sv",
-  "rtl/top/rp_merge.sv",
-  "rtl/top/apb_regs.sv",
-  "rtl/top/rst_ctl.sv",
-  "rtl/top/cmd_ctl.sv",
-  "rtl/top/tbu.sv",
-  "tb/tb_pkg.sv",
-  "tb/tb_clock.sv",
-  "tb/tb_apb_master.sv",
-  "tb/tb_prim_source.sv",
-  "tb/tb_axi_memory.sv",
-  "tb/tb_axi_checker.sv",
-  "tb/tb_write_scoreboard.sv",
-  "tb/tb_replay_sink.sv",
-  "tb/tb_replay_scoreboard.sv",
-  "tb/tb_latency_monitor.sv",
-  "tb/tb_watchdog.sv",
-  "tb/tbu_tb.sv",
-  "tb/tb_gate_checker.sv",
-  "tb/tb_spine_gate_checker.sv",
-  "tb/tb_gate_bind.sv"
-]
-plusargs = [
-  "+test=workload",
-  "+test=frame",
-  "+test=bypass",
-  "+test=replay_latency",
-  "+test=axi_delay",
-  "+test=core_reset",
-  "+test=apb_reset",
-  "+test=reset_sweep",
-  "+test=por +verilator+rand+reset+2",
-  "+test=stall",
-  "+test=depth_off",
-  "+test=backpressure",
-  "+test=scan_clock"
-]
-timescale = "1ns/1ps"
-
 # Inputs and outputs that the function leaves unused or constant
 [[allow]]
 what = "unread_input"

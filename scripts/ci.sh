@@ -37,6 +37,7 @@ signoff_sources() {
 
 step cases cases_current
 step signoff-sources signoff_sources
+step bench-checks scripts/run_bench.sh
 step flow make --no-print-directory ci-flow
 step equivalence make --no-print-directory ci-eqcheck
 step early make --no-print-directory ci-early

@@ -5,7 +5,8 @@ The top-level bench (``tb/tbu_tb.sv``) drives ``tbu`` through its ports only and
 every memory write and every replay record with the reference model (``model/tbu_model.py``),
 whose expected results for each run are generated into ``tests/cases/`` by
 ``model/gen_cases.py``. The same bench tests the slice where it stands, as
-``dut.g_slice[0].u_slice`` and its seven copies.
+``dut.g_slice[0].u_slice`` and its seven copies. Two checkers bound into the design add the
+clock gates and the SRAM enables, which no port shows (`Clock gate and SRAM checks`_).
 
 Bench parts
 -----------
@@ -25,12 +26,18 @@ part                           what it does
 ``tb_replay_scoreboard``       records against the model, each slice in order
 ``tb_latency_monitor``         replay latency from the R beat to the line's first record
 ``tb_watchdog``                ends a run that stops making progress
+``tb_gate_checker``            bound into every slice: its seven clock gates against the
+                               specification (Clock gating), and its state, slot and line SRAM
+                               accesses against the accesses allowed in each pass (SRAM accesses)
+``tb_spine_gate_checker``      bound into the top: the gates of ``setup``, ``bcast``, ``wr_merge``,
+                               ``rd_merge`` and ``rp_merge`` against the specification
 ============================== ====================================================================
 
 Runs
 ----
 
-Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. Sign-off runs the
+first twelve; ``scan_clock`` runs only in ``scripts/run_bench.sh``.
 
 =================== =================================================================================
 run                 what it covers
@@ -57,27 +64,125 @@ run                 what it covers
 ``depth_off``       an opaque background and an overlay with the depth test off
 ``backpressure``    W held for hundreds of cycles while every slice evicts lines, late evictions at
                     the end of a bin pass, narrowly missed full covers, lines of one-byte entries
+``scan_clock``      ``scan_en`` and ``test_mode`` at 1 for 100 cycles with the unit idle after a
+                    frame, so that every gate passes the clock through its test enable alone; a
+                    reset and the frame again follow
 =================== =================================================================================
+
+Clock gate and SRAM checks
+--------------------------
+
+The two checkers watch nets inside the design (gate outputs, SRAM pins, a few pass signals at the
+top), so ``tb/tb_gate_bind.sv`` binds them in and the port-level bench files never name them.
+``scripts/run_bench.sh`` (``make bench``, and a step of ``make ci``) builds them into all 13 runs.
+They sample every ``clk`` cycle, follow each slice's pass at its pins, count the outstanding
+transfers at the pins, and apply the rules of the specification (Clock gating and SRAM accesses)
+with the cycle offsets given there. A broken rule prints ``ERROR``, ``BENCH FAIL`` and stops the
+run with ``$error``.
+
+The sign-off command runs neither the checkers nor ``scan_clock``. The bench that
+``designs/tbu.json`` and ``designs/tbu_slice.json`` name must stay at the ports and hold at most 12
+runs, because it also runs on the netlists. With the checkers and the 13th run in those files the
+design check fails (``bench/runs: 13 runs (at most 12)`` and ``bench/inside: 2 places where the
+bench reaches inside the design``). As an extra bench in the sign-off configuration they do not
+build for the mutants check, which simulates the design flattened into one module, so there is
+no ``u_setup`` or ``tbu_slice`` to bind to (run ``verif_top`` on commit 8431c16, taken back in
+commit 6f86548). Sign-off's mutant figures therefore do not count these checks.
+
+Each check was shown to fail on a copy of the RTL under ``build/`` with one change applied by hand.
+The first five are the survivors of the sign-off's mutant draw (the test enable both in
+``clk_gate``, for every gate, and at the vis gate alone, as the draw has it). Each of them fails
+every one of the 13 runs, at the message given, in the first cycles after power-on, in the first
+clear or in the first visibility pass. The others were run in ``depth_off`` and ``scan_clock``
+(and ``frame`` where named).
+
+=========================================== ================ =========================================
+change to the RTL                           runs             message
+=========================================== ================ =========================================
+``read_count != 0`` inverted in the root    all 13           root clock gate open where it must be
+gate enable                                                  closed
+``pass_next == FLUSH`` stuck at 1 in        all 13           tile clock gate open where it must be
+``next_flush``                                               closed
+``vis_state_read`` stuck at 1               all 13           state word 0 read twice in pass 4
+clock-gate test enable inverted             all 13           setup clock gate open where it must be
+(``clk_gate``)                                               closed
+test enable inverted at the vis gate        all 13           vis clock gate open where it must be
+                                                             closed (pass 1)
+replay gate test enable tied to 0           ``scan_clock``   replay clock gate closed with
+                                                             ``scan_en = 1``
+``rp_merge`` gate test enable tied to 0     ``scan_clock``   rp_merge clock gate closed with
+                                                             ``scan_en = 1``
+visibility term left out of the wq enable   both             wq clock gate closed where it must be
+                                                             open
+outstanding count left out of the           ``depth_off``    rd_merge clock gate closed where it must
+``rd_merge`` enable                                          be open
+clear writes occluder ``0xFFFFFE``          both             clear must write ``0000000000ffffff``
+clear address steps by 2                    both             state word 0 written twice in one clear
+state write-back to the address of the      both             state word 16 written with no read of it
+walker's next tile                                           three cycles before
+state write-back to word 0 lost             both             state word 0 read and not written back
+                                                             three cycles later
+visibility scan starts at word 256          both             pass 4 ended with 256 state words not
+                                                             read
+visibility scan address bits rotated        both             state word 1 read after word 256
+state bank read when flush takes a slot     both             state bank 0 read in pass 3
+state write enabled in visibility           both             state word 0 written in pass 4
+line SRAM address from the read index       both             slot SRAM and line SRAM accessed apart
+slot and line write-back to the             both             slot 1 written with no read of it three
+neighbouring slot                                            cycles before
+tile operation without its slot read        both             tile state read without the read of its
+                                                             slot
+slot and line written back for flush        both             slot 0 written during flush
+slot SRAM enabled in visibility             both             slot SRAM or line SRAM accessed in pass 4
+line SRAM enabled in replay                 both             line SRAM accessed during replay
+replay buffer written on its reads          ``scan_clock``   replay buffer written with no beat in the
+                                                             input register
+replay buffer beat for word 3 dropped       both, ``frame``  beat in the input register not written
+                                                             to the replay buffer
+replay buffer read at the write pointer     ``scan_clock``   replay buffer word 3 read before it was
+                                                             written
+replay buffer read at even words only       ``frame``        replay buffer word 4 read twice
+=========================================== ================ =========================================
+
+The second column names the runs in which the message was seen. Three of the replay buffer
+changes (written on its reads, read at the write pointer, read at even words) pass
+``depth_off``. Two changes fail ``scan_clock`` first at a scoreboard: the ``rd_merge`` enable (a
+repeated write) and the reads at even words (a wrong replay record). A test enable tied to 0
+passes every run but ``scan_clock``, the only run with ``scan_en = 1``.
 
 Mutants
 -------
 
 The sign-off command draws mutants of the RTL; the bench must catch at least 26 of 30 over all
 modules and 14 of 20 in control logic. The slice level catches 28 of 30 and 20 of 20, the top
-29 of 30 and 17 of 20 (``signoff run ... --only coverage,mutants``, commit d9ac593). The
-survivors, and why no test reaches them:
+29 of 30 and 17 of 20 (``signoff run signoff/tbu_slice.toml --only
+design,bench,coverage,mutants``, run ``verif_slice``, and the same for ``signoff/tbu.toml``, run
+``verif_top``, both on commit 6f86548). These are the figures and survivors of the earlier runs
+on commit d9ac593, because sign-off runs only the port-level bench.
 
-================================================ ===================================================
-survivor                                         reason
-================================================ ===================================================
-state bank write data bit 2 stuck at 0           occluder bit 2; only occluder bits 23:16 reach an
-                                                 output, and a lower bit never changes them
-``read_count != 0`` inverted in the root gate    reads are outstanding only during a pass, which
-enable                                           keeps the gate open anyway; power only
-``next_flush`` stuck at 1                        clocks the blocked tile pipeline during
-                                                 visibility and replay; power only
-reset value of the visibility scan address       the address while no state read is enabled
-``vis_state_read`` stuck at 1                    extra state reads whose data no output uses
-clock-gate test enable inverted                  shows only with ``scan_en = 1``, which functional
-                                                 runs hold at 0
-================================================ ===================================================
+Four of the six survivors change nothing that a port shows: they cost power or make reads that
+no output uses. The clock gate and SRAM checks catch each of them in all 13 runs of
+``scripts/run_bench.sh`` (`Clock gate and SRAM checks`_), but sign-off cannot count that.
+
+========================================================= ============================================
+survivor (level)                                          reason, and the check that catches it
+========================================================= ============================================
+state bank write data bit 2 stuck at 0 (slice)            occluder bit 2; only occluder bits 23:16
+                                                          reach an output, and a lower bit never
+                                                          changes them; no check
+``read_count != 0`` inverted in the root gate enable      the root gate stays open while the slice is
+(slice)                                                   quiet; root clock gate open where it must
+                                                          be closed, in every run
+``pass_next == FLUSH`` stuck at 1 in ``next_flush`` (top) the tile gate stays open through visibility
+                                                          and replay; tile clock gate open where it
+                                                          must be closed, in every run
+reset value of the visibility scan address, bit 0 (top)   the address while no state read is
+                                                          enabled; no check, because the
+                                                          specification leaves a disabled SRAM's
+                                                          address free
+``vis_state_read`` stuck at 1 (top)                       state reads whose data no output uses;
+                                                          state word read twice, in every run
+clock-gate test enable inverted (top)                     the gate stays open with ``scan_en = 0``; vis
+                                                          clock gate open where it must be closed,
+                                                          in every run
+========================================================= ============================================

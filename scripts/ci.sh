@@ -46,6 +46,7 @@ stepping_b_sources() {
 step cases cases_current
 step signoff-sources signoff_sources
 step stepping-b stepping_b_sources
+step bench-checks scripts/run_bench.sh
 step flow make --no-print-directory ci-flow
 step equivalence make --no-print-directory ci-equivalence
 step early make --no-print-directory ci-early

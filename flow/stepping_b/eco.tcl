@@ -125,13 +125,15 @@ estimate_parasitics -placement
 report_slack base
 
 # Add each discard register beside its depth-test partner, with the
-# partner's cell, clock net and scan enable net
+# partner's cell, clock net and scan enable net. Its name keeps the escapes
+# that the database gives every register, or a DEF reader takes its brackets
+# for bus indices
 set substitute {}
 set partners {}
 dict for {old new} $change_copies {
   set partner [find_inst $old]
   lassign [$partner getLocation] x y
-  set register [add_cell [[$partner getMaster] getName] $new $x $y]
+  set register [add_cell [[$partner getMaster] getName] [string map {[ \\[ ] \\]} $new] $x $y]
   connect $register CLK [[$partner findITerm CLK] getNet]
   connect $register SE [[$partner findITerm SE] getNet]
   set output [new_net]
@@ -450,7 +452,7 @@ foreach register $new_registers {
     connect $register CLK $nearest
   }
   dict set leaves $nearest [list $root [expr {[lindex [dict get $leaves $nearest] 1] + 1}]]
-  puts [format "ECO: %s at (%.2f, %.2f) on leaf %s, %.1f um from its buffer" [$register getName] \
+  puts [format "ECO: %s at (%.2f, %.2f) on leaf %s, %.1f um from its buffer" [plain [$register getName]] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$nearest getName] [expr {$distance / $dbu}]]
 }
 

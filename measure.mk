@@ -68,10 +68,12 @@ measure-scan: $(MEASURE_CELL_MODELS)
 measure-xprop:
 	@tools/measure_xprop.sh $(MEASURE_DIR)/xprop $(MEASURE_XPROP_CYCLES) $(MEASURE_XPROP_REPLACE)
 
-# Idle power over full-load power of the slice's standard cells, at most 15%
+# Idle power over full-load power of the unit's standard cells, the top and
+# its eight slices together, at most 15%
 measure-idle: $(MEASURE_CELL_MODELS)
 	@TYPICAL_LIBS='$(TYPICAL_CELL_LIBS)' SRAM_LIBS='$(SRAM_LIBS)' BENCH='$(MEASURE_BENCH)' \
-	  scripts/measure_idle.sh $(MEASURE_SLICE_RUN) $(MEASURE_CELL_MODELS) $(MEASURE_IDLE_LIMIT) $(MEASURE_DIR)/idle
+	  scripts/measure_idle.sh $(MEASURE_TOP_RUN) $(MEASURE_SLICE_RUN) $(MEASURE_TOP_DEF) $(MEASURE_SLICE_DEF) \
+	  $(MEASURE_CELL_MODELS) $(MEASURE_IDLE_LIMIT) $(MEASURE_DIR)/idle
 
 # Flat timing of the top with its eight slices, in both modes
 measure-flat:

@@ -1,37 +1,49 @@
 #!/bin/bash
-# Idle power over full-load power of the slice's standard cells
+# Idle power over full-load power of the unit's standard cells
 #
-# Usage: scripts/measure_idle.sh SLICE_RUN CELL_MODELS LIMIT WORK
-# SLICE_RUN is the folder of the slice's whole sign-off run, which holds
-# layout/final.v and parasitics/TT.spef. From the environment: TYPICAL_LIBS,
-# SRAM_LIBS and BENCH (the testbench files).
+# Usage: scripts/measure_idle.sh TOP_RUN SLICE_RUN TOP_DEF SLICE_DEF CELL_MODELS LIMIT WORK
+# TOP_RUN and SLICE_RUN are the folders of the whole sign-off runs of both
+# levels, which hold layout/final.v, layout/final.def and parasitics/TT.spef.
+# TOP_DEF and SLICE_DEF are the flow's final layouts, which the runs must
+# hold. From the environment: TYPICAL_LIBS, SRAM_LIBS and BENCH (the
+# testbench files).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-slice_run=$1
-cells=$2
-limit=$3
-work=$4
-netlist=$slice_run/layout/final.v
-spef=$slice_run/parasitics/TT.spef
+top_run=$1
+slice_run=$2
+top_def=$3
+slice_def=$4
+cells=$5
+limit=$6
+work=$7
 report=$work/idle.rpt
 period=0.909
 mkdir -p "$work"
-echo "Idle power ratio of the slice's standard cells, limit $limit%" > "$report"
+echo "Idle power ratio of the unit's standard cells, the top and its slices, limit $limit%" > "$report"
 
 fail() {
   echo "$1" | tee -a "$report"
-  echo "MEASURE idle none $limit FAIL" | tee -a "$report"
+  echo "MEASURE idle_ratio none $limit FAIL" | tee -a "$report"
   exit 1
 }
 
-for file in "$netlist" "$spef"; do
-  [ -s "$file" ] || fail "missing $file: run the slice's whole sign-off first"
+# Check that both runs hold the flow's latest layouts
+for level in top slice; do
+  run=${level}_run
+  def=${level}_def
+  for file in "${!run}/layout/final.v" "${!run}/layout/final.def" "${!run}/parasitics/TT.spef" "${!def}"; do
+    [ -s "$file" ] || fail "missing $file: run the flow and the whole sign-off of the $level first"
+  done
+  cmp -s "${!run}/layout/final.def" "${!def}" \
+    || fail "${!run} was not run on ${!def}: run the whole sign-off of the $level again"
+  echo "$level: layout ${!def}, netlist ${!run}/layout/final.v, parasitics ${!run}/parasitics/TT.spef" | tee -a "$report"
 done
-echo "netlist $netlist, parasitics $spef, typical corner" | tee -a "$report"
 
-# Build the testbench with every slice as the final netlist, unless built from these inputs
-sources=(tb/power/trace.vlt "$cells" rtl/common/*.sv rtl/macro/*.sv rtl/top/*.sv tb/cells/*.sv "$netlist" $BENCH tb/power/saif_window.cpp)
+# Build the testbench with the top's netlist and every slice as the slice's
+# netlist, unless built from these inputs
+sources=(tb/power/trace.vlt "$cells" tb/cells/*.sv rtl/macro/*.sv "$slice_run/layout/final.v" "$top_run/layout/final.v"
+  $BENCH tb/power/saif_window.cpp)
 binary=$work/obj/tbu_tb
 rebuild=0
 [ -x "$binary" ] || rebuild=1
@@ -39,17 +51,19 @@ for file in "${sources[@]}"; do
   [ "$file" -nt "$binary" ] && rebuild=1
 done
 if [ $rebuild = 1 ]; then
-  echo "building the testbench with the slice netlist in $work/obj"
+  echo "building the testbench with both netlists in $work/obj (about 15 minutes)"
   rm -rf "$work/obj"
+  # Compile unoptimized: the build takes half the time, and the runs stay short
   verilator --cc --exe --build --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --trace-saif --trace-underscore --top-module tbu_tb -Mdir "$work/obj" -o tbu_tb -CFLAGS -O1 \
+    --trace-saif --trace-underscore --top-module tbu_tb -Mdir "$work/obj" -o tbu_tb \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     "${sources[@]}" > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; fail "the testbench did not build"; }
 fi
 
 # Run the workload once to find the passes' times
-echo "running the workload on the netlist"
+echo "running the workload on the netlists"
 "$binary" +test=workload +period_ns=$period > "$work/workload.log" 2>&1
-grep -q '^BENCH PASS' "$work/workload.log" || { tail -20 "$work/workload.log"; fail "the workload failed on the netlist"; }
+grep -q '^BENCH PASS' "$work/workload.log" || { tail -20 "$work/workload.log"; fail "the workload failed on the netlists"; }
 event_time() {
   grep -E "^\[[0-9.]+\] +$1" "$work/workload.log" | sed -n "${2}p" | sed -E 's/^\[([0-9.]+)\].*/\1/'
 }
@@ -78,7 +92,8 @@ idle_to=$(ns "$end")
   echo "idle window: $idle_from to $idle_to ns, from cycle $replay_done + 22 (replay done) to the end of the run"
 } | tee -a "$report"
 
-# Record each window's activity of slice 0
+# Record each window's activity of the top and of every slice
+echo "recording the activity of both windows"
 for window in full idle; do
   from=${window}_from
   to=${window}_to
@@ -91,36 +106,93 @@ for window in full idle; do
     || { tail -20 "$work/$window.sim.log"; fail "the $window window run failed"; }
 done
 
-# Power of each window at the typical corner
+# Power of each window at the typical corner, the windows side by side
+echo "computing the power of both windows (logs $work/full.power.log and $work/idle.power.log, about 15 minutes)"
 for window in full idle; do
-  WINDOW=$window NETLIST=$netlist SPEF=$spef SDC=constraints/tbu_slice_func.sdc SAIF=$work/$window.saif \
-  SCOPE="tbu_tb/dut/g_slice[0]/u_slice" REPORT=$work/$window.power.rpt \
+  TOP_NETLIST=$top_run/layout/final.v SLICE_NETLIST=$slice_run/layout/final.v \
+  TOP_SPEF=$top_run/parasitics/TT.spef SLICE_SPEF=$slice_run/parasitics/TT.spef \
+  SDC=constraints/tbu_func.sdc SCOPE=tbu_tb/dut WINDOWS=$window SAIF_DIR=$work REPORT_DIR=$work \
     sta -no_init -no_splash -threads 2 -exit scripts/measure_power.tcl > "$work/$window.power.log" 2>&1 &
+  eval "${window}_pid=$!"
 done
-wait
 for window in full idle; do
-  grep -q "^POWER $window cells_mw" "$work/$window.power.log" \
-    || { tail -20 "$work/$window.power.log"; fail "the power of the $window window was not reported"; }
-  grep -E "^(ACTIVITY|POWER|GATE) $window" "$work/$window.power.log" | tee -a "$report"
+  pid=${window}_pid
+  wait "${!pid}"
+  status=$?
+  grep -E '^(ACTIVITY|CHECK) ' "$work/$window.power.log" | tee -a "$report"
+  [ $status = 0 ] && grep -q "^GATE $window " "$work/$window.power.log" \
+    || { grep -v '^Warning' "$work/$window.power.log" | tail -20; fail "the power run of the $window window failed"; }
 done
+cat "$work/full.power.log" "$work/idle.power.log" > "$work/power.log"
+unannotated=$(awk '$1 == "ACTIVITY" && ($5 != $9 || $7 != $9)' "$work/power.log" | wc -l)
+[ "$unannotated" = 0 ] || fail "$unannotated levels have nets without activity: the netlists and the bench disagree"
 
-# Idle over full load, standard cells only
-full=$(awk '$1 == "POWER" && $3 == "cells_mw" {print $4}' "$work/full.power.log")
-idle=$(awk '$1 == "POWER" && $3 == "cells_mw" {print $4}' "$work/idle.power.log")
-ratio=$(awk -v a="$idle" -v b="$full" 'BEGIN {printf "%.2f", 100 * a / b}')
+# Table by level: standard cells in each window, by part
+awk -v limit="$limit" '
+  $1 == "PART" {
+    window = $2; level = $3; part = $4
+    dynamic[window, level, part] = $6 + $8
+    leakage[window, level, part] = $10
+    total[window, level, part] = $12
+    if (!(level in seen)) { seen[level] = 1; order[++levels] = level }
+  }
+  function cells(window, level) {
+    return total[window, level, "clock_tree"] + total[window, level, "register"] + total[window, level, "logic"]
+  }
+  function leak(window, level) {
+    return leakage[window, level, "clock_tree"] + leakage[window, level, "register"] + leakage[window, level, "logic"]
+  }
+  function row(name, full, idle, clock, clocked, leaked) {
+    printf "%-20s %10.3f %10.3f %8.2f%% %10.3f %10.3f %10.3f\n", name, full, idle, 100 * idle / full, clock, clocked, leaked
+  }
+  END {
+    print ""
+    print "Standard-cell power in mW at the typical corner (SRAM macros left out). Idle parts: clock tree"
+    print "(dynamic, gates included), registers on a running clock (dynamic) and leakage of all cells."
+    printf "%-20s %10s %10s %9s %10s %10s %10s\n", "level", "full load", "idle", "ratio", "clock tree", "registers", "leakage"
+    for (i = 1; i <= levels; i++) {
+      level = order[i]
+      full = cells("full", level); idle = cells("idle", level)
+      clock = dynamic["idle", level, "clock_tree"]; clocked = dynamic["idle", level, "registers_clocked"]
+      leaked = leak("idle", level)
+      row(level, full, idle, clock, clocked, leaked)
+      if (level != "top") {
+        slices_full += full; slices_idle += idle; slices_clock += clock; slices_clocked += clocked; slices_leak += leaked
+      }
+      unit_full += full; unit_idle += idle; unit_clock += clock; unit_clocked += clocked; unit_leak += leaked
+      sram_full += total["full", level, "next_to_sram"]; sram_idle += total["idle", level, "next_to_sram"]
+      macro_full += total["full", level, "macro"]; macro_idle += total["idle", level, "macro"]
+    }
+    row("slices summed", slices_full, slices_idle, slices_clock, slices_clocked, slices_leak)
+    row("unit", unit_full, unit_idle, unit_clock, unit_clocked, unit_leak)
+    print ""
+    printf "Estimate: %.3f mW at full load and %.3f mW idle of these figures are cells on an SRAM pin net,\n", sram_full, sram_idle
+    print "whose load or input slew comes from the typical-only SRAM views. The SRAMs themselves"
+    printf "(%.3f mW at full load, %.3f mW idle, from the same views) are left out of the ratio.\n", macro_full, macro_idle
+    printf "Without the clock tree and the registers on a running clock, idle would be %.3f mW (%.2f%%):\n", \
+      unit_idle - unit_clock - unit_clocked, 100 * (unit_idle - unit_clock - unit_clocked) / unit_full
+    print "the most that gates at the root of each level could save, less their own and the wake-up logic."
+    printf "idle over full load of the unit: %.2f%%\n", 100 * unit_idle / unit_full
+  }' "$work/power.log" | tee -a "$report"
+
+# Registers on a running clock in the idle window, by level and name
+{
+  echo ""
+  echo "Registers on a running clock in the idle window (slice 0 stands for every slice):"
+  awk '$1 == "CLOCKED" && $2 == "idle" && ($3 == "top" || $3 == "g_slice[0].u_slice") {printf "  %-20s %-24s %5d\n", $3, $4, $5}' "$work/power.log"
+} | tee -a "$report"
+
+ratio=$(sed -n 's/^idle over full load of the unit: \([0-9.]*\)%$/\1/p' "$report")
+[ -n "$ratio" ] || fail "no ratio"
 failed=$(awk -v r="$ratio" -v l="$limit" 'BEGIN {print (r > l) ? 1 : 0}')
 
 # Idle means closed clock gates: any gate that toggles in the idle window fails the check
-open_gates=$(awk '$1 == "GATE" && $2 == "idle" && $5 != 0' "$work/idle.power.log" | wc -l)
-gates=$(awk '$1 == "GATE" && $2 == "idle"' "$work/idle.power.log" | wc -l)
+open_gates=$(awk '$1 == "GATE" && $2 == "idle" && $5 != 0' "$work/power.log" | wc -l)
+gates=$(awk '$1 == "GATE" && $2 == "idle"' "$work/power.log" | wc -l)
 echo "clock gates closed in the idle window: $((gates - open_gates)) of $gates" | tee -a "$report"
+awk '$1 == "GATE" && $2 == "idle" && $5 != 0 {print "  open: " $3 ", " $5 " toggles"}' "$work/power.log" | tee -a "$report"
 [ "$open_gates" -gt 0 ] && failed=1
 
-{
-  echo "standard cells: idle $idle mW, full load $full mW, ratio $ratio%"
-  echo "Estimate: the SRAMs have a typical-corner view only, which sets the load of the nets into them;"
-  echo "their own power is left out of both figures."
-} | tee -a "$report"
 verdict=$([ "$failed" = 0 ] && echo PASS || echo FAIL)
-echo "MEASURE idle $ratio% $limit% $verdict" | tee -a "$report"
+echo "MEASURE idle_ratio $ratio $limit $verdict" | tee -a "$report"
 [ "$verdict" = PASS ]

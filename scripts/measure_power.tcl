@@ -1,113 +1,312 @@
-# Power of the slice netlist over one activity window
-set window $::env(WINDOW)
+# Power of the top and its slices over activity windows
+proc stamp {text} {
+  puts "[clock format [clock seconds] -format %T] $text"
+  flush stdout
+}
 
-# Read the typical-corner cells and the SRAMs, the netlist and its wires
+# Read the typical-corner cells and the SRAMs
 foreach lib [concat $::env(TYPICAL_LIBS) $::env(SRAM_LIBS)] {
   read_liberty $lib
 }
-read_verilog $::env(NETLIST)
-link_design tbu_slice
-read_spef $::env(SPEF)
 
-# Read the functional constraints with the clock tree built
-set clock_tree_built 1
-read_sdc $::env(SDC)
+# Link the top's netlist with the slice's netlist in each slice instance
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design tbu
+set slices [get_cells -filter "ref_name == tbu_slice" *]
+set slice_names [lmap slice $slices {get_full_name $slice}]
+stamp "linked tbu with [llength $slices] slice instances: [join $slice_names {, }]"
+
+# Annotate the top's wires, then each slice's
+read_spef $::env(TOP_SPEF)
+foreach slice $slice_names {
+  read_spef -path $slice $::env(SLICE_SPEF)
+}
+stamp "read the parasitics of the top and of every slice"
+
+# Take the clocks, mode constants and port conditions of the functional
+# constraints. The port budgets are left out, because they need a timing
+# update that power does not use.
+set in [open $::env(SDC)]
+while {[gets $in line] >= 0} {
+  if {[regexp {^(create_clock|set_case_analysis|set_driving_cell|set_load) } $line]} {
+    eval $line
+  }
+}
+close $in
 set_propagated_clock [all_clocks]
-set period [get_property [get_clocks clk] period]
+stamp "clocks: [join [lmap clock [all_clocks] {format {%s %s ps} [get_full_name $clock] [get_property $clock period]}] {, }]"
 
-# Read the toggles and high time of each net of the slice's scope. The
-# activity file names nets, which the timer reads as pins only at ports,
-# so each net's activity is set on every pin of the net.
-set in [open $::env(SAIF)]
-set duration 0
-set path {}
-set inside 0
-set nets [dict create]
-while {[gets $in line] >= 0} {
-  if {[regexp {^\(DURATION (\d+)\)} $line -> duration]} {
-    continue
-  }
-  if {[regexp {^\s*\(INSTANCE (\S+)} $line -> name]} {
-    lappend path $name
-    set inside [expr {[join $path /] eq $::env(SCOPE)}]
-    continue
-  }
-  if {$inside && [regexp {^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\).*\(TC (\d+)\)\)} $line -> name low high toggles]} {
-    dict set nets [string map {\\ {}} $name] [list $high $toggles]
-    continue
-  }
-  if {$inside && [regexp {^\s*\)\s*$} $line]} {
-    # The end of the scope's net list
-    set inside 0
-    set path {}
-  }
+# Level of each leaf instance: the top, or the slice that holds it
+proc level_of {name} {
+  set cut [string first / $name]
+  return [expr {$cut < 0 ? "top" : [string range $name 0 [expr {$cut - 1}]]}]
 }
-close $in
-if {$duration == 0 || [dict size $nets] == 0} {
-  puts "no activity of $::env(SCOPE) in $::env(SAIF)"
-  exit 1
-}
+set levels [concat top $slice_names]
+set leaves [get_cells -hierarchical -filter "is_hierarchical == 0" *]
 
-# Set each net's activity on its pins, in transitions a clock period
-set annotated 0
-set missing 0
-dict for {name values} $nets {
-  lassign $values high toggles
-  set net [get_nets -quiet $name]
-  if {$net eq ""} {
-    incr missing
-    continue
-  }
-  set pins [get_pins -quiet -of_objects $net]
-  set ports [get_ports -quiet $name]
-  set activity [expr {double($toggles) * $period / $duration}]
-  set duty [expr {double($high) / $duration}]
-  if {[llength $pins] > 0} {
-    set_power_activity -pins $pins -activity $activity -duty $duty -clock [get_clocks clk]
-  }
-  if {[llength $ports] > 0} {
-    set_power_activity -input_ports $ports -activity $activity -duty $duty -clock [get_clocks clk]
-  }
-  incr annotated
+# Sort the leaf instances into parts: SRAMs, registers, clock tree and
+# logic. The clock tree of each level is traced from its clock pins
+# through buffers, inverters and clock gates to the registers.
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+set registers [all_registers -cells]
+set part [dict create]
+foreach inst $registers {
+  dict set part [get_full_name $inst] register
 }
-set all_nets [llength [get_nets *]]
-puts [format "ACTIVITY %s nets_in_file %d annotated %d of %d nets in the netlist (%.1f%%), %d names not found, duration %s ps" \
-  $window [dict size $nets] $annotated $all_nets [expr {100.0 * $annotated / $all_nets}] $missing $duration]
-report_activity_annotation
+foreach inst $macros {
+  dict set part [get_full_name $inst] macro
+}
+proc trace_clock_tree {net_names} {
+  global part
+  while {[llength $net_names] > 0} {
+    set next {}
+    foreach net [get_nets -quiet $net_names] {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        # Go on inside a slice on the net of its clock pin
+        if {[get_property $pin is_hierarchical]} {
+          lappend next [get_full_name $pin]
+          continue
+        }
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        if {[dict exists $part $name]} {
+          continue
+        }
+        dict set part $name clock_tree
+        set cell [get_lib_cells -of_objects $inst]
+        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter] && ![string match ICG* [get_name $cell]]} {
+          puts "the clock reaches [get_full_name $pin], which is no buffer, inverter or clock gate"
+          continue
+        }
+        foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+          lappend next [get_full_name [get_nets -of_objects $output]]
+        }
+      }
+    }
+    set net_names $next
+  }
+}
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+trace_clock_tree $clock_ports
+set counts [dict create]
+dict for {name kind} $part {
+  dict incr counts $kind
+}
+stamp "[llength $leaves] leaf instances: [dict get $counts macro] SRAMs, [dict get $counts register] registers, [dict get $counts clock_tree] clock tree cells"
 
-# Split the power into standard cells and macros
-set report_file $::env(REPORT)
-report_power -digits 9 > $report_file
-set groups [dict create]
-set in [open $report_file]
-while {[gets $in line] >= 0} {
-  if {[regexp {^\s*(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
-    dict set groups $group [list $internal $switching $leakage $total]
+# Standard cells on an SRAM pin's net: their power depends on the SRAM
+# view (pin capacitance and output slew), which is typical-only
+set next_to_sram [dict create]
+foreach net [get_nets -of_objects [get_pins -of_objects $macros]] {
+  foreach pin [get_pins -quiet -of_objects $net -filter "is_hierarchical == 0"] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $part $name] || [dict get $part $name] ne "macro"} {
+      dict set next_to_sram $name 1
+    }
   }
 }
-close $in
-if {![dict exists $groups Total]} {
-  puts "no power report"
-  exit 1
-}
-set total [lindex [dict get $groups Total] 3]
-set macro [expr {[dict exists $groups Macro] ? [lindex [dict get $groups Macro] 3] : 0.0}]
-set pad [expr {[dict exists $groups Pad] ? [lindex [dict get $groups Pad] 3] : 0.0}]
-set cells [expr {$total - $macro - $pad}]
-puts [format "POWER %s cells_mw %.6f macro_mw %.6f total_mw %.6f" $window [expr {$cells * 1e3}] \
-  [expr {$macro * 1e3}] [expr {$total * 1e3}]]
-foreach group {Sequential Combinational Clock} {
-  if {[dict exists $groups $group]} {
-    lassign [dict get $groups $group] internal switching leakage total
-    puts [format "POWER %s %s internal_mw %.6f switching_mw %.6f leakage_mw %.6f total_mw %.6f" $window $group \
-      [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}]]
+stamp "[dict size $next_to_sram] standard cells share a net with an SRAM pin"
+
+# Each register's level, local name and local clock net
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+  set inst [get_cells -of_objects $pin]
+  set name [get_full_name $inst]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set level [level_of $name]
+  if {$level ne "top"} {
+    set name [string range $name [string length $level/] end]
+    set net [string range $net [string length $level/] end]
   }
+  lappend register_clocks $inst $level $name $net
 }
 
-# Report each clock gate's output activity: a closed gate has none
-foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-  set output [get_pins -of_objects $gate -filter "direction == output"]
-  set name [get_full_name [get_nets -of_objects $output]]
-  set toggles [expr {[dict exists $nets $name] ? [lindex [dict get $nets $name] 1] : "unknown"}]
-  puts [format "GATE %s %s toggles %s" $window [get_full_name $gate] $toggles]
+# Read one window's activity file: for each traced scope, each net's
+# time at 1 and toggle count
+proc read_activity {file} {
+  set in [open $file]
+  set duration 0
+  set stack {}
+  set scopes [dict create]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*\(DURATION (\d+)\)} $line -> duration]} {
+      continue
+    }
+    if {[regexp {^\s*\(INSTANCE (\S+)\s*$} $line -> name]} {
+      lappend stack [string map {\\ {}} $name]
+      continue
+    }
+    if {[regexp {^\s*\((NET|PORT)\s*$} $line]} {
+      lappend stack ""
+      continue
+    }
+    if {[regexp {^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\).*\(TC (\d+)\)\)} $line -> name low high toggles]} {
+      dict set scopes [join [lrange $stack 0 end-1] /] [string map {\\ {}} $name] [list $high $toggles]
+      continue
+    }
+    if {[regexp {^\s*\)\s*$} $line]} {
+      set stack [lrange $stack 0 end-1]
+    }
+  }
+  close $in
+  return [list $duration $scopes]
 }
+
+# Set each net's activity on its leaf pins. Nets of equal activity are
+# set together, which keeps the number of commands small.
+proc annotate {window level scope_nets duration} {
+  if {$level ne "top"} {
+    current_instance $level
+  }
+  set groups [dict create]
+  dict for {name values} $scope_nets {
+    dict lappend groups $values $name
+  }
+  set found 0
+  dict for {values names} $groups {
+    lassign $values high toggles
+    set nets [get_nets -quiet $names]
+    incr found [llength $nets]
+    set density [expr {double($toggles) / $duration}]
+    set duty [expr {double($high) / $duration}]
+    set pins [get_pins -quiet -of_objects $nets -filter "is_hierarchical == 0"]
+    if {[llength $pins] > 0} {
+      set_power_activity -pins $pins -density $density -duty $duty
+    }
+    if {$level eq "top"} {
+      set ports [get_ports -quiet -filter "direction == input" $names]
+      foreach port $ports {
+        if {[get_full_name $port] ni $::clock_ports} {
+          set_power_activity -input_ports $port -density $density -duty $duty
+        }
+      }
+    }
+  }
+  set all [llength [get_nets *]]
+  current_instance
+  puts [format "ACTIVITY %s %s nets_in_file %d annotated %d of %d nets (%.1f%%)" $window $level \
+    [dict size $scope_nets] $found $all [expr {100.0 * $found / $all}]]
+  return [expr {$found == $all}]
+}
+
+set scope $::env(SCOPE)
+set failed 0
+foreach window $::env(WINDOWS) {
+  stamp "window $window: reading $::env(SAIF_DIR)/$window.saif"
+  lassign [read_activity $::env(SAIF_DIR)/$window.saif] duration scopes
+  if {$duration == 0} {
+    puts "no duration in $::env(SAIF_DIR)/$window.saif"
+    exit 1
+  }
+
+  # Annotate every level from its own scope of the bench
+  foreach level $levels {
+    set path [expr {$level eq "top" ? $scope : "$scope/$level"}]
+    if {![dict exists $scopes $path]} {
+      puts "no activity of $path in $::env(SAIF_DIR)/$window.saif"
+      exit 1
+    }
+    if {![annotate $window $level [dict get $scopes $path] $duration]} {
+      set failed 1
+    }
+  }
+  stamp "window $window: $duration ps annotated"
+
+  # Power of the whole unit by the timer's groups
+  report_power -digits 9 > $::env(REPORT_DIR)/$window.power.rpt
+  set in [open $::env(REPORT_DIR)/$window.power.rpt]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
+      if {$group eq "Total"} {
+        set report_total $total
+      }
+      puts [format "GROUP %s %s internal_mw %.6f switching_mw %.6f leakage_mw %.6f total_mw %.6f" $window $group \
+        [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}]]
+    }
+  }
+  close $in
+  stamp "window $window: power reported"
+
+  # Sum each leaf instance's power by level and part
+  set sums [dict create]
+  foreach level $levels {
+    foreach name {macro clock_tree register logic next_to_sram registers_clocked} {
+      dict set sums $level $name {0.0 0.0 0.0 0.0}
+    }
+  }
+  set scene [sta::cmd_scene]
+  foreach inst $leaves {
+    set name [get_full_name $inst]
+    set level [level_of $name]
+    set kind [expr {[dict exists $part $name] ? [dict get $part $name] : "logic"}]
+    set power [sta::instance_power $inst $scene]
+    set keys [list $kind]
+    if {[dict exists $next_to_sram $name]} {
+      lappend keys next_to_sram
+    }
+    foreach key $keys {
+      set sum [dict get $sums $level $key]
+      dict set sums $level $key [lmap a $sum b $power {expr {$a + $b}}]
+    }
+  }
+
+  # Check that the parts add up to the timer's total
+  set parts_total 0.0
+  foreach level $levels {
+    foreach name {macro clock_tree register logic} {
+      set parts_total [expr {$parts_total + [lindex [dict get $sums $level $name] 3]}]
+    }
+  }
+  puts [format "CHECK %s parts_mw %.6f total_mw %.6f" $window [expr {$parts_total * 1e3}] [expr {$report_total * 1e3}]]
+  if {abs($parts_total - $report_total) > 0.001 * $report_total} {
+    puts "the parts do not add up to the total"
+    set failed 1
+  }
+
+  # Registers whose clock pin toggles in the window, by level and by the
+  # first part of their name
+  set clocked [dict create]
+  foreach {inst level local net} $register_clocks {
+    set path [expr {$level eq "top" ? $scope : "$scope/$level"}]
+    if {![dict exists $scopes $path $net] || [lindex [dict get $scopes $path $net] 1] == 0} {
+      continue
+    }
+    set sum [dict get $sums $level registers_clocked]
+    dict set sums $level registers_clocked [lmap a $sum b [sta::instance_power $inst $scene] {expr {$a + $b}}]
+    regexp {^[^.\[$]+} $local group
+    dict incr clocked "$level $group"
+  }
+
+  foreach level $levels {
+    dict for {name sum} [dict get $sums $level] {
+      lassign $sum internal switching leakage total
+      puts [format "PART %s %s %s internal_mw %.6f switching_mw %.6f leakage_mw %.6f total_mw %.6f" $window $level $name \
+        [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}]]
+    }
+  }
+  dict for {key count} $clocked {
+    puts "CLOCKED $window $key $count"
+  }
+
+  # Each clock gate's output toggles: a closed gate has none
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    set name [get_full_name $gate]
+    set level [level_of $name]
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set net [get_nets -of_objects $output]
+    set local [get_full_name $net]
+    set path $scope
+    if {$level ne "top"} {
+      set local [string range $local [string length $level/] end]
+      set path "$scope/$level"
+    }
+    set toggles unknown
+    if {[dict exists $scopes $path $local]} {
+      set toggles [lindex [dict get $scopes $path $local] 1]
+    }
+    puts "GATE $window $name toggles $toggles"
+  }
+  stamp "window $window: done"
+}
+exit $failed

@@ -24,8 +24,15 @@ third-layouts         tbu       sign-off         +6.7     0         +6.6   0    
 power-on-fix          tbu       placed           -145.8   -658      +1.3   --         --    5,315 cells
 power-on-fix          tbu       routed           +20.4    0         +11.4  0          0     5,634 cells
 power-on-fix          tbu       sign-off         +16.0    0         +12.0  0          0     214,896 die
+fourth-layouts        tbu       placed           +43.7    0         +1.2   --         --    5,303 cells
+fourth-layouts        tbu       clock tree       +16.7    0         +7.0   --         --    5,490 cells
+fourth-layouts        tbu       routed           +20.6    0         +11.4  0          0     5,719 cells
+fourth-layouts        tbu       sign-off         +11.8    0         +11.5  0          0     214,896 die
+fourth-layouts        flat      sign-off runs    +28.0    0         +10.6  --         --    measure-flat
 ===================== ========= ================ ======== ========= ====== ========== ===== ================
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
 tracks. Placed hold is before hold repair. Records: ``first-layouts.rst``, ``second-layouts.rst`` (with the third top run),
-``third-layouts.rst`` (the top rebuilt after the power-on fix, row power-on-fix).
+``third-layouts.rst`` (the top rebuilt after the power-on fix, row power-on-fix),
+``fourth-layouts.rst`` (the top with its static test nets repaired on the global routes and
+setup repaired on the placement; the flat timing script corrected).

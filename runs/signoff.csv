@@ -1,19 +1,19 @@
 name,figure,value
 tbu,bench_replay_latency_cycles,9
 tbu,bench_single_tile_cycles_per_prim,1.997
-tbu,cell_area_um2,5634.16
+tbu,cell_area_um2,5718.99
 tbu,core_area_um2,212669
 tbu,die_area_um2,214896
 tbu,excepted_endpoints,1496
 tbu,exceptions,22
-tbu,hold_slack_ns,0.01203
+tbu,hold_slack_ns,0.011526
 tbu,max_delays_ns,12.909
 tbu,period_ns,0.909
-tbu,power_mw,311.964
-tbu,setup_slack_ns,0.015998
+tbu,power_mw,312.088
+tbu,setup_slack_ns,0.011798
 tbu,synth_cells,25162
 tbu,timed_endpoints,39169
-tbu,wire_length_um,1.32617e+06
+tbu,wire_length_um,1.32172e+06
 tbu_slice,bench_replay_latency_cycles,9
 tbu_slice,bench_single_tile_cycles_per_prim,1.997
 tbu_slice,cell_area_um2,5504.5

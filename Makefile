@@ -24,7 +24,7 @@ help:
 	@echo "make measure        the project's own measurements (measure.mk)"
 	@echo "make handoff        GDS, LEF, Liberty, netlists, SPEF and SDC of both revisions (handoff-base, handoff-b)"
 	@echo "make reserves-b synth-slice-b eco-slice-b final-top-b   stepping B: reserves, synthesis, the ECO on the routed slice, the top (flow/stepping_b.mk)"
-	@echo "make signoff        every level from a clean checkout to sign-off"
+	@echo "make -j4 signoff    every level of both revisions from a clean checkout to sign-off"
 
 # Reference model and bench
 cases:
@@ -64,10 +64,48 @@ runs/pictures/tbu_placed.png: $(TOP_WORK)/place/tbu.def
 runs/pictures/tbu_routed.png: $(TOP_FINAL)/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
 
-# Every level from the sources to sign-off, then the project's own measurements
-signoff:
+# Every level of both revisions from the sources to sign-off, then the
+# project's own measurements. The layouts are built in order (slice, top,
+# stepping-B slice by ECO, stepping-B top), and each level's sign-off run
+# starts once its layout is built, beside the next layout: make -j4 signoff.
+# SIGNOFF_ARGS goes to every run (--release for a release); SIGNOFF_RECORD=1
+# adds --record and runs the sign-off runs one at a time, since each run
+# rewrites runs/signoff.csv. SIGNOFF_JOBS sets each run's parallel jobs.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 6
+SIGNOFF_RECORD ?=
+signoff-run = $(if $(SIGNOFF_RECORD),flock build/signoff.lock )signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)$(if $(SIGNOFF_RECORD), --record)
+
+.PHONY: layout-slice layout-top layout-slice-b layout-top-b
+.PHONY: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run
+
+layout-slice:
 	$(MAKE) synth-slice floorplan-slice place-slice cts-slice route-slice final-slice
-	signoff run signoff/tbu_slice.toml
+
+layout-top: layout-slice
 	$(MAKE) synth-top floorplan-top place-top cts-top route-top final-top
-	signoff run signoff/tbu.toml
-	$(MAKE) measure
+
+layout-slice-b: layout-slice
+	$(MAKE) stepping-b-src eco-slice-b
+
+layout-top-b: layout-top layout-slice-b
+	$(MAKE) final-top-b
+
+signoff-slice-run: layout-slice
+	@mkdir -p build
+	$(call signoff-run,signoff/tbu_slice.toml)
+
+signoff-top-run: layout-top
+	@mkdir -p build
+	$(call signoff-run,signoff/tbu.toml)
+
+signoff-slice-b-run: layout-slice-b
+	@mkdir -p build
+	$(call signoff-run,signoff/tbu_slice_b.toml)
+
+signoff-top-b-run: layout-top-b
+	@mkdir -p build
+	$(call signoff-run,signoff/tbu_b.toml)
+
+signoff: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run
+	$(MAKE) measure measure-b

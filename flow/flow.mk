@@ -29,6 +29,12 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Threads are pinned for each level, so that its layout repeats exactly: the
+# slice is built with 4, the top with 8 (a slice rebuilt from a clean checkout
+# with 4 gave the same DEF, netlist, LEF and Liberty view)
+SLICE_CORES := 4
+TOP_CORES := 8
+
 # Slice
 SLICE_CONFIG := flow/tbu_slice/config.mk
 SLICE_WORK := build/tbu_slice
@@ -52,6 +58,8 @@ $(SLICE_WORK)/synth/inputs.sha256: FORCE
 	$(call content-stamp,$@,$(SLICE_RTL) constraints/tbu_slice_func.sdc $(SYNTH_SCRIPT))
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice
+synth-slice floorplan-slice place-slice cts-slice route-slice final-slice views-slice redo-%-slice \
+  report-place-slice report-cts-slice report-route-slice: override NUM_CORES := $(SLICE_CORES)
 synth-slice: $(SLICE_NETLIST)
 	$(call run-flow-synth,$(SLICE_CONFIG),$(SLICE_WORK))
 
@@ -174,6 +182,8 @@ $(TOP_WORK)/synth/inputs.sha256: FORCE $(SLICE_VIEWS)/tbu_slice_slow.lib
 	$(call content-stamp,$@,$(TOP_RTL) constraints/tbu_func.sdc $(SYNTH_SCRIPT) $(SLICE_VIEWS)/tbu_slice_slow.lib)
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top report-place-top report-cts-top report-route-top
+synth-top floorplan-top place-top cts-top route-top final-top redo-%-top \
+  report-place-top report-cts-top report-route-top: override NUM_CORES := $(TOP_CORES)
 synth-top: $(TOP_NETLIST)
 	$(call run-flow-synth,$(TOP_CONFIG),$(TOP_WORK))
 

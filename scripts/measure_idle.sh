@@ -179,7 +179,8 @@ awk -v limit="$limit" '
 {
   echo ""
   echo "Registers on a running clock in the idle window (slice 0 stands for every slice):"
-  awk '$1 == "CLOCKED" && $2 == "idle" && ($3 == "top" || $3 == "g_slice[0].u_slice") {printf "  %-20s %-24s %5d\n", $3, $4, $5}' "$work/power.log"
+  printf "  %-20s %-24s %9s %8s\n" level registers count "idle mW"
+  awk '$1 == "CLOCKED" && $2 == "idle" && ($3 == "top" || $3 == "g_slice[0].u_slice") {printf "  %-20s %-24s %9d %8.3f\n", $3, $4, $5, $7}' "$work/power.log"
 } | tee -a "$report"
 
 ratio=$(sed -n 's/^idle over full load of the unit: \([0-9.]*\)%$/\1/p' "$report")

@@ -272,10 +272,15 @@ foreach window $::env(WINDOWS) {
     if {![dict exists $scopes $path $net] || [lindex [dict get $scopes $path $net] 1] == 0} {
       continue
     }
+    set power [sta::instance_power $inst $scene]
     set sum [dict get $sums $level registers_clocked]
-    dict set sums $level registers_clocked [lmap a $sum b [sta::instance_power $inst $scene] {expr {$a + $b}}]
+    dict set sums $level registers_clocked [lmap a $sum b $power {expr {$a + $b}}]
     regexp {^[^.\[$]+} $local group
-    dict incr clocked "$level $group"
+    if {![dict exists $clocked "$level $group"]} {
+      dict set clocked "$level $group" {0 0.0}
+    }
+    lassign [dict get $clocked "$level $group"] count total
+    dict set clocked "$level $group" [list [incr count] [expr {$total + [lindex $power 3]}]]
   }
 
   foreach level $levels {
@@ -285,8 +290,9 @@ foreach window $::env(WINDOWS) {
         [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}]]
     }
   }
-  dict for {key count} $clocked {
-    puts "CLOCKED $window $key $count"
+  dict for {key values} $clocked {
+    lassign $values count total
+    puts [format "CLOCKED %s %s %d total_mw %.6f" $window $key $count [expr {$total * 1e3}]]
   }
 
   # Each clock gate's output toggles: a closed gate has none

@@ -37,14 +37,11 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after the first global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,stepping=B"
 
-# Stepping B changes the slices alone: the top's layout is the base one
-[frozen]
-start = "build/tbu/final/tbu.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "stepping B changes only the slices, whose outline, pins and clock pin stay as they were"
+# No [frozen] table: the stepping-B top's DEF is the base top's DEF itself,
+# which the frozen check refuses as its own start. Only the GDS is merged again,
+# with the stepping-B slice.
 
 # Clock-domain crossings between clk and pclk, and the asynchronous inputs
 [[crossing]]

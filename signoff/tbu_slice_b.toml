@@ -49,7 +49,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after the first global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,stepping=B"
 
 # The change is an ECO on the routed base slice: outline, pins and clock tree
 # stay as they are, but for the new flops that join existing clock leaves

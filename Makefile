@@ -68,13 +68,15 @@ runs/pictures/tbu_routed.png: $(TOP_FINAL)/tbu.def
 # project's own measurements. The layouts are built in order (slice, top,
 # stepping-B slice by ECO, stepping-B top), and each level's sign-off run
 # starts once its layout is built, beside the next layout: make -j4 signoff.
-# SIGNOFF_ARGS goes to every run (--release for a release); SIGNOFF_RECORD=1
-# adds --record and runs the sign-off runs one at a time, since each run
-# rewrites runs/signoff.csv. SIGNOFF_JOBS sets each run's parallel jobs.
+# SIGNOFF_ARGS goes to every run (--release for a release), SIGNOFF_RECORD=1
+# adds --record, and SIGNOFF_SERIAL=1 runs the sign-off runs one at a time
+# (each recording run rewrites runs/signoff.csv at its end). SIGNOFF_JOBS sets
+# each run's parallel jobs.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
 SIGNOFF_RECORD ?=
-signoff-run = $(if $(SIGNOFF_RECORD),flock build/signoff.lock )signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)$(if $(SIGNOFF_RECORD), --record)
+SIGNOFF_SERIAL ?=
+signoff-run = $(if $(SIGNOFF_SERIAL),flock build/signoff.lock )signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)$(if $(SIGNOFF_RECORD), --record)
 
 .PHONY: layout-slice layout-top layout-slice-b layout-top-b
 .PHONY: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run

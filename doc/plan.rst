@@ -768,6 +768,9 @@ that sets the loop's delay.
 The first estimate of three flops assumed one tile register between the walker and the tile
 pipeline. The design holds accepted tiles in a four-entry queue, so the flag needs a bit in each
 entry, and the RTL change adds six flops: four in the queue, one in capture, one in update. The
+flag is the queue entry's most significant field, so that every other field keeps the bit
+positions, and its registers the names, that they have in the base netlist, which the layout
+change and its equivalence check pair by name. The
 netlist gains twelve, because synthesis removes registers whose outputs nothing reads: the base
 netlist has no ``bc_data_q[289]``, no discard bit in the four FIFO entries and no walker
 ``discard`` register, and stepping B makes all six live again. Slice synthesis of the RTL of

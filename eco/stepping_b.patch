@@ -1,6 +1,6 @@
 diff -ru a/rtl/slice/tbu_slice.sv b/rtl/slice/tbu_slice.sv
---- a/rtl/slice/tbu_slice.sv	2026-12-24 03:19:11.014582740 +0000
-+++ b/rtl/slice/tbu_slice.sv	2026-12-24 03:19:11.192770756 +0000
+--- a/rtl/slice/tbu_slice.sv	2026-12-24 05:00:53.000000000 +0000
++++ b/rtl/slice/tbu_slice.sv	2026-12-24 05:37:07.647611661 +0000
 @@ -220,6 +220,7 @@
    logic [23:0] tile_zmax;
    logic        tile_opaque;
@@ -26,9 +26,9 @@ diff -ru a/rtl/slice/tbu_slice.sv b/rtl/slice/tbu_slice.sv
      .flush_valid       (flush_valid),
      .flush_slot        (flush_slot),
 diff -ru a/rtl/slice/walker.sv b/rtl/slice/walker.sv
---- a/rtl/slice/walker.sv	2026-12-24 03:19:11.014682988 +0000
-+++ b/rtl/slice/walker.sv	2026-12-24 03:19:11.192131447 +0000
-@@ -20,6 +20,7 @@
+--- a/rtl/slice/walker.sv	2026-12-24 05:00:53.000000000 +0000
++++ b/rtl/slice/walker.sv	2026-12-24 05:37:07.841200636 +0000
+@@ -20,12 +20,16 @@
    output logic [23:0]  tile_zmax,
    output logic         tile_opaque,
    output logic         tile_depth_test,
@@ -36,15 +36,16 @@ diff -ru a/rtl/slice/walker.sv b/rtl/slice/walker.sv
    input  logic         tile_pop,
    output logic         busy,
    output logic         queue_nonempty
-@@ -35,6 +36,7 @@
-     logic [23:0] zmax;
-     logic        opaque;
-     logic        depth_test;
-+    logic        discard;
-   } tile_entry_t;
+ );
  
-   // A record as kept in the FIFO, planned on its way in
-@@ -317,7 +319,8 @@
++  // The discard flag leads the entry, so that the other fields keep the bit
++  // positions, and the registers their names, of the base revision
+   typedef struct packed {
++    logic        discard;
+     logic        is_tile;
+     logic        last;
+     logic [8:0]  index;
+@@ -317,7 +321,8 @@
        qz: qz,
        zmax: zmax,
        opaque: opaque,
@@ -54,7 +55,7 @@ diff -ru a/rtl/slice/walker.sv b/rtl/slice/walker.sv
      };
      entry_b = '{
        is_tile: 1'b1,
-@@ -328,7 +331,8 @@
+@@ -328,7 +333,8 @@
        qz: qz,
        zmax: zmax,
        opaque: opaque,
@@ -64,7 +65,7 @@ diff -ru a/rtl/slice/walker.sv b/rtl/slice/walker.sv
      };
      if (accept_a) begin
        first_entry = entry_a;
-@@ -438,6 +442,7 @@
+@@ -438,6 +444,7 @@
    assign tile_zmax = head.zmax;
    assign tile_opaque = head.opaque;
    assign tile_depth_test = head.depth_test;
@@ -73,8 +74,8 @@ diff -ru a/rtl/slice/walker.sv b/rtl/slice/walker.sv
  
  endmodule
 diff -ru a/rtl/slice/zstate.sv b/rtl/slice/zstate.sv
---- a/rtl/slice/zstate.sv	2026-12-24 03:19:11.014763098 +0000
-+++ b/rtl/slice/zstate.sv	2026-12-24 03:19:11.192496932 +0000
+--- a/rtl/slice/zstate.sv	2026-12-24 05:00:53.000000000 +0000
++++ b/rtl/slice/zstate.sv	2026-12-24 05:37:07.648392125 +0000
 @@ -16,6 +16,7 @@
    input  logic [23:0] tile_zmax,
    input  logic        tile_opaque,

@@ -33,19 +33,19 @@ it through every stage.
 Figures
 -------
 
-================================================ ============ ================ ======
-reserve                                          measured     plan             holds
-================================================ ============ ================ ======
-bypass loop setup slack at SS, occluder bits     +137.3 ps    at least 40 ps   yes
-bypass loop, whole written state word            +51.5 ps     at least 40 ps   yes
-bypass loop, forwarded word into update          +290.5 ps    at least 40 ps   yes
-bypass loop, state SRAM inputs                   +139.8 ps    at least 40 ps   yes
-density between the state banks                  6.6%         below 65%        yes
-density in 10 um around the depth-test registers 40.9 to 57.7% below 65%        yes
-free sinks on the six leaves of those registers  20 to 27     12 flops in all  yes
-clock-pin slew on those leaves (SS)              27.9 to 33.6 60 ps at TT      yes
-longest scan chain                               416          at most 500      yes
-================================================ ============ ================ ======
+================================================ =============== =============== =====
+reserve                                          measured        plan            holds
+================================================ =============== =============== =====
+bypass loop setup slack at SS, occluder bits     +137.3 ps       at least 40 ps  yes
+bypass loop, whole written state word            +51.5 ps        at least 40 ps  yes
+bypass loop, forwarded word into update          +290.5 ps       at least 40 ps  yes
+bypass loop, state SRAM inputs                   +139.8 ps       at least 40 ps  yes
+density between the state banks                  6.6%            below 65%       yes
+density in 10 um around the depth-test registers 40.9 to 57.7%   below 65%       yes
+free sinks on the six leaves of those registers  20 to 27        12 flops in all yes
+clock-pin slew on those leaves (SS)              27.9 to 33.6 ps 60 ps at TT     yes
+longest scan chain                               416             at most 500     yes
+================================================ =============== =============== =====
 
 The occluder bits (``u_zstate.write_state[23:0]``) are the endpoints of the loop that the change
 touches: update stage, 24-bit depth compare against the forwarded occluder, select, write

@@ -23,6 +23,9 @@ MEASURE_XPROP_CYCLES ?= 1000
 # RTL files that stand in for those of the same name in the four-state run
 MEASURE_SCAN_NETLIST ?=
 MEASURE_XPROP_REPLACE ?=
+# The slice's abstract for the top's DEF, and bench arguments of the power run
+MEASURE_SLICE_LEF ?= build/tbu_slice/views/tbu_slice.lef
+MEASURE_BENCH_ARGS ?=
 
 MEASURE_LEFS = $(CELL_LEFS) $(SRAM_LEFS)
 MEASURE_CELL_MODELS := $(MEASURE_DIR)/cells/cells.v
@@ -30,7 +33,7 @@ MEASURE_BENCH := tb/tb_pkg.sv tb/tb_clock.sv tb/tb_apb_master.sv tb/tb_prim_sour
   tb/tb_axi_checker.sv tb/tb_write_scoreboard.sv tb/tb_replay_sink.sv tb/tb_replay_scoreboard.sv \
   tb/tb_latency_monitor.sv tb/tb_watchdog.sv tb/tbu_tb.sv
 
-.PHONY: measure measure-vt measure-idle measure-scan measure-xprop measure-flat
+.PHONY: measure measure-b measure-vt measure-idle measure-scan measure-xprop measure-flat
 
 measure: measure-vt measure-scan measure-xprop measure-idle measure-flat
 
@@ -46,7 +49,7 @@ $(MEASURE_CELL_MODELS): $(TYPICAL_CELL_LIBS)
 measure-vt:
 	@mkdir -p $(MEASURE_DIR)
 	@tclsh scripts/measure_vt.tcl $(MEASURE_VT_LIMIT) $(MEASURE_DIR)/vt.rpt \
-	  '$(MEASURE_LEFS) build/tbu_slice/views/tbu_slice.lef' \
+	  '$(MEASURE_LEFS) $(MEASURE_SLICE_LEF)' \
 	  slice $(MEASURE_SLICE_DEF) 8 top $(MEASURE_TOP_DEF) 1
 
 # Scan shift through every chain of the final slice netlist, at most 500
@@ -71,7 +74,7 @@ measure-xprop:
 # Idle power over full-load power of the unit's standard cells, the top and
 # its eight slices together, at most 15%
 measure-idle: $(MEASURE_CELL_MODELS)
-	@TYPICAL_LIBS='$(TYPICAL_CELL_LIBS)' SRAM_LIBS='$(SRAM_LIBS)' BENCH='$(MEASURE_BENCH)' \
+	@TYPICAL_LIBS='$(TYPICAL_CELL_LIBS)' SRAM_LIBS='$(SRAM_LIBS)' BENCH='$(MEASURE_BENCH)' BENCH_ARGS='$(MEASURE_BENCH_ARGS)' \
 	  scripts/measure_idle.sh $(MEASURE_TOP_RUN) $(MEASURE_SLICE_RUN) $(MEASURE_TOP_DEF) $(MEASURE_SLICE_DEF) \
 	  $(MEASURE_CELL_MODELS) $(MEASURE_IDLE_LIMIT) $(MEASURE_DIR)/idle
 
@@ -79,3 +82,15 @@ measure-idle: $(MEASURE_CELL_MODELS)
 measure-flat:
 	@SLOW_LIBS='$(SLOW_CELL_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS)' SRAM_LIBS='$(SRAM_LIBS)' PNR_EXE=$(PNR_EXE) \
 	  scripts/measure_flat.sh $(MEASURE_TOP_RUN) $(MEASURE_SLICE_RUN) $(MEASURE_SLACK_LIMIT) $(MEASURE_DIR)/flat
+
+# The same measurements on stepping B: its slice from the ECO, its top (the
+# base top's layout with the stepping-B slice), their whole sign-off runs, the
+# bench's stepping-B results, and the patched RTL in the four-state run
+STEPPING_B_XPROP_RTL = $(addprefix build/stepping_b/src/rtl/slice/,walker.sv zstate.sv tbu_slice.sv)
+
+measure-b:
+	$(MAKE) --no-print-directory measure MEASURE_DIR=build/measure_b \
+	  MEASURE_SLICE_DEF=build/stepping_b/slice/tbu_slice.def MEASURE_TOP_DEF=build/stepping_b/top/tbu.def \
+	  MEASURE_SLICE_RUN=build/signoff/tbu_slice_b MEASURE_TOP_RUN=build/signoff/tbu_b \
+	  MEASURE_SLICE_LEF=build/stepping_b/slice/tbu_slice.lef MEASURE_BENCH_ARGS=+stepping=B \
+	  MEASURE_XPROP_REPLACE='$(STEPPING_B_XPROP_RTL)'

@@ -62,7 +62,7 @@ fi
 
 # Run the workload once to find the passes' times
 echo "running the workload on the netlists"
-"$binary" +test=workload +period_ns=$period > "$work/workload.log" 2>&1
+"$binary" +test=workload ${BENCH_ARGS:-} +period_ns=$period > "$work/workload.log" 2>&1
 grep -q '^BENCH PASS' "$work/workload.log" || { tail -20 "$work/workload.log"; fail "the workload failed on the netlists"; }
 event_time() {
   grep -E "^\[[0-9.]+\] +$1" "$work/workload.log" | sed -n "${2}p" | sed -E 's/^\[([0-9.]+)\].*/\1/'
@@ -97,7 +97,7 @@ echo "recording the activity of both windows"
 for window in full idle; do
   from=${window}_from
   to=${window}_to
-  "$binary" +test=workload +period_ns=$period +saif_file="$work/$window.saif" +saif_from_ns="${!from}" \
+  "$binary" +test=workload ${BENCH_ARGS:-} +period_ns=$period +saif_file="$work/$window.saif" +saif_from_ns="${!from}" \
     +saif_to_ns="${!to}" > "$work/$window.sim.log" 2>&1 &
 done
 wait

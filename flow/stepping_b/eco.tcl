@@ -473,12 +473,6 @@ report_slack "global route"
 
 # Save the placed change, then route it in detail
 write_db $::env(ECO_PLACED_ODB)
-if {[info exists ::env(ECO_PLACED_DEF)]} {
-  write_def $::env(ECO_PLACED_DEF)
-  if {[info exists ::env(ECO_STOP_PLACED)]} {
-    exit
-  }
-}
 set route_args [list -output_drc $::env(ECO_DIR)/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
 detailed_route {*}$route_args

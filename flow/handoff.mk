@@ -24,25 +24,25 @@ HANDOFF_BASE_TOP_DEF ?= $(TOP_FINAL)/tbu.def
 HANDOFF_BASE_TOP_GDS ?= $(TOP_FINAL)/tbu.gds
 HANDOFF_BASE_TOP_STAMP ?= $(TOP_WORK)/synth/inputs.sha256
 HANDOFF_BASE_TOP_SIGNOFF ?= build/signoff/tbu
-HANDOFF_BASE_TOP_RUN ?= power-on-fix
+HANDOFF_BASE_TOP_RUN ?= fourth-layouts
 # The slice abstract that the top was placed and routed against
 HANDOFF_BASE_TOP_SLICE_LEF ?= $(SLICE_VIEWS)/tbu_slice.lef
 HANDOFF_BASE_CONSTRAINTS ?= constraints
 
 # Stepping B: the slice from the ECO flow, and the top's base layout with
 # that slice in place, so the top inputs default to the base ones
-HANDOFF_B_SLICE_ODB ?= $(STEPPING_B)/final/tbu_slice.odb
-HANDOFF_B_SLICE_DEF ?= $(STEPPING_B)/final/tbu_slice.def
-HANDOFF_B_SLICE_GDS ?= $(STEPPING_B)/final/tbu_slice.gds
+HANDOFF_B_SLICE_ODB ?= $(STEPPING_B)/eco/tbu_slice.odb
+HANDOFF_B_SLICE_DEF ?= $(STEPPING_B)/slice/tbu_slice.def
+HANDOFF_B_SLICE_GDS ?= $(STEPPING_B)/slice/tbu_slice.gds
 HANDOFF_B_SLICE_STAMP ?= $(STEPPING_B_SRC)/patched.sha256
-HANDOFF_B_SLICE_SIGNOFF ?= build/signoff/stepping_b.tbu_slice
-HANDOFF_B_SLICE_RUN ?= stepping-b
+HANDOFF_B_SLICE_SIGNOFF ?= build/signoff/tbu_slice_b
+HANDOFF_B_SLICE_RUN ?= stepping-b-eco
 HANDOFF_B_TOP_ODB ?= $(HANDOFF_BASE_TOP_ODB)
 HANDOFF_B_TOP_DEF ?= $(HANDOFF_BASE_TOP_DEF)
 HANDOFF_B_TOP_GDS ?= $(HANDOFF_BASE_TOP_GDS)
 HANDOFF_B_TOP_STAMP ?= $(HANDOFF_BASE_TOP_STAMP)
-HANDOFF_B_TOP_SIGNOFF ?= $(HANDOFF_BASE_TOP_SIGNOFF)
-HANDOFF_B_TOP_RUN ?= $(HANDOFF_BASE_TOP_RUN)
+HANDOFF_B_TOP_SIGNOFF ?= build/signoff/tbu_b
+HANDOFF_B_TOP_RUN ?= stepping-b-eco
 HANDOFF_B_TOP_SLICE_LEF ?= $(HANDOFF_BASE_TOP_SLICE_LEF)
 HANDOFF_B_CONSTRAINTS ?= $(STEPPING_B_SRC)/constraints
 

@@ -68,6 +68,8 @@ runs/pictures/tbu_routed.png: $(TOP_FINAL)/tbu.def
 # project's own measurements. The layouts are built in order (slice, top,
 # stepping-B slice by ECO, stepping-B top), and each level's sign-off run
 # starts once its layout is built, beside the next layout: make -j4 signoff.
+# The stages of one layout run one after another (-j1), each on its level's
+# pinned threads.
 # SIGNOFF_ARGS goes to every run (--release for a release), SIGNOFF_RECORD=1
 # adds --record, and SIGNOFF_SERIAL=1 runs the sign-off runs one at a time
 # (each recording run rewrites runs/signoff.csv at its end). SIGNOFF_JOBS sets
@@ -82,16 +84,16 @@ signoff-run = $(if $(SIGNOFF_SERIAL),flock build/signoff.lock )signoff run $(1) 
 .PHONY: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run
 
 layout-slice:
-	$(MAKE) synth-slice floorplan-slice place-slice cts-slice route-slice final-slice
+	$(MAKE) -j1 synth-slice floorplan-slice place-slice cts-slice route-slice final-slice
 
 layout-top: layout-slice
-	$(MAKE) synth-top floorplan-top place-top cts-top route-top final-top
+	$(MAKE) -j1 synth-top floorplan-top place-top cts-top route-top final-top
 
 layout-slice-b: layout-slice
-	$(MAKE) stepping-b-src eco-slice-b
+	$(MAKE) -j1 stepping-b-src eco-slice-b
 
 layout-top-b: layout-top layout-slice-b
-	$(MAKE) final-top-b
+	$(MAKE) -j1 final-top-b
 
 signoff-slice-run: layout-slice
 	@mkdir -p build
@@ -110,4 +112,4 @@ signoff-top-b-run: layout-top-b
 	$(call signoff-run,signoff/tbu_b.toml)
 
 signoff: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run
-	$(MAKE) measure measure-b
+	$(MAKE) -j2 measure measure-b

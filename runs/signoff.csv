@@ -28,3 +28,18 @@ tbu_slice,setup_slack_ns,0.042248
 tbu_slice,synth_cells,30488
 tbu_slice,timed_endpoints,28752
 tbu_slice,wire_length_um,278394
+tbu_slice_b,bench_replay_latency_cycles,9
+tbu_slice_b,bench_single_tile_cycles_per_prim,1.997
+tbu_slice_b,cell_area_um2,5511.56
+tbu_slice_b,core_area_um2,19457.6
+tbu_slice_b,die_area_um2,20109
+tbu_slice_b,eco_cells,45
+tbu_slice_b,excepted_endpoints,0
+tbu_slice_b,exceptions,4
+tbu_slice_b,hold_slack_ns,0.010612
+tbu_slice_b,period_ns,0.909
+tbu_slice_b,power_mw,37.6982
+tbu_slice_b,setup_slack_ns,0.042248
+tbu_slice_b,synth_cells,30158
+tbu_slice_b,timed_endpoints,28800
+tbu_slice_b,wire_length_um,278569

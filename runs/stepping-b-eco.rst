@@ -60,7 +60,7 @@ The ECO script then works on the routed database:
 Registers were named by the patched RTL's synthesis
 ---------------------------------------------------
 
-The committed patch declares ``discard`` as the last member of the walker's queue entry, which
+The patch as first committed declared ``discard`` as the last member of the walker's queue entry, which
 is its least significant bit. Synthesis names bits of a packed entry by position, so every
 queue bit of the base moves up by one in the new netlist: the base's ``u_walker.queue[i][0]``
 (depth test) is ``u_walker.queue[i][1]`` there, and the discard bit takes ``[0]``. Two runs
@@ -77,32 +77,40 @@ with queue entry 0 renamed to the new      entry; for all four the 300-cell boun
 names                                      renaming alone
 ========================================== ==========================================================
 
-With the committed patch, ``make eco-slice-b`` therefore stops at the check of the change::
+With the patch as first committed, ``make eco-slice-b`` therefore stopped at the check of the
+change::
 
    FAIL u_walker.queue[0][70]$_DFFE_PP_ reads as u_walker.queue[0][0]$_DFFE_PP_ does, with
         discard for depth test (164 sources, lacks {u_walker.discard$_DFFE_PP_})
    FAIL u_zstate.capture_discard$_DFF_P_ reads as u_zstate.capture_depth_test$_DFF_P_ does ...
    Error: check_change.tcl, 156 Change check: 5 failed
 
-Declaring ``discard`` as the first member of the queue entry keeps every existing bit in place
-and gives the discard bit the name ``u_walker.queue[i][70]``. The run below used a copy of the
-patch changed so, and nothing else:
-
-   make eco-slice-b final-top-b B_OUT=build/stepping_b/probe STEPPING_B_SRC=build/stepping_b/probe/src \
-     STEPPING_B_PATCH=build/stepping_b/probe/stepping_b_msb.patch
+The patch now declares ``discard`` as the first member of the queue entry (commit 27fe7d0), which
+keeps every existing bit in place and gives the discard bit the name ``u_walker.queue[i][70]``.
+A build with a copy of the patch changed so, under ``build/stepping_b/probe``, came first; the
+figures below are those of ``make stepping-b-src eco-slice-b final-top-b`` with the committed
+patch.
 
 Run stepping-b-eco
 ------------------
 
-With that patch every step ran. The sign-off command judged the ECO first
-(``--only frozen,equiv,rtl,slack,electrical,parasitics,placement,routing,goals -j 3``, in
-``build/signoff/tbu_slice_b.eco_probe2``, all nine pass), then ran whole on it
-(``build/signoff/tbu_slice_b.msb``), on the configuration of ``signoff/tbu_slice_b.toml`` with the
-paths of that build and the stepping-B design description pointed at its sources. Of that run
-27 checks pass, ``power`` and ``ir`` could not start because the configuration then named the
-base's workload run, and ``record`` fails since no stepping-B row has been recorded yet. With the
-workload named as the stepping-B bench runs it, ``--only power,ir`` passes
-(``build/signoff/tbu_slice_b.power_probe``).
+With the committed patch every step ran. The whole sign-off run
+(``signoff run signoff/tbu_slice_b.toml --record``, ``build/signoff/tbu_slice_b``) gave
+SIGNOFF PASS: 29 checks passed, among them ``frozen`` (outline, pins, pin order and clock tree
+unchanged but for the twelve listed flops), ``equiv`` against the new synthesis, ``rtl`` against
+the patched RTL, ``goals`` (``eco_cells = cells_added + cells_moved`` = 45, at most 300), DRC and
+LVS::
+
+   figures: ... cell_area_um2=5511.6 power_mw=37.698 setup_slack_ns=0.042248
+            hold_slack_ns=0.010612 eco_cells=45
+   SIGNOFF PASS tbu_slice_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Before that, the build under ``build/stepping_b/probe`` was judged by the sign-off command
+(``--only frozen,equiv,rtl,slack,electrical,parasitics,placement,routing,goals``, in
+``build/signoff/tbu_slice_b.eco_probe2``, all nine pass) and run whole on it
+(``build/signoff/tbu_slice_b.msb``); ``power`` and ``ir`` of that run could not start, because the
+configuration then named the base's workload run, and passed once the workload was named as the
+stepping-B bench runs it (``build/signoff/tbu_slice_b.power_probe``).
 
 =========================================== ================ ================
 figure                                      base             stepping B
@@ -128,7 +136,9 @@ longest scan chain                          416              423
 =========================================== ================ ================
 
 Slack is the sign-off command's, from its own extraction; the base column is the slice's sign-off
-run (``build/signoff/tbu_slice``). The 45 cells are the 12 flops, 31 copied gates (12 inverters,
+run (``build/signoff/tbu_slice``), the stepping-B column the run ``build/signoff/tbu_slice_b``
+(power, drop, cells and nets) and the probe build (the slack of the new registers and scan joins,
+from its ECO log). The 45 cells are the 12 flops, 31 copied gates (12 inverters,
 9 ``AO32``, 3 ``AO21``, an ``OA331``, an ``OA22`` and 5 buffers, four of them the input and hold
 buffers of bit 289) and the ``OR2`` and inverter of the gated flag. No timing repair was needed,
 so none was made. The occluder bits keep their slack because the flags reach the select early;
@@ -152,7 +162,7 @@ Failed attempts
 ============================================= ===============================================
 attempt                                       diagnosis and fix
 ============================================= ===============================================
-equivalence and frozen runs above             the committed patch renames the queue bits; the
+equivalence and frozen runs above             the first patch renamed the queue bits; the
                                               change check now stops the ECO on it
 first ECO run                                 its base slack report read an empty list; fixed
 whole sign-off run of the first result        ``parasitics`` failed on 35 nets: the new
@@ -181,8 +191,5 @@ slack after routing                           extraction without ``-for_timing``
 Open
 ----
 
-``make eco-slice-b`` with the committed patch stops at the check until the discard bit is
-declared first in the queue entry; the figures above come from the build with that order. The
-top has no ``[frozen]`` table, since the frozen check refuses a start that is the final layout
-itself, and the stepping-B top's sign-off has not been run. The merged top GDS has not been
-through DRC where the slices gained the wire at ``bc_data[289]``.
+The stepping-B top has no ``[frozen]`` table, since the frozen check refuses a start that is the
+final layout itself; its DEF is a copy of the base top's, and only its GDS is merged again.

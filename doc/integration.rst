@@ -49,7 +49,8 @@ only within 1 um of the edge, where the pins are.
 
 The slices stand in two rows of four on either side of a 60 um spine, with 7.9 to 8.1 um
 channels between them (run fourth-layouts). The north row is at R0 and the south row mirrored
-(FS in the DEF), so that every slice's pin edge faces the spine. The slice origins and orientations are read from the final DEF of run fourth-layouts:
+(FS in the DEF), so that every slice's pin edge faces the spine. The slice origins and
+orientations are read from the final DEF of run fourth-layouts:
 
 ========== ========================== =============
 slices     origin (um)                orientation

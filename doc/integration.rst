@@ -384,11 +384,11 @@ the slew or capacitance limit at any corner (worst slew 0.258 ns at SS against 0
 flat check reads both whole sign-off runs, with the slice's parasitics added to the top's in
 each slice instance, and times mode ``func`` (setup at SS, hold at FF) and mode ``shift`` (hold
 at FF, +10.6 ps) between registers of both levels (``runs/fourth-layouts.rst``, section
-Sign-off). It fails where more than one driver in a hundred carries no parasitics. A timer that keeps one
-set of parasitics for each corner replaces the top's with each slice's: the check's earlier
-version, timed so, read a hold miss of 8.4 ps at FF on the layouts of runs second-layouts and
-power-on-fix with most drivers bare, and the corrected check read +10.6 ps on the same layouts
-(``runs/fourth-layouts.rst``, section Flat timing). Read your own flat timing the same way and
+Sign-off). It fails where more than one driver in a hundred carries no parasitics. A timer
+that keeps one set of parasitics for each corner replaces the top's with each slice's: the
+check's earlier version, timed so, read a hold miss of 8.4 ps at FF on the layouts of runs
+second-layouts and power-on-fix with most drivers bare, and the corrected check read +10.6 ps
+on the same layouts (``runs/fourth-layouts.rst``, section Flat timing). Read your own flat timing the same way and
 check the annotation.
 
 Stepping B

@@ -86,7 +86,7 @@ signoff-run = $(if $(SIGNOFF_SERIAL),flock build/signoff.lock )signoff run $(1) 
 layout-slice:
 	$(MAKE) -j1 synth-slice floorplan-slice place-slice cts-slice route-slice final-slice
 
-layout-top: layout-slice
+layout-top: layout-slice layout-slice-b
 	$(MAKE) -j1 synth-top floorplan-top place-top cts-top route-top final-top
 
 layout-slice-b: layout-slice

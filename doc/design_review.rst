@@ -198,10 +198,13 @@ changed this section.
        leaf with room for three sinks can take.
      - serious
      - No RTL change. The ECO places the twelve flops at leaves with room, the walker's five and
-       the FIFO's four spread over more than one leaf, and counts them in its cell budget.
+       the FIFO's four spread over more than one leaf, and counts them in its cell budget: 12
+       flops and 33 gates, 45 cells added and none moved (run stepping-b-eco,
+       ``runs/stepping-b-eco.rst``); the new flops joined six leaves that carry 21 to 30 sinks
+       afterwards.
      - slice synthesis of both revisions, specification section Stepping B (6,640 and 6,652
-       flops)
-     - open
+       flops); sign-off ``frozen`` and ``goals`` of ``signoff/tbu_slice_b.toml``
+     - passes
    * - B3
      - Occluder (``zmax`` 0x500000) then discard cover (0x100000) on one tile, two cycles apart:
        the discard cover captures the forwarded state word and must leave the occluder at
@@ -263,3 +266,13 @@ changed this section.
        outside the unit.
      - none
      - open
+   * - B10
+     - The base slice does not read ``bc_data[289]``, so its timing view has no arc at that pin
+       and the top's flow left the broadcast of that bit untimed. With the stepping-B slice in
+       place the top missed setup by 25 ps on it (``u_bcast.group_data[1][289]`` to
+       ``g_slice[3].u_slice/bc_data[289]``, two endpoints).
+     - serious
+     - The top is timed and routed against the stepping-B slice's views, which time every input
+       that either revision reads; one top layout serves both (``runs/fifth-layouts.rst``).
+     - sign-off ``slack`` of ``signoff/tbu_b.toml`` and ``signoff/tbu.toml``
+     - passes

@@ -24,9 +24,11 @@ HANDOFF_BASE_TOP_DEF ?= $(TOP_FINAL)/tbu.def
 HANDOFF_BASE_TOP_GDS ?= $(TOP_FINAL)/tbu.gds
 HANDOFF_BASE_TOP_STAMP ?= $(TOP_WORK)/synth/inputs.sha256
 HANDOFF_BASE_TOP_SIGNOFF ?= build/signoff/tbu
-HANDOFF_BASE_TOP_RUN ?= fourth-layouts
-# The slice abstract that the top was placed and routed against
-HANDOFF_BASE_TOP_SLICE_LEF ?= $(SLICE_VIEWS)/tbu_slice.lef
+HANDOFF_BASE_TOP_RUN ?= fifth-layouts
+# The slice abstract that the top was placed and routed against: the
+# stepping-B slice's, whose pins and size are the base slice's
+# (flow/tbu/config.mk)
+HANDOFF_BASE_TOP_SLICE_LEF ?= $(STEPPING_B)/slice/tbu_slice.lef
 HANDOFF_BASE_CONSTRAINTS ?= constraints
 
 # Stepping B: the slice from the ECO flow, and the top's base layout with
@@ -42,7 +44,7 @@ HANDOFF_B_TOP_DEF ?= $(HANDOFF_BASE_TOP_DEF)
 HANDOFF_B_TOP_GDS ?= $(HANDOFF_BASE_TOP_GDS)
 HANDOFF_B_TOP_STAMP ?= $(HANDOFF_BASE_TOP_STAMP)
 HANDOFF_B_TOP_SIGNOFF ?= build/signoff/tbu_b
-HANDOFF_B_TOP_RUN ?= stepping-b-eco
+HANDOFF_B_TOP_RUN ?= fifth-layouts
 HANDOFF_B_TOP_SLICE_LEF ?= $(HANDOFF_BASE_TOP_SLICE_LEF)
 HANDOFF_B_CONSTRAINTS ?= $(STEPPING_B_SRC)/constraints
 

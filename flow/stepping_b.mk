@@ -154,5 +154,15 @@ $(B_TOP)/tbu.gds: $(B_TOP)/tbu.def $(B_SLICE)/tbu_slice.gds $(B_SLICE)/tbu_slice
 	! grep -E '^\[ERROR\]' $(B_TOP)/gds.log
 	cp $(B_TOP_FLOW_RESULTS)/6_final.gds $@
 
+# The stepping-B top must be the base top's layout, byte for byte. The
+# sign-off command's frozen check refuses a start that equals the final layout
+# ("frozen.start is the final layout itself"), so this comparison holds the
+# whole top in its place
+.PHONY: check-top-b-frozen
+check-top-b-frozen: $(B_TOP)/tbu.def
+	@cmp $(TOP_FINAL)/tbu.def $(B_TOP)/tbu.def \
+	  && echo "PASS frozen top: $(B_TOP)/tbu.def equals $(TOP_FINAL)/tbu.def byte for byte" \
+	  || { echo "FAIL frozen top: $(B_TOP)/tbu.def differs from $(TOP_FINAL)/tbu.def"; exit 1; }
+
 .PHONY: final-top-b
-final-top-b: $(B_TOP)/tbu.def $(B_TOP)/tbu.gds
+final-top-b: $(B_TOP)/tbu.def $(B_TOP)/tbu.gds check-top-b-frozen

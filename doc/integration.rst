@@ -10,25 +10,23 @@ function in ``doc/plan.rst``. The unit comes in two revisions, the base and step
 same ports (``doc/interface.rst``, section Revisions); what differs for the integrator is under
 Stepping B below.
 
-The figures on this page come from these layouts and their whole sign-off runs:
+The figures on this page come from these layouts and their whole sign-off runs. Run
+release-1.0 (``runs/release-1.0.rst``) rebuilt all four from a clean checkout with
+``make -j4 signoff`` and recorded their sign-off figures in ``runs/signoff.csv``; its layouts
+are those of the runs named here, and its sign-off runs are the ones quoted below.
 
 =============== ========== =================== ======================================= ============================
-revision        level      run                 record                                  sign-off run
+revision        level      layout run          record                                  sign-off run
 =============== ========== =================== ======================================= ============================
 base            tbu_slice  second-layouts      ``runs/second-layouts.rst``             ``build/signoff/tbu_slice``
-base            tbu        fourth-layouts      ``runs/fourth-layouts.rst`` (row        ``build/signoff/tbu``
-                                               fourth-layouts of ``runs/README.rst``)
+base            tbu        fifth-layouts       ``runs/fifth-layouts.rst``              ``build/signoff/tbu``
 stepping B      tbu_slice  stepping-b-eco      ``runs/stepping-b-eco.rst``             ``build/signoff/tbu_slice_b``
-stepping B      tbu        stepping-b-eco      ``runs/stepping-b-eco.rst`` (the base   ``build/signoff/tbu_b``, not
-                                               top's DEF with the stepping-B slice)    finished
+stepping B      tbu        fifth-layouts       ``runs/fifth-layouts.rst`` (the base    ``build/signoff/tbu_b``
+                                               top's DEF with the stepping-B slice)
 =============== ========== =================== ======================================= ============================
 
-``runs/signoff.csv`` keeps the sign-off figures of the first three. The top's layout of run
-fourth-layouts replaced that of run power-on-fix (``runs/third-layouts.rst``); the few figures
-that have not been read again on it name power-on-fix and say so. The SRAMs have a
-typical-only timing view, derated by 10% (see Known limits), so every figure that rests on an
-SRAM path or on SRAM power is an estimate and is marked so. Figures that do not exist yet are
-marked *to be filled from the release run*.
+The SRAMs have a typical-only timing view, derated by 10% (see Known limits), so every figure
+that rests on an SRAM path or on SRAM power is an estimate and is marked so.
 
 Outline
 -------
@@ -39,7 +37,7 @@ Both levels are rectangles with a core margin of 1.08 um. Sizes are read from th
 ========== ===================== ===================== ============== ==================== ====================
 level      die (um)              core (um)             core (um2)     routing layers       run
 ========== ===================== ===================== ============== ==================== ====================
-tbu        677.124 x 317.366     674.946 x 315.090     212,669        M1 to M7             fourth-layouts
+tbu        677.124 x 317.366     674.946 x 315.090     212,669        M1 to M7             fifth-layouts
 tbu_slice  161.281 x 124.683     159.084 x 122.310     19,458         M1 to M6             second-layouts
 ========== ===================== ===================== ============== ==================== ====================
 
@@ -48,9 +46,9 @@ closes every layer that its level uses over the whole area, and keeps the level'
 only within 1 um of the edge, where the pins are.
 
 The slices stand in two rows of four on either side of a 60 um spine, with 7.9 to 8.1 um
-channels between them (run fourth-layouts). The north row is at R0 and the south row mirrored
+channels between them (run fifth-layouts). The north row is at R0 and the south row mirrored
 (FS in the DEF), so that every slice's pin edge faces the spine. The slice origins and
-orientations are read from the final DEF of run fourth-layouts:
+orientations are read from the final DEF of run fifth-layouts:
 
 ========== ========================== =============
 slices     origin (um)                orientation
@@ -76,27 +74,25 @@ Pins
 
 Every signal pin of ``tbu`` lies on the west, east or north edge. West and east pins are on
 M4 and M6 within the spine band (y 128.683 to 188.683 um), and north pins on M5 and M7 over
-the central channel. Counts and spans are read from the final DEF of run fourth-layouts.
+the central channel. Counts and spans are read from the final DEF of run fifth-layouts.
 
 =================================== ====== ====== ======== ==================== ===============
 interface                           edge   pins   layers   span (um)            run
 =================================== ====== ====== ======== ==================== ===============
-primitive (``prim_*``)              west   258    M4, M6   y 129.7 to 187.4     fourth-layouts
-clock, resets and test (``clk``,    west   5      M4, M6   y 131.5 to 159.0     fourth-layouts
+primitive (``prim_*``)              west   258    M4, M6   y 129.7 to 187.4     fifth-layouts
+clock, resets and test (``clk``,    west   5      M4, M6   y 131.5 to 159.0     fifth-layouts
 ``rst_n``, ``por_n``, ``scan_en``,
 ``test_mode``)
-scan (``scan_in``, ``scan_out``)    west   288    M4, M6   y 135.5 to 187.7     fourth-layouts
-AXI4 manager (``m_axi_*``)          east   682    M4, M6   y 129.7 to 187.7     fourth-layouts
-replay (``replay0_*``,              east   132    M4, M6   y 159.3 to 177.4     fourth-layouts
+scan (``scan_in``, ``scan_out``)    west   288    M4, M6   y 135.5 to 187.7     fifth-layouts
+AXI4 manager (``m_axi_*``)          east   682    M4, M6   y 129.7 to 187.7     fifth-layouts
+replay (``replay0_*``,              east   132    M4, M6   y 159.3 to 177.4     fifth-layouts
 ``replay1_*``)
-APB3 with ``pclk`` and ``presetn``  north  84     M5, M7   x 334.7 to 342.5     fourth-layouts
+APB3 with ``pclk`` and ``presetn``  north  84     M5, M7   x 334.7 to 342.5     fifth-layouts
 =================================== ====== ====== ======== ==================== ===============
 
 In all there are 551 pins on the west edge, 814 on the east and 84 on the north (run
-fourth-layouts). The exact shapes are in the top's abstract, ``tbu.lef``. Every one of the 1,449
-pin shapes in the final DEF of run fourth-layouts equals its shape in the abstract that
-``make handoff-base`` wrote from the layout of run power-on-fix, so the pins of that abstract
-still hold; its obstructions near the edge are those of the older layout.
+fifth-layouts). The exact shapes are in the top's abstract, ``tbu.lef``, which ``make handoff``
+writes from the final DEF.
 
 The slice has all 1,106 of its signal pins on its south edge (in slice coordinates), 635 on
 M3 and 471 on M5 (run second-layouts). Broadcast and credits lie in the west third (x 1.0 to
@@ -111,7 +107,7 @@ The unit has one supply, ``VDD`` and ``VSS``. Its supply pins are the top grid's
 ========== ====== ================ ==========================================================
 level      layer  run              supply pins of each net
 ========== ====== ================ ==========================================================
-tbu        M7     fourth-layouts   125 vertical straps, 0.544 um wide, every 5.4 um, from
+tbu        M7     fifth-layouts    125 vertical straps, 0.544 um wide, every 5.4 um, from
                                    y 1.071 to 316.179 um (the core height); one more ``VSS``
                                    strap at the east edge is split around the spine band
                                    (y 131.337 to 185.049 um open), so ``VSS`` has 127 shapes
@@ -135,26 +131,28 @@ their drops add.
 ========== ======== ============ ===================================== ================================
 level      share    worst drop   worst rail                            run
 ========== ======== ============ ===================================== ================================
-tbu        1.0%     0.66%        ``VSS`` (``VDD`` 0.61%)               fourth-layouts (``build/signoff/tbu``)
+tbu        1.0%     0.66%        ``VSS`` (``VDD`` 0.61%)               fifth-layouts (``build/signoff/tbu``)
 tbu_slice  2.0%     0.57%        ``VSS`` (``VDD`` 0.55%)               second-layouts (``build/signoff/tbu_slice``)
 sum        3.0%     1.23%
 ========== ======== ============ ===================================== ================================
 
 The worst drops are 4.59 mV on ``VSS`` and 4.29 mV on ``VDD`` of the top, both inside north-row
-slices (run fourth-layouts), and 4.02 mV and 3.82 mV in the slice, at a clock leaf buffer at
+slices (run fifth-layouts), and 4.02 mV and 3.82 mV in the slice, at a clock leaf buffer at
 (124.7, 122.9) um in slice coordinates, near its north edge (run second-layouts). Stepping B's
 figures are under Stepping B.
 
 These drops are estimates, since they rest on the SRAM power that the specification assumes
 (4 mW for each ``fakeram_256x64`` and 6 mW for each ``fakeram7_64x256``). On the same basis
-the unit draws 312.1 mW at TT under the workload (``runs/signoff.csv``, ``power_mw`` of ``tbu``,
-run fourth-layouts), of which each slice draws 37.7 mW (``power_mw`` of ``tbu_slice``, run
+the unit draws 312.2 mW at TT under the workload (``runs/signoff.csv``, ``power_mw`` of ``tbu``,
+run fifth-layouts), of which each slice draws 37.7 mW (``power_mw`` of ``tbu_slice``, run
 second-layouts), 301.8 mW for the eight.
 
-Idle, with every clock gate closed and only the clocks running, the unit's standard cells draw
-9.67% of their power under full load (14.05 mW against 145.2 mW at TT; ``make measure-idle`` on
-the layouts of runs fourth-layouts and second-layouts, ``runs/idle-power.rst``). The SRAMs are
-left out of that ratio, and the part of it on SRAM pin nets is an estimate.
+Idle, with every clock gate closed and only the clocks running, the unit's standard cells (the
+top and all eight slices) draw 9.65% of their power under full load in both revisions: 14.03 mW
+against 145.40 mW at TT in the base, 14.05 mW against 145.61 mW in stepping B (``make
+measure-idle`` and ``make measure-b`` in run release-1.0, on the routed netlists with their
+extracted parasitics; ``runs/release-1.0.rst``). The SRAMs are left out of that ratio, and the
+part of it on SRAM pin nets (3.2 mW at full load) is an estimate.
 
 Clocks
 ------
@@ -180,37 +178,35 @@ states, are:
 ========================== ========= ======================== ======================== ========================
 level and run              clock     SS (0.63 V, 100 C)       TT (0.70 V, 25 C)        FF (0.77 V, 0 C)
 ========================== ========= ======================== ======================== ========================
-tbu, power-on-fix          ``clk``   550 to 612 ps, 880.3     431 to 476 ps, 626.4     355 to 402 ps, 500.0
-tbu, power-on-fix          ``pclk``  105 to 112 ps, 957.6     81 to 88 ps, 649.6       66 to 75 ps, 480.4
+tbu, fifth-layouts         ``clk``   574 to 631 ps, 875.4     447 to 495 ps, 627.5     368 to 420 ps, 500.1
+tbu, fifth-layouts         ``pclk``  106 to 114 ps, 1130.1    84 to 90 ps, 768.9       72 to 77 ps, 572.3
 tbu_slice, second-layouts  ``clk``   236 to 276 ps, 897.9     167 to 197 ps, 644.2     124 to 153 ps, 556.8
 ========================== ========= ======================== ======================== ========================
 
-Each cell gives the insertion range and the minimum period in ps. The figures come from the
-views that ``make handoff-base`` wrote on the layouts of runs second-layouts (slice) and
-power-on-fix (top). The slice's rows hold for the current slice, whose final DEF is the one
-those views were written from. The top's rows are those of the power-on-fix layout: the hand-off
-views have not been written again from the layout of run fourth-layouts, whose clock tree was
-built anew. The minimum periods are estimates, because they include the SRAM paths.
+Each cell gives the insertion range and the minimum period in ps, read from the views that
+``make handoff-base`` wrote in run release-1.0 on the layouts of runs second-layouts (slice)
+and fifth-layouts (top). The minimum periods are estimates, because they include the SRAM
+paths; that of ``pclk`` comes from its APB paths, whose clock is 10 ns.
 
 The port budgets below count from the mean arrival of each clock at the unit's registers. In the
-sign-off run of the fourth-layouts top (``build/signoff/tbu``, figures
+sign-off run of the fifth-layouts top (``build/signoff/tbu``, run release-1.0, figures
 ``clock_arrival_*_func_*``) that arrival is:
 
 ========= ========= ========= =========
 clock     SS        TT        FF
 ========= ========= ========= =========
-``clk``   605.5 ps  474.4 ps  398.7 ps
-``pclk``  112.8 ps  88.6 ps   75.9 ps
+``clk``   613.1 ps  483.1 ps  407.8 ps
+``pclk``  116.0 ps  90.6 ps   77.0 ps
 ========= ========= ========= =========
 
 These are a mean over the registers, as the sign-off command computes it for port timing, and
 a different measure from the views' insertion ranges above, so the two tables are not compared.
-The sign-off runs also report a clock-pin slew at TT of 26.6 ps at the top (run fourth-layouts)
-and 26.8 ps in the slice (run second-layouts), and a clock skew of 26.8 ps and 24.6 ps.
+The sign-off runs also report a clock-pin slew at TT of 27.3 ps at the top (run fifth-layouts)
+and 26.8 ps in the slice (run second-layouts), and a clock skew of 29.4 ps and 24.6 ps.
 
 Balance your clock tree to the ``clk`` pin of ``tbu`` with the insertion delays of the hand-off
-views delivered with the block; the first table above gives those of the power-on-fix views.
-The slices' clocks are inside the block and need nothing from you.
+views delivered with the block (the first table above). The slices' clocks are inside the
+block and need nothing from you.
 
 Resets
 ------
@@ -287,22 +283,21 @@ chains           owner                clock      flops                        ru
 ``16s`` to       slice ``s``          ``clk``    416 each for the slice's     second-layouts
 ``16s + 15``     (``s`` = 0 to 7)                chains 0 to 14, 415 for its  (``make measure-scan``)
                                                  chain 15
-128 to 141       top                  ``clk``    452 each                     fourth-layouts
+128 to 141       top                  ``clk``    452 each                     fifth-layouts
                                                                               (``scripts/scan_trace.tcl``)
-142              top                  ``clk``    446                          fourth-layouts
-143              top                  ``pclk``   254                          fourth-layouts
+142              top                  ``clk``    446                          fifth-layouts
+143              top                  ``pclk``   254                          fifth-layouts
 ================ ==================== ========== ============================ ============================
 
 These are the base revision's chains; stepping B's slice chains are under Stepping B. A slice
 holds 6,655 flops and the top 7,028, so the unit holds 60,268. The slice chains were shifted
 through the slice's final netlist and the pattern arrived after each traced length. The top's
-chains were traced with ``scripts/scan_trace.tcl`` through a netlist written from the final DEF
-of run fourth-layouts by ``scripts/def_netlist.tcl`` (the netlist step of
-``make measure-scan``), with the slice's abstract: all 7,028 flops of the top lie on chains 128
-to 143 and none is off every chain. The lengths are those that the netlist of run power-on-fix
-gave. The top's chains were not shifted in simulation. Each scan flop drives its successor from
-``QN``, so a chain with an odd number of flops inverts: in the base revision chain 15 of each
-slice does, and no other.
+chains were traced with ``scripts/scan_trace.tcl`` (``CHAIN_COUNT=144``) through the hand-off
+netlist ``tbu.v`` of run release-1.0, written from the final DEF of run fifth-layouts, with
+the slice's abstract: all 7,028 flops of the top lie on chains 128 to 143 and none is off every
+chain (chains 0 to 127 end at a slice pin, as they must). The top's chains were not shifted in
+simulation. Each scan flop drives its successor from ``QN``, so a chain with an odd number of
+flops inverts: in the base revision chain 15 of each slice does, and no other.
 
 Hand-off views
 --------------
@@ -347,48 +342,50 @@ default) and the base top's layout; the top's parasitics come from the stepping-
 run (``build/signoff/tbu_b``) where its report names the same DEF. The top's layout is read with the
 stepping-B slice's abstract, and the make fails if that abstract's pins or size differ from the
 ones the top was routed to. It also fails, naming each variable, while an input is missing.
-``flow/handoff.mk`` names the runs: fourth-layouts for the base top, second-layouts for the base
-slice and stepping-b-eco for both levels of stepping B.
+``flow/handoff.mk`` names the runs: second-layouts for the base slice, stepping-b-eco for the
+stepping-B slice, and fifth-layouts for the top of both revisions. The top was placed and routed
+against the stepping-B slice's abstract (``build/stepping_b/slice/tbu_slice.lef``), whose pins
+and size are the base slice's; each revision's top is read with its own slice's abstract.
 
-The views now under ``build/handoff/base`` were written before the top was rebuilt: the
-manifest names run power-on-fix and a top DEF whose sha256 differs from that of the current
-``build/tbu/final/tbu.def``. ``make handoff-base`` writes them again from the layout of run
-fourth-layouts. ``make handoff-b`` has not been run.
+In run release-1.0, ``make handoff`` wrote all 48 files of both revisions from a clean checkout,
+each SPEF from the sign-off run of its level and revision (``build/handoff/MANIFEST.txt``
+names commit c082c48 and no uncommitted change).
 
 Timing and sign-off
 -------------------
 
-These are the sign-off command's figures from each level's whole sign-off run, from fresh
-extraction with 5% OCV, and the project's flat timing check across the two levels. SRAM paths
-are timed on their derated typical view, so any of these figures that rests on an SRAM path is
-an estimate. None of these runs is the release run (``signoff run ... --release``).
+These are the sign-off command's figures from each level's whole sign-off run in run
+release-1.0, from fresh extraction with 5% OCV, and the project's flat timing check across the
+two levels. SRAM paths are timed on their derated typical view, so any of these figures that
+rests on an SRAM path is an estimate. Each level of each revision then passed its release run
+(``signoff run ... --release``, which also holds the figures to ``runs/signoff.csv``).
 
-============== =============== ============ ================ ======================= =================================
-level          setup at SS     hold at FF   clock slew, TT   verdict                 run
-============== =============== ============ ================ ======================= =================================
-tbu_slice      +42.2 ps        +10.6 ps     26.8 ps          SIGNOFF PASS            second-layouts
-                                                                                     (``build/signoff/tbu_slice``)
-tbu            +11.8 ps        +11.5 ps     26.6 ps          SIGNOFF PASS            fourth-layouts
-                                                                                     (``build/signoff/tbu``)
-both levels,   +28.0 ps        +10.6 ps     --               pass (project check,    fourth-layouts and second-layouts
-flat                                                         not a sign-off)         (``make measure-flat``)
-tbu_slice,     +42.2 ps        +10.6 ps     26.8 ps          SIGNOFF PASS            stepping-b-eco
-stepping B                                                                           (``build/signoff/tbu_slice_b``)
-============== =============== ============ ================ ======================= =================================
+============== =============== ============ ================ ======================= ===========================
+level          setup at SS     hold at FF   clock slew, TT   verdict                 layout run
+============== =============== ============ ================ ======================= ===========================
+tbu_slice      +42.2 ps        +10.6 ps     26.8 ps          SIGNOFF PASS, release   second-layouts
+tbu            +18.0 ps        +12.1 ps     27.3 ps          SIGNOFF PASS, release   fifth-layouts
+both levels,   +33.6 ps        +10.6 ps     --               pass (project check,    fifth-layouts and
+flat                                                         not a sign-off)         second-layouts
+tbu_slice,     +42.2 ps        +10.6 ps     26.8 ps          SIGNOFF PASS, release   stepping-b-eco
+stepping B
+tbu,           +18.0 ps        +12.1 ps     27.3 ps          SIGNOFF PASS, release   fifth-layouts
+stepping B
+both levels,   +33.6 ps        +10.6 ps     --               pass (project check,    fifth-layouts and
+flat,                                                        not a sign-off)         stepping-b-eco
+stepping B
+============== =============== ============ ================ ======================= ===========================
 
-The stepping-B top's figures (run stepping-b-eco, ``build/signoff/tbu_b``, not finished) are
-*to be filled from the release run*.
-
-The base top's run passed 29 checks with none open, ``electrical`` among them: no pin exceeds
-the slew or capacitance limit at any corner (worst slew 0.258 ns at SS against 0.32 ns). The
-flat check reads both whole sign-off runs, with the slice's parasitics added to the top's in
-each slice instance, and times mode ``func`` (setup at SS, hold at FF) and mode ``shift`` (hold
-at FF, +10.6 ps) between registers of both levels (``runs/fourth-layouts.rst``, section
-Sign-off). It fails where more than one driver in a hundred carries no parasitics. A timer
-that keeps one set of parasitics for each corner replaces the top's with each slice's: the
-check's earlier version, timed so, read a hold miss of 8.4 ps at FF on the layouts of runs
-second-layouts and power-on-fix with most drivers bare, and the corrected check read +10.6 ps
-on the same layouts (``runs/fourth-layouts.rst``, section Flat timing). Read your own flat timing the same way and
+The tops' runs passed 29 checks with none open, ``electrical`` among them: no pin exceeds the
+slew or capacitance limit at any corner in either mode (worst slew 0.248 ns at SS against
+0.32 ns, worst capacitance 5.0 fF against 23.0 fF). The flat check (``make measure-flat``,
+``make measure-b``) reads both whole sign-off runs of a revision, with the slice's parasitics
+added to the top's in each slice instance (430 of 365,979 drivers bare, against the check's
+limit of one in a hundred), and times mode ``func`` (setup at SS, hold at SS and FF) and mode
+``shift`` (hold at SS and FF, +10.6 ps at FF) between registers of both levels. A timer that
+keeps one set of parasitics for each corner replaces the top's with each slice's: the check's
+earlier version, timed so, read a hold miss of 8.4 ps at FF with most drivers bare
+(``runs/fourth-layouts.rst``, section Flat timing). Read your own flat timing the same way and
 check the annotation.
 
 Stepping B
@@ -438,13 +435,13 @@ static drop at TT, worst rail (estimate)         0.57% ``VSS``  0.58% ``VSS``
 router violations, DRC, LVS                      0, pass, pass  0, pass, pass
 ================================================ ============== ==============
 
-With the top's 0.66% (run fourth-layouts, the same top layout), the stepping-B slice's drop
-would sum to 1.24% of the 3.0%; the stepping-B top's own drop is *to be filled from the release
-run*. The slice's own views (``build/stepping_b/slice``, written by ``make eco-slice-b`` with
-the platform's extraction rules) describe the ``clk`` pin exactly as the base slice's own views
-(``build/tbu_slice/views``) do at SS, TT and FF, insertion tables included, except for the
-minimum period at TT, 0.04 ps shorter. The insertion delays and minimum periods of the hand-off
-views of stepping B are *to be filled from the release run*.
+The stepping-B top (the layout of run fifth-layouts with the stepping-B slice, whole sign-off
+run ``build/signoff/tbu_b`` of run release-1.0) reads setup +18.0 ps at SS, hold +12.1 ps at
+FF, a clock-pin slew of 27.3 ps at TT, a static drop of 0.66% on ``VSS`` (``VDD`` 0.61%) and
+312.0 mW at TT under the workload (estimate), so the two levels' drops sum to 1.24% of the
+3.0%. The hand-off views of stepping B (``make handoff-b``, run release-1.0) give the ``clk``
+pin of each level the insertion ranges and minimum periods of the base's table under Clocks,
+to the 0.01 ps, except for the slice's minimum period at TT, 644.17 ps against 644.21 ps.
 
 Each slice's chains in stepping B, traced with ``scripts/scan_trace.tcl`` through a netlist
 written from ``build/stepping_b/slice/tbu_slice.def`` as for the base top above; the lengths
@@ -462,17 +459,14 @@ slice chain  flops      polarity      change from the base
 
 All 6,667 flops of the slice lie on its chains. The longest chain, 423 flops, is within the 500
 that the specification allows. The unit holds 60,364 flops in stepping B. The top's chains are
-those of the base top. The stepping-B slice's chains were traced only; no shift simulation
-covers them.
+those of the base top. The stepping-B slice's chains were also shifted through its final
+netlist (``make measure-b``, run release-1.0), and the pattern arrived after each traced length.
 
 Known limits
 ------------
 
-* No release run has been made, so the unit is not released: the release verdict of each level
-  is *to be filled from the release run*. Each level's whole sign-off run gives SIGNOFF PASS:
-  the base slice (run second-layouts), the base top (run fourth-layouts) and the stepping-B
-  slice (run stepping-b-eco). The stepping-B top's run has not finished, and its figures are
-  *to be filled from the release run*.
+* Release 1.0: each level of each revision gave SIGNOFF PASS in its whole sign-off run and in
+  its release run, from a clean checkout (run release-1.0, ``runs/release-1.0.rst``).
 * The SRAMs are the platform's ``fakeram_256x64`` and ``fakeram7_64x256``. Their Liberty
   views have a typical corner only, so the constraints derate their cell delays by 10%
   (0.90 early, 1.10 late) at every corner. Every timing figure on an SRAM path, the power and
@@ -483,28 +477,10 @@ Known limits
   extraction. There is no maximum-RC or minimum-RC file.
 * The Liberty views cover mode ``func`` only. The top's view leaves out path exceptions with
   ``-through`` or ``-to``, so it may be tighter than the block on those paths.
-* The top's insertion delays and minimum periods on this page are those of the views of run
-  power-on-fix; the views of the fourth-layouts top have not been written yet (see Hand-off
-  views).
-* The top's scan chains and the stepping-B slice's chains are traced only. No shift simulation
-  covers them.
-* The stepping-B top has no ``frozen`` check: the check refuses a start that is the final layout
-  itself. Its DEF is a copy of the base top's (``runs/stepping-b-eco.rst``, section Open).
-
-To be filled from the release run
----------------------------------
-
-The following figures do not exist yet.
-
-============================================ =========================================
-figure                                       value
-============================================ =========================================
-release verdict of each level of each        *to be filled from the release run*
-revision
-stepping B top: sign-off verdict             *to be filled from the release run*
-stepping B top: setup and hold slack         *to be filled from the release run*
-stepping B top: static IR drop and power     *to be filled from the release run*
-stepping B top: clock-pin slew               *to be filled from the release run*
-stepping B: insertion delay and minimum      *to be filled from the release run*
-period of the hand-off views
-============================================ =========================================
+* The top's scan chains are traced only. No shift simulation covers them.
+* The stepping-B top has no ``frozen`` check: the sign-off command refuses a start that is the
+  final layout itself ("frozen.start is the final layout itself", tried again in run
+  release-1.0). ``make check-top-b-frozen`` (part of ``make final-top-b``) stands in: it
+  compares the stepping-B top's DEF with the base top's byte for byte.
+* Both revisions read the same ``ID`` register value, so software cannot tell them apart from
+  the unit (``doc/design_review.rst``, B9).

@@ -29,10 +29,26 @@ fourth-layouts        tbu       clock tree       +16.7    0         +7.0   --   
 fourth-layouts        tbu       routed           +20.6    0         +11.4  0          0     5,719 cells
 fourth-layouts        tbu       sign-off         +11.8    0         +11.5  0          0     214,896 die
 fourth-layouts        flat      sign-off runs    +28.0    0         +10.6  --         --    measure-flat
+fifth-layouts         tbu       placed           +38.3    0         +1.2   --         --    --
+fifth-layouts         tbu       clock tree       +5.5     0         +10.0  --         --    --
+fifth-layouts         tbu       routed           +27.4    0         +11.3  0          0     --
+release-1.0           tbu_slice sign-off         +42.2    0         +10.6  0          0     19,458 core
+release-1.0           slice B   sign-off         +42.2    0         +10.6  0          0     19,458 core
+release-1.0           tbu       sign-off         +18.0    0         +12.1  0          0     214,896 die
+release-1.0           tbu B     sign-off         +18.0    0         +12.1  0          0     214,896 die
+release-1.0           flat      sign-off runs    +33.6    0         +10.6  --         --    measure-flat
+release-1.0           flat B    sign-off runs    +33.6    0         +10.6  --         --    measure-b
 ===================== ========= ================ ======== ========= ====== ========== ===== ================
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
 tracks. Placed hold is before hold repair. Records: ``first-layouts.rst``, ``second-layouts.rst`` (with the third top run),
 ``third-layouts.rst`` (the top rebuilt after the power-on fix, row power-on-fix),
 ``fourth-layouts.rst`` (the top with its static test nets repaired on the global routes and
-setup repaired on the placement; the flat timing script corrected).
+setup repaired on the placement; the flat timing script corrected),
+``fifth-layouts.rst`` (the top timed and routed against the stepping-B slice's views, so that
+one top serves both revisions), ``stepping-b-eco.rst`` and ``stepping-b-reserves.rst`` (the
+stepping-B change on the routed slice), ``idle-power.rst`` (the whole unit's idle ratio) and
+``release-1.0.rst`` (every level of both revisions rebuilt from a clean checkout, signed off,
+recorded and released; its rows hold the sign-off figures of the layouts of runs
+second-layouts, stepping-b-eco and fifth-layouts). Rows ``slice B`` and ``tbu B`` are stepping
+B's.

@@ -39,3 +39,14 @@ routed       +27.4     0         +11.3   41,143    global route: edges over the 
 ``signoff run ... --only slack,electrical`` then passed on both revisions' tops, with setup
 +18.0 ps at SS and hold +12.1 ps at FF on each (``build/signoff/tbu.l5``,
 ``build/signoff/tbu_b.l5``).
+
+Sign-off
+--------
+
+Run release-1.0 rebuilt this top from a clean checkout (the same DEF: the placed slack, the
+sign-off figures and the routed picture repeat) and signed it off whole with both slices
+(``runs/release-1.0.rst``): SIGNOFF PASS for ``signoff/tbu.toml`` and ``signoff/tbu_b.toml``,
+29 checks passed each, setup +18.0 ps at SS, hold +12.1 ps at FF, static drop 0.66% on
+``VSS``, clock-pin slew 27.3 ps at TT, no pin over the slew or capacitance limits in either
+mode. Against the fourth layouts' whole run (+11.8 ps, +11.5 ps) setup gained 6.2 ps and hold
+0.6 ps. Flat timing across both levels read setup +33.6 ps and hold +10.6 ps in both revisions.

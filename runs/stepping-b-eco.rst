@@ -193,3 +193,6 @@ Open
 
 The stepping-B top has no ``[frozen]`` table, since the frozen check refuses a start that is the
 final layout itself; its DEF is a copy of the base top's, and only its GDS is merged again.
+``make check-top-b-frozen`` (within ``make final-top-b``) now compares that DEF with the base
+top's byte for byte in its place; run release-1.0 tried the frozen check once more, with the
+same refusal, and signed off and released the stepping-B top (``runs/release-1.0.rst``).

@@ -53,11 +53,13 @@ PICTURE = DEF=$< PNG=$@ HEIGHT_PX=$(2) EXTRA_LEFS='$(1)' FLOW_HOME=$(FLOW_HOME) 
 
 .PHONY: pictures
 pictures: runs/pictures/tbu_slice_placed.png runs/pictures/tbu_slice_routed.png \
-  runs/pictures/tbu_placed.png runs/pictures/tbu_routed.png
+  runs/pictures/tbu_placed.png runs/pictures/tbu_routed.png runs/pictures/tbu_slice_b_routed.png
 
 runs/pictures/tbu_slice_placed.png: $(SLICE_WORK)/place/tbu_slice.def
 	$(call PICTURE,,480)
 runs/pictures/tbu_slice_routed.png: $(SLICE_FINAL)/tbu_slice.def
+	$(call PICTURE,,480)
+runs/pictures/tbu_slice_b_routed.png: $(STEPPING_B)/slice/tbu_slice.def
 	$(call PICTURE,,480)
 runs/pictures/tbu_placed.png: $(TOP_WORK)/place/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)

@@ -144,5 +144,6 @@ The top's chains, traced with ``scripts/scan_trace.tcl`` (``CHAIN_COUNT=144``) o
 netlist ``build/handoff/base/tbu/tbu.v``: chains 128 to 141 hold 452 flops each, 142 holds 446
 and 143 holds 254, all 7,028 flops are on a chain, and chains 0 to 127 end at a slice pin.
 
-``make pictures`` drew ``runs/pictures/tbu_slice_routed.png`` and ``tbu_routed.png`` from these
-layouts; the top's is byte for byte the picture committed with run fifth-layouts.
+``make pictures`` drew ``runs/pictures/tbu_slice_routed.png``, ``tbu_slice_b_routed.png``
+(the stepping-B slice) and ``tbu_routed.png`` from these layouts; the top's is byte for byte
+the picture committed with run fifth-layouts.

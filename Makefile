@@ -24,7 +24,8 @@ help:
 	@echo "make measure        the project's own measurements (measure.mk)"
 	@echo "make handoff        GDS, LEF, Liberty, netlists, SPEF and SDC of both revisions (handoff-base, handoff-b)"
 	@echo "make reserves-b synth-slice-b eco-slice-b final-top-b   stepping B: reserves, synthesis, the ECO on the routed slice, the top (flow/stepping_b.mk)"
-	@echo "make -j4 signoff    every level of both revisions from a clean checkout to sign-off"
+	@echo "make -j4 signoff    every level of both revisions from a clean checkout to sign-off, one run at a time"
+	@echo "make -j4 release    the same, then the release run of every level"
 
 # Reference model and bench
 cases:
@@ -68,22 +69,32 @@ runs/pictures/tbu_routed.png: $(TOP_FINAL)/tbu.def
 
 # Every level of both revisions from the sources to sign-off, then the
 # project's own measurements. The layouts are built in order (slice, top,
-# stepping-B slice by ECO, stepping-B top), and each level's sign-off run
-# starts once its layout is built, beside the next layout: make -j4 signoff.
-# The stages of one layout run one after another (-j1), each on its level's
-# pinned threads.
-# SIGNOFF_ARGS goes to every run (--release for a release), SIGNOFF_RECORD=1
-# adds --record, and SIGNOFF_SERIAL=1 runs the sign-off runs one at a time
-# (each recording run rewrites runs/signoff.csv at its end). SIGNOFF_JOBS sets
-# each run's parallel jobs.
+# stepping-B slice by ECO, stepping-B top); the stages of one layout run one
+# after another (-j1), each on its level's pinned threads.
+#
+# A level's sign-off run starts once its layout is built and, for a top, once
+# the run of its slice has ended: the top's levels check reads the slice's own
+# run, and its power, IR drop and record read the slice's power from it.
+# The runs go one at a time (SIGNOFF_SLOTS = 1): a whole top run needs about
+# 10 GB in one process. SIGNOFF_SLOTS = 2 lets two runs go side by side and
+# needs about 22 GB; more than two tops at once do not fit in 47 GB.
+# SIGNOFF_JOBS sets each run's parallel jobs (the DRC windows, mostly).
+# SIGNOFF_ARGS goes to every whole run, and SIGNOFF_RECORD=1 adds --record
+# (each recording run rewrites runs/signoff.csv at its end).
+#
+#   make signoff    the four whole runs (build/signoff/NAME), then the measurements
+#   make release    the four release runs (build/signoff/NAME.release), each
+#                   after the whole run of its level
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 8
+SIGNOFF_SLOTS ?= 1
 SIGNOFF_RECORD ?=
-SIGNOFF_SERIAL ?=
-signoff-run = $(if $(SIGNOFF_SERIAL),flock build/signoff.lock )signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)$(if $(SIGNOFF_RECORD), --record)
+signoff-run = scripts/signoff_slot.sh $(SIGNOFF_SLOTS) signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)$(if $(SIGNOFF_RECORD), --record)
+signoff-release-run = scripts/signoff_slot.sh $(SIGNOFF_SLOTS) signoff run $(1) -j $(SIGNOFF_JOBS) --release --out build/signoff/$(basename $(notdir $(1))).release
 
 .PHONY: layout-slice layout-top layout-slice-b layout-top-b
 .PHONY: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run
+.PHONY: release-slice-run release-top-run release-slice-b-run release-top-b-run release
 
 layout-slice:
 	$(MAKE) -j1 synth-slice floorplan-slice place-slice cts-slice route-slice final-slice
@@ -98,20 +109,30 @@ layout-top-b: layout-top layout-slice-b
 	$(MAKE) -j1 final-top-b
 
 signoff-slice-run: layout-slice
-	@mkdir -p build
 	$(call signoff-run,signoff/tbu_slice.toml)
 
-signoff-top-run: layout-top
-	@mkdir -p build
+signoff-top-run: layout-top signoff-slice-run
 	$(call signoff-run,signoff/tbu.toml)
 
 signoff-slice-b-run: layout-slice-b
-	@mkdir -p build
 	$(call signoff-run,signoff/tbu_slice_b.toml)
 
-signoff-top-b-run: layout-top-b
-	@mkdir -p build
+signoff-top-b-run: layout-top-b signoff-slice-b-run
 	$(call signoff-run,signoff/tbu_b.toml)
 
 signoff: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run
 	$(MAKE) -j2 measure measure-b
+
+release-slice-run: signoff-slice-run
+	$(call signoff-release-run,signoff/tbu_slice.toml)
+
+release-top-run: signoff-top-run release-slice-run
+	$(call signoff-release-run,signoff/tbu.toml)
+
+release-slice-b-run: signoff-slice-b-run
+	$(call signoff-release-run,signoff/tbu_slice_b.toml)
+
+release-top-b-run: signoff-top-b-run release-slice-b-run
+	$(call signoff-release-run,signoff/tbu_b.toml)
+
+release: release-slice-run release-top-run release-slice-b-run release-top-b-run

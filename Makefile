@@ -83,6 +83,7 @@ runs/pictures/tbu_routed.png: $(TOP_FINAL)/tbu.def
 # (each recording run rewrites runs/signoff.csv at its end).
 #
 #   make signoff    the four whole runs (build/signoff/NAME), then the measurements
+#                   and the proof of the routed slice against the RTL
 #   make release    the four release runs (build/signoff/NAME.release), each
 #                   after the whole run of its level
 SIGNOFF_ARGS ?=
@@ -122,6 +123,7 @@ signoff-top-b-run: layout-top-b signoff-slice-b-run
 
 signoff: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run
 	$(MAKE) -j2 measure measure-b
+	$(MAKE) equiv-slice-final
 
 release-slice-run: signoff-slice-run
 	$(call signoff-release-run,signoff/tbu_slice.toml)

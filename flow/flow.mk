@@ -305,6 +305,17 @@ ci-equivalence: $(CI_SLICE_RESULTS)/3_3_place_gp.odb
 	$(call run-pnr-script,flow/common/write_equiv_netlist.tcl,$(CI_SLICE_WORK)/equiv_net.log)
 	$(call run-equivalence,$(CI_EQUIV_WORK),tbu_slice,$(SLICE_RTL),$(CI_SLICE_WORK)/equiv_net.v,$(SLOW_CELL_LIBS) $(SRAM_LIBS),$(CI_SLICE_WORK)/synth/stages,scan_out,scan_en: 0,clk)
 
+# The same proof on the routed slice: the final netlist (scan stitched, clock
+# tree, repairs and fill) against the RTL, with scan_en held at 0
+FINAL_EQUIV_WORK := build/equivalence/slice
+
+.PHONY: equiv-slice-final
+equiv-slice-final: $(SLICE_RESULTS)/5_route.odb
+	mkdir -p $(FINAL_EQUIV_WORK)
+	EQUIV_ODB=$< EQUIV_REMOVE_PORTS='scan_out*' EQUIV_NETLIST=$(FINAL_EQUIV_WORK)/equiv_net.v \
+	$(call run-pnr-script,flow/common/write_equiv_netlist.tcl,$(FINAL_EQUIV_WORK)/equiv_net.log)
+	$(call run-equivalence,$(FINAL_EQUIV_WORK)/proof,tbu_slice,$(SLICE_RTL),$(FINAL_EQUIV_WORK)/equiv_net.v,$(SLOW_CELL_LIBS) $(SRAM_LIBS),$(SLICE_WORK)/synth/stages,scan_out,scan_en: 0,clk)
+
 # Early sign-off: constraints and taps of the placed slice, and of the top on
 # its placed DEF once placed, else on its synthesized netlist
 SIGNOFF_SLICE ?= signoff/tbu_slice.toml

@@ -5,7 +5,8 @@ PYTHON ?= python3
 
 include flow/flow.mk
 include measure.mk
-include eco/eco.mk
+# Stepping B's patched sources; the base builds without them
+-include eco/eco.mk
 include flow/handoff.mk
 include flow/stepping_b.mk
 
@@ -101,7 +102,7 @@ signoff-release-run = scripts/signoff_slot.sh $(SIGNOFF_SLOTS) signoff run $(1) 
 layout-slice:
 	$(MAKE) -j1 synth-slice floorplan-slice place-slice cts-slice route-slice final-slice
 
-layout-top: layout-slice layout-slice-b
+layout-top: layout-slice
 	$(MAKE) -j1 synth-top floorplan-top place-top cts-top route-top final-top
 
 layout-slice-b: layout-slice

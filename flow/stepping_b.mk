@@ -2,6 +2,8 @@
 # the stepping-B slice in place of the base one
 
 # Results go under B_OUT; the sources are the patched copy of eco/eco.mk
+STEPPING_B ?= build/stepping_b
+STEPPING_B_SRC ?= $(STEPPING_B)/src
 B_OUT ?= $(STEPPING_B)
 
 # Synthesis of the patched slice RTL, with the script and settings of the base
@@ -137,14 +139,69 @@ $(B_ECO)/reserves.txt: $(B_ECO_ODB) flow/stepping_b/reserves.tcl
 	grep -E '^(PASS|SHORT|Bypass|Clock|  leaf|  density|Scan|Parasitics|Reserves)' $@.log > $@
 	cat $@
 
-# Stepping-B top: the base top's layout with the stepping-B slice views; only
-# the GDS is merged again, with the stepping-B slice's GDS
+# Stepping-B top: its own database. The patched top RTL is synthesised (the
+# netlist that sign-off compares the layout with), and the change is made by
+# ECO on a copy of the routed base top (flow/stepping_b/top_eco.tcl): the
+# revision field of ID, and the repair of the broadcast of bc_data[289]
+# against the stepping-B slice's views. Outline, pins, pin order and clock
+# tree are held by the [frozen] table of signoff/tbu_b.toml.
 B_TOP := $(B_OUT)/top
+B_TOP_SYNTH := $(B_OUT)/top_synth
+B_TOP_NETLIST := $(B_TOP_SYNTH)/tbu.v
+B_TOP_SDC := $(STEPPING_B_SRC)/constraints/tbu_func.sdc
+B_TOP_RTL_LIST = ls $(STEPPING_B_SRC)/rtl/common/*.sv $(STEPPING_B_SRC)/rtl/slice/*.sv $(STEPPING_B_SRC)/rtl/top/*.sv
 B_TOP_FLOW_RESULTS = $(call flow-results,$(TOP_CONFIG),$(B_TOP)/flow)
 
-$(B_TOP)/tbu.def: $(TOP_FINAL)/tbu.def
+$(B_TOP_NETLIST): DESIGN_NAME := tbu
+$(B_TOP_NETLIST): VERILOG_FILES = $(shell $(B_TOP_RTL_LIST))
+$(B_TOP_NETLIST): SDC_FILE := $(B_TOP_SDC)
+$(B_TOP_NETLIST): LIB_FILES := $(SLOW_CELL_LIBS) $(B_SLICE)/tbu_slice_slow.lib
+$(B_TOP_NETLIST): LEF_FILES := $(CELL_LEFS) $(B_SLICE)/tbu_slice.lef
+$(B_TOP_NETLIST): DONT_USE_CELLS := $(SYNTH_DONT_USE)
+$(B_TOP_NETLIST): SYNTH_BLACKBOXES := tbu_slice
+$(B_TOP_NETLIST): SYNTH_REPORTS = $(@D)
+$(B_TOP_NETLIST): override NUM_CORES := $(TOP_CORES)
+$(B_TOP_NETLIST): $(B_TOP_SYNTH)/inputs.sha256
+	$(run-synthesis)
+
+$(B_TOP_SYNTH)/inputs.sha256: $(STEPPING_B_SRC)/patched.sha256 $(B_SLICE)/tbu_slice_slow.lib FORCE
+	$(call content-stamp,$@,$$($(B_TOP_RTL_LIST)) $(B_TOP_SDC) $(SYNTH_SCRIPT) $(B_SLICE)/tbu_slice_slow.lib)
+
+.PHONY: synth-top-b
+synth-top-b: $(B_TOP_NETLIST)
+
+# The ECO on the routed base top, timed with the stepping-B slice's views
+B_TOP_ECO := $(B_TOP)/eco
+B_TOP_ECO_ODB := $(B_TOP_ECO)/tbu.odb
+B_TOP_LIBS_SLOW = $(SLOW_CELL_LIBS) $(B_SLICE)/tbu_slice_slow.lib
+B_TOP_LIBS_FAST = $(FAST_CELL_LIBS) $(B_SLICE)/tbu_slice_fast.lib
+
+$(B_TOP_ECO)/inputs.sha256: FORCE $(TOP_RESULTS)/5_route.odb $(B_TOP_NETLIST) $(B_SLICE)/tbu_slice_slow.lib $(B_SLICE)/tbu_slice_fast.lib
+	$(call content-stamp,$@,$(TOP_RESULTS)/5_route.odb $(B_TOP_NETLIST) $(B_TOP_SDC) $(B_SLICE)/tbu_slice_slow.lib \
+	  $(B_SLICE)/tbu_slice_fast.lib flow/stepping_b/top_eco.tcl)
+
+$(B_TOP_ECO_ODB) $(B_TOP)/tbu.def: override NUM_CORES := $(TOP_CORES)
+$(B_TOP_ECO_ODB): $(B_TOP_ECO)/inputs.sha256
+	mkdir -p $(B_TOP_ECO)
+	SLOW_LIB_FILES='$(B_TOP_LIBS_SLOW)' FAST_LIB_FILES='$(B_TOP_LIBS_FAST)' \
+	ECO_BASE_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(B_TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FILL_CELLS='$(B_FILL_CELLS)' \
+	MIN_ROUTING_LAYER=$(call config-value,$(TOP_CONFIG),MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call config-value,$(TOP_CONFIG),MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call config-value,$(TOP_CONFIG),MIN_CLK_ROUTING_LAYER) \
+	ECO_DIR=$(B_TOP_ECO) ECO_PLACED_ODB=$(B_TOP_ECO)/placed.odb ECO_ODB=$@.tmp \
+	$(call run-pnr-script,flow/stepping_b/top_eco.tcl,$(B_TOP_ECO)/eco.log)
+	mv $@.tmp $@
+	grep -E '^(ECO|\[INFO (DRT-0199|ANT-000[12])\])' $(B_TOP_ECO)/eco.log
+
+.PHONY: eco-top-b
+eco-top-b: $(B_TOP_ECO_ODB)
+
+$(B_TOP)/tbu.def: $(B_TOP_ECO_ODB)
 	mkdir -p $(@D)
-	cp $< $@
+	FINAL_ODB=$< FINAL_DEF=$@.tmp FLOW_HOME=$(FLOW_HOME) \
+	$(call run-pnr-script,flow/common/write_final.tcl,$(B_TOP)/def.log)
+	mv $@.tmp $@
 
 $(B_TOP)/tbu.gds: $(B_TOP)/tbu.def $(B_SLICE)/tbu_slice.gds $(B_SLICE)/tbu_slice.lef
 	mkdir -p $(B_TOP_FLOW_RESULTS) $(subst /results/,/logs/,$(B_TOP_FLOW_RESULTS))
@@ -154,15 +211,5 @@ $(B_TOP)/tbu.gds: $(B_TOP)/tbu.def $(B_SLICE)/tbu_slice.gds $(B_SLICE)/tbu_slice
 	! grep -E '^\[ERROR\]' $(B_TOP)/gds.log
 	cp $(B_TOP_FLOW_RESULTS)/6_final.gds $@
 
-# The stepping-B top must be the base top's layout, byte for byte. The
-# sign-off command's frozen check refuses a start that equals the final layout
-# ("frozen.start is the final layout itself"), so this comparison holds the
-# whole top in its place
-.PHONY: check-top-b-frozen
-check-top-b-frozen: $(B_TOP)/tbu.def
-	@cmp $(TOP_FINAL)/tbu.def $(B_TOP)/tbu.def \
-	  && echo "PASS frozen top: $(B_TOP)/tbu.def equals $(TOP_FINAL)/tbu.def byte for byte" \
-	  || { echo "FAIL frozen top: $(B_TOP)/tbu.def differs from $(TOP_FINAL)/tbu.def"; exit 1; }
-
 .PHONY: final-top-b
-final-top-b: $(B_TOP)/tbu.def $(B_TOP)/tbu.gds check-top-b-frozen
+final-top-b: $(B_TOP_NETLIST) $(B_TOP)/tbu.def $(B_TOP)/tbu.gds

@@ -1,10 +1,10 @@
-# Top level, stepping B: the base top's layout with the stepping-B slice
+# Top level, stepping B: the routed base top with the stepping-B change made by ECO
 include = "signoff/tbu.limits.toml"
 design = "designs/tbu_b.json"
 patience = 4
 
 [files]
-synth = "build/tbu/synth/tbu.v"
+synth = "build/stepping_b/top_synth/tbu.v"
 def = "build/stepping_b/top/tbu.def"
 gds = "build/stepping_b/top/tbu.gds"
 
@@ -39,9 +39,21 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 [power]
 workload = "test=workload,stepping=B"
 
-# No [frozen] table: the stepping-B top's DEF is the base top's DEF itself,
-# which the frozen check refuses as its own start. Only the GDS is merged again,
-# with the stepping-B slice.
+# The change is an ECO on a copy of the routed base top (flow/stepping_b/top_eco.tcl):
+# outline, pins, pin order and clock tree stay as they are
+[frozen]
+start = "build/tbu/final/tbu.def"
+keep = ["outline", "pins", "pin_order", "clock_tree"]
+
+# The bound on the change, sized from it: seven cells for the revision field
+# of ID (three OR4, NOR3 and OR3 decoding the address, AND2 and OR2 on the
+# read values of bits 0 and 1), and at most four buffers or resized cells on
+# the broadcast of bc_data[289] into each of the eight slices (32); nothing
+# else moves
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 40
 
 # Clock-domain crossings between clk and pclk, and the asynchronous inputs
 [[crossing]]

@@ -15,14 +15,12 @@ export FLOW_SDC_FILE = constraints/tbu_func.sdc
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-# The top is timed and routed against the stepping-B slice's views, so that
-# one top serves both revisions: the base slice does not read bc_data[289], so
-# its timing view has no arc at that pin and the broadcast of that bit went
-# untimed (stepping B's top then missed setup by 25 ps on it); the stepping-B
-# abstract also holds the one shape that the change adds at that pin. The
-# base slice's GDS goes into the base top's GDS, and each revision's top is
-# signed off against its own slice's views.
-export SLICE_VIEWS = build/stepping_b/slice
+# The base top is built from base inputs alone: the base slice's abstract and
+# views, and its GDS. The base slice does not read bc_data[289], so its view
+# has no check at that pin and the base top leaves the broadcast of that bit
+# untimed; the stepping-B top's ECO times and repairs it against the
+# stepping-B slice's views (flow/stepping_b/top_eco.tcl).
+export SLICE_VIEWS = build/tbu_slice/views
 export ADDITIONAL_LEFS += $(SLICE_VIEWS)/tbu_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/tbu_slice_slow.lib
 export ADDITIONAL_GDS = build/tbu_slice/final/tbu_slice.gds

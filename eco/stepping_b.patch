@@ -123,3 +123,16 @@ diff -ru a/rtl/slice/zstate.sv b/rtl/slice/zstate.sv
      new_occluder = occlude ? update_zmax : occluder;
      if (append) begin
        new_offset = offset + {14'd0, delta_length};
+diff -ru a/rtl/top/apb_regs.sv b/rtl/top/apb_regs.sv
+--- a/rtl/top/apb_regs.sv	2026-12-24 18:14:11.719394900 +0000
++++ b/rtl/top/apb_regs.sv	2026-12-24 18:14:11.909216137 +0000
+@@ -30,7 +30,8 @@
+   input  logic [31:0] replay_count
+ );
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h7B1A_0001;
++  // Part field [31:16] and revision field [15:0]: revision 2 is stepping B
++  localparam logic [31:0] ID_VALUE = 32'h7B1A_0002;
+ 
+   localparam logic [11:0] ADDR_ID = 12'h000;
+   localparam logic [11:0] ADDR_CMD = 12'h004;

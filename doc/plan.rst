@@ -572,7 +572,8 @@ acknowledge. Reads of unmapped addresses return 0; writes to them are ignored. `
 ======= ============== ===== =================================================================
 offset  name           type  contents
 ======= ============== ===== =================================================================
-0x000   ID             RO    ``0x7B1A0001``
+0x000   ID             RO    [31:16] part, ``0x7B1A``; [15:0] revision, ``0x0001`` in the base
+                             and ``0x0002`` in stepping B
 0x004   CMD            WO    [2:0] 1 clear, 2 bin, 3 flush, 4 visibility, 5 replay
 0x008   STATUS         RO    [0] busy, [1] core in reset, [6:4] last command, [8] AXI error
                              seen, [9] overflow seen
@@ -595,6 +596,10 @@ so a write during a pass takes effect at the next command. The counters are capt
 ``pclk`` domain with each done event, so they show the values at the end of the last pass.
 ``STATUS[8]`` and ``STATUS[9]`` are sticky from the ``clear`` command on, like the counters
 they go with. ``STATUS[0]`` reads 0 while ``STATUS[1]`` is 1.
+
+``ID`` reads ``0x7B1A0001`` in the base and ``0x7B1A0002`` in stepping B. The part field is the
+same in every revision, so a driver matches ``ID[31:16]`` alone and takes the revision from
+``ID[15:0]``. A driver that compared the whole word would refuse every later revision.
 
 An access whose setup phase falls while ``presetn`` is low or in the three ``pclk`` cycles
 after it rises is answered once the slave has left reset, with ``apb_pready`` low until then.
@@ -718,10 +723,12 @@ Stepping B
 ----------
 
 Stepping B is the base design with one functional change: a primitive whose ``discard`` flag is
-set never updates the occluder depth. The base revision reads the flag nowhere, because its
-driver disables visibility for draws that may discard. Ports, the register map and register
-values are the same in both revisions, and so is every other rule of this specification. At the
-slice's ports nothing changes either: its input ``bc_data[289]``, unread in the base, is read.
+set never updates the occluder depth. The base revision reads the flag nowhere, so its driver
+keeps draws that may discard out of the occluder (``doc/interface.rst``, section Revisions).
+Ports and the register map are the same in both revisions. The revision field of ``ID`` reads
+``0x0002`` in stepping B (`APB registers`_), so that a driver can tell the revisions apart;
+every other register value and every other rule of this specification are the same in both.
+At the slice's ports nothing changes: its input ``bc_data[289]``, unread in the base, is read.
 
 Rule
 ~~~~
@@ -773,14 +780,59 @@ positions, and its registers the names, that they have in the base netlist, whic
 change and its equivalence check pair by name. The
 netlist gains twelve, because synthesis removes registers whose outputs nothing reads: the base
 netlist has no ``bc_data_q[289]``, no discard bit in the four FIFO entries and no walker
-``discard`` register, and stepping B makes all six live again. Slice synthesis of the RTL of
-commit 571a931 (``make build/tbu_slice/synth/tbu_slice.v``, on the base sources and with
-``SLICE_RTL`` set to the patched copy) gives 6,640 flops for the base and 6,652 for stepping B,
-and the twelve new names are exactly those above. The new sinks fall on four clocks: one on
-``clk``, four on the FIFO gate, five on the walker gate and two on the tile gate. The logic
-besides the flops is estimated, not measured, at about 15 cells: the FIFO's shift and load
-selects, the queue's write selects, a four-way select at the queue head, the walker register's
-load select, and one more input of the update enable.
+``discard`` register, and stepping B makes all six live again. Slice synthesis in run
+release-1.0 (``make synth-slice`` and ``make synth-slice-b``) gives 6,655 flops for the base and
+6,667 for stepping B (figure ``registers`` of the sign-off runs ``build/signoff/tbu_slice`` and
+``build/signoff/tbu_slice_b``, equal to the flop cells of the two netlists), and the ECO's
+change check (``build/stepping_b/eco/change.txt``) finds that the twelve new names are exactly
+those above. The new sinks fall on four clocks: one on ``clk``, four on the FIFO gate, five on
+the walker gate and two on the tile gate.
+
+The first estimate of the logic besides the flops was about 15 cells, one select for each new
+register and one more input of the update enable. The ECO placed 33 gates (run stepping-b-eco,
+the same again in run release-1.0, ``build/stepping_b/eco/eco.log``), because it copies every
+gate that feeds a depth-test register, input and hold buffers included: 31 copied gates (12
+inverters, 9 ``AO32``, 3 ``AO21``, an ``OA331``, an ``OA22`` and 5 buffers, four of them the
+input and hold buffers of bit 289), and the ``OR2`` and inverter that gate the update stage's
+depth-test flag. With the twelve flops that makes 45 cells in each slice, against the 300 that
+may be added or moved.
+
+Reserves of the base slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is made on the routed base slice. Its floorplan, macros, pins and clock tree stay as
+they are, at most 300 cells may be added or moved in each slice, and new flops join existing
+clock leaves and scan chains (the statement of work, Requirements: tile binning unit with
+early-Z visibility, section ECO). The base slice keeps these reserves for the change, as the
+architecture plan sets them (Tile binning unit: architecture plan, section 7, Stepping B):
+
+======================================== ==================================================
+reserve                                  limit
+======================================== ==================================================
+setup slack of the bypass loop at SS     at least 40 ps
+placement density around ``zstate``      below 65%
+clock leaf buffers of the new flops      room for three more sinks (for the first estimate
+                                         of three flops)
+scan chains                              at most 497 flops, so that 500 hold after the change
+======================================== ==================================================
+
+The reserves read on the routed base slice, judged for the twelve flops that the change needs,
+are in ``runs/stepping-b-reserves.rst``.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The top's only change is the value of ``ID``: the patched ``apb_regs`` (last hunk of
+``eco/stepping_b.patch``) gives ``0x7B1A0002``. Bits 0 and 1 of the value change, so only the
+read data of ``apb_prdata[0]`` and ``apb_prdata[1]`` for address ``0x000`` differ, in the ``pclk``
+domain. No register is added or removed, and no ``clk`` path changes. The base top's RTL does
+not change: it reads ``0x7B1A0001``.
+
+The stepping-B top is made by a layout ECO on a copy of the routed base top. Two cells in the APB
+read path, one for each of read-data bits 0 and 1, are placed beside the APB logic and routed
+incrementally. Outline, pins, pin order, the placement of the slices (the top's macros) and the
+clock tree stay as in the base top. Its slices are the stepping-B slice, whose pins and outline
+are the base slice's.
 
 Sources and checks
 ~~~~~~~~~~~~~~~~~~

@@ -130,24 +130,48 @@ Access in the first cycle after a reset ends        Served as in normal operatio
 Revisions
 ---------
 
-The unit is built in two revisions, the base revision and stepping B, with the same ports,
-register map and register values. They differ only in what the ``discard`` bit of the primitive
-record (``prim_data[194]``) does. Setup passes the bit to every slice as ``bc_data[289]`` of the
-broadcast record, an input of the hardened slice in both revisions.
+The unit is built in two revisions, the base revision and stepping B, with the same ports and
+register map. They differ in what the ``discard`` bit of the primitive record
+(``prim_data[194]``) does, and in the revision field of ``ID``. Setup passes the bit to every
+slice as ``bc_data[289]`` of the broadcast record, an input of the hardened slice in both
+revisions.
 
-=========== ========================================= ==========================================
-revision    ``prim_data[194]`` and ``bc_data[289]``   what changes at the ports
-=========== ========================================= ==========================================
-base        carried to the slice and read by no       nothing
-            logic there
-stepping B  read: a primitive with ``discard = 1``    entries behind such a primitive may stay
-            never updates a tile's occluder           visible: more replay records and a higher
-                                                      ``REPLAYED``, other bitmap words
-=========== ========================================= ==========================================
+=========== ============== ================================ ==================================
+revision    ``ID``         ``prim_data[194]`` and           what changes at the ports
+                           ``bc_data[289]``
+=========== ============== ================================ ==================================
+base        ``0x7B1A0001`` carried to the slice and read by nothing but ``ID``
+                           no logic there
+stepping B  ``0x7B1A0002`` read: a primitive with           ``ID``; entries behind such a
+                           ``discard = 1`` never updates a  primitive may stay visible: more
+                           tile's occluder                  replay records and a higher
+                                                            ``REPLAYED``, other bitmap words
+=========== ============== ================================ ==================================
 
-For one primitive stream both revisions write the same list lines, in the same order. The
-``ID`` register reads ``0x7B1A0001`` in both, so a driver learns the revision from outside the
-unit.
+For one primitive stream both revisions write the same list lines, in the same order.
+
+``ID[31:16]`` is the part field, ``0x7B1A`` in both revisions, and ``ID[15:0]`` the revision
+field. Match the part field alone, then read the revision field to tell the revisions apart. A
+driver that compared the whole word with ``0x7B1A0001`` would refuse a stepping-B part, which is
+why the part field is matched on its own.
+
+What a driver does with visibility and discard depends on the revision. A draw has visibility on
+when its records are sent with ``opaque`` and ``depth_test`` as the draw has them, so that a
+primitive that covers a whole tile can set the tile's occluder.
+
+* Base (revision ``0x0001``). The unit ignores ``discard``. With visibility on, a primitive that
+  may discard still sets a fully covered tile's occluder to its ``zmax``, and the visibility pass
+  culls every entry behind it, although the shader may have discarded the pixels in front of
+  them. For example, a discard cover with ``zmax = 0x100000`` sets the occluder to ``0x100000``,
+  and an opaque entry behind it with ``qz = 0x30`` (above ``occluder[23:16] = 0x10``) is culled. The
+  pixels that the shader discards then show nothing behind them. On the base, keep visibility off
+  for every draw that may discard: send its records with ``opaque = 0``, so that they never set
+  an occluder and their own entries are still tested against other draws' occluders. With
+  ``depth_test = 0`` they never set one either, but their entries get ``qz = 0`` and are never
+  culled.
+* Stepping B (revision ``0x0002``). A primitive with ``discard = 1`` never sets an occluder,
+  whatever its ``opaque`` and ``depth_test``. Keep visibility on for draws that may discard and
+  send their records with ``discard = 1``; nothing else needs to change for them.
 
 Resets
 ------

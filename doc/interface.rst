@@ -162,16 +162,16 @@ primitive that covers a whole tile can set the tile's occluder.
 * Base (revision ``0x0001``). The unit ignores ``discard``. With visibility on, a primitive that
   may discard still sets a fully covered tile's occluder to its ``zmax``, and the visibility pass
   culls every entry behind it, although the shader may have discarded the pixels in front of
-  them. For example, a discard cover with ``zmax = 0x100000`` sets the occluder to ``0x100000``,
-  and an opaque entry behind it with ``qz = 0x30`` (above ``occluder[23:16] = 0x10``) is culled. The
-  pixels that the shader discards then show nothing behind them. On the base, keep visibility off
-  for every draw that may discard: send its records with ``opaque = 0``, so that they never set
-  an occluder and their own entries are still tested against other draws' occluders. With
-  ``depth_test = 0`` they never set one either, but their entries get ``qz = 0`` and are never
-  culled.
+  them. For example, a discard cover with ``zmax = 0x100000`` sets the occluder to
+  ``0x100000``, and an opaque entry behind it with ``qz = 0x30`` (above
+  ``occluder[23:16] = 0x10``) is culled. The pixels that the shader discards then show nothing
+  behind them. On the base, keep visibility off for every draw that may discard: send its
+  records with ``opaque = 0``, so that they never set an occluder and their own entries are
+  still tested against other draws' occluders. With ``depth_test = 0`` they never set one
+  either, but their entries get ``qz = 0`` and are never culled.
 * Stepping B (revision ``0x0002``). A primitive with ``discard = 1`` never sets an occluder,
-  whatever its ``opaque`` and ``depth_test``. Keep visibility on for draws that may discard and
-  send their records with ``discard = 1``; nothing else needs to change for them.
+  whatever its ``opaque`` and ``depth_test``. You need not turn visibility off for draws that
+  may discard. Send their records with ``discard = 1`` and their other flags as they are.
 
 Resets
 ------

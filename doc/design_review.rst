@@ -171,6 +171,11 @@ the base design with the base's expected results. The status is that of ``make b
 ``signoff ... --only design,bench`` with the stepping-B design files at the commit that last
 changed this section.
 
+Rows B11 to B14 come from a second review of stepping B by reading, after release 1.0: of the
+change, its run records, the stepping-B sign-off configurations and the planned change of
+``ID``. It corrected B9 and B10. Where the run or test that closes one of these rows has not yet
+been made, its status says so and names the command that makes it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 34 8 33 12 8
@@ -202,8 +207,9 @@ changed this section.
        flops and 33 gates, 45 cells added and none moved (run stepping-b-eco,
        ``runs/stepping-b-eco.rst``); the new flops joined six leaves that carry 21 to 30 sinks
        afterwards.
-     - slice synthesis of both revisions, specification section Stepping B (6,640 and 6,652
-       flops); sign-off ``frozen`` and ``goals`` of ``signoff/tbu_slice_b.toml``
+     - slice synthesis of both revisions in run release-1.0, 6,655 and 6,667 flops (sign-off
+       figure ``registers``, specification section Stepping B); sign-off ``frozen`` and
+       ``goals`` of ``signoff/tbu_slice_b.toml``
      - passes
    * - B3
      - Occluder (``zmax`` 0x500000) then discard cover (0x100000) on one tile, two cycles apart:
@@ -260,19 +266,79 @@ changed this section.
      - passes
    * - B9
      - Both revisions read ``ID = 0x7B1A0001``, so software cannot tell them apart from the
-       unit.
-     - minor
-     - None: the stepping keeps the register map and values. The revision is known from
-       outside the unit.
-     - none
-     - open
+       unit. First rated minor, with no fix, on the view that the revision is known from
+       outside the unit. That rating did not hold: see B11.
+     - serious (B11)
+     - Replaced by B11.
+     - see B11
+     - see B11
    * - B10
-     - The base slice does not read ``bc_data[289]``, so its timing view has no arc at that pin
-       and the top's flow left the broadcast of that bit untimed. With the stepping-B slice in
-       place the top missed setup by 25 ps on it (``u_bcast.group_data[1][289]`` to
-       ``g_slice[3].u_slice/bc_data[289]``, two endpoints).
+     - The base slice does not read ``bc_data[289]``, so its timing view has no arc at that pin,
+       and no run against the base slice's views can time the broadcast of that bit: the base
+       top's sign-off (``signoff/tbu.toml``, which reads ``build/tbu_slice/views``) leaves it
+       untimed. With the stepping-B slice in place the top missed setup by 25 ps on it
+       (``u_bcast.group_data[1][289]`` to ``g_slice[3].u_slice/bc_data[289]``, two endpoints).
      - serious
-     - The top is timed and routed against the stepping-B slice's views, which time every input
-       that either revision reads; one top layout serves both (``runs/fifth-layouts.rst``).
-     - sign-off ``slack`` of ``signoff/tbu_b.toml`` and ``signoff/tbu.toml``
-     - passes
+     - The bit is timed where it is read, by the stepping-B top's own sign-off run against the
+       stepping-B slice's views, which have the arc. In the base no logic reads it. Run
+       release-1.0 timed it so on the fifth-layouts top, which was then placed and routed
+       against the stepping-B views (``runs/fifth-layouts.rst``). Once the base top is built
+       from base inputs alone (B13), the stepping-B top, an ECO on a copy of it (B12), must
+       close that bit in its own run.
+     - sign-off ``slack`` of ``signoff/tbu_b.toml`` (``signoff run signoff/tbu_b.toml``, part of
+       ``make signoff``); not ``signoff/tbu.toml``
+     - passed in run release-1.0; not yet run on the stepping-B top of B12
+   * - B11
+     - Both revisions read ``ID = 0x7B1A0001``. A driver for both parts must then assume the
+       base. With visibility on for a draw that may discard, a base part sets a tile's
+       occluder to a discard cover's ``zmax`` (0x100000) and culls an opaque entry behind it
+       (``qz`` 0x30), so pixels that the shader discarded show nothing behind them. A new
+       whole-word value for stepping B would instead make a driver that compares the word
+       refuse a stepping-B part.
+     - serious
+     - ``ID`` is split into a part field [31:16] = 0x7B1A and a revision field [15:0], 0x0001
+       in the base and 0x0002 in stepping B. Drivers match the part field and read the
+       revision (interface, section Revisions). The base keeps 0x7B1A0001 and its RTL; the
+       patched ``apb_regs`` gives 0x7B1A0002 (specification, sections APB registers and
+       Stepping B).
+     - the bench's ``ID`` check under ``+stepping=B``, and the top APB unit test
+       (``tb/unit/top_apb_tb.sv``) run with both values, in ``make ci``
+     - not yet run: ``make ci``
+   * - B12
+     - The stepping-B top could not carry any change: its DEF was the base top's, copied byte
+       for byte, ``make check-top-b-frozen`` demanded that equality, ``signoff/tbu_b.toml``
+       named the base top's netlist, and the stepping-B hand-off shipped the base top. The
+       ``ID`` change of B11, made on the routed top, would change both revisions; made on the
+       copy, it would be overwritten or fail the check.
+     - serious
+     - The stepping-B top is a database of its own: a layout ECO on a copy of the routed base
+       top places two cells in the APB read path (read-data bits 0 and 1), its own netlist is
+       named in ``signoff/tbu_b.toml``, and a ``[frozen]`` table holds it to the base top's
+       final DEF (outline, pins, pin order, clock tree).
+     - the stepping-B top's whole sign-off run, ``signoff run signoff/tbu_b.toml`` (part of
+       ``make signoff``), with ``frozen``, ``equiv``, ``rtl`` and ``goals``
+     - not yet run
+   * - B13
+     - The base top depended on stepping B: ``flow/tbu/config.mk`` read the stepping-B slice's
+       LEF, Liberty and size, and ``layout-top`` waited for ``layout-slice-b``. The base top
+       could not be built if the patch or the ECO failed, and a change to the patch changed
+       the base top's inputs.
+     - minor
+     - The base top is built from base inputs alone. The broadcast of bit 289 is then timed
+       only in the stepping-B top (B10).
+     - ``make layout-top`` from a clean checkout with ``eco/`` moved away
+     - not yet run
+   * - B14
+     - Stale figures: the specification and B2 gave 6,640 and 6,652 flops where run
+       release-1.0 gives 6,655 (base slice) and 6,667 (stepping-B slice); the specification
+       estimated about 15 cells of logic where the ECO placed 33 gates; the reserves record's
+       "plan" column cited 40 ps, 65% and 60 ps, which the specification did not state.
+     - minor
+     - Each figure corrected and its run named: sign-off figure ``registers`` of
+       ``build/signoff/tbu_slice`` and ``build/signoff/tbu_slice_b``, and the ECO's 33 gates
+       (``build/stepping_b/eco/eco.log``), in the specification, section Stepping B. The 40 ps
+       and 65% are the architecture plan's reserves (Tile binning unit: architecture plan,
+       section 7), now stated in the specification; 60 ps is the sign-off clock-slew limit for
+       ASAP7 at TT (``runs/stepping-b-reserves.rst``).
+     - document update; figures read from run release-1.0
+     - corrected

@@ -7,6 +7,9 @@ the clock leaves that the new flops join, and scan chain lengths. ``make reserve
 ``flow/stepping_b/reserves.tcl`` on ``build/tbu_slice/results/asap7/tbu_slice/base/5_route.odb``
 at SS, with the parasitics of the slice's sign-off run (``build/signoff/tbu_slice``), and writes
 ``build/stepping_b/reserves/reserves.txt``. Every reserve holds. The base layout is unchanged.
+The same script, run again on the routed base slice of run release-1.0 with the parasitics of
+that run's slice sign-off (``build/signoff/tbu_slice/parasitics/SS.spef``), gave every figure
+below again, to the last digit.
 
 The change needs twelve flops, not six
 --------------------------------------
@@ -34,7 +37,7 @@ Figures
 -------
 
 ================================================ =============== =============== =====
-reserve                                          measured        plan            holds
+reserve                                          measured        limit           holds
 ================================================ =============== =============== =====
 bypass loop setup slack at SS, occluder bits     +137.3 ps       at least 40 ps  yes
 bypass loop, whole written state word            +51.5 ps        at least 40 ps  yes
@@ -46,6 +49,30 @@ free sinks on the six leaves of those registers  20 to 27        12 flops in all
 clock-pin slew on those leaves (SS)              27.9 to 33.6 ps 60 ps at TT     yes
 longest scan chain                               416             at most 500     yes
 ================================================ =============== =============== =====
+
+The limits come from these sources. ``flow/stepping_b.mk`` passes each to the script
+(``SLACK_TARGET_PS``, ``DENSITY_LIMIT_PCT``, ``DENSITY_WINDOW_UM``, ``NEW_FLOPS``,
+``CLOCK_SLEW_LIMIT_PS``, ``SCAN_CHAIN_LIMIT``).
+
+=============== ====================================================================================
+limit           source
+=============== ====================================================================================
+40 ps           Tile binning unit: architecture plan, section 7 (Stepping B), which the
+                specification repeats (section Stepping B, Reserves of the base slice)
+65%             the same sections, as density "around ``zstate``". The 10 um window around each
+                depth-test register is the project's own reading of "around", because placement
+                put those registers south of the state banks, where the new flops go
+12 flops        the same sections reserve room for three more sinks, for a first estimate of three
+                flops; the change needs twelve (specification, section Stepping B), so the leaves
+                are judged for twelve
+60 ps           the sign-off limit on clock-pin slew at the typical corner (60 ps for ASAP7, check
+                ``clocks`` of the sign-off command). No document of the project sets a slew reserve
+                for the change; the slew is read here at SS, where it is highest, so the reading is
+                stricter than that limit
+500 flops       the statement of work (Requirements: tile binning unit with early-Z visibility),
+                section Targets; the specification's 497 (section Scan) leaves three places for the
+                change
+=============== ====================================================================================
 
 The occluder bits (``u_zstate.write_state[23:0]``) are the endpoints of the loop that the change
 touches: update stage, 24-bit depth compare against the forwarded occluder, select, write
@@ -62,11 +89,12 @@ around each of them, and the densest window is 57.7% (``u_walker.depth_test``).
 The tree has 284 leaf nets with at most 46 sinks on one. The six leaves that clock the
 depth-test registers carry 19 to 26 sinks, so 142 places are free there, and a new flop can join
 the leaf of its neighbour in the same clock-gate domain. The sixteen chains hold 416 flops each
-(one 415); the plan allows 497 before the change and 500 after it, so all twelve new flops would
-fit even on one chain.
+(one 415); the specification allows 497 before the change and the statement of work 500 after
+it, so all twelve new flops would fit even on one chain.
 
 Unchecked
 ---------
 
 The clock-pin slew is read at SS, where it is highest, against the sign-off limit that applies
-at TT. Hold is not a reserve of the plan and is not read here; the change's own run reads it.
+at TT. Hold is not one of the architecture plan's reserves and is not read here; the change's
+own run reads it.

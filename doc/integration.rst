@@ -393,22 +393,29 @@ Stepping B
 
 Stepping B changes one rule of the function: a primitive whose ``discard`` flag is set never
 updates a tile's occluder (``doc/plan.rst``, section Stepping B). It is made on the routed base
-slice by an ECO (``runs/stepping-b-eco.rst``); the top is the base top.
+slice by an ECO (``runs/stepping-b-eco.rst``). Its top holds the stepping-B slice, and its own
+logic differs from the base top's only in the revision field of the ``ID`` register.
 
 For the integrator:
 
-* Nothing changes at the pins of ``tbu`` or of ``tbu_slice``. The stepping-B top's DEF
-  (``build/stepping_b/top/tbu.def``) is the base top's final DEF, byte for byte, and only its GDS
-  is merged again with the stepping-B slice's GDS. Outline, pins, supply pins, slice placements,
-  spine and port budgets are those given above for the base.
+* Nothing changes at the pins of ``tbu`` or of ``tbu_slice``. The stepping-B top is made by a
+  layout ECO on a copy of the routed base top: two cells in the APB read path (``pclk``
+  domain), for read-data bits 0 and 1, are placed beside the APB logic and routed
+  incrementally. Outline, pins, pin order, slice placements and the clock tree are those of the
+  base top, and so are the port budgets given above.
+* ``ID`` reads ``0x7B1A0001`` in the base and ``0x7B1A0002`` in stepping B. Bits 31:16 hold the
+  part, ``0x7B1A`` in both, and bits 15:0 the revision. Software matches the part field and
+  reads the revision field (``doc/interface.rst``, section Revisions), and on the base it must
+  keep visibility off for draws that may discard.
+* The revision field is not metal-programmable. No tie cells are kept for it in either top, so
+  a later stepping that changes it needs a layout ECO of its own, as stepping B does.
 * The slice's abstract keeps every pin and the outline and gains one obstruction on M5,
   x 1.728 to 1.752 um and y 0 to 1 um in slice coordinates: the new wire that leaves the
   ``bc_data[289]`` pin into the slice, which the base left unread. The top drives that pin in
   both revisions (``doc/interface.rst``, section Revisions).
 * The scan chains of each slice change length and two of them change polarity (below), so scan
   patterns of the base do not apply to stepping B.
-* Take the views of stepping B from ``make handoff-b``; they pair the base top's layout with
-  the stepping-B slice.
+* Take the views of stepping B from ``make handoff-b``.
 
 Figures of the stepping-B slice (run stepping-b-eco, whole sign-off run
 ``build/signoff/tbu_slice_b``, SIGNOFF PASS with 29 checks passed, among them ``frozen``,
@@ -482,5 +489,7 @@ Known limits
   final layout itself ("frozen.start is the final layout itself", tried again in run
   release-1.0). ``make check-top-b-frozen`` (part of ``make final-top-b``) stands in: it
   compares the stepping-B top's DEF with the base top's byte for byte.
-* Both revisions read the same ``ID`` register value, so software cannot tell them apart from
-  the unit (``doc/design_review.rst``, B9).
+* The stepping-B top's figures on this page are those of run release-1.0, in which that top was
+  the base top's DEF and read ``ID = 0x7B1A0001``. The top with the revision field is made by
+  ``make final-top-b`` and signed off by ``signoff run signoff/tbu_b.toml``; neither has been
+  run yet (``doc/design_review.rst``, B11 and B12).

@@ -788,8 +788,9 @@ change check (``build/stepping_b/eco/change.txt``) finds that the twelve new nam
 those above. The new sinks fall on four clocks: one on ``clk``, four on the FIFO gate, five on
 the walker gate and two on the tile gate.
 
-The first estimate of the logic besides the flops was about 15 cells, one select for each new
-register and one more input of the update enable. The ECO placed 33 gates (run stepping-b-eco,
+The first estimate of the logic besides the flops was about 15 cells: the FIFO's shift and load
+selects, the queue's write selects, a four-way select at the queue head, the walker register's
+load select, and one more input of the update enable. The ECO placed 33 gates (run stepping-b-eco,
 the same again in run release-1.0, ``build/stepping_b/eco/eco.log``), because it copies every
 gate that feeds a depth-test register, input and hold buffers included: 31 copied gates (12
 inverters, 9 ``AO32``, 3 ``AO21``, an ``OA331``, an ``OA22`` and 5 buffers, four of them the

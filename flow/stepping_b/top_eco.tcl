@@ -123,6 +123,8 @@ proc add_cell {master_name name x y} {
   lappend ::added_cells $inst
   return $inst
 }
+# Nets take their driver's name and _y, since a netlist may not give a cell
+# and a net one name
 proc add_net {name} {
   return [odb::dbNet_create $::block $name]
 }
@@ -167,12 +169,12 @@ foreach group {0 1 2} {
   foreach pin {A B C D} index [list [expr {4 * $group}] [expr {4 * $group + 1}] [expr {4 * $group + 2}] [expr {4 * $group + 3}]] {
     [$or4 findITerm $pin] connect [port_net "apb_paddr\[$index\]"]
   }
-  set net [add_net "stepping_b_id_addr_or$group"]
+  set net [add_net "stepping_b_id_addr_or${group}_y"]
   [$or4 findITerm Y] connect $net
   lappend groups $net
 }
-set is_id [add_net stepping_b_id_selected]
-set not_id [add_net stepping_b_id_not_selected]
+set is_id [add_net stepping_b_id_selected_y]
+set not_id [add_net stepping_b_id_not_selected_y]
 set nor3 [add_cell NOR3x1_ASAP7_75t_R stepping_b_id_selected $x $y]
 set or3 [add_cell OR3x1_ASAP7_75t_R stepping_b_id_not_selected $x $y]
 foreach pin {A B C} net $groups {
@@ -191,7 +193,7 @@ foreach bit {0 1} master {AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R} select [list $no
   set gate [add_cell $master "stepping_b_id_bit$bit" $x $y]
   [$gate findITerm A] connect $value
   [$gate findITerm B] connect $select
-  set net [add_net "stepping_b_id_bit$bit"]
+  set net [add_net "stepping_b_id_bit${bit}_y"]
   [$gate findITerm Y] connect $net
   $iterm disconnect
   $iterm connect $net

@@ -142,8 +142,9 @@ $(B_ECO)/reserves.txt: $(B_ECO_ODB) flow/stepping_b/reserves.tcl
 # Stepping-B top: its own database. The patched top RTL is synthesised (the
 # netlist that sign-off compares the layout with), and the change is made by
 # ECO on a copy of the routed base top (flow/stepping_b/top_eco.tcl): the
-# revision field of ID, and the repair of the broadcast of bc_data[289]
-# against the stepping-B slice's views. Outline, pins, pin order and clock
+# revision field of ID, the top's wires kept clear of the shapes that the
+# stepping-B slice's abstract adds, and the repair of the broadcast of
+# bc_data[289] against the stepping-B slice's views. Outline, pins, pin order and clock
 # tree are held by the [frozen] table of signoff/tbu_b.toml.
 B_TOP := $(B_OUT)/top
 B_TOP_SYNTH := $(B_OUT)/top_synth
@@ -176,9 +177,17 @@ B_TOP_ECO_ODB := $(B_TOP_ECO)/tbu.odb
 B_TOP_LIBS_SLOW = $(SLOW_CELL_LIBS) $(B_SLICE)/tbu_slice_slow.lib
 B_TOP_LIBS_FAST = $(FAST_CELL_LIBS) $(B_SLICE)/tbu_slice_fast.lib
 
-$(B_TOP_ECO)/inputs.sha256: FORCE $(TOP_RESULTS)/5_route.odb $(B_TOP_NETLIST) $(B_SLICE)/tbu_slice_slow.lib $(B_SLICE)/tbu_slice_fast.lib
+# Top nets that cross the shapes that the stepping-B slice's abstract adds to
+# the base one, within 0.1 um, and those shapes over every slice
+$(B_TOP_ECO)/conflicts.txt $(B_TOP_ECO)/new_shapes.txt: $(TOP_FINAL)/tbu.def $(B_SLICE)/tbu_slice.lef flow/stepping_b/abstract_conflicts.py
+	mkdir -p $(B_TOP_ECO)
+	$(PYTHON) flow/stepping_b/abstract_conflicts.py $(TOP_FINAL)/tbu.def $(SLICE_VIEWS)/tbu_slice.lef $(B_SLICE)/tbu_slice.lef 0.1 \
+	  $(B_TOP_ECO)/conflicts.txt $(B_TOP_ECO)/new_shapes.txt | tee $(B_TOP_ECO)/conflicts.log
+
+$(B_TOP_ECO)/inputs.sha256: FORCE $(TOP_RESULTS)/5_route.odb $(B_TOP_NETLIST) $(B_SLICE)/tbu_slice_slow.lib $(B_SLICE)/tbu_slice_fast.lib \
+  $(B_TOP_ECO)/conflicts.txt
 	$(call content-stamp,$@,$(TOP_RESULTS)/5_route.odb $(B_TOP_NETLIST) $(B_TOP_SDC) $(B_SLICE)/tbu_slice_slow.lib \
-	  $(B_SLICE)/tbu_slice_fast.lib flow/stepping_b/top_eco.tcl)
+	  $(B_SLICE)/tbu_slice_fast.lib $(B_TOP_ECO)/conflicts.txt $(B_TOP_ECO)/new_shapes.txt flow/stepping_b/top_eco.tcl)
 
 $(B_TOP_ECO_ODB) $(B_TOP)/tbu.def: override NUM_CORES := $(TOP_CORES)
 $(B_TOP_ECO_ODB): $(B_TOP_ECO)/inputs.sha256
@@ -189,6 +198,7 @@ $(B_TOP_ECO_ODB): $(B_TOP_ECO)/inputs.sha256
 	MIN_ROUTING_LAYER=$(call config-value,$(TOP_CONFIG),MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call config-value,$(TOP_CONFIG),MAX_ROUTING_LAYER) \
 	MIN_CLK_ROUTING_LAYER=$(call config-value,$(TOP_CONFIG),MIN_CLK_ROUTING_LAYER) \
+	ECO_CONFLICT_NETS=$(B_TOP_ECO)/conflicts.txt ECO_NEW_SHAPES=$(B_TOP_ECO)/new_shapes.txt \
 	ECO_DIR=$(B_TOP_ECO) ECO_PLACED_ODB=$(B_TOP_ECO)/placed.odb ECO_ODB=$@.tmp \
 	$(call run-pnr-script,flow/stepping_b/top_eco.tcl,$(B_TOP_ECO)/eco.log)
 	mv $@.tmp $@

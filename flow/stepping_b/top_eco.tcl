@@ -5,13 +5,18 @@
 #    the two read-data registers takes, in its enabled term, the read value of
 #    its bit; that value is gated with a decode of apb_paddr == 0: bit 0 is
 #    cleared there, bit 1 set. Seven cells, in the pclk domain.
-# 2. The broadcast of bc_data[289]: the base slice does not read it, so the
-#    base top leaves it untimed; with the stepping-B slice's views it is
-#    timed, and its slack at the eight slice pins is reported here. The
-#    stepping-B top's sign-off run judges it; nothing is repaired unless it
-#    fails there.
-# Outline, pins, macros and the clock tree stay as they are; only the new
-# cells are legalised, and only the nets whose pins changed are routed again.
+# 2. The stepping-B slice's abstract: it has obstruction shapes at its edge
+#    that the base slice's has not (the slice ECO's wiring to bc_data[289]).
+#    Those shapes (ECO_NEW_SHAPES, from abstract_conflicts.py) are held clear
+#    over every slice by routing obstructions while the top is routed here,
+#    and the nets that cross them (ECO_CONFLICT_NETS) are routed again; the
+#    obstructions are removed before the database is written.
+# 3. The broadcast of bc_data[289]: the base slice does not read it, so the
+#    base top leaves it untimed. With the stepping-B slice's views it is
+#    timed, and the failing paths alone are repaired on the global routes.
+# Outline, pins, macros and the clock tree stay as they are; only new and
+# resized cells are legalised, and only the nets whose pins changed, whose
+# cells moved or resized, or that cross the new shapes are routed again.
 
 set start [clock seconds]
 
@@ -110,6 +115,42 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $fill] fill cells taken out"
 
+# The new shapes of the stepping-B abstract, as routing obstructions over
+# every slice while the top is routed here
+set obstructions {}
+set handle [open $::env(ECO_NEW_SHAPES)]
+foreach line [split [string trim [read $handle]] "\n"] {
+  lassign $line layer_name x1 y1 x2 y2 slice
+  set layer [[$db getTech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "ECO: no layer $layer_name"
+  }
+  lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+}
+close $handle
+if {![llength $obstructions]} {
+  error "ECO: no new shape of the stepping-B abstract"
+}
+puts "ECO: [llength $obstructions] shapes of the stepping-B abstract held clear"
+
+# The nets that cross its new shapes lose their wires
+set conflict_nets {}
+set handle [open $::env(ECO_CONFLICT_NETS)]
+foreach name [split [string trim [read $handle]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: no net $name"
+  }
+  lappend conflict_nets $net
+}
+close $handle
+foreach net $conflict_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [llength $conflict_nets] nets that cross the new shapes are routed again"
+
 
 set added_cells {}
 proc add_cell {master_name name x y} {
@@ -201,6 +242,83 @@ foreach bit {0 1} master {AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R} select [list $no
 }
 global_connect
 
+# Global routes of the changed and crossing nets, for the timing of the
+# broadcast; then repair its failing paths alone, and no other cell
+set first_round {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set first_round $name $net
+    }
+  }
+}
+foreach net [dict values $first_round] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_broadcast "revision field, global route"
+global_route -start_incremental
+
+# Size the cells on the failing paths to the slice pins bc_data[289], one cell
+# at a time, keeping a size only where it raises the worst slack of those
+# pins; no other cell changes
+proc broadcast_slack {} {
+  set slack 1e9
+  foreach pin $::broadcast_pins {
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  return $slack
+}
+proc sizes_of {cell} {
+  set lib_cell [lindex [get_lib_cells */[get_property $cell ref_name]] 0]
+  set names {}
+  foreach equivalent [sta::find_equiv_cells $lib_cell] {
+    set name [get_property $equivalent name]
+    if {![string match *xp* $name] && ![string match *x1p* $name] && $name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+for {set pass 1} {$pass <= 3 && [broadcast_slack] < 0} {incr pass} {
+  foreach pin $broadcast_pins {
+    if {[get_property $pin slack_max] >= 0} {
+      continue
+    }
+    set path [find_timing_paths -to $pin -path_delay max]
+    set cells {}
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] eq "output"} {
+        set cell [get_cells -of_objects $point_pin]
+        if {![regexp {^(DFF|SDF|ICG|tbu_slice)} [get_property $cell ref_name]]} {
+          lappend cells $cell
+        }
+      }
+    }
+    foreach cell [lreverse $cells] {
+      set name [get_full_name $cell]
+      set best [get_property $cell ref_name]
+      set best_slack [broadcast_slack]
+      foreach size [sizes_of $cell] {
+        replace_cell $name $size
+        set slack [broadcast_slack]
+        if {$slack > $best_slack + 0.1} {
+          set best $size
+          set best_slack $slack
+        }
+      }
+      replace_cell $name $best
+    }
+  }
+  puts [format "ECO: sizing pass %d, bc_data\[289\] setup %.1f ps" $pass [broadcast_slack]]
+}
+report_broadcast "repaired, global route"
+
 
 # Legalise the new and resized cells alone
 set movable {}
@@ -281,6 +399,9 @@ foreach inst [dict keys $movable] {
     }
   }
 }
+foreach net $conflict_nets {
+  dict set touched [$net getName] $net
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -302,6 +423,11 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+
+# The obstructions go again: the stepping-B slice's GDS holds those shapes
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_broadcast "detailed route"

@@ -35,7 +35,7 @@ MEASURE_BENCH := tb/tb_pkg.sv tb/tb_clock.sv tb/tb_apb_master.sv tb/tb_prim_sour
 
 .PHONY: measure measure-b measure-vt measure-idle measure-scan measure-xprop measure-flat
 
-measure: measure-vt measure-scan measure-xprop measure-idle measure-flat
+measure: measure-vt measure-scan measure-scan-top measure-xprop measure-idle measure-flat
 
 # Simulation models of the cells, from the Liberty functions of every threshold
 $(MEASURE_CELL_MODELS): $(TYPICAL_CELL_LIBS)
@@ -52,20 +52,44 @@ measure-vt:
 	  '$(MEASURE_LEFS) $(MEASURE_SLICE_LEF)' \
 	  slice $(MEASURE_SLICE_DEF) 8 top $(MEASURE_TOP_DEF) 1
 
-# Scan shift through every chain of the final slice netlist, at most 500
-# flops a chain
+# Scan shift through every chain, at most 500 flops a chain: the slice's 16
+# chains in the slice netlist, and the unit's 144 in the top netlist with
+# every slice bound to the slice netlist. The netlists are written from the
+# final DEFs on every run and replaced only where they changed, so that a
+# bench is built again only for a new layout.
 MEASURE_SCAN_WORK := $(MEASURE_DIR)/scan
+MEASURE_SCAN_SLICE := $(or $(MEASURE_SCAN_NETLIST),$(MEASURE_SCAN_WORK)/tbu_slice.v)
+MEASURE_SCAN_TOP := $(MEASURE_SCAN_WORK)/top/tbu.v
 
-measure-scan: $(MEASURE_CELL_MODELS)
-	@mkdir -p $(MEASURE_SCAN_WORK)
-	@if [ -z "$(MEASURE_SCAN_NETLIST)" ]; then \
-	  echo "writing the slice netlist from $(MEASURE_SLICE_DEF)"; \
-	  LEF_FILES='$(MEASURE_LEFS)' DEF=$(MEASURE_SLICE_DEF) NETLIST=$(MEASURE_SCAN_WORK)/tbu_slice.v \
-	  openroad -no_init -no_splash -threads 4 -exit scripts/def_netlist.tcl > $(MEASURE_SCAN_WORK)/netlist.log 2>&1 \
-	  || { tail -20 $(MEASURE_SCAN_WORK)/netlist.log; echo "MEASURE scan none $(MEASURE_CHAIN_LIMIT) FAIL"; exit 1; }; \
-	fi
-	@LEF_FILES='$(MEASURE_LEFS)' scripts/measure_scan.sh $(or $(MEASURE_SCAN_NETLIST),$(MEASURE_SCAN_WORK)/tbu_slice.v) \
+# An edit script run on the top's layout before its netlist is written, for
+# the check's failing case (doc/verification.rst, Scan shift)
+MEASURE_SCAN_TOP_EDIT ?=
+
+# Write the netlist $@ from DEF $(2) with LEFs $(1) and edit script $(3);
+# $(4) names the measurement that fails without it
+measure-netlist = mkdir -p $(@D); echo "writing $@ from $(2)"; \
+  [ -s "$(2)" ] || { echo "no DEF: $(2)"; echo "MEASURE $(4) none $(MEASURE_CHAIN_LIMIT) FAIL"; exit 1; }; \
+  LEF_FILES='$(1)' DEF=$(2) NETLIST=$@.new NETLIST_EDIT='$(3)' \
+  openroad -no_init -no_splash -threads 4 -exit scripts/def_netlist.tcl > $@.log 2>&1 && [ -s $@.new ] \
+  || { tail -20 $@.log; echo "MEASURE $(4) none $(MEASURE_CHAIN_LIMIT) FAIL"; exit 1; }; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: measure-scan-top measure-netlists
+measure-netlists:
+
+$(MEASURE_SCAN_WORK)/tbu_slice.v: measure-netlists
+	@$(call measure-netlist,$(MEASURE_LEFS),$(MEASURE_SLICE_DEF),,scan)
+
+$(MEASURE_SCAN_TOP): measure-netlists
+	@$(call measure-netlist,$(MEASURE_LEFS) $(MEASURE_SLICE_LEF),$(MEASURE_TOP_DEF),$(MEASURE_SCAN_TOP_EDIT),scan_top)
+
+measure-scan: $(MEASURE_CELL_MODELS) $(MEASURE_SCAN_SLICE)
+	@LEF_FILES='$(MEASURE_LEFS)' scripts/measure_scan.sh $(MEASURE_SCAN_SLICE) \
 	  $(MEASURE_CELL_MODELS) $(MEASURE_CHAIN_LIMIT) $(MEASURE_SCAN_WORK)
+
+measure-scan-top: $(MEASURE_CELL_MODELS) $(MEASURE_SCAN_SLICE) $(MEASURE_SCAN_TOP)
+	@LEF_FILES='$(MEASURE_LEFS)' SLICE_LEF=$(MEASURE_SLICE_LEF) scripts/measure_scan_top.sh $(MEASURE_SCAN_TOP) \
+	  $(MEASURE_SCAN_SLICE) $(MEASURE_CELL_MODELS) $(MEASURE_CHAIN_LIMIT) $(MEASURE_SCAN_WORK)/top
 
 # Control outputs known after the shortest resets, in four states
 measure-xprop:

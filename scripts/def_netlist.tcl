@@ -4,6 +4,11 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF)
 
+# Apply an edit to the layout first, where one is given
+if {[info exists ::env(NETLIST_EDIT)] && $::env(NETLIST_EDIT) ne ""} {
+  source $::env(NETLIST_EDIT)
+}
+
 # Leave out the cells with no function
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

@@ -44,7 +44,7 @@ cycles=$((2 * (longest_traced > limit ? longest_traced : limit) + 100))
 failed=0
 longest=0
 for ((chain = 0; chain < chain_count; chain++)); do
-  read -r _ flops inverts fault < <(grep -E "^$chain " "$work/chains.txt")
+  read -r _ flops inverts _ _ _ _ fault < <(grep -E "^$chain " "$work/chains.txt")
   shifted=$(grep -E "^CHAIN $chain " "$work/shift.log")
   if [[ $shifted =~ DELAY\ ([0-9]+)\ INVERT\ ([01]) ]]; then
     delay=${BASH_REMATCH[1]}
@@ -56,7 +56,7 @@ for ((chain = 0; chain < chain_count; chain++)); do
     result="pattern never arrived"
   fi
   verdict=PASS
-  if [ "$delay" = 0 ] || [ "$delay" != "$flops" ] || [ "$polarity" != "$inverts" ] || [ "$fault" != "{}" ] || [ "$flops" -gt "$limit" ]; then
+  if [ "$delay" = 0 ] || [ "$delay" != "$flops" ] || [ "$polarity" != "$inverts" ] || [ "$fault" != - ] || [ "$flops" -gt "$limit" ]; then
     verdict=FAIL
     failed=1
   fi

@@ -280,24 +280,25 @@ ports. The flops capture on the rising edge. No chain leaves its slice.
 ================ ==================== ========== ============================ ============================
 chains           owner                clock      flops                        run
 ================ ==================== ========== ============================ ============================
-``16s`` to       slice ``s``          ``clk``    416 each for the slice's     second-layouts
-``16s + 15``     (``s`` = 0 to 7)                chains 0 to 14, 415 for its  (``make measure-scan``)
-                                                 chain 15
+``16s`` to       slice ``s``          ``clk``    416 each for the slice's     second-layouts and
+``16s + 15``     (``s`` = 0 to 7)                chains 0 to 14, 415 for its  fifth-layouts
+                                                 chain 15                     (``make measure-scan``,
+                                                                              ``make measure-scan-top``)
 128 to 141       top                  ``clk``    452 each                     fifth-layouts
-                                                                              (``scripts/scan_trace.tcl``)
+                                                                              (``make measure-scan-top``)
 142              top                  ``clk``    446                          fifth-layouts
 143              top                  ``pclk``   254                          fifth-layouts
 ================ ==================== ========== ============================ ============================
 
 These are the base revision's chains; stepping B's slice chains are under Stepping B. A slice
-holds 6,655 flops and the top 7,028, so the unit holds 60,268. The slice chains were shifted
-through the slice's final netlist and the pattern arrived after each traced length. The top's
-chains were traced with ``scripts/scan_trace.tcl`` (``CHAIN_COUNT=144``) through the hand-off
-netlist ``tbu.v`` of run release-1.0, written from the final DEF of run fifth-layouts, with
-the slice's abstract: all 7,028 flops of the top lie on chains 128 to 143 and none is off every
-chain (chains 0 to 127 end at a slice pin, as they must). The top's chains were not shifted in
-simulation. Each scan flop drives its successor from ``QN``, so a chain with an odd number of
-flops inverts: in the base revision chain 15 of each slice does, and no other.
+holds 6,655 flops and the top 7,028, so the unit holds 60,268. All 144 chains were shifted in
+simulation through the top's final netlist with each slice instance as the slice's final
+netlist (``make measure-scan-top`` on commit 14a9f61, ``doc/verification.rst``, Scan shift),
+and the pattern of each arrived at its scan output after its traced length, with its traced
+polarity. All 7,028 flops of the top and all 6,655 of the slice lie on chains, each chain has
+the flops of one clock, and chains 0 to 127 hold no flop of the top. Each scan flop drives its
+successor from ``QN``, so a chain with an odd number of flops inverts: in the base revision
+chain 15 of each slice does, and no other.
 
 Hand-off views
 --------------
@@ -457,10 +458,13 @@ slice chain  flops      polarity      change from the base
 15           415        inverting     none
 ============ ========== ============= =================================================
 
-All 6,667 flops of the slice lie on its chains. The longest chain, 423 flops, is within the 500
-that the specification allows. The unit holds 60,364 flops in stepping B. The top's chains are
-those of the base top. The stepping-B slice's chains were also shifted through its final
-netlist (``make measure-b``, run release-1.0), and the pattern arrived after each traced length.
+All 6,667 flops of the slice lie on its chains. The longest slice chain, 423 flops, is within
+the 500 that the specification allows. The unit holds 60,364 flops in stepping B. The top's
+chains are those of the base top. The stepping-B slice's chains were also shifted through its
+final netlist (``make measure-b``, run release-1.0), and all 144 chains of the stepping-B top
+through its netlist with each slice instance as the stepping-B slice's netlist (the scan part
+of ``make measure-b``, on commit 14a9f61). Each pattern arrived after its traced length with its
+traced polarity, and the longest chain is 452 flops, at the top.
 
 Known limits
 ------------
@@ -477,7 +481,8 @@ Known limits
   extraction. There is no maximum-RC or minimum-RC file.
 * The Liberty views cover mode ``func`` only. The top's view leaves out path exceptions with
   ``-through`` or ``-to``, so it may be tighter than the block on those paths.
-* The top's scan chains are traced only. No shift simulation covers them.
+* The scan shift simulation is zero-delay. It shows each chain's order, polarity and clock, and
+  the timing of mode ``shift`` rests on the sign-off command's timing checks.
 * The stepping-B top has no ``frozen`` check: the sign-off command refuses a start that is the
   final layout itself ("frozen.start is the final layout itself", tried again in run
   release-1.0). ``make check-top-b-frozen`` (part of ``make final-top-b``) stands in: it

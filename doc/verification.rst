@@ -253,3 +253,80 @@ clock-gate test enable inverted (top)                     the gate stays open wi
                                                           clock gate open where it must be closed,
                                                           in every run
 ========================================================= ============================================
+
+Scan shift
+----------
+
+``make measure-scan`` and ``make measure-scan-top`` shift a pattern through every scan chain of
+the final netlists, and both are part of ``make measure`` and ``make measure-b``. Each netlist is
+written from the flow's final DEF by ``scripts/def_netlist.tcl``, without fill, tap and decap
+cells, and runs in Verilator with cell models written from the typical Liberty files, the clock
+gate model ``tb/cells/ICGx1_ASAP7_75t_R.sv`` and the SRAM models of ``rtl/macro``.
+
+``tb/scan/tbu_slice_scan_tb.sv`` drives the 16 chains of the slice netlist. ``tb/scan/tbu_scan_tb.sv``
+drives the 144 chains of the top netlist, in which each of the eight ``tbu_slice`` instances is
+the slice netlist, so chains 0 to 127 run from the top's scan inputs through the top's buffers
+into a slice and back out. Both benches hold ``scan_en`` and ``test_mode`` at 1, the resets
+released and every other input at 0, and drive one 100 MHz clock (at the top on ``clk`` and
+``pclk``). Each chain gets its own pseudo-random sequence for 1,100 cycles. The delay of a chain
+is the number of cycles after which its output repeats its own input, unchanged or inverted, to
+the end of the run.
+
+``scripts/scan_trace.tcl`` traces each chain back from its scan output through flops, buffers
+and inverters, at the top also through the slice's traced chains, and follows each flop's clock
+pin back to its clock port. A chain passes when all of the following hold:
+
+* the pattern arrived after exactly the traced number of flops, with the traced polarity (each
+  flop drives its successor from ``QN``, so a chain with an odd count of flops and inverters
+  inverts)
+* it holds at most 500 flops and starts at the scan input of its own number
+* its flops are on one clock, and its last flop is not a synchronizer's first stage
+* at the top, chain ``16s + c`` runs through chain ``c`` of slice ``s`` and no flop of the top,
+  and chains 128 to 143 run through no slice
+
+Every flop of the slice and of the top must also lie on a chain. The check prints ``MEASURE scan``
+(slice) or ``MEASURE scan_top`` with the longest chain, and its report is
+``build/measure/scan/scan.rpt`` or ``build/measure/scan/top/scan_top.rpt`` (``build/measure_b``
+for stepping B).
+
+On commit 14a9f61, with the layouts of runs second-layouts (slice), stepping-b-eco (stepping-B
+slice) and fifth-layouts (top, which both revisions share), every chain passed:
+
+=========== ====== ======================================== =================================
+revision    chains chains and flops                         inverting chains
+=========== ====== ======================================== =================================
+base        144    slice chains 416 (chain 15: 415); top    chain 15 of each slice
+                   chains 128 to 141 452, 142 446, 143 254
+                   (``pclk``); longest 452
+stepping B  144    slice chains 0 and 2 421 and 423, 3 to   chains 0, 2 and 15 of each slice
+                   14 416, 15 415; top chains as the base;
+                   longest 452
+=========== ====== ======================================== =================================
+
+The top's bench takes 3.5 to 4.5 minutes and at most 3.9 GB to build (``-j 4``) and 0.6 s to run,
+and it is built again only when a netlist changes. Verilator's scoped data-flow optimization is
+turned off (``-fno-dfg-scoped``) because it took 1,063 s of a 1,201 s build. A build with it gave
+the same delay and polarity on every chain.
+
+Two faulty layouts show the check failing. ``MEASURE_SCAN_TOP_EDIT`` names a script that
+``scripts/def_netlist.tcl`` runs on the top's layout before it writes the netlist::
+
+   make measure-scan-top MEASURE_DIR=build/measure_swap \
+     MEASURE_SCAN_TOP_EDIT=tests/cases/scan_chain_swap/edit.tcl
+   make measure-scan-top MEASURE_DIR=build/measure_gate \
+     MEASURE_SCAN_TOP_EDIT=tests/cases/scan_gate_enable/edit.tcl
+
+=============================================== ==================================================
+fault (on the base top, commit cee3000)         result
+=============================================== ==================================================
+``scan_chain_swap``: the 200th flops before     chains 130 and 131 traced as starting at each
+``scan_out[130]`` and ``scan_out[131]`` take    other's scan input, pattern never arrived;
+each other's scan input                         ``MEASURE scan_top 452 500 FAIL``
+``scan_gate_enable``: the test enable of the    every trace intact; chains 133 to 139: pattern
+``rp_merge`` clock gate taken from its          never arrived; ``MEASURE scan_top 452 500 FAIL``
+functional enable
+=============================================== ==================================================
+
+Make exits with 2 in both. The simulation is zero-delay, so it shows the order, polarity and
+clocking of each chain, not its timing in mode ``shift``, which the sign-off command's timing
+checks cover.

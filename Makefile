@@ -9,12 +9,13 @@ include eco/eco.mk
 include flow/handoff.mk
 include flow/stepping_b.mk
 
-.PHONY: help cases bench bench-4state check-design ci early signoff-slice signoff-top signoff clean
+.PHONY: help cases bench bench-4state unit-apb check-design ci early signoff-slice signoff-top signoff clean
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
 	@echo "make bench          run every bench test on the RTL (Verilator)"
 	@echo "make bench-4state   run every bench test in the four-state simulator"
+	@echo "make unit-apb       the top's APB unit bench on the base RTL and on stepping B's patched copy"
 	@echo "make check-design   sign-off checks lock, design and bench at both levels"
 	@echo "make ci             the CI suite (README: Tests)"
 	@echo "make ci-flow ci-equivalence ci-early   the CI suite's flow, equivalence and early steps"
@@ -36,6 +37,11 @@ bench:
 
 bench-4state:
 	tools/bench_4state.sh
+
+# The top's APB unit bench on both revisions: each reads its own ID
+unit-apb: stepping-b-src
+	scripts/run_unit_apb.sh rtl A
+	scripts/run_unit_apb.sh $(STEPPING_B_SRC)/rtl B
 
 # Sign-off checks on the sources alone
 check-design:

@@ -8,9 +8,13 @@ Each case holds:
   writes.hex   expected memory writes, two lines each: tag {slice, kind, address} and data
   replay.hex   expected replay records, slice 0's first, each slice's in order
   latency.hex  line address and the first visible record of every line that has one
+  state.hex    every slice's 512 state words at the end of each bin pass, at word
+               (pass * 8 + slice) * 512 + local tile index; only the words that differ from
+               a cleared word are listed, each run of them after its @address
 
 These are the base revision's results. Where stepping B's results differ, tests/cases/NAME_b/
-holds its cfg.hex, writes.hex, replay.hex and latency.hex; the primitives stay in NAME/.
+holds its cfg.hex, writes.hex, replay.hex, latency.hex and state.hex; the primitives stay in
+NAME/.
 A case without a NAME_b/ folder has the same results in both revisions.
 
 Run from the project root: python3 model/gen_cases.py
@@ -115,12 +119,36 @@ def write_hex(path, values, digits):
     with open(path, "w") as handle:
         handle.write(HEADER)
         for value in values:
-            handle.write("%0*x\n" % (digits, value))
+            if isinstance(value, str):
+                handle.write(value + "\n")
+            else:
+                handle.write("%0*x\n" % (digits, value))
+
+
+def state_lines(frame):
+    """The state words of every bin pass that differ from a cleared word, each run of them
+    after its @address, for state.hex."""
+    cleared = m.TileState().word()
+    lines = []
+    index = 0
+    follows = False
+    for per_pass in frame.state_words:
+        for words in per_pass:
+            for word in words:
+                if word == cleared:
+                    follows = False
+                else:
+                    if not follows:
+                        lines.append("@%x" % index)
+                    lines.append(word)
+                    follows = True
+                index += 1
+    return lines
 
 
 def expected_files(frame, cfg, prims, thin_range):
-    """The expected results of a frame, as the lines of cfg.hex, writes.hex, replay.hex and
-    latency.hex."""
+    """The expected results of a frame, as the lines of cfg.hex, writes.hex, replay.hex,
+    latency.hex and state.hex."""
     registers = cfg.registers()
     records = [r for per_slice in frame.records for r in per_slice]
     fields = dict(registers)
@@ -148,6 +176,7 @@ def expected_files(frame, cfg, prims, thin_range):
         "writes.hex": (image, 64),
         "replay.hex": (records, 16),
         "latency.hex": (latency, 16),
+        "state.hex": (state_lines(frame), 16),
     }
 
 

@@ -303,6 +303,11 @@ class TileState:
         self.count = 0
         self.overflow = 0
 
+    def word(self):
+        """The 64-bit state word as the state banks hold it."""
+        assert self.offset < 1 << 17 and self.count < 1 << 16
+        return self.occluder | (self.offset << 24) | (self.count << 41) | (self.overflow << 57)
+
 
 class Slot:
     __slots__ = ("valid", "tile_high", "line_index", "base", "used", "entries", "line")
@@ -470,6 +475,7 @@ class Frame:
         self.prim_counts = []
         self.records = None
         self.first_of_line = None
+        self.state_words = []
 
     def write(self, address, data, kind, slice_id):
         assert address not in self.written, "address %x written twice in a frame" % address
@@ -493,6 +499,9 @@ class Frame:
                 continue
             for piece in self.slices:
                 piece.bin(record)
+
+        # Keep every slice's state words as they stand at the end of the pass
+        self.state_words.append([[state.word() for state in piece.states] for piece in self.slices])
 
     def flush(self):
         for piece in self.slices:
@@ -561,6 +570,8 @@ def self_check():
     piece.append(0, 0, False, record)
     assert piece.states[0].offset == 32 + 5
     assert piece.slots[0].line_index == 1
+    assert piece.states[0].word() == CLEARED_OCCLUDER | (37 << 24) | (2 << 41)
+    assert TileState().word() == 0xFFFFFF
 
     # A fully covering opaque discard primitive sets the occluder only in the base revision
     for stepping, occluder in (("A", 0x400000), ("B", CLEARED_OCCLUDER)):

@@ -28,8 +28,8 @@ bench=(tb/tb_pkg.sv tb/tb_clock.sv tb/tb_apb_master.sv tb/tb_prim_source.sv tb/t
        tb/tb_axi_checker.sv tb/tb_write_scoreboard.sv tb/tb_replay_sink.sv tb/tb_replay_scoreboard.sv
        tb/tb_latency_monitor.sv tb/tb_watchdog.sv tb/tbu_tb.sv)
 
-# Clock gate and SRAM checks, bound into the design
-checks=(tb/tb_gate_checker.sv tb/tb_spine_gate_checker.sv tb/tb_gate_bind.sv)
+# Clock gate, SRAM and state word checks, bound into the design
+checks=(tb/tb_gate_checker.sv tb/tb_spine_gate_checker.sv tb/tb_state_checker.sv tb/tb_gate_bind.sv)
 
 mkdir -p "$build"
 echo "building the testbench in $build"

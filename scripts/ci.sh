@@ -47,6 +47,7 @@ step cases cases_current
 step signoff-sources signoff_sources
 step stepping-b stepping_b_sources
 step bench-checks scripts/run_bench.sh
+step bench-checks-b make --no-print-directory bench-b
 step unit-apb make --no-print-directory unit-apb
 step flow make --no-print-directory ci-flow
 step equivalence make --no-print-directory ci-equivalence

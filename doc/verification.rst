@@ -5,8 +5,9 @@ The top-level bench (``tb/tbu_tb.sv``) drives ``tbu`` through its ports only and
 every memory write and every replay record with the reference model (``model/tbu_model.py``),
 whose expected results for each run are generated into ``tests/cases/`` by
 ``model/gen_cases.py``. The same bench tests the slice where it stands, as
-``dut.g_slice[0].u_slice`` and its seven copies. Two checkers bound into the design add the
-clock gates and the SRAM enables, which no port shows (`Clock gate and SRAM checks`_).
+``dut.g_slice[0].u_slice`` and its seven copies. Three checkers bound into the design add the
+clock gates, the SRAM enables and the tile state words, which no port shows (`Clock gate and SRAM
+checks`_ and `State word check`_).
 
 Bench parts
 -----------
@@ -31,6 +32,11 @@ part                           what it does
                                accesses against the accesses allowed in each pass (SRAM accesses)
 ``tb_spine_gate_checker``      bound into the top: the gates of ``setup``, ``bcast``, ``wr_merge``,
                                ``rd_merge`` and ``rp_merge`` against the specification
+``tb_state_checker``           bound into every slice: the 512 words that its state banks hold
+                               against the model's at the end of every bin pass
+``tb/unit/top_apb_tb.sv``      unit bench of ``apb_regs``, ``cmd_ctl`` and ``rst_ctl``: registers,
+                               the command crossing and each reset alone; run by
+                               ``make unit-apb`` on both revisions (`Revision ID`_)
 ============================== ====================================================================
 
 Runs
@@ -156,6 +162,51 @@ changes (written on its reads, read at the write pointer, read at even words) pa
 repeated write) and the reads at even words (a wrong replay record). A test enable tied to 0
 passes every run but ``scan_clock``, the only run with ``scan_en = 1``.
 
+State word check
+----------------
+
+The occluder depth reaches the ports only through its top eight bits, in the visibility test,
+and a slice's offset and count only through the lines and bitmaps they lead to. ``tb_state_checker``
+therefore reads the contents of both state SRAMs of every slice when the slice reports a bin pass
+done at its pins, and compares all 512 words with the model's: occluder (24 bits), offset,
+count, overflow and the reserved bits (specification, Tile state). A word that differs fails the
+run with the first four differing words printed field by field, then ``ERROR``, ``BENCH FAIL``
+and ``$error``.
+
+The model keeps every slice's state words after each bin pass, and ``model/gen_cases.py``
+writes them into ``tests/cases/NAME/state.hex`` (and ``NAME_b/`` for stepping B), at word
+``(pass * 8 + slice) * 512 + l``, listing only the words that differ from a cleared word. The
+checker counts bin passes from the last ``clear`` it saw at the pins. A bin pass that ends with no
+``clear`` since a reset or a scan shift, a bin pass beyond the case's, a missing ``state.hex``,
+and a run in which no bin pass was compared all fail. It is built into every run of
+``scripts/run_bench.sh``, so into ``make bench``, ``make bench-b`` and both of their steps in
+``make ci``; the sign-off command does not run it, for the reasons given under Clock gate and
+SRAM checks.
+
+Each failure was seen once on a scratch copy under ``build/mutants/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - change
+     - runs
+     - message
+   * - state bank 1 write data bit 2 tied to 0 at the SRAM's pin (``wd_in`` of
+       ``u_state_bank1.u_ram``)
+     - all 14
+     - ``slice 0: 256 state words differ from the model at the end of bin pass 0`` (occluder
+       ``fffffb`` against ``ffffff``)
+   * - ``tests/cases/small/state.hex`` removed
+     - ``scan_clock``
+     - ``tests/cases/small/state.hex is missing``
+   * - the checker's ``cmd_done`` tied to 0
+     - ``scan_clock``
+     - ``state checkers bound, but no bin pass was compared``
+   * - stepping B's expected results on the base RTL (``STEPPING=B scripts/run_bench.sh``)
+     - ``discard``, ``workload``
+     - ``slice 1: 18 state words differ from the model at the end of bin pass 0`` (discard)
+
 Stepping B
 ----------
 
@@ -209,7 +260,35 @@ design,bench`` passes for ``tbu`` and ``tbu_slice`` with the base design files, 
 stepping-B design files through configurations that differ from ``signoff/tbu.toml`` and
 ``signoff/tbu_slice.toml`` only in the design file, the macro models of the patched copy, and
 (for the slice) no unread-input entry for ``bc_data[289]``. Stepping B's own sign-off
-configurations are not yet in the repository.
+configurations are ``signoff/tbu_slice_b.toml`` and ``signoff/tbu_b.toml``. ``make ci`` runs
+``--only lock,design,bench`` of ``tbu_b`` and ``--only lock,design`` of ``tbu_slice_b`` on the
+patched sources, and ``make bench-b`` with the clock gate, SRAM and state word checks.
+
+Since the state word check, the runs with the other revision's expected results stop at the end
+of the first bin pass in which a discard cover changed an occluder, before any bitmap is written:
+``discard`` at bin pass 0 and ``workload`` at bin pass 1, on both designs.
+
+Revision ID
+~~~~~~~~~~~
+
+``ID`` holds the part number 0x7B1A in [31:16] and the revision in [15:0]: 0x7B1A0001 on the
+base and 0x7B1A0002 on stepping B. The top bench expects the value of the revision that
+``+stepping`` names, in its ``frame`` and ``por`` runs. ``make unit-apb`` runs the top's APB unit
+bench (``scripts/run_unit_apb.sh``) on ``rtl/`` with ``+stepping=A`` and on the patched copy
+``build/stepping_b/src/rtl`` with ``+stepping=B``. Each was seen to fail with the other value:
+
+============================================================== =================================================
+command                                                        result
+============================================================== =================================================
+``scripts/run_unit_apb.sh rtl B``                              ``read 000: 7b1a0001 (mask ffffffff) expected
+                                                               7b1a0002``, exit 1
+``scripts/run_unit_apb.sh build/stepping_b/src/rtl A``         ``read 000: 7b1a0002 ... expected 7b1a0001``, exit 1
+``STEPPING=B scripts/run_bench.sh frame por`` (base RTL)       both fail: ``ID of stepping B reads 7b1a0001,
+                                                               expected 7b1a0002``
+``STEPPING=A scripts/run_bench.sh frame por`` (patched copy)   both fail: ``ID of stepping A reads 7b1a0002,
+                                                               expected 7b1a0001``
+============================================================== =================================================
+
 
 Thirteen faults were planted by hand in the patched copy, one at a time, and the discard run
 failed on each: the flag of the walker's first or second candidate held at 0; the flag of each
@@ -227,16 +306,20 @@ design,bench,coverage,mutants``, run ``verif_slice``, and the same for ``signoff
 ``verif_top``, both on commit 6f86548). These are the figures and survivors of the earlier runs
 on commit d9ac593, because sign-off runs only the port-level bench.
 
-Four of the six survivors change nothing that a port shows: they cost power or make reads that
-no output uses. The clock gate and SRAM checks catch each of them in all 13 runs of
-``scripts/run_bench.sh`` (`Clock gate and SRAM checks`_), but sign-off cannot count that.
+Every survivor changes nothing that a port shows: four cost power or make reads that no output
+uses, one changes occluder bits below the eight that the visibility test reads, and one changes
+an SRAM address while the SRAM is disabled. The clock gate and SRAM checks and the state word
+check catch five of them in every run of ``scripts/run_bench.sh``, but sign-off cannot count
+that. The address survivor is caught by no check.
 
 ========================================================= ============================================
 survivor (level)                                          reason, and the check that catches it
 ========================================================= ============================================
-state bank write data bit 2 stuck at 0 (slice)            occluder bit 2; only occluder bits 23:16
-                                                          reach an output, and a lower bit never
-                                                          changes them; no check
+state bank write data bit 2 stuck at 0 (slice)            occluder bit 2 of every odd tile; only
+                                                          occluder bits 23:16 reach an output, and
+                                                          a lower bit never changes them; state
+                                                          words differ from the model at the end
+                                                          of bin pass 0, in every run
 ``read_count != 0`` inverted in the root gate enable      the root gate stays open while the slice is
 (slice)                                                   quiet; root clock gate open where it must
                                                           be closed, in every run
@@ -246,10 +329,43 @@ state bank write data bit 2 stuck at 0 (slice)            occluder bit 2; only o
 reset value of the visibility scan address, bit 0 (top)   the address while no state read is
                                                           enabled; no check, because the
                                                           specification leaves a disabled SRAM's
-                                                          address free
+                                                          address free; every run passes
 ``vis_state_read`` stuck at 1 (top)                       state reads whose data no output uses;
                                                           state word read twice, in every run
 clock-gate test enable inverted (top)                     the gate stays open with ``scan_en = 0``; vis
                                                           clock gate open where it must be closed,
                                                           in every run
 ========================================================= ============================================
+
+The two survivors that neither the ports nor the clock gate and SRAM checks show were run by hand
+on scratch copies of the RTL under ``build/mutants/``, each with ``scripts/run_bench.sh`` (all 14
+tests, with every bound check) in the copy, on the bench of commit eed14a1. The design and the
+draw are unchanged; the copies are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 28 10 30
+
+   * - survivor, as the sign-off command names it
+     - scratch copy
+     - runs failed
+     - check that catches it
+   * - ``u_state_bank0.write_data[2] stuck at 0 at pin wd_in of u_state_bank1.u_ram`` (slice
+       mutant 11; the two banks share their write data net)
+     - a copy of ``sram_256x64`` with bit 2 of ``wd_in`` tied to 0, used for ``u_state_bank1`` in
+       all eight slices
+     - 14 of 14
+     - state word check, at the end of bin pass 0 (odd words read occluder ``fffffb``); with the
+       state checker unbound all 14 pass, so no other check catches it
+   * - ``rtl/slice/vis_reader.sv:121: bit 0 of a constant inverted in 'if (reset) begin'``, in
+       ``scan_next`` of ``g_slice[1]`` (top mutant 95)
+     - ``scan_next`` resets to ``10'h201`` in slice 1 only (as drawn), and in a second copy in
+       every slice
+     - 0 of 14, both copies
+     - none
+
+The second survivor moves ``state_address`` to 1 from reset until the first visibility pass
+starts, while neither state SRAM is enabled. ``start`` loads ``scan_next`` with 0 before any
+read, and ``reader_bank`` is loaded only on a read, so no read, write or output changes. It
+stays a survivor: the specification leaves the address of a disabled SRAM free, so no check
+written from it can fail on this change.

@@ -176,9 +176,9 @@ and ``$error``.
 The model keeps every slice's state words after each bin pass, and ``model/gen_cases.py``
 writes them into ``tests/cases/NAME/state.hex`` (and ``NAME_b/`` for stepping B), at word
 ``(pass * 8 + slice) * 512 + l``, listing only the words that differ from a cleared word. The
-checker counts bin passes from the last ``clear`` it saw at the pins. A bin pass that ends with no
-``clear`` since a reset or a scan shift, a bin pass beyond the case's, a missing ``state.hex``,
-and a run in which no bin pass was compared all fail. It is built into every run of
+checker counts bin passes from the last ``clear`` it saw at the pins, and is off from a scan
+shift to the next reset. A bin pass that ends with no ``clear`` since the reset, a bin pass beyond
+the case's, a missing ``state.hex``, and a run in which no bin pass was compared all fail. It is built into every run of
 ``scripts/run_bench.sh``, so into ``make bench``, ``make bench-b`` and both of their steps in
 ``make ci``; the sign-off command does not run it, for the reasons given under Clock gate and
 SRAM checks.

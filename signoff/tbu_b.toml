@@ -45,15 +45,16 @@ workload = "test=workload,stepping=B"
 start = "build/tbu/final/tbu.def"
 keep = ["outline", "pins", "pin_order", "clock_tree"]
 
-# The bound on the change, sized from it: seven cells for the revision field
-# of ID (three OR4, NOR3 and OR3 decoding the address, AND2 and OR2 on the
-# read values of bits 0 and 1), and at most four buffers or resized cells on
-# the broadcast of bc_data[289] into each of the eight slices (32); nothing
-# else moves
+# The bound on the change, sized from it: seven cells added for the revision
+# field of ID (three OR4, NOR3 and OR3 decoding the address, AND2 and OR2 on
+# the read values of bits 0 and 1), and at most eight cells sized on the
+# broadcast paths of bc_data[289] to the eight slices, each of which may move
+# when legalised (the sizing of flow/stepping_b/top_eco.tcl changed five);
+# every other cell is locked while these are legalised
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 40
+max = 15
 
 # Clock-domain crossings between clk and pclk, and the asynchronous inputs
 [[crossing]]

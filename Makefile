@@ -85,8 +85,7 @@ runs/pictures/tbu_routed.png: $(TOP_FINAL)/tbu.def
 #   make signoff    the four whole runs (build/signoff/NAME), then the measurements
 #                   and the proof of the routed slice against the RTL
 #   make release    the four release runs (build/signoff/NAME.release), a top's
-#                   after its slice's; run it after make signoff, or beside it
-#                   once the layouts are built (the slots hold the runs apart)
+#                   after its slice's, on the layouts that make signoff built
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SLOTS ?= 1
@@ -126,16 +125,18 @@ signoff: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run
 	$(MAKE) -j2 measure measure-b
 	$(MAKE) equiv-slice-final
 
-release-slice-run: layout-slice
+# The release runs judge the layouts that make signoff built, and rebuild
+# nothing: the flow's stages would be entered again while a run reads them
+release-slice-run:
 	$(call signoff-release-run,signoff/tbu_slice.toml)
 
-release-top-run: layout-top release-slice-run
+release-top-run: release-slice-run
 	$(call signoff-release-run,signoff/tbu.toml)
 
-release-slice-b-run: layout-slice-b
+release-slice-b-run:
 	$(call signoff-release-run,signoff/tbu_slice_b.toml)
 
-release-top-b-run: layout-top-b release-slice-b-run
+release-top-b-run: release-slice-b-run
 	$(call signoff-release-run,signoff/tbu_b.toml)
 
 release: release-slice-run release-top-run release-slice-b-run release-top-b-run

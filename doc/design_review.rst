@@ -312,7 +312,8 @@ been made, its status says so and names the command that makes it.
        copy, it would be overwritten or fail the check.
      - serious
      - The stepping-B top is a database of its own: a layout ECO on a copy of the routed base
-       top places two cells in the APB read path (read-data bits 0 and 1), its own netlist is
+       top places seven cells in the APB read path (the address decode of ``ID`` and read-data
+       bits 0 and 1), its own netlist is
        named in ``signoff/tbu_b.toml``, and a ``[frozen]`` table holds it to the base top's
        final DEF (outline, pins, pin order, clock tree).
      - the stepping-B top's whole sign-off run, ``signoff run signoff/tbu_b.toml`` (part of

@@ -400,9 +400,11 @@ logic differs from the base top's only in the revision field of the ``ID`` regis
 For the integrator:
 
 * Nothing changes at the pins of ``tbu`` or of ``tbu_slice``. The stepping-B top is made by a
-  layout ECO on a copy of the routed base top: two cells in the APB read path (``pclk``
-  domain), for read-data bits 0 and 1, are placed beside the APB logic and routed
-  incrementally. Outline, pins, pin order, slice placements and the clock tree are those of the
+  layout ECO on a copy of the routed base top (``flow/stepping_b/top_eco.tcl``): seven cells
+  in the APB read path (``pclk`` domain) decode the address of ``ID`` and change read-data
+  bits 0 and 1, placed beside the APB logic and routed incrementally; 19 nets are routed again
+  clear of the shapes that the stepping-B slice's abstract adds at the slice edge, and five
+  cells on the broadcast of ``bc_data[289]`` are sized (run stepping-b-top-eco). Outline, pins, pin order, slice placements and the clock tree are those of the
   base top, and so are the port budgets given above.
 * ``ID`` reads ``0x7B1A0001`` in the base and ``0x7B1A0002`` in stepping B. Bits 31:16 hold the
   part, ``0x7B1A`` in both, and bits 15:0 the revision. Software matches the part field and
@@ -490,11 +492,8 @@ Known limits
   ``-through`` or ``-to``, so it may be tighter than the block on those paths.
 * The scan shift simulation is zero-delay. It shows each chain's order, polarity and clock, and
   the timing of mode ``shift`` rests on the sign-off command's timing checks.
-* The stepping-B top has no ``frozen`` check: the sign-off command refuses a start that is the
-  final layout itself ("frozen.start is the final layout itself", tried again in run
-  release-1.0). ``make check-top-b-frozen`` (part of ``make final-top-b``) stands in: it
-  compares the stepping-B top's DEF with the base top's byte for byte.
-* The stepping-B top's figures on this page are those of run release-1.0, in which that top was
-  the base top's DEF and read ``ID = 0x7B1A0001``. The top with the revision field is made by
-  ``make final-top-b`` and signed off by ``signoff run signoff/tbu_b.toml``; neither has been
-  run yet (``doc/design_review.rst``, B11 and B12).
+* The top's figures on this page are those of run release-1.0. Both tops have since changed:
+  the base top is built from base inputs alone (run sixth-layouts) and the stepping-B top is
+  its own database, made by ECO with the revision field (run stepping-b-top-eco). Neither has
+  yet had a clean whole sign-off run, and their hand-off views have not been written again
+  (``doc/design_review.rst``, B12 and B13).

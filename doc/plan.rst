@@ -829,9 +829,13 @@ read data of ``apb_prdata[0]`` and ``apb_prdata[1]`` for address ``0x000`` diffe
 domain. No register is added or removed, and no ``clk`` path changes. The base top's RTL does
 not change: it reads ``0x7B1A0001``.
 
-The stepping-B top is made by a layout ECO on a copy of the routed base top. Two cells in the APB
-read path, one for each of read-data bits 0 and 1, are placed beside the APB logic and routed
-incrementally. Outline, pins, pin order, the placement of the slices (the top's macros) and the
+The stepping-B top is made by a layout ECO on a copy of the routed base top
+(``flow/stepping_b/top_eco.tcl``). Seven cells in the APB read path are placed beside the APB
+logic and routed incrementally: three OR4, a NOR3 and an OR3 decode ``apb_paddr == 0x000``, an
+AND2 clears the read value of bit 0 there and an OR2 sets that of bit 1. The top's wires are kept
+clear of the shapes that the stepping-B slice's abstract adds at the slice edge (19 nets routed
+again), and the cells of the broadcast of ``bc_data[289]``, which the base top leaves untimed,
+are sized where the stepping-B slice's views find it short (five cells). Outline, pins, pin order, the placement of the slices (the top's macros) and the
 clock tree stay as in the base top. Its slices are the stepping-B slice, whose pins and outline
 are the base slice's.
 

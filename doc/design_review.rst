@@ -284,10 +284,12 @@ been made, its status says so and names the command that makes it.
        release-1.0 timed it so on the fifth-layouts top, which was then placed and routed
        against the stepping-B views (``runs/fifth-layouts.rst``). Once the base top is built
        from base inputs alone (B13), the stepping-B top, an ECO on a copy of it (B12), must
-       close that bit in its own run.
+       close that bit in its own run: its ECO sizes the cells of the failing broadcast paths
+       alone (``flow/stepping_b/top_eco.tcl``, five cells, run stepping-b-top-eco).
      - sign-off ``slack`` of ``signoff/tbu_b.toml`` (``signoff run signoff/tbu_b.toml``, part of
        ``make signoff``); not ``signoff/tbu.toml``
-     - passed in run release-1.0; not yet run on the stepping-B top of B12
+     - passed in run release-1.0; on the stepping-B top of B12, +277.7 ps at SS in a sign-off
+       run in a working checkout (run stepping-b-top-eco); not yet in a clean run
    * - B11
      - Both revisions read ``ID = 0x7B1A0001``. A driver for both parts must then assume the
        base. With visibility on for a draw that may discard, a base part sets a tile's
@@ -303,7 +305,8 @@ been made, its status says so and names the command that makes it.
        Stepping B).
      - the bench's ``ID`` check under ``+stepping=B``, and the top APB unit test
        (``tb/unit/top_apb_tb.sv``) run with both values, in ``make ci``
-     - not yet run: ``make ci``
+     - ``make ci`` passed in a clean clone of commit fb139ee with an empty ``HOME`` (9 passed,
+       18 min); the unit test failed when run on the base RTL expecting ``0x7B1A0002``
    * - B12
      - The stepping-B top could not carry any change: its DEF was the base top's, copied byte
        for byte, ``make check-top-b-frozen`` demanded that equality, ``signoff/tbu_b.toml``
@@ -318,7 +321,10 @@ been made, its status says so and names the command that makes it.
        final DEF (outline, pins, pin order, clock tree).
      - the stepping-B top's whole sign-off run, ``signoff run signoff/tbu_b.toml`` (part of
        ``make signoff``), with ``frozen``, ``equiv``, ``rtl`` and ``goals``
-     - not yet run
+     - run stepping-b-top-eco, in a working checkout: ``frozen``, ``equiv``, ``rtl``,
+       ``slack``, ``lvs`` and ``routing`` pass, and ``bench``, ``coverage``, ``mutants`` and
+       ``gatesim`` pass with the bench of the revision field; ``drc``, ``levels``, ``goals`` and
+       ``record`` not yet judged; no clean run yet
    * - B13
      - The base top depended on stepping B: ``flow/tbu/config.mk`` read the stepping-B slice's
        LEF, Liberty and size, and ``layout-top`` waited for ``layout-slice-b``. The base top
@@ -328,7 +334,9 @@ been made, its status says so and names the command that makes it.
      - The base top is built from base inputs alone. The broadcast of bit 289 is then timed
        only in the stepping-B top (B10).
      - ``make layout-top`` from a clean checkout with ``eco/`` moved away
-     - not yet run
+     - passed: a clean clone with ``eco/`` moved away and an empty ``build/`` built the
+       base top, the same DEF byte for byte as the working checkout's (run
+       stepping-b-top-eco, section Sixth layouts)
    * - B14
      - Stale figures: the specification and B2 gave 6,640 and 6,652 flops where run
        release-1.0 gives 6,655 (base slice) and 6,667 (stepping-B slice); the specification

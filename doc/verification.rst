@@ -419,6 +419,12 @@ stepping B  144    slice chains 0 and 2 421 and 423, 3 to   chains 0, 2 and 15 o
                    longest 452
 =========== ====== ======================================== =================================
 
+On the tops of run stepping-b-top-eco (the base top of run sixth-layouts, built from base inputs,
+and the stepping-B top made by ECO on a copy of it), ``make measure-scan measure-scan-top`` and
+the same with the stepping-B variables of ``measure-b`` passed with the same chain lengths:
+``MEASURE scan 416`` and ``MEASURE scan_top 452`` for the base, ``MEASURE scan 423`` and
+``MEASURE scan_top 452`` for stepping B (7,028 top flops, all on chains).
+
 The top's bench takes 3.5 to 4.5 minutes and at most 3.9 GB to build (``-j 4``) and 0.6 s to run,
 and it is built again only when a netlist changes. Verilator's scoped data-flow optimization is
 turned off (``-fno-dfg-scoped``) because it took 1,063 s of a 1,201 s build. A build with it gave

@@ -38,6 +38,9 @@ release-1.0           tbu       sign-off         +18.0    0         +12.1  0    
 release-1.0           tbu B     sign-off         +18.0    0         +12.1  0          0     214,896 die
 release-1.0           flat      sign-off runs    +33.6    0         +10.6  --         --    measure-flat
 release-1.0           flat B    sign-off runs    +33.6    0         +10.6  --         --    measure-b
+sixth-layouts         tbu       routed           +20.6    0         +11.4  --         --    41,241 cells
+stepping-b-top-eco    tbu B     global route     +251.5   --        --     --         --    bc_data[289] only
+stepping-b-top-eco    tbu B     sign-off, no drc +11.9    0         +11.0  0          --    214,896 die
 ===================== ========= ================ ======== ========= ====== ========== ===== ================
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
@@ -50,5 +53,9 @@ one top serves both revisions), ``stepping-b-eco.rst`` and ``stepping-b-reserves
 stepping-B change on the routed slice), ``idle-power.rst`` (the whole unit's idle ratio) and
 ``release-1.0.rst`` (every level of both revisions rebuilt from a clean checkout, signed off,
 recorded and released; its rows hold the sign-off figures of the layouts of runs
-second-layouts, stepping-b-eco and fifth-layouts). Rows ``slice B`` and ``tbu B`` are stepping
+second-layouts, stepping-b-eco and fifth-layouts), ``release-1.0.1.rst`` (the same layouts,
+signed off again from a clean checkout by ``make signoff``, one run at a time) and
+``stepping-b-top-eco.rst`` (the base top built from base inputs alone, run sixth-layouts, and
+the stepping-B top made by ECO with the revision field; working checkout, not yet signed off
+from a clean one). Rows ``slice B`` and ``tbu B`` are stepping
 B's.

@@ -12,8 +12,10 @@ Stepping B below.
 
 The figures on this page come from these layouts and their whole sign-off runs. Run
 release-1.0 (``runs/release-1.0.rst``) rebuilt all four from a clean checkout with
-``make -j4 signoff`` and recorded their sign-off figures in ``runs/signoff.csv``; its layouts
-are those of the runs named here, and its sign-off runs are the ones quoted below.
+``make -j4 signoff SIGNOFF_RECORD=1 SIGNOFF_SERIAL=1`` and recorded their sign-off figures in
+``runs/signoff.csv``; its layouts are those of the runs named here, and its sign-off runs are
+the ones quoted below. Run release-1.0.1 (``runs/release-1.0.1.rst``) built the same layouts
+again from a clean checkout with ``make signoff`` and gave the same sign-off figures.
 
 =============== ========== =================== ======================================= ============================
 revision        level      layout run          record                                  sign-off run

@@ -38,6 +38,10 @@ release-1.0           tbu       sign-off         +18.0    0         +12.1  0    
 release-1.0           tbu B     sign-off         +18.0    0         +12.1  0          0     214,896 die
 release-1.0           flat      sign-off runs    +33.6    0         +10.6  --         --    measure-flat
 release-1.0           flat B    sign-off runs    +33.6    0         +10.6  --         --    measure-b
+release-1.0.1         tbu_slice sign-off         +42.2    0         +10.6  0          0     19,458 core
+release-1.0.1         slice B   sign-off         +42.2    0         +10.6  0          0     19,458 core
+release-1.0.1         tbu       sign-off         +18.0    0         +12.1  0          0     214,896 die
+release-1.0.1         tbu B     sign-off         +18.0    0         +12.1  0          0     214,896 die
 sixth-layouts         tbu       routed           +20.6    0         +11.4  --         --    41,241 cells
 stepping-b-top-eco    tbu B     global route     +251.5   --        --     --         --    bc_data[289] only
 stepping-b-top-eco    tbu B     sign-off, no drc +11.9    0         +11.0  0          --    214,896 die

@@ -1,5 +1,5 @@
 Stepping-B top ECO and the base top from base inputs
-===================================================
+====================================================
 
 The base top built from base inputs alone (run sixth-layouts), and the stepping-B top made as
 its own database by ECO on a copy of it (run stepping-b-top-eco). Both were run in a working

@@ -67,7 +67,15 @@ has no antenna rules), ``rebuilt`` and ``faults`` (none listed), ``frozen`` for 
 Measurements
 ------------
 
-``make -j2 measure measure-b`` and then ``make equiv-slice-final`` were started after the whole
-run of ``tbu_b`` ended (23:30), as ``make signoff`` runs them. At the time of this record they had
-not ended; their results are not part of it, and the README's measurement rows stay those of
-run release-1.0 until they are recorded.
+``make -j2 measure measure-b`` and then ``make equiv-slice-final`` ran after the whole run of
+``tbu_b`` ended (23:30 to 00:13), as ``make signoff`` runs them. Every measurement passed for
+both revisions, with the figures of run release-1.0::
+
+   MEASURE vt 11.98% 28% PASS            (top; slice 5.09%, unit 5.90% base, 5.89% B)
+   MEASURE scan 416 500 PASS             (stepping B: 423)
+   MEASURE xprop 0 0 PASS                (both revisions)
+   MEASURE idle_ratio 9.65 15 PASS       (both revisions)
+   MEASURE flat 10.623779 0 PASS         (hold at FF; stepping B 10.613006)
+
+``make equiv-slice-final``: EQUIVALENT. The measurement set is that of commit b23e720, which
+does not yet shift the top's chains (``measure-scan-top`` came later).

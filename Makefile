@@ -61,7 +61,8 @@ PICTURE = DEF=$< PNG=$@ HEIGHT_PX=$(2) EXTRA_LEFS='$(1)' FLOW_HOME=$(FLOW_HOME) 
 
 .PHONY: pictures
 pictures: runs/pictures/tbu_slice_placed.png runs/pictures/tbu_slice_routed.png \
-  runs/pictures/tbu_placed.png runs/pictures/tbu_routed.png runs/pictures/tbu_slice_b_routed.png
+  runs/pictures/tbu_placed.png runs/pictures/tbu_routed.png runs/pictures/tbu_slice_b_routed.png \
+  runs/pictures/tbu_sixth_routed.png runs/pictures/tbu_b_routed.png
 
 runs/pictures/tbu_slice_placed.png: $(SLICE_WORK)/place/tbu_slice.def
 	$(call PICTURE,,480)
@@ -72,6 +73,12 @@ runs/pictures/tbu_slice_b_routed.png: $(STEPPING_B)/slice/tbu_slice.def
 runs/pictures/tbu_placed.png: $(TOP_WORK)/place/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
 runs/pictures/tbu_routed.png: $(TOP_FINAL)/tbu.def
+	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
+# The base top built from base inputs (run sixth-layouts) and the stepping-B
+# top made by ECO on it (run stepping-b-top-eco); tbu_routed.png is release 1.0's
+runs/pictures/tbu_sixth_routed.png: $(TOP_FINAL)/tbu.def
+	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
+runs/pictures/tbu_b_routed.png: $(STEPPING_B)/top/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
 
 # Every level of both revisions from the sources to sign-off, then the

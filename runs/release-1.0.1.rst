@@ -64,6 +64,36 @@ the RTL", 155 points on random runs). Checks with nothing to judge are N/A: ``an
 has no antenna rules), ``rebuilt`` and ``faults`` (none listed), ``frozen`` for ``tbu_slice``,
 ``tbu`` and ``tbu_b`` and ``levels`` for the slices.
 
+Excerpts of the whole runs' reports (``build/signoff/NAME/report.json``, item texts)::
+
+   tbu_slice     slack/setup/func/SS: 0.042248 ns (at least 0), slice_column[0]$_DFF_P_/QN to u_wq.wr_addr[15]$_DFFE_PP_/D
+   tbu_slice     slack/hold/func/FF: 0.010624 ns (at least 0), u_walker.remaining[3]$_DFFE_PP_/QN to u_walker.remaining[1]$_DFFE_PP_/SI
+   tbu_slice     ir/drop/VSS: 0.57486 % (at most 2), 4.02 mV at clkbuf_leaf_10__07297_ (124.686, 123.12)
+   tbu_slice     rtl/registers: 6513 of 6668 registers' next states proved equal to the RTL
+   tbu_slice     drc/deck: ran 258 rules
+   tbu_slice     lvs/shorts: 0 shorts
+   tbu_slice_b   slack/setup/func/SS: 0.042248 ns (at least 0), slice_column[0]$_DFF_P_/QN to u_wq.wr_addr[15]$_DFFE_PP_/D
+   tbu_slice_b   slack/hold/func/FF: 0.010612 ns (at least 0), u_walker.remaining[3]$_DFFE_PP_/QN to u_walker.remaining[1]$_DFFE_PP_/SI
+   tbu_slice_b   ir/drop/VSS: 0.57686 % (at most 2), 4.04 mV at clkbuf_leaf_10__07297_ (124.686, 123.12)
+   tbu_slice_b   goals/eco_cells: 45 (at most 300)
+   tbu_slice_b   rtl/registers: 6525 of 6680 registers' next states proved equal to the RTL
+   tbu_slice_b   drc/deck: ran 258 rules
+   tbu_slice_b   lvs/shorts: 0 shorts
+   tbu           slack/setup/func/SS: 0.017963 ns (at least 0), m_axi_rdata[154] to u_rd_merge.r_beat[154]$_DFF_P_/D
+   tbu           slack/hold/func/FF: 0.012082 ns (at least 0), u_setup.stage1_y[0][10]$_DFF_P_/QN to u_setup.stage1_y[0][11]$_DFF_P_/SI
+   tbu           ir/drop/VSS: 0.65614 % (at most 1), 4.59 mV at g_slice[1].u_slice (253.998, 249.676)
+   tbu           rtl/registers: 6792 of 7028 registers' next states proved equal to the RTL
+   tbu           drc/deck: ran 258 rules
+   tbu           lvs/shorts: 0 shorts
+   tbu_b         slack/setup/func/SS: 0.017963 ns (at least 0), m_axi_rdata[154] to u_rd_merge.r_beat[154]$_DFF_P_/D
+   tbu_b         slack/hold/func/FF: 0.012082 ns (at least 0), u_setup.stage1_y[0][10]$_DFF_P_/QN to u_setup.stage1_y[0][11]$_DFF_P_/SI
+   tbu_b         ir/drop/VSS: 0.65586 % (at most 1), 4.59 mV at g_slice[1].u_slice (253.998, 249.676)
+   tbu_b         rtl/registers: 6792 of 7028 registers' next states proved equal to the RTL
+   tbu_b         drc/deck: ran 258 rules
+   tbu_b         lvs/shorts: 0 shorts
+
+The release run of each level gave the same items.
+
 Measurements
 ------------
 

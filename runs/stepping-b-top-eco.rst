@@ -60,3 +60,7 @@ Not judged: ``drc`` was stopped at 284 of 436 windows to free memory for the cle
 release 1.0.1, so ``levels``, ``goals`` and ``record`` were not reached either. The top's setup
 margin, +11.9 ps, is below the +18.0 ps of release 1.0; the worst path is an AXI read-data input
 of ``u_rd_merge``, not a path that the ECO touched.
+
+Pictures: ``runs/pictures/tbu_sixth_routed.png`` (the base top of run sixth-layouts) and
+``runs/pictures/tbu_b_routed.png`` (the stepping-B top after the ECO), drawn by ``make pictures``
+from their final DEFs.

@@ -89,9 +89,13 @@ runs/pictures/tbu_b_routed.png: $(STEPPING_B)/top/tbu.def
 # A level's sign-off run starts once its layout is built and, for a top, once
 # the run of its slice has ended: the top's levels check reads the slice's own
 # run, and its power, IR drop and record read the slice's power from it.
-# The runs go one at a time (SIGNOFF_SLOTS = 1): a whole top run needs about
-# 10 GB in one process. SIGNOFF_SLOTS = 2 lets two runs go side by side and
-# needs about 22 GB; more than two tops at once do not fit in 47 GB.
+# The runs go one at a time (SIGNOFF_SLOTS = 1): a whole top run holds 10 to
+# 13 GB in its main process and up to 7 GB more in each routing tile that it
+# checks. SIGNOFF_SLOTS = 2 lets two runs go side by side: a slice beside a
+# top fits in 47 GB, but the two tops side by side with a slice's release run
+# beside them reached 43 GB in run release-1.1, and the out-of-memory killer
+# stopped one of them. Run the tops one at a time, or start the second once
+# the first has passed its routing check.
 # SIGNOFF_JOBS sets each run's parallel jobs (the DRC windows, mostly).
 # SIGNOFF_ARGS goes to every whole run, and SIGNOFF_RECORD=1 adds --record
 # (each recording run rewrites runs/signoff.csv at its end).

@@ -1,34 +1,35 @@
 name,figure,value
 tbu,bench_replay_latency_cycles,9
 tbu,bench_single_tile_cycles_per_prim,1.997
-tbu,cell_area_um2,5734.75
+tbu,cell_area_um2,5718.99
 tbu,core_area_um2,212669
 tbu,die_area_um2,214896
 tbu,excepted_endpoints,1496
 tbu,exceptions,22
-tbu,hold_slack_ns,0.012082
+tbu,hold_slack_ns,0.011526
 tbu,max_delays_ns,12.909
 tbu,period_ns,0.909
-tbu,power_mw,312.232
-tbu,setup_slack_ns,0.017963
+tbu,power_mw,312.088
+tbu,setup_slack_ns,0.011798
 tbu,synth_cells,25162
-tbu,timed_endpoints,39171
-tbu,wire_length_um,1.32658e+06
+tbu,timed_endpoints,39169
+tbu,wire_length_um,1.32172e+06
 tbu_b,bench_replay_latency_cycles,9
 tbu_b,bench_single_tile_cycles_per_prim,1.997
-tbu_b,cell_area_um2,5734.75
+tbu_b,cell_area_um2,5720.36
 tbu_b,core_area_um2,212669
 tbu_b,die_area_um2,214896
+tbu_b,eco_cells,8
 tbu_b,excepted_endpoints,1496
 tbu_b,exceptions,22
-tbu_b,hold_slack_ns,0.012082
+tbu_b,hold_slack_ns,0.011043
 tbu_b,max_delays_ns,12.909
 tbu_b,period_ns,0.909
-tbu_b,power_mw,311.995
-tbu_b,setup_slack_ns,0.017963
-tbu_b,synth_cells,25162
-tbu_b,timed_endpoints,39187
-tbu_b,wire_length_um,1.32658e+06
+tbu_b,power_mw,311.853
+tbu_b,setup_slack_ns,0.011881
+tbu_b,synth_cells,26198
+tbu_b,timed_endpoints,39185
+tbu_b,wire_length_um,1.32333e+06
 tbu_slice,bench_replay_latency_cycles,9
 tbu_slice,bench_single_tile_cycles_per_prim,1.997
 tbu_slice,cell_area_um2,5504.5

@@ -11,20 +11,25 @@ same ports (``doc/interface.rst``, section Revisions); what differs for the inte
 Stepping B below.
 
 The figures on this page come from these layouts and their whole sign-off runs. Run
-release-1.0 (``runs/release-1.0.rst``) rebuilt all four from a clean checkout with
-``make -j4 signoff SIGNOFF_RECORD=1 SIGNOFF_SERIAL=1`` and recorded their sign-off figures in
-``runs/signoff.csv``; its layouts are those of the runs named here, and its sign-off runs are
-the ones quoted below. Run release-1.0.1 (``runs/release-1.0.1.rst``) built the same layouts
-again from a clean checkout with ``make signoff`` and gave the same sign-off figures.
+release-1.1 (``runs/release-1.1.rst``) rebuilt all four from a clean checkout of commit 2815fb5
+with ``make -j4 signoff SIGNOFF_SLOTS=2 SIGNOFF_JOBS=7 SIGNOFF_RECORD=1``, and each whole
+sign-off run gave SIGNOFF PASS (sign-off command 1.6d); its sign-off runs are the ones quoted
+below, and their figures are recorded in ``runs/signoff.csv``. The slices are those of runs
+second-layouts and stepping-b-eco, as in releases 1.0 and 1.0.1 (``runs/release-1.0.rst``,
+``runs/release-1.0.1.rst``): run release-1.1 built them again and gave the same sign-off figures.
+The tops are new since release 1.0: the base top is built from base inputs alone, and the
+stepping-B top is its own database, made by an ECO on a copy of the routed base top
+(``runs/stepping-b-top-eco.rst``).
 
 =============== ========== =================== ======================================= ============================
 revision        level      layout run          record                                  sign-off run
 =============== ========== =================== ======================================= ============================
 base            tbu_slice  second-layouts      ``runs/second-layouts.rst``             ``build/signoff/tbu_slice``
-base            tbu        fifth-layouts       ``runs/fifth-layouts.rst``              ``build/signoff/tbu``
+base            tbu        sixth-layouts       ``runs/stepping-b-top-eco.rst``,        ``build/signoff/tbu``
+                                               section Sixth layouts
 stepping B      tbu_slice  stepping-b-eco      ``runs/stepping-b-eco.rst``             ``build/signoff/tbu_slice_b``
-stepping B      tbu        fifth-layouts       ``runs/fifth-layouts.rst`` (the base    ``build/signoff/tbu_b``
-                                               top's DEF with the stepping-B slice)
+stepping B      tbu        stepping-b-top-eco  ``runs/stepping-b-top-eco.rst`` (ECO    ``build/signoff/tbu_b``
+                                               on a copy of the routed base top)
 =============== ========== =================== ======================================= ============================
 
 The SRAMs have a typical-only timing view, derated by 10% (see Known limits), so every figure
@@ -34,12 +39,17 @@ Outline
 -------
 
 Both levels are rectangles with a core margin of 1.08 um. Sizes are read from the final DEFs
-(``build/tbu_slice/final/tbu_slice.def``, ``build/tbu/final/tbu.def``).
+(``build/tbu_slice/final/tbu_slice.def``, ``build/tbu/final/tbu.def``) of run release-1.1. The
+stepping-B top (``build/stepping_b/top/tbu.def``, run stepping-b-top-eco) keeps the base top's
+outline, pins, pin order and clock tree: its sign-off check ``frozen`` compares them with the
+base top's final DEF and found 0 changes in each (run release-1.1). Its slice placements and
+supply pins read the same as the base top's too, so the outline, slice placements, pins and
+supply pins given below hold for both revisions.
 
 ========== ===================== ===================== ============== ==================== ====================
 level      die (um)              core (um)             core (um2)     routing layers       run
 ========== ===================== ===================== ============== ==================== ====================
-tbu        677.124 x 317.366     674.946 x 315.090     212,669        M1 to M7             fifth-layouts
+tbu        677.124 x 317.366     674.946 x 315.090     212,669        M1 to M7             sixth-layouts
 tbu_slice  161.281 x 124.683     159.084 x 122.310     19,458         M1 to M6             second-layouts
 ========== ===================== ===================== ============== ==================== ====================
 
@@ -48,9 +58,9 @@ closes every layer that its level uses over the whole area, and keeps the level'
 only within 1 um of the edge, where the pins are.
 
 The slices stand in two rows of four on either side of a 60 um spine, with 7.9 to 8.1 um
-channels between them (run fifth-layouts). The north row is at R0 and the south row mirrored
+channels between them (run sixth-layouts). The north row is at R0 and the south row mirrored
 (FS in the DEF), so that every slice's pin edge faces the spine. The slice origins and
-orientations are read from the final DEF of run fifth-layouts:
+orientations are read from the final DEF of run sixth-layouts:
 
 ========== ========================== =============
 slices     origin (um)                orientation
@@ -76,24 +86,24 @@ Pins
 
 Every signal pin of ``tbu`` lies on the west, east or north edge. West and east pins are on
 M4 and M6 within the spine band (y 128.683 to 188.683 um), and north pins on M5 and M7 over
-the central channel. Counts and spans are read from the final DEF of run fifth-layouts.
+the central channel. Counts and spans are read from the final DEF of run sixth-layouts.
 
 =================================== ====== ====== ======== ==================== ===============
 interface                           edge   pins   layers   span (um)            run
 =================================== ====== ====== ======== ==================== ===============
-primitive (``prim_*``)              west   258    M4, M6   y 129.7 to 187.4     fifth-layouts
-clock, resets and test (``clk``,    west   5      M4, M6   y 131.5 to 159.0     fifth-layouts
+primitive (``prim_*``)              west   258    M4, M6   y 129.7 to 187.4     sixth-layouts
+clock, resets and test (``clk``,    west   5      M4, M6   y 131.5 to 159.0     sixth-layouts
 ``rst_n``, ``por_n``, ``scan_en``,
 ``test_mode``)
-scan (``scan_in``, ``scan_out``)    west   288    M4, M6   y 135.5 to 187.7     fifth-layouts
-AXI4 manager (``m_axi_*``)          east   682    M4, M6   y 129.7 to 187.7     fifth-layouts
-replay (``replay0_*``,              east   132    M4, M6   y 159.3 to 177.4     fifth-layouts
+scan (``scan_in``, ``scan_out``)    west   288    M4, M6   y 135.5 to 187.7     sixth-layouts
+AXI4 manager (``m_axi_*``)          east   682    M4, M6   y 129.7 to 187.7     sixth-layouts
+replay (``replay0_*``,              east   132    M4, M6   y 159.3 to 177.4     sixth-layouts
 ``replay1_*``)
-APB3 with ``pclk`` and ``presetn``  north  84     M5, M7   x 334.7 to 342.5     fifth-layouts
+APB3 with ``pclk`` and ``presetn``  north  84     M5, M7   x 334.7 to 342.5     sixth-layouts
 =================================== ====== ====== ======== ==================== ===============
 
 In all there are 551 pins on the west edge, 814 on the east and 84 on the north (run
-fifth-layouts). The exact shapes are in the top's abstract, ``tbu.lef``, which ``make handoff``
+sixth-layouts). The exact shapes are in the top's abstract, ``tbu.lef``, which ``make handoff``
 writes from the final DEF.
 
 The slice has all 1,106 of its signal pins on its south edge (in slice coordinates), 635 on
@@ -109,7 +119,7 @@ The unit has one supply, ``VDD`` and ``VSS``. Its supply pins are the top grid's
 ========== ====== ================ ==========================================================
 level      layer  run              supply pins of each net
 ========== ====== ================ ==========================================================
-tbu        M7     fifth-layouts    125 vertical straps, 0.544 um wide, every 5.4 um, from
+tbu        M7     sixth-layouts    125 vertical straps, 0.544 um wide, every 5.4 um, from
                                    y 1.071 to 316.179 um (the core height); one more ``VSS``
                                    strap at the east edge is split around the spine band
                                    (y 131.337 to 185.049 um open), so ``VSS`` has 127 shapes
@@ -125,35 +135,39 @@ Grid layers:
   whole core that join every slice's M6 pins and the spine grid (``flow/tbu/pdn.tcl``).
 
 Connect the chip's grid to every M7 strap along its length. The static IR-drop figures below
-were computed with the supply applied to each level's own supply pins along their length (the
-top's M7 straps, the slice's M6 straps), at TT (0.70 V) with the activity of the bench run
-``workload``. The specification's 3% per rail is shared out between the levels because
+come from the whole sign-off runs of run release-1.1, computed with the supply applied to each
+level's own supply pins along their length (the top's M7 straps, the slice's M6 straps), at TT
+(0.70 V) with the activity of the bench run ``workload``. The specification's 3% per rail is shared out between the levels because
 their drops add.
 
 ========== ======== ============ ===================================== ================================
 level      share    worst drop   worst rail                            run
 ========== ======== ============ ===================================== ================================
-tbu        1.0%     0.66%        ``VSS`` (``VDD`` 0.61%)               fifth-layouts (``build/signoff/tbu``)
+tbu        1.0%     0.66%        ``VSS`` (``VDD`` 0.61%)               sixth-layouts (``build/signoff/tbu``)
 tbu_slice  2.0%     0.57%        ``VSS`` (``VDD`` 0.55%)               second-layouts (``build/signoff/tbu_slice``)
 sum        3.0%     1.23%
 ========== ======== ============ ===================================== ================================
 
 The worst drops are 4.59 mV on ``VSS`` and 4.29 mV on ``VDD`` of the top, both inside north-row
-slices (run fifth-layouts), and 4.02 mV and 3.82 mV in the slice, at a clock leaf buffer at
-(124.7, 122.9) um in slice coordinates, near its north edge (run second-layouts). Stepping B's
+slices (``g_slice[1]`` and ``g_slice[2]``; run sixth-layouts), and 4.02 mV and 3.82 mV in the
+slice, at a clock leaf buffer at (124.7, 122.9) um in slice coordinates, near its north edge (run
+second-layouts). Release 1.0's top of run fifth-layouts gave the same drops. Stepping B's
 figures are under Stepping B.
 
 These drops are estimates, since they rest on the SRAM power that the specification assumes
 (4 mW for each ``fakeram_256x64`` and 6 mW for each ``fakeram7_64x256``). On the same basis
-the unit draws 312.2 mW at TT under the workload (``runs/signoff.csv``, ``power_mw`` of ``tbu``,
-run fifth-layouts), of which each slice draws 37.7 mW (``power_mw`` of ``tbu_slice``, run
-second-layouts), 301.8 mW for the eight.
+the unit draws 312.1 mW at TT under the workload (``runs/signoff.csv``, ``power_mw`` of ``tbu``,
+layout run sixth-layouts, sign-off run of run release-1.1), of which each slice draws 37.7 mW
+(``power_mw`` of ``tbu_slice``, run second-layouts, the same in runs release-1.0 and
+release-1.1), 301.8 mW for the eight. Release 1.0's top of run fifth-layouts drew 312.2 mW.
 
 Idle, with every clock gate closed and only the clocks running, the unit's standard cells (the
-top and all eight slices) draw 9.65% of their power under full load in both revisions: 14.03 mW
-against 145.40 mW at TT in the base, 14.05 mW against 145.61 mW in stepping B (``make
-measure-idle`` and ``make measure-b`` in run release-1.0, on the routed netlists with their
-extracted parasitics; ``runs/release-1.0.rst``). The SRAMs are left out of that ratio, and the
+top and all eight slices) drew 9.65% of their power under full load in both revisions of
+release 1.0: 14.03 mW against 145.40 mW at TT in the base, 14.05 mW against 145.61 mW in
+stepping B (``make measure-idle`` and ``make measure-b`` in run release-1.0, on the routed
+netlists of its top of run fifth-layouts and its slices, with their extracted parasitics;
+``runs/release-1.0.rst``). These are release 1.0's figures: the tops of release 1.1 have not
+been measured so yet. The SRAMs are left out of that ratio, and the
 part of it on SRAM pin nets (3.2 mW at full load) is an estimate.
 
 Clocks
@@ -175,36 +189,51 @@ Inside ``tbu`` a trunk along the spine carries ``clk`` to a branch for each slic
 and to the spine registers, whose leaves are delayed to match the slices' own insertion. The
 insertion from the pin to the registers, as the hand-off views give it (rising edge, zero
 input transition, early and late with the 5% derates), and the minimum period that each view
-states, are:
+states, are as follows for the base top (run sixth-layouts), the stepping-B top (run
+stepping-b-top-eco) and the slice:
 
 ========================== ========= ======================== ======================== ========================
-level and run              clock     SS (0.63 V, 100 C)       TT (0.70 V, 25 C)        FF (0.77 V, 0 C)
+level and layout run       clock     SS (0.63 V, 100 C)       TT (0.70 V, 25 C)        FF (0.77 V, 0 C)
 ========================== ========= ======================== ======================== ========================
-tbu, fifth-layouts         ``clk``   574 to 631 ps, 875.4     447 to 495 ps, 627.5     368 to 420 ps, 500.1
-tbu, fifth-layouts         ``pclk``  106 to 114 ps, 1130.1    84 to 90 ps, 768.9       72 to 77 ps, 572.3
+tbu, sixth-layouts         ``clk``   566 to 619 ps, 881.0     438 to 487 ps, 639.9     360 to 411 ps, 522.8
+tbu, sixth-layouts         ``pclk``  98 to 109 ps, 919.0      79 to 87 ps, 624.9       68 to 76 ps, 463.9
+tbu, stepping-b-top-eco    ``clk``   566 to 619 ps, 880.9     438 to 487 ps, 639.9     360 to 411 ps, 522.8
+tbu, stepping-b-top-eco    ``pclk``  100 to 111 ps, 919.0     81 to 90 ps, 624.9       70 to 78 ps, 464.0
 tbu_slice, second-layouts  ``clk``   236 to 276 ps, 897.9     167 to 197 ps, 644.2     124 to 153 ps, 556.8
 ========================== ========= ======================== ======================== ========================
 
 Each cell gives the insertion range and the minimum period in ps, read from the views that
-``make handoff-base`` wrote in run release-1.0 on the layouts of runs second-layouts (slice)
-and fifth-layouts (top). The minimum periods are estimates, because they include the SRAM
-paths; that of ``pclk`` comes from its APB paths, whose clock is 10 ns.
+``make handoff`` wrote in run release-1.1 (``build/handoff/base/LEVEL/LEVEL_CORNER.lib`` and
+``build/handoff/b/tbu/tbu_CORNER.lib``): the ``min_clock_tree_path`` and
+``max_clock_tree_path`` rise values at zero input transition, and the ``minimum_period`` of the
+clock pin. The slice's figures equal those of release 1.0's views. The two tops' ``clk`` figures
+agree to 0.04 ps (the minimum period at SS, 880.96 ps in the base and 880.93 ps in stepping B);
+``pclk`` reaches the registers of the stepping-B top 2.2 to 2.5 ps later. The minimum periods are
+estimates, because they include the SRAM paths; that of ``pclk`` comes from its APB paths, whose
+clock is 10 ns. Release 1.0's top of run fifth-layouts gave ``clk`` 574 to 631 ps and 875.4 ps at
+SS.
 
 The port budgets below count from the mean arrival of each clock at the unit's registers. In the
-sign-off run of the fifth-layouts top (``build/signoff/tbu``, run release-1.0, figures
+whole sign-off runs of the tops in run release-1.1 (``build/signoff/tbu``, layout run
+sixth-layouts, and ``build/signoff/tbu_b``, layout run stepping-b-top-eco; figures
 ``clock_arrival_*_func_*``) that arrival is:
 
-========= ========= ========= =========
-clock     SS        TT        FF
-========= ========= ========= =========
-``clk``   613.1 ps  483.1 ps  407.8 ps
-``pclk``  116.0 ps  90.6 ps   77.0 ps
-========= ========= ========= =========
+========= ============ ========= ========= =========
+clock     revision     SS        TT        FF
+========= ============ ========= ========= =========
+``clk``   both         605.5 ps  474.4 ps  398.7 ps
+``pclk``  base         112.8 ps  88.6 ps   75.9 ps
+``pclk``  stepping B   115.3 ps  90.9 ps   78.1 ps
+========= ============ ========= ========= =========
 
-These are a mean over the registers, as the sign-off command computes it for port timing, and
-a different measure from the views' insertion ranges above, so the two tables are not compared.
-The sign-off runs also report a clock-pin slew at TT of 27.3 ps at the top (run fifth-layouts)
-and 26.8 ps in the slice (run second-layouts), and a clock skew of 29.4 ps and 24.6 ps.
+The two tops' ``clk`` arrivals agree to 0.01 ps. Release 1.0's top of run fifth-layouts gave
+613.1, 483.1 and 407.8 ps for ``clk`` and 116.0, 90.6 and 77.0 ps for ``pclk``. These are a mean
+over the registers, as the sign-off command computes it for port timing, and a different measure
+from the views' insertion ranges above, so the two tables are not compared. The sign-off runs of
+run release-1.1 also report a clock-pin slew at TT of 26.6 ps at the top in both revisions (runs
+sixth-layouts and stepping-b-top-eco) and 26.8 ps in the slice (run second-layouts), and a clock
+skew of 26.8 ps at the top and 24.6 ps in the slice. Release 1.0's top gave 27.3 ps of slew and
+29.4 ps of skew.
 
 Balance your clock tree to the ``clk`` pin of ``tbu`` with the insertion delays of the hand-off
 views delivered with the block (the first table above). The slices' clocks are inside the
@@ -283,24 +312,25 @@ ports. The flops capture on the rising edge. No chain leaves its slice.
 chains           owner                clock      flops                        run
 ================ ==================== ========== ============================ ============================
 ``16s`` to       slice ``s``          ``clk``    416 each for the slice's     second-layouts and
-``16s + 15``     (``s`` = 0 to 7)                chains 0 to 14, 415 for its  fifth-layouts
+``16s + 15``     (``s`` = 0 to 7)                chains 0 to 14, 415 for its  sixth-layouts
                                                  chain 15                     (``make measure-scan``,
                                                                               ``make measure-scan-top``)
-128 to 141       top                  ``clk``    452 each                     fifth-layouts
+128 to 141       top                  ``clk``    452 each                     sixth-layouts
                                                                               (``make measure-scan-top``)
-142              top                  ``clk``    446                          fifth-layouts
-143              top                  ``pclk``   254                          fifth-layouts
+142              top                  ``clk``    446                          sixth-layouts
+143              top                  ``pclk``   254                          sixth-layouts
 ================ ==================== ========== ============================ ============================
 
 These are the base revision's chains; stepping B's slice chains are under Stepping B. A slice
 holds 6,655 flops and the top 7,028, so the unit holds 60,268. All 144 chains were shifted in
 simulation through the top's final netlist with each slice instance as the slice's final
-netlist (``make measure-scan-top`` on commit 14a9f61, ``doc/verification.rst``, Scan shift),
-and the pattern of each arrived at its scan output after its traced length, with its traced
-polarity. All 7,028 flops of the top and all 6,655 of the slice lie on chains, each chain has
-the flops of one clock, and chains 0 to 127 hold no flop of the top. Each scan flop drives its
-successor from ``QN``, so a chain with an odd number of flops inverts: in the base revision
-chain 15 of each slice does, and no other.
+netlist (``make measure-scan-top`` in run release-1.1, on the top of run sixth-layouts;
+``doc/verification.rst``, Scan shift), and the pattern of each arrived at its scan output after
+its traced length, with its traced polarity. The chains have the same lengths as on release
+1.0's top of run fifth-layouts. All 7,028 flops of the top and all 6,655 of the slice lie on
+chains, each chain has the flops of one clock, and chains 0 to 127 hold no flop of the top. Each
+scan flop drives its successor from ``QN``, so a chain with an odd number of flops inverts: in
+the base revision chain 15 of each slice does, and no other.
 
 Hand-off views
 --------------
@@ -341,47 +371,64 @@ own nets only. For flat timing, read the slice's SPEF once for each slice instan
 Stepping B is written by ``make handoff-b`` from the ECO's slice (``HANDOFF_B_SLICE_ODB``,
 ``HANDOFF_B_SLICE_DEF`` and ``HANDOFF_B_SLICE_GDS``: ``build/stepping_b/eco/tbu_slice.odb``,
 ``build/stepping_b/slice/tbu_slice.def`` and ``build/stepping_b/slice/tbu_slice.gds`` by
-default) and the base top's layout; the top's parasitics come from the stepping-B top's sign-off
-run (``build/signoff/tbu_b``) where its report names the same DEF. The top's layout is read with the
-stepping-B slice's abstract, and the make fails if that abstract's pins or size differ from the
-ones the top was routed to. It also fails, naming each variable, while an input is missing.
-``flow/handoff.mk`` names the runs: second-layouts for the base slice, stepping-b-eco for the
-stepping-B slice, and fifth-layouts for the top of both revisions. The top was placed and routed
-against the stepping-B slice's abstract (``build/stepping_b/slice/tbu_slice.lef``), whose pins
-and size are the base slice's; each revision's top is read with its own slice's abstract.
+default) and the stepping-B top's own layout (``HANDOFF_B_TOP_ODB``, ``HANDOFF_B_TOP_DEF`` and
+``HANDOFF_B_TOP_GDS``: ``build/stepping_b/top/eco/tbu.odb``, ``build/stepping_b/top/tbu.def``
+and ``build/stepping_b/top/tbu.gds``), not the base top's; the top's parasitics come from the
+stepping-B top's sign-off run (``build/signoff/tbu_b``) where its report names the same DEF.
+Each top's layout is read with its own revision's slice abstract, and the make fails if that
+abstract's pins or size differ from the ones the top was routed to. It also fails, naming each
+variable, while an input is missing. ``flow/handoff.mk`` names the runs: second-layouts for the
+base slice, stepping-b-eco for the stepping-B slice, sixth-layouts for the base top and
+stepping-b-top-eco for the stepping-B top. Both tops were placed and routed against the base
+slice's abstract (``build/tbu_slice/views/tbu_slice.lef``), whose pins and size are the
+stepping-B slice's (1,108 pins and the size compared, 0 differ, in both revisions of run
+release-1.1).
 
-In run release-1.0, ``make handoff`` wrote all 48 files of both revisions from a clean checkout,
-each SPEF from the sign-off run of its level and revision (``build/handoff/MANIFEST.txt``
-names commit c082c48 and no uncommitted change).
+In run release-1.1, ``make handoff`` wrote all 48 files of both revisions from a clean checkout,
+each SPEF from the whole sign-off run of its level and revision (``build/handoff/MANIFEST.txt``
+names commit 2815fb5 and the runs second-layouts, sixth-layouts, stepping-b-eco and
+stepping-b-top-eco).
 
 Timing and sign-off
 -------------------
 
 These are the sign-off command's figures from each level's whole sign-off run in run
-release-1.0, from fresh extraction with 5% OCV, and the project's flat timing check across the
+release-1.1, from fresh extraction with 5% OCV, and the project's flat timing check across the
 two levels. SRAM paths are timed on their derated typical view, so any of these figures that
-rests on an SRAM path is an estimate. Each level of each revision then passed its release run
-(``signoff run ... --release``, which also holds the figures to ``runs/signoff.csv``).
+rests on an SRAM path is an estimate. Each slice of each revision then passed its release run (``signoff run ... --release``, which
+also holds the figures to ``runs/signoff.csv``); the tops' release runs had not ended when these
+figures were taken.
 
 ============== =============== ============ ================ ======================= ===========================
 level          setup at SS     hold at FF   clock slew, TT   verdict                 layout run
 ============== =============== ============ ================ ======================= ===========================
 tbu_slice      +42.2 ps        +10.6 ps     26.8 ps          SIGNOFF PASS, release   second-layouts
-tbu            +18.0 ps        +12.1 ps     27.3 ps          SIGNOFF PASS, release   fifth-layouts
+tbu            +11.8 ps        +11.5 ps     26.6 ps          SIGNOFF PASS, whole run sixth-layouts
 both levels,   +33.6 ps        +10.6 ps     --               pass (project check,    fifth-layouts and
-flat                                                         not a sign-off)         second-layouts
+flat, release                                                not a sign-off)         second-layouts
+1.0
 tbu_slice,     +42.2 ps        +10.6 ps     26.8 ps          SIGNOFF PASS, release   stepping-b-eco
 stepping B
-tbu,           +18.0 ps        +12.1 ps     27.3 ps          SIGNOFF PASS, release   fifth-layouts
+tbu,           +11.9 ps        +11.0 ps     26.6 ps          SIGNOFF PASS, whole run stepping-b-top-eco
 stepping B
 both levels,   +33.6 ps        +10.6 ps     --               pass (project check,    fifth-layouts and
 flat,                                                        not a sign-off)         stepping-b-eco
-stepping B
+stepping B,
+release 1.0
 ============== =============== ============ ================ ======================= ===========================
 
-The tops' runs passed 29 checks with none open, ``electrical`` among them: no pin exceeds the
-slew or capacitance limit at any corner in either mode (worst slew 0.248 ns at SS against
-0.32 ns, worst capacitance 5.0 fF against 23.0 fF). The flat check (``make measure-flat``,
+The slices' figures are those of release 1.0. The tops' differ from release 1.0's top of run
+fifth-layouts, which gave +18.0 ps of setup and +12.1 ps of hold in both revisions, and now differ
+between the revisions: setup +11.8 ps in the base and +11.9 ps in stepping B, hold +11.5 ps and
++11.0 ps. In both tops the worst setup path is an AXI read-data input, ``m_axi_rdata[255]`` into
+``u_rd_merge``, and the worst hold path the input ``m_axi_wready`` into ``u_wr_merge``, both timed
+against the port budgets below.
+
+The base top's run passed 29 checks and the stepping-B top's 30 (``frozen`` too), none open;
+``antenna``, ``rebuilt`` and ``faults`` had nothing to judge in either, nor ``frozen`` in the
+base, and ``record`` wrote the figures to ``runs/signoff.csv`` instead of comparing them. ``electrical`` is among those passed: no pin exceeds the slew or
+capacitance limit at any corner in either mode (worst slew 0.258 ns at SS against 0.32 ns,
+worst capacitance 5.5 fF at FF against 23.0 fF, in both tops). The flat check (``make measure-flat``,
 ``make measure-b``) reads both whole sign-off runs of a revision, with the slice's parasitics
 added to the top's in each slice instance (430 of 365,979 drivers bare, against the check's
 limit of one in a hundred), and times mode ``func`` (setup at SS, hold at SS and FF) and mode
@@ -397,34 +444,47 @@ Stepping B
 Stepping B changes one rule of the function: a primitive whose ``discard`` flag is set never
 updates a tile's occluder (``doc/plan.rst``, section Stepping B). It is made on the routed base
 slice by an ECO (``runs/stepping-b-eco.rst``). Its top holds the stepping-B slice, and its own
-logic differs from the base top's only in the revision field of the ``ID`` register.
+logic differs from the base top's only in the revision field of the ``ID`` register. Since
+release 1.1 the stepping-B top is a database of its own (run stepping-b-top-eco), and its
+hand-off views are written from it.
 
 For the integrator:
 
 * Nothing changes at the pins of ``tbu`` or of ``tbu_slice``. The stepping-B top is made by a
-  layout ECO on a copy of the routed base top (``flow/stepping_b/top_eco.tcl``): seven cells
-  in the APB read path (``pclk`` domain) decode the address of ``ID`` and change read-data
-  bits 0 and 1, placed beside the APB logic and routed incrementally; 19 nets are routed again
-  clear of the shapes that the stepping-B slice's abstract adds at the slice edge, and five
-  cells on the broadcast of ``bc_data[289]`` are sized (run stepping-b-top-eco). Outline, pins, pin order, slice placements and the clock tree are those of the
-  base top, and so are the port budgets given above.
+  layout ECO on a copy of the routed base top of run sixth-layouts
+  (``flow/stepping_b/top_eco.tcl``, run stepping-b-top-eco): seven cells in the APB read path
+  (``pclk`` domain) decode the address of ``ID`` and change read-data bits 0 and 1, placed
+  beside the APB logic and routed incrementally; 19 nets are routed again clear of the shape
+  that the stepping-B slice's abstract adds at the slice edge, and five cells on the broadcast
+  of ``bc_data[289]`` are sized. Against the base top, its sign-off run in run release-1.1
+  counts 7 cells added, 5 resized, 1 moved and 50 nets rerouted (``eco_cells`` 8, at most 15).
+  Outline, pins, pin order and the clock tree are those of the base top (sign-off check
+  ``frozen`` against the base top's final DEF: 0 changes in each, run release-1.1), and so are
+  the slice placements and the port budgets given above.
 * ``ID`` reads ``0x7B1A0001`` in the base and ``0x7B1A0002`` in stepping B. Bits 31:16 hold the
   part, ``0x7B1A`` in both, and bits 15:0 the revision. Software matches the part field and
   reads the revision field (``doc/interface.rst``, section Revisions), and on the base it must
-  keep visibility off for draws that may discard.
-* The revision field is not metal-programmable. No tie cells are kept for it in either top, so
-  a later stepping that changes it needs a layout ECO of its own, as stepping B does.
+  keep visibility off for draws that may discard. The bench reads each value through its top's
+  final netlist (sign-off check ``gatesim`` of ``build/signoff/tbu`` and
+  ``build/signoff/tbu_b``, run release-1.1).
+* The revision field is not metal-programmable. No spare cells or tie cells are kept for it in
+  either top: the base top's value is a constant of its RTL (``ID_VALUE`` in
+  ``rtl/top/apb_regs.sv``), folded by synthesis into the read-data logic, and stepping B's comes
+  from the seven cells that the ECO added. A later stepping that changes the field needs a layout ECO of
+  its own, as stepping B does.
 * The slice's abstract keeps every pin and the outline and gains one obstruction on M5,
   x 1.728 to 1.752 um and y 0 to 1 um in slice coordinates: the new wire that leaves the
   ``bc_data[289]`` pin into the slice, which the base left unread. The top drives that pin in
   both revisions (``doc/interface.rst``, section Revisions).
 * The scan chains of each slice change length and two of them change polarity (below), so scan
   patterns of the base do not apply to stepping B.
-* Take the views of stepping B from ``make handoff-b``.
+* Take the views of stepping B from ``make handoff-b``, which writes them from the stepping-B
+  top's own layout and the stepping-B slice's.
 
 Figures of the stepping-B slice (run stepping-b-eco, whole sign-off run
-``build/signoff/tbu_slice_b``, SIGNOFF PASS with 29 checks passed, among them ``frozen``,
-``equiv`` and ``rtl``), beside the base slice's (run second-layouts):
+``build/signoff/tbu_slice_b`` of run release-1.1, SIGNOFF PASS with 29 checks passed, among them
+``frozen``, ``equiv`` and ``rtl``), beside the base slice's (run second-layouts). Run release-1.1
+gave the same figures as release 1.0 for both slices:
 
 ================================================ ============== ==============
 figure                                           base           stepping B
@@ -447,13 +507,42 @@ static drop at TT, worst rail (estimate)         0.57% ``VSS``  0.58% ``VSS``
 router violations, DRC, LVS                      0, pass, pass  0, pass, pass
 ================================================ ============== ==============
 
-The stepping-B top (the layout of run fifth-layouts with the stepping-B slice, whole sign-off
-run ``build/signoff/tbu_b`` of run release-1.0) reads setup +18.0 ps at SS, hold +12.1 ps at
-FF, a clock-pin slew of 27.3 ps at TT, a static drop of 0.66% on ``VSS`` (``VDD`` 0.61%) and
-312.0 mW at TT under the workload (estimate), so the two levels' drops sum to 1.24% of the
-3.0%. The hand-off views of stepping B (``make handoff-b``, run release-1.0) give the ``clk``
-pin of each level the insertion ranges and minimum periods of the base's table under Clocks,
-to the 0.01 ps, except for the slice's minimum period at TT, 644.17 ps against 644.21 ps.
+Figures of the two tops in their whole sign-off runs of run release-1.1: the stepping-B top (run
+stepping-b-top-eco, ``build/signoff/tbu_b``, SIGNOFF PASS with 30 checks passed, among them
+``frozen``, ``equiv`` and ``rtl``) beside the base top (run sixth-layouts, ``build/signoff/tbu``,
+SIGNOFF PASS with 29 checks passed):
+
+================================================ ============== ==============
+figure                                           base           stepping B
+================================================ ============== ==============
+``ID``                                           ``0x7B1A0001`` ``0x7B1A0002``
+registers                                        7,028          7,028
+placed cells                                     41,241         41,248
+cells added, resized and moved by the ECO        --             7, 5, 1 (8 in
+                                                                ``eco_cells``,
+                                                                at most 15)
+nets rerouted                                    --             50
+setup slack at SS                                +11.8 ps       +11.9 ps
+hold slack at FF                                 +11.5 ps       +11.0 ps
+clock-pin slew at TT, clock skew                 26.6, 26.8 ps  26.6, 26.8 ps
+mean ``clk`` arrival at SS, TT, FF               605.5, 474.4,  605.5, 474.4,
+                                                 398.7 ps       398.7 ps
+mean ``pclk`` arrival at SS, TT, FF              112.8, 88.6,   115.3, 90.9,
+                                                 75.9 ps        78.1 ps
+power at TT under the workload (estimate)        312.09 mW      311.85 mW
+static drop at TT, worst rail (estimate)         0.66% ``VSS``  0.66% ``VSS``
+                                                 (``VDD``       (``VDD``
+                                                 0.61%)         0.61%)
+router violations, DRC, LVS                      0, pass, pass  0, pass, pass
+================================================ ============== ==============
+
+The stepping-B levels' drops sum to 1.23% of the 3.0% (0.656% and 0.577%), as the base's do
+(0.656% and 0.575%). The hand-off views of stepping B (``make handoff-b``, run release-1.1) give
+the stepping-B slice's ``clk`` pin the insertion ranges and minimum periods of the base slice in
+the table under Clocks, to the 0.01 ps, except for the minimum period at TT, 644.17 ps against
+644.21 ps; the stepping-B top's rows are in that table. Release 1.0's stepping-B top, the layout
+of run fifth-layouts with the stepping-B slice, gave setup +18.0 ps, hold +12.1 ps, a clock-pin
+slew of 27.3 ps and 312.0 mW.
 
 Each slice's chains in stepping B, traced with ``scripts/scan_trace.tcl`` through a netlist
 written from ``build/stepping_b/slice/tbu_slice.def`` as for the base top above; the lengths
@@ -471,17 +560,21 @@ slice chain  flops      polarity      change from the base
 
 All 6,667 flops of the slice lie on its chains. The longest slice chain, 423 flops, is within
 the 500 that the specification allows. The unit holds 60,364 flops in stepping B. The top's
-chains are those of the base top. The stepping-B slice's chains were also shifted through its
-final netlist (``make measure-b``, run release-1.0), and all 144 chains of the stepping-B top
-through its netlist with each slice instance as the stepping-B slice's netlist (the scan part
-of ``make measure-b``, on commit 14a9f61). Each pattern arrived after its traced length with its
-traced polarity, and the longest chain is 452 flops, at the top.
+chains are those of the base top: the top's ECO added no flop. The stepping-B slice's chains
+were also shifted through its final netlist (``make measure-b``, run release-1.0), and all 144
+chains of the stepping-B top of run stepping-b-top-eco through its netlist with each slice
+instance as the stepping-B slice's netlist (the scan part of ``make measure-b``, in the working
+checkout of run stepping-b-top-eco; ``doc/verification.rst``, Scan shift). Each pattern arrived
+after its traced length with its traced polarity, and the longest chain is 452 flops, at the
+top.
 
 Known limits
 ------------
 
-* Release 1.0: each level of each revision gave SIGNOFF PASS in its whole sign-off run and in
-  its release run, from a clean checkout (run release-1.0, ``runs/release-1.0.rst``).
+* Release 1.1: each level of each revision gave SIGNOFF PASS in its whole sign-off run, from a
+  clean checkout of commit 2815fb5 (run release-1.1, ``runs/release-1.1.rst``). Both slices
+  also passed their release runs; the tops' release runs had not ended when the figures on this
+  page were taken.
 * The SRAMs are the platform's ``fakeram_256x64`` and ``fakeram7_64x256``. Their Liberty
   views have a typical corner only, so the constraints derate their cell delays by 10%
   (0.90 early, 1.10 late) at every corner. Every timing figure on an SRAM path, the power and
@@ -494,8 +587,14 @@ Known limits
   ``-through`` or ``-to``, so it may be tighter than the block on those paths.
 * The scan shift simulation is zero-delay. It shows each chain's order, polarity and clock, and
   the timing of mode ``shift`` rests on the sign-off command's timing checks.
-* The top's figures on this page are those of run release-1.0. Both tops have since changed:
-  the base top is built from base inputs alone (run sixth-layouts) and the stepping-B top is
-  its own database, made by ECO with the revision field (run stepping-b-top-eco). Neither has
-  yet had a clean whole sign-off run, and their hand-off views have not been written again
-  (``doc/design_review.rst``, B12 and B13).
+* The tops of release 1.1 are not those of release 1.0: the base top is built from base inputs
+  alone (run sixth-layouts) and the stepping-B top is its own database, made by ECO with the
+  revision field (run stepping-b-top-eco). Run release-1.1 built both from a clean checkout,
+  signed them off and wrote their hand-off views, and the tops' figures on this page are its
+  own. Their insertion delays and margins differ from release 1.0's (setup +11.8 ps and
+  +11.9 ps against +18.0 ps), so a chip timed with release 1.0's views must be timed again
+  with those of release 1.1.
+* Some figures on this page are still release 1.0's, taken on its top of run fifth-layouts,
+  because the measurements of run release-1.1 had not ended when the page was written: the
+  idle power (under Power) and the flat timing of both revisions (under Timing and sign-off).
+  The stepping-B top of run stepping-b-top-eco was shifted in a working checkout only.

@@ -13,8 +13,9 @@ Stepping B below.
 The figures on this page come from these layouts and their whole sign-off runs. Run
 release-1.1 (``runs/release-1.1.rst``) rebuilt all four from a clean checkout of commit 2815fb5
 with ``make -j4 signoff SIGNOFF_SLOTS=2 SIGNOFF_JOBS=7 SIGNOFF_RECORD=1``, and each whole
-sign-off run gave SIGNOFF PASS (sign-off command 1.6d); its sign-off runs are the ones quoted
-below, and their figures are recorded in ``runs/signoff.csv``. The slices are those of runs
+sign-off run gave SIGNOFF PASS (sign-off command 1.6d), as did each release run in the same
+checkout; its whole sign-off runs are the ones quoted below, and their figures are recorded in
+``runs/signoff.csv``. The slices are those of runs
 second-layouts and stepping-b-eco, as in releases 1.0 and 1.0.1 (``runs/release-1.0.rst``,
 ``runs/release-1.0.1.rst``): run release-1.1 built them again and gave the same sign-off figures.
 The tops are new since release 1.0: the base top is built from base inputs alone, and the
@@ -137,8 +138,8 @@ Grid layers:
 Connect the chip's grid to every M7 strap along its length. The static IR-drop figures below
 come from the whole sign-off runs of run release-1.1, computed with the supply applied to each
 level's own supply pins along their length (the top's M7 straps, the slice's M6 straps), at TT
-(0.70 V) with the activity of the bench run ``workload``. The specification's 3% per rail is shared out between the levels because
-their drops add.
+(0.70 V) with the activity of the bench run ``workload``. The specification's 3% per rail is
+divided between the levels because their drops add.
 
 ========== ======== ============ ===================================== ================================
 level      share    worst drop   worst rail                            run
@@ -162,13 +163,13 @@ layout run sixth-layouts, sign-off run of run release-1.1), of which each slice 
 release-1.1), 301.8 mW for the eight. Release 1.0's top of run fifth-layouts drew 312.2 mW.
 
 Idle, with every clock gate closed and only the clocks running, the unit's standard cells (the
-top and all eight slices) drew 9.65% of their power under full load in both revisions of
-release 1.0: 14.03 mW against 145.40 mW at TT in the base, 14.05 mW against 145.61 mW in
-stepping B (``make measure-idle`` and ``make measure-b`` in run release-1.0, on the routed
-netlists of its top of run fifth-layouts and its slices, with their extracted parasitics;
-``runs/release-1.0.rst``). These are release 1.0's figures: the tops of release 1.1 have not
-been measured so yet. The SRAMs are left out of that ratio, and the
-part of it on SRAM pin nets (3.2 mW at full load) is an estimate.
+top and all eight slices) draw 9.67% of their power under full load in both revisions:
+14.046 mW against 145.225 mW at TT in the base, 14.059 mW against 145.435 mW in stepping B
+(``make measure-idle`` and ``make measure-b`` in run release-1.1, on the routed netlists of the
+tops of runs sixth-layouts and stepping-b-top-eco and of their slices, with the extracted
+parasitics of their whole sign-off runs; reports ``build/measure/idle/idle.rpt`` and
+``build/measure_b/idle/idle.rpt``). Release 1.0 gave 9.65% in both revisions. The SRAMs are left
+out of that ratio, and the part of it on SRAM pin nets (3.2 mW at full load) is an estimate.
 
 Clocks
 ------
@@ -359,7 +360,7 @@ file                   contents
 ``LEVEL_FF.spef``      platform's rules
 ``LEVEL_func.sdc``,    the constraints of each mode as read on the final layout at SS, written
 ``LEVEL_shift.sdc``    out with every port and reference pin resolved, so that they stand
-                       without the sign-off helper that the source SDC reads
+                       without the sign-off command's ``sdc.tcl``, which the source SDC reads
 ====================== ==================================================================
 
 The corners are those of the ASAP7 cell libraries: SS at 0.63 V and 100 C, TT at 0.70 V and
@@ -395,48 +396,54 @@ Timing and sign-off
 These are the sign-off command's figures from each level's whole sign-off run in run
 release-1.1, from fresh extraction with 5% OCV, and the project's flat timing check across the
 two levels. SRAM paths are timed on their derated typical view, so any of these figures that
-rests on an SRAM path is an estimate. Each slice of each revision then passed its release run (``signoff run ... --release``, which
-also holds the figures to ``runs/signoff.csv``); the tops' release runs had not ended when these
-figures were taken.
+rests on an SRAM path is an estimate. Each level of each revision then passed its release run
+in run release-1.1 (``signoff run ... --release``, which also holds the figures to
+``runs/signoff.csv``).
 
 ============== =============== ============ ================ ======================= ===========================
 level          setup at SS     hold at FF   clock slew, TT   verdict                 layout run
 ============== =============== ============ ================ ======================= ===========================
 tbu_slice      +42.2 ps        +10.6 ps     26.8 ps          SIGNOFF PASS, release   second-layouts
-tbu            +11.8 ps        +11.5 ps     26.6 ps          SIGNOFF PASS, whole run sixth-layouts
-both levels,   +33.6 ps        +10.6 ps     --               pass (project check,    fifth-layouts and
-flat, release                                                not a sign-off)         second-layouts
-1.0
+tbu            +11.8 ps        +11.5 ps     26.6 ps          SIGNOFF PASS, release   sixth-layouts
+both levels,   +28.0 ps        +10.6 ps     --               pass (project check,    sixth-layouts and
+flat                                                         not a sign-off)         second-layouts
 tbu_slice,     +42.2 ps        +10.6 ps     26.8 ps          SIGNOFF PASS, release   stepping-b-eco
 stepping B
-tbu,           +11.9 ps        +11.0 ps     26.6 ps          SIGNOFF PASS, whole run stepping-b-top-eco
+tbu,           +11.9 ps        +11.0 ps     26.6 ps          SIGNOFF PASS, release   stepping-b-top-eco
 stepping B
-both levels,   +33.6 ps        +10.6 ps     --               pass (project check,    fifth-layouts and
+both levels,   +28.1 ps        +10.6 ps     --               pass (project check,    stepping-b-top-eco and
 flat,                                                        not a sign-off)         stepping-b-eco
-stepping B,
-release 1.0
+stepping B
 ============== =============== ============ ================ ======================= ===========================
 
 The slices' figures are those of release 1.0. The tops' differ from release 1.0's top of run
-fifth-layouts, which gave +18.0 ps of setup and +12.1 ps of hold in both revisions, and now differ
-between the revisions: setup +11.8 ps in the base and +11.9 ps in stepping B, hold +11.5 ps and
-+11.0 ps. In both tops the worst setup path is an AXI read-data input, ``m_axi_rdata[255]`` into
-``u_rd_merge``, and the worst hold path the input ``m_axi_wready`` into ``u_wr_merge``, both timed
-against the port budgets below.
+fifth-layouts, which gave +18.0 ps of setup and +12.1 ps of hold in both revisions and +33.6 ps
+of flat setup, and now differ between the revisions: setup +11.8 ps in the base and +11.9 ps in
+stepping B, hold +11.5 ps and +11.0 ps. In both tops the worst setup path is an AXI read-data
+input, ``m_axi_rdata[255]`` into ``u_rd_merge``, and the worst hold path the input
+``m_axi_wready`` into ``u_wr_merge``, both timed against the port budgets above.
 
-The base top's run passed 29 checks and the stepping-B top's 30 (``frozen`` too), none open;
-``antenna``, ``rebuilt`` and ``faults`` had nothing to judge in either, nor ``frozen`` in the
-base, and ``record`` wrote the figures to ``runs/signoff.csv`` instead of comparing them. ``electrical`` is among those passed: no pin exceeds the slew or
-capacitance limit at any corner in either mode (worst slew 0.258 ns at SS against 0.32 ns,
-worst capacitance 5.5 fF at FF against 23.0 fF, in both tops). The flat check (``make measure-flat``,
-``make measure-b``) reads both whole sign-off runs of a revision, with the slice's parasitics
-added to the top's in each slice instance (430 of 365,979 drivers bare, against the check's
-limit of one in a hundred), and times mode ``func`` (setup at SS, hold at SS and FF) and mode
-``shift`` (hold at SS and FF, +10.6 ps at FF) between registers of both levels. A timer that
-keeps one set of parasitics for each corner replaces the top's with each slice's: the check's
-earlier version, timed so, read a hold miss of 8.4 ps at FF with most drivers bare
-(``runs/fourth-layouts.rst``, section Flat timing). Read your own flat timing the same way and
-check the annotation.
+The base top's whole run passed 29 checks and the stepping-B top's 30 (``frozen`` too), none
+open; ``antenna``, ``rebuilt`` and ``faults`` had nothing to judge in either, nor ``frozen`` in
+the base, and ``record`` wrote the figures to ``runs/signoff.csv`` instead of comparing them.
+Their release runs compared them and passed 30 and 31 checks. ``electrical`` is among those
+passed: no pin exceeds the slew or capacitance limit at any corner in either mode (worst slew
+0.258 ns at SS against 0.32 ns, worst capacitance 5.5 fF at FF against 23.0 fF, in both tops).
+
+The flat check (``make measure-flat``, ``make measure-b``) reads both whole sign-off runs of a
+revision, with the slice's parasitics added to the top's in each slice instance (431 of 366,077
+drivers bare in the base and 431 of 366,444 in stepping B, against the check's limit of one in a
+hundred), and times mode ``func`` (setup at SS, hold at SS and FF) and mode ``shift`` (hold at
+SS and FF, +10.6 ps at FF in both revisions) between registers of both levels (run
+release-1.1, reports ``build/measure/flat/flat.rpt`` and ``build/measure_b/flat/flat.rpt``). It
+leaves port paths to each level's own sign-off run, because the SDC times ports from the mean
+clock arrival at the registers, which a flat reading takes over the slices' registers too: read
+so, the input ``m_axi_wready`` shows -2.8 ps of hold at FF in the base and -2.7 ps in stepping
+B, where the top's sign-off run gives +11.5 ps and +11.0 ps. A timer that keeps one set of
+parasitics for each corner replaces the top's with each slice's: the check's earlier version,
+timed so, read a hold miss of 8.4 ps at FF with most drivers bare (``runs/fourth-layouts.rst``,
+section Flat timing). Read your own flat timing the same way, check the annotation, and take the
+port paths from the block's views and constraints.
 
 Stepping B
 ----------
@@ -470,8 +477,8 @@ For the integrator:
 * The revision field is not metal-programmable. No spare cells or tie cells are kept for it in
   either top: the base top's value is a constant of its RTL (``ID_VALUE`` in
   ``rtl/top/apb_regs.sv``), folded by synthesis into the read-data logic, and stepping B's comes
-  from the seven cells that the ECO added. A later stepping that changes the field needs a layout ECO of
-  its own, as stepping B does.
+  from the seven cells that the ECO added. A later stepping that changes the field needs a
+  layout ECO of its own, as stepping B does.
 * The slice's abstract keeps every pin and the outline and gains one obstruction on M5,
   x 1.728 to 1.752 um and y 0 to 1 um in slice coordinates: the new wire that leaves the
   ``bc_data[289]`` pin into the slice, which the base left unread. The top drives that pin in
@@ -561,20 +568,18 @@ slice chain  flops      polarity      change from the base
 All 6,667 flops of the slice lie on its chains. The longest slice chain, 423 flops, is within
 the 500 that the specification allows. The unit holds 60,364 flops in stepping B. The top's
 chains are those of the base top: the top's ECO added no flop. The stepping-B slice's chains
-were also shifted through its final netlist (``make measure-b``, run release-1.0), and all 144
-chains of the stepping-B top of run stepping-b-top-eco through its netlist with each slice
-instance as the stepping-B slice's netlist (the scan part of ``make measure-b``, in the working
-checkout of run stepping-b-top-eco; ``doc/verification.rst``, Scan shift). Each pattern arrived
-after its traced length with its traced polarity, and the longest chain is 452 flops, at the
-top.
+were also shifted through its final netlist, and all 144 chains of the stepping-B top of run
+stepping-b-top-eco through its netlist with each slice instance as the stepping-B slice's
+netlist (the scan part of ``make measure-b``, run release-1.1). Each pattern arrived after its
+traced length with its traced polarity, and the longest chain is 452 flops, at the top.
 
 Known limits
 ------------
 
-* Release 1.1: each level of each revision gave SIGNOFF PASS in its whole sign-off run, from a
-  clean checkout of commit 2815fb5 (run release-1.1, ``runs/release-1.1.rst``). Both slices
-  also passed their release runs; the tops' release runs had not ended when the figures on this
-  page were taken.
+* Release 1.1: each level of each revision gave SIGNOFF PASS in its whole sign-off run and in
+  its release run, from a clean checkout of commit 2815fb5 (run release-1.1,
+  ``runs/release-1.1.rst``), and every measurement of ``make measure`` and ``make measure-b``
+  passed.
 * The SRAMs are the platform's ``fakeram_256x64`` and ``fakeram7_64x256``. Their Liberty
   views have a typical corner only, so the constraints derate their cell delays by 10%
   (0.90 early, 1.10 late) at every corner. Every timing figure on an SRAM path, the power and
@@ -594,7 +599,3 @@ Known limits
   own. Their insertion delays and margins differ from release 1.0's (setup +11.8 ps and
   +11.9 ps against +18.0 ps), so a chip timed with release 1.0's views must be timed again
   with those of release 1.1.
-* Some figures on this page are still release 1.0's, taken on its top of run fifth-layouts,
-  because the measurements of run release-1.1 had not ended when the page was written: the
-  idle power (under Power) and the flat timing of both revisions (under Timing and sign-off).
-  The stepping-B top of run stepping-b-top-eco was shifted in a working checkout only.

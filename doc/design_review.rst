@@ -289,7 +289,8 @@ been made, its status says so and names the command that makes it.
      - sign-off ``slack`` of ``signoff/tbu_b.toml`` (``signoff run signoff/tbu_b.toml``, part of
        ``make signoff``); not ``signoff/tbu.toml``
      - passed in run release-1.0; on the stepping-B top of B12, +277.7 ps at SS in a sign-off
-       run in a working checkout (run stepping-b-top-eco); not yet in a clean run
+       run in a working checkout (run stepping-b-top-eco); ``slack`` passed (36 of 36 items) in
+       the clean whole and release runs of ``tbu_b`` in run release-1.1
    * - B11
      - Both revisions read ``ID = 0x7B1A0001``. A driver for both parts must then assume the
        base. With visibility on for a draw that may discard, a base part sets a tile's
@@ -321,10 +322,10 @@ been made, its status says so and names the command that makes it.
        final DEF (outline, pins, pin order, clock tree).
      - the stepping-B top's whole sign-off run, ``signoff run signoff/tbu_b.toml`` (part of
        ``make signoff``), with ``frozen``, ``equiv``, ``rtl`` and ``goals``
-     - run stepping-b-top-eco, in a working checkout: ``frozen``, ``equiv``, ``rtl``,
-       ``slack``, ``lvs`` and ``routing`` pass, and ``bench``, ``coverage``, ``mutants`` and
-       ``gatesim`` pass with the bench of the revision field; ``drc``, ``levels``, ``goals`` and
-       ``record`` not yet judged; no clean run yet
+     - run release-1.1, from a clean checkout: the whole run of ``tbu_b`` gives SIGNOFF PASS
+       (30 passed), with ``frozen`` (outline, pins, pin order, clock tree: 0 changes; 7 cells
+       added, 5 resized, 1 moved), ``equiv``, ``rtl``, ``drc``, ``lvs`` and ``goals``
+       (``eco_cells`` 8, at most 15); its release run passes too
    * - B13
      - The base top depended on stepping B: ``flow/tbu/config.mk`` read the stepping-B slice's
        LEF, Liberty and size, and ``layout-top`` waited for ``layout-slice-b``. The base top
@@ -336,7 +337,8 @@ been made, its status says so and names the command that makes it.
      - ``make layout-top`` from a clean checkout with ``eco/`` moved away
      - passed: a clean clone with ``eco/`` moved away and an empty ``build/`` built the
        base top, the same DEF byte for byte as the working checkout's (run
-       stepping-b-top-eco, section Sixth layouts)
+       stepping-b-top-eco, section Sixth layouts); the clean run release-1.1 built that DEF
+       again and signed it off (``tbu``, SIGNOFF PASS)
    * - B14
      - Stale figures: the specification and B2 gave 6,640 and 6,652 flops where run
        release-1.0 gives 6,655 (base slice) and 6,667 (stepping-B slice); the specification

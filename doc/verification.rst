@@ -423,7 +423,9 @@ On the tops of run stepping-b-top-eco (the base top of run sixth-layouts, built 
 and the stepping-B top made by ECO on a copy of it), ``make measure-scan measure-scan-top`` and
 the same with the stepping-B variables of ``measure-b`` passed with the same chain lengths:
 ``MEASURE scan 416`` and ``MEASURE scan_top 452`` for the base, ``MEASURE scan 423`` and
-``MEASURE scan_top 452`` for stepping B (7,028 top flops, all on chains).
+``MEASURE scan_top 452`` for stepping B (7,028 top flops, all on chains). The clean run
+release-1.1 (``runs/release-1.1.rst``) gave the same four lines on the same layouts, in
+``make measure`` and ``make measure-b``.
 
 The top's bench takes 3.5 to 4.5 minutes and at most 3.9 GB to build (``-j 4``) and 0.6 s to run,
 and it is built again only when a netlist changes. Verilator's scoped data-flow optimization is

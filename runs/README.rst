@@ -45,6 +45,12 @@ release-1.0.1         tbu B     sign-off         +18.0    0         +12.1  0    
 sixth-layouts         tbu       routed           +20.6    0         +11.4  --         --    41,241 cells
 stepping-b-top-eco    tbu B     global route     +251.5   --        --     --         --    bc_data[289] only
 stepping-b-top-eco    tbu B     sign-off, no drc +11.9    0         +11.0  0          --    214,896 die
+release-1.1           tbu_slice sign-off         +42.2    0         +10.6  0          0     19,458 core
+release-1.1           slice B   sign-off         +42.2    0         +10.6  0          0     19,458 core
+release-1.1           tbu       sign-off         +11.8    0         +11.5  0          0     214,896 die
+release-1.1           tbu B     sign-off         +11.9    0         +11.0  0          0     214,896 die
+release-1.1           flat      sign-off runs    +28.0    0         +10.6  --         --    measure-flat
+release-1.1           flat B    sign-off runs    +28.1    0         +10.6  --         --    measure-b
 ===================== ========= ================ ======== ========= ====== ========== ===== ================
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
@@ -60,6 +66,8 @@ recorded and released; its rows hold the sign-off figures of the layouts of runs
 second-layouts, stepping-b-eco and fifth-layouts), ``release-1.0.1.rst`` (the same layouts,
 signed off again from a clean checkout by ``make signoff``, one run at a time) and
 ``stepping-b-top-eco.rst`` (the base top built from base inputs alone, run sixth-layouts, and
-the stepping-B top made by ECO with the revision field; working checkout, not yet signed off
-from a clean one). Rows ``slice B`` and ``tbu B`` are stepping
+the stepping-B top made by ECO with the revision field; working checkout) and
+``release-1.1.rst`` (every level of both revisions from a clean checkout, with the base top of
+run sixth-layouts and the stepping-B top of run stepping-b-top-eco, signed off, recorded and
+released). Rows ``slice B`` and ``tbu B`` are stepping
 B's.

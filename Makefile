@@ -94,8 +94,9 @@ runs/pictures/tbu_b_routed.png: $(STEPPING_B)/top/tbu.def
 # checks. SIGNOFF_SLOTS = 2 lets two runs go side by side: a slice beside a
 # top fits in 47 GB, but the two tops side by side with a slice's release run
 # beside them reached 43 GB in run release-1.1, and the out-of-memory killer
-# stopped one of them. Run the tops one at a time, or start the second once
-# the first has passed its routing check.
+# stopped one of them. So a top's run, whole or release, also holds the lock
+# build/signoff.top while it runs: two top runs never go side by side, and
+# with SIGNOFF_SLOTS = 2 a slice's run may go beside a top's.
 # SIGNOFF_JOBS sets each run's parallel jobs (the DRC windows, mostly).
 # SIGNOFF_ARGS goes to every whole run, and SIGNOFF_RECORD=1 adds --record
 # (each recording run rewrites runs/signoff.csv at its end).
@@ -109,6 +110,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_SLOTS ?= 1
 SIGNOFF_RECORD ?=
 signoff-run = scripts/signoff_slot.sh $(SIGNOFF_SLOTS) signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)$(if $(SIGNOFF_RECORD), --record)
+signoff-top-lock = mkdir -p build && flock build/signoff.top
 signoff-release-run = scripts/signoff_slot.sh $(SIGNOFF_SLOTS) signoff run $(1) -j $(SIGNOFF_JOBS) --release --out build/signoff/$(basename $(notdir $(1))).release
 
 .PHONY: layout-slice layout-top layout-slice-b layout-top-b
@@ -131,13 +133,13 @@ signoff-slice-run: layout-slice
 	$(call signoff-run,signoff/tbu_slice.toml)
 
 signoff-top-run: layout-top signoff-slice-run
-	$(call signoff-run,signoff/tbu.toml)
+	$(signoff-top-lock) $(call signoff-run,signoff/tbu.toml)
 
 signoff-slice-b-run: layout-slice-b
 	$(call signoff-run,signoff/tbu_slice_b.toml)
 
 signoff-top-b-run: layout-top-b signoff-slice-b-run
-	$(call signoff-run,signoff/tbu_b.toml)
+	$(signoff-top-lock) $(call signoff-run,signoff/tbu_b.toml)
 
 signoff: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run
 	$(MAKE) -j2 measure measure-b
@@ -149,12 +151,12 @@ release-slice-run:
 	$(call signoff-release-run,signoff/tbu_slice.toml)
 
 release-top-run: release-slice-run
-	$(call signoff-release-run,signoff/tbu.toml)
+	$(signoff-top-lock) $(call signoff-release-run,signoff/tbu.toml)
 
 release-slice-b-run:
 	$(call signoff-release-run,signoff/tbu_slice_b.toml)
 
 release-top-b-run: release-slice-b-run
-	$(call signoff-release-run,signoff/tbu_b.toml)
+	$(signoff-top-lock) $(call signoff-release-run,signoff/tbu_b.toml)
 
 release: release-slice-run release-top-run release-slice-b-run release-top-b-run

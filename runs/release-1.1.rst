@@ -36,7 +36,10 @@ out-of-memory killer stopped the base top's whole run (its main process held 13.
 47 were in use); ``make`` reported ``Error 137`` for ``signoff-top-run`` and stopped once the
 other runs had ended. A whole top run holds 10 to 13 GB in its main process and up to 7 GB more
 for each routing tile that it checks, so two tops side by side leave no room for a third run.
-The Makefile's note on ``SIGNOFF_SLOTS`` now says so; the default stays one run at a time.
+After this run, the Makefile gives each top's run, whole or release, a lock
+(``build/signoff.top``) that keeps the other top's run from going beside it, and its note on
+``SIGNOFF_SLOTS`` says why; the default stays one run at a time. This run was made before that
+change.
 
 The base top's whole run was then started again by hand, with the command that the Makefile
 gives but ``-j 6``, once the stepping-B top's whole run had passed its routing check

@@ -4,7 +4,8 @@ Release 1.1
 Both revisions built from a clean checkout and signed off: the base with its top built from base
 inputs alone (the layout of run sixth-layouts), and stepping B with the revision field and its
 own top, made by ECO on a copy of the routed base top (run stepping-b-top-eco). Sign-off command:
-``signoff 1.6d`` (the ``version`` of every ``report.json`` of this run).
+``signoff 1.6d`` (``signoff --version``, and the ``version`` of every ``report.json`` of this
+run).
 
 The run
 -------
@@ -171,3 +172,12 @@ views and SPEF differ; their abstracts (``tbu.lef``) are equal, as the frozen ou
 make them. The stepping-B top netlist has 41,248 cells against the base's 41,241: one AND2,
 one NOR3, one OR2, one OR3 and three OR4 more (the revision field), and five buffers and
 inverters of other sizes (the sizing on ``bc_data[289]``).
+
+Pictures
+--------
+
+The two tops changed in this release; the slices did not. ``runs/pictures/tbu_sixth_routed.png``
+(the base top) and ``runs/pictures/tbu_b_routed.png`` (the stepping-B top after its ECO) were
+drawn by ``make pictures`` from the final DEFs of runs sixth-layouts and stepping-b-top-eco,
+which this run built again byte for byte. The slices' pictures are those of runs
+second-layouts (``tbu_slice_routed.png``) and stepping-b-eco (``tbu_slice_b_routed.png``).

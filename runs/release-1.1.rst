@@ -163,7 +163,7 @@ Hand-off views
 --------------
 
 ``make handoff`` ran in the same checkout after the whole runs (03:14 to 03:16) and wrote all 48
-files of both revisions (``build/handoff/MANIFEST.txt``: commit 2815fb5, laypnr 0.25.0,
+files of both revisions (``build/handoff/MANIFEST.txt``: commit 2815fb5, the router's version,
 KLayout 0.30.8). Each revision's top views come from its own top: the base from
 ``build/tbu/final/tbu.def`` (layout run sixth-layouts) with the parasitics of sign-off run
 ``build/signoff/tbu``, stepping B from ``build/stepping_b/top/tbu.def`` (layout run

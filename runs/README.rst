@@ -6,56 +6,61 @@ picoseconds. Flow figures use estimated parasitics up to the clock tree and extr
 routing; sign-off figures are the sign-off command's, from fresh extraction. The SRAMs have a
 typical-only timing view (derated by 10%), so every figure on an SRAM path is an estimate.
 
-===================== ========= ================ ======== ========= ====== ========== ===== ================
-run                   level     stage            WNS      TNS       hold   overflow   DRC   area (um2)
-===================== ========= ================ ======== ========= ====== ========== ===== ================
-first-layouts         tbu_slice placed           +37.2    0         -6.0   --         --    4,632 cells
-first-layouts         tbu_slice routed           +21.5    0         +10.6  0          0     5,137 cells
-first-layouts         tbu       placed           -37.1    -140      +1.1   --         --    5,310 cells
-first-layouts         tbu       clock tree       -171.5   -10,600   +2.6   --         --    5,625 cells
-second-layouts        tbu_slice placed           +25.6    0         -4.1   --         --    4,988 cells
-second-layouts        tbu_slice routed           +33.0    0         +11.0  0          0     5,505 cells
-second-layouts        tbu_slice sign-off         +42.2    0         +10.6  0          0     19,458 core
-second-layouts        tbu       placed           -87.4    -864      +1.7   --         --    5,371 cells
-second-layouts        tbu       clock tree       +27.5    0         +10.0  --         --    5,630 cells
-second-layouts        tbu       routed           +20.2    0         +6.7   0          0     5,806 cells
-second-layouts        tbu       sign-off         -1.6     -3.6      +11.4  0          0     214,896 die
-third-layouts         tbu       sign-off         +6.7     0         +6.6   0          0     214,896 die
-power-on-fix          tbu       placed           -145.8   -658      +1.3   --         --    5,315 cells
-power-on-fix          tbu       routed           +20.4    0         +11.4  0          0     5,634 cells
-power-on-fix          tbu       sign-off         +16.0    0         +12.0  0          0     214,896 die
-fourth-layouts        tbu       placed           +43.7    0         +1.2   --         --    5,303 cells
-fourth-layouts        tbu       clock tree       +16.7    0         +7.0   --         --    5,490 cells
-fourth-layouts        tbu       routed           +20.6    0         +11.4  0          0     5,719 cells
-fourth-layouts        tbu       sign-off         +11.8    0         +11.5  0          0     214,896 die
-fourth-layouts        flat      sign-off runs    +28.0    0         +10.6  --         --    measure-flat
-fifth-layouts         tbu       placed           +38.3    0         +1.2   --         --    --
-fifth-layouts         tbu       clock tree       +5.5     0         +10.0  --         --    --
-fifth-layouts         tbu       routed           +27.4    0         +11.3  0          0     --
-release-1.0           tbu_slice sign-off         +42.2    0         +10.6  0          0     19,458 core
-release-1.0           slice B   sign-off         +42.2    0         +10.6  0          0     19,458 core
-release-1.0           tbu       sign-off         +18.0    0         +12.1  0          0     214,896 die
-release-1.0           tbu B     sign-off         +18.0    0         +12.1  0          0     214,896 die
-release-1.0           flat      sign-off runs    +33.6    0         +10.6  --         --    measure-flat
-release-1.0           flat B    sign-off runs    +33.6    0         +10.6  --         --    measure-b
-release-1.0.1         tbu_slice sign-off         +42.2    0         +10.6  0          0     19,458 core
-release-1.0.1         slice B   sign-off         +42.2    0         +10.6  0          0     19,458 core
-release-1.0.1         tbu       sign-off         +18.0    0         +12.1  0          0     214,896 die
-release-1.0.1         tbu B     sign-off         +18.0    0         +12.1  0          0     214,896 die
-sixth-layouts         tbu       routed           +20.6    0         +11.4  --         --    41,241 cells
-stepping-b-top-eco    tbu B     global route     +251.5   --        --     --         --    bc_data[289] only
-stepping-b-top-eco    tbu B     sign-off, no drc +11.9    0         +11.0  0          --    214,896 die
-release-1.1           tbu_slice sign-off         +42.2    0         +10.6  0          0     19,458 core
-release-1.1           slice B   sign-off         +42.2    0         +10.6  0          0     19,458 core
-release-1.1           tbu       sign-off         +11.8    0         +11.5  0          0     214,896 die
-release-1.1           tbu B     sign-off         +11.9    0         +11.0  0          0     214,896 die
-release-1.1           flat      sign-off runs    +28.0    0         +10.6  --         --    measure-flat
-release-1.1           flat B    sign-off runs    +28.1    0         +10.6  --         --    measure-b
-===================== ========= ================ ======== ========= ====== ========== ===== ================
+===================== ========= ================ ======== ========= ====== ========== ===== ========== =====
+run                   level     stage            WNS      TNS       hold   overflow   DRC   area (um2) of
+===================== ========= ================ ======== ========= ====== ========== ===== ========== =====
+first-layouts         tbu_slice placed           +37.2    0         -6.0   --         --    4,632      cells
+first-layouts         tbu_slice routed           +21.5    0         +10.6  0          0     5,137      cells
+first-layouts         tbu       placed           -37.1    -140      +1.1   --         --    5,310      cells
+first-layouts         tbu       clock tree       -171.5   -10,600   +2.6   --         --    5,625      cells
+second-layouts        tbu_slice placed           +25.6    0         -4.1   --         --    4,988      cells
+second-layouts        tbu_slice routed           +33.0    0         +11.0  0          0     5,505      cells
+second-layouts        tbu_slice sign-off         +42.2    0         +10.6  0          0     19,458     core
+second-layouts        tbu       placed           -87.4    -864      +1.7   --         --    5,371      cells
+second-layouts        tbu       clock tree       +27.5    0         +10.0  --         --    5,630      cells
+second-layouts        tbu       routed           +20.2    0         +6.7   0          0     5,806      cells
+second-layouts        tbu       sign-off         -1.6     -3.6      +11.4  0          0     214,896    die
+third-layouts         tbu       sign-off         +6.7     0         +6.6   0          0     214,896    die
+power-on-fix          tbu       placed           -145.8   -658      +1.3   --         --    5,315      cells
+power-on-fix          tbu       routed           +20.4    0         +11.4  0          0     5,634      cells
+power-on-fix          tbu       sign-off         +16.0    0         +12.0  0          0     214,896    die
+fourth-layouts        tbu       placed           +43.7    0         +1.2   --         --    5,303      cells
+fourth-layouts        tbu       clock tree       +16.7    0         +7.0   --         --    5,490      cells
+fourth-layouts        tbu       routed           +20.6    0         +11.4  0          0     5,719      cells
+fourth-layouts        tbu       sign-off         +11.8    0         +11.5  0          0     214,896    die
+fourth-layouts        flat      sign-off runs    +28.0    0         +10.6  --         --    --         --
+fifth-layouts         tbu       placed           +38.3    0         +1.2   --         --    --         --
+fifth-layouts         tbu       clock tree       +5.5     0         +10.0  --         --    --         --
+fifth-layouts         tbu       routed           +27.4    0         +11.3  0          0     --         --
+release-1.0           tbu_slice sign-off         +42.2    0         +10.6  0          0     19,458     core
+release-1.0           slice B   sign-off         +42.2    0         +10.6  0          0     19,458     core
+release-1.0           tbu       sign-off         +18.0    0         +12.1  0          0     214,896    die
+release-1.0           tbu B     sign-off         +18.0    0         +12.1  0          0     214,896    die
+release-1.0           flat      sign-off runs    +33.6    0         +10.6  --         --    --         --
+release-1.0           flat B    sign-off runs    +33.6    0         +10.6  --         --    --         --
+release-1.0.1         tbu_slice sign-off         +42.2    0         +10.6  0          0     19,458     core
+release-1.0.1         slice B   sign-off         +42.2    0         +10.6  0          0     19,458     core
+release-1.0.1         tbu       sign-off         +18.0    0         +12.1  0          0     214,896    die
+release-1.0.1         tbu B     sign-off         +18.0    0         +12.1  0          0     214,896    die
+sixth-layouts         tbu       routed           +20.6    0         +11.4  --         --    5,719      cells
+stepping-b-top-eco    tbu B     global route     +251.5   --        --     --         --    --         --
+stepping-b-top-eco    tbu B     sign-off, no drc +11.9    0         +11.0  0          --    214,896    die
+release-1.1           tbu_slice sign-off         +42.2    0         +10.6  0          0     19,458     core
+release-1.1           slice B   sign-off         +42.2    0         +10.6  0          0     19,458     core
+release-1.1           tbu       sign-off         +11.8    0         +11.5  0          0     214,896    die
+release-1.1           tbu B     sign-off         +11.9    0         +11.0  0          0     214,896    die
+release-1.1           flat      sign-off runs    +28.0    0         +10.6  --         --    --         --
+release-1.1           flat B    sign-off runs    +28.1    0         +10.6  --         --    --         --
+===================== ========= ================ ======== ========= ====== ========== ===== ========== =====
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
-tracks. Placed hold is before hold repair. Records: ``first-layouts.rst``, ``second-layouts.rst`` (with the third top run),
-``third-layouts.rst`` (the top rebuilt after the power-on fix, row power-on-fix),
+tracks. Placed hold is before hold repair. The area is that of the standard cells without taps
+and fill (cells), of the core (core) or of the die (die). Row sixth-layouts' cell area was read
+later by ``make report-route-top`` on the release-1.1 build of that layout, which gives the
+record's 41,241 cells, setup and hold. Row stepping-b-top-eco at global route gives the slack of
+the ``bc_data[289]`` paths alone. Rows ``flat`` and ``flat B`` are the flat timing check
+(``make measure-flat``, ``make measure-b``) on the whole sign-off runs of both levels. Records:
+``first-layouts.rst``, ``second-layouts.rst`` (with the third top run), ``third-layouts.rst`` (the top rebuilt after the power-on fix, row power-on-fix),
 ``fourth-layouts.rst`` (the top with its static test nets repaired on the global routes and
 setup repaired on the placement; the flat timing script corrected),
 ``fifth-layouts.rst`` (the top timed and routed against the stepping-B slice's views, so that

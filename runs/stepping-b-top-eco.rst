@@ -15,7 +15,9 @@ slice's), ``layout-top`` no longer waits for ``layout-slice-b``, and the Makefil
 views came out byte-identical to release 1.0's, and a new top. The same command in a clean
 clone with ``eco/`` moved away and an empty ``build/`` built the same top DEF byte for byte,
 in 6 minutes. Flow figures of the routed top (``make report-route-top``): setup +20.6 ps at SS,
-hold +11.4 ps at FF, 41,241 cells (5,945 LVT, 29,835 RVT, 5,461 SLVT), 7,028 scan flops.
+hold +11.4 ps at FF, 41,241 cells (5,945 LVT, 29,835 RVT, 5,461 SLVT), 7,028 scan flops. The
+cells' area, 5,719.0 um2, was read later by the same command on the release-1.1 build of this
+layout, which gives the same cells, setup and hold.
 
 The base top's whole sign-off run of this layout has not been made.
 

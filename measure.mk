@@ -23,6 +23,9 @@ MEASURE_XPROP_CYCLES ?= 1000
 # RTL files that stand in for those of the same name in the four-state run
 MEASURE_SCAN_NETLIST ?=
 MEASURE_XPROP_REPLACE ?=
+# A Tcl script run after each mode's constraints in the flat timing check,
+# for its failing case (doc/verification.rst, Flat timing)
+MEASURE_FLAT_EDIT ?=
 # The slice's abstract for the top's DEF, and bench arguments of the power run
 MEASURE_SLICE_LEF ?= build/tbu_slice/views/tbu_slice.lef
 MEASURE_BENCH_ARGS ?=
@@ -102,9 +105,11 @@ measure-idle: $(MEASURE_CELL_MODELS)
 	  scripts/measure_idle.sh $(MEASURE_TOP_RUN) $(MEASURE_SLICE_RUN) $(MEASURE_TOP_DEF) $(MEASURE_SLICE_DEF) \
 	  $(MEASURE_CELL_MODELS) $(MEASURE_IDLE_LIMIT) $(MEASURE_DIR)/idle
 
-# Flat timing of the top with its eight slices, in both modes
+# Flat timing of the top with its eight slices, in both modes, between
+# registers and on the top's port paths
 measure-flat:
 	@SLOW_LIBS='$(SLOW_CELL_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS)' SRAM_LIBS='$(SRAM_LIBS)' PNR_EXE=$(PNR_EXE) \
+	  FLAT_EDIT='$(MEASURE_FLAT_EDIT)' \
 	  scripts/measure_flat.sh $(MEASURE_TOP_RUN) $(MEASURE_SLICE_RUN) $(MEASURE_SLACK_LIMIT) $(MEASURE_DIR)/flat
 
 # The same measurements on stepping B: its slice from the ECO, its top (the

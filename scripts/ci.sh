@@ -21,13 +21,13 @@ step() {
   fi
 }
 
-# Check that the committed cases are what the model generates; the scan
-# check's failing cases are written by hand
+# Check that the committed cases are what the model generates; the failing
+# cases of the scan and flat timing checks are written by hand
 cases_current() {
   rm -rf build/ci/cases
   mkdir -p build/ci/cases
   python3 model/gen_cases.py build/ci/cases > build/ci/gen_cases.log 2>&1 || return 1
-  diff -r -q -x scan_chain_swap -x scan_gate_enable tests/cases build/ci/cases
+  diff -r -q -x scan_chain_swap -x scan_gate_enable -x flat_port_budget tests/cases build/ci/cases
 }
 
 # Sign-off checks on the sources: locked limits, design, bench, coverage and mutants

@@ -6,6 +6,9 @@
 # layout/final.v and parasitics/SS.spef and FF.spef. Libraries come from the
 # environment: SLOW_LIBS, FAST_LIBS, SRAM_LIBS, and the place and route tool
 # PNR_EXE, whose read_spef -path adds each slice's parasitics to the top's.
+# FLAT_EDIT, if set, names a Tcl script run after each mode's constraints
+# (a failing case). Paths between registers and port paths are judged
+# against SLACK_LIMIT.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,7 +38,7 @@ failed=0
 worst=""
 for mode in func shift; do
   echo "timing mode $mode (log $work/$mode.log)"
-  MODE=$mode SDC=constraints/tbu_$mode.sdc SLACK_LIMIT=$limit REPORT=$work/$mode.rpt \
+  MODE=$mode SDC=constraints/tbu_$mode.sdc SLACK_LIMIT=$limit REPORT=$work/$mode.rpt FLAT_EDIT=${FLAT_EDIT:-} \
   TOP_NETLIST=$top_run/layout/final.v SLICE_NETLIST=$slice_run/layout/final.v \
   TOP_SPEF_SS=$top_run/parasitics/SS.spef TOP_SPEF_FF=$top_run/parasitics/FF.spef \
   SLICE_SPEF_SS=$slice_run/parasitics/SS.spef SLICE_SPEF_FF=$slice_run/parasitics/FF.spef \
@@ -48,7 +51,8 @@ for mode in func shift; do
     failed=1
     continue
   fi
-  grep -E '^[0-9]+ (slice instances|registers|of [0-9]+ drivers)|too many|^(func|shift) |^  ' "$work/$mode.log" | tee -a "$report"
+  grep -E '^[0-9]+ (slice instances|registers|of [0-9]+ drivers)|too many|^(clock|ports count|edit script|no clock)|^(func|shift) |^  ' \
+    "$work/$mode.log" | tee -a "$report"
   [ $status -ne 0 ] && failed=1
   slack=$(echo "$summary" | awk '{print $3}')
   if [ -z "$worst" ] || awk -v a="$slack" -v b="$worst" 'BEGIN {exit !(a < b)}'; then
@@ -56,7 +60,7 @@ for mode in func shift; do
   fi
 done
 
-echo "full paths through the slice boundaries: $work/func.rpt, $work/shift.rpt" | tee -a "$report"
+echo "full paths through the slice boundaries and the worst port paths: $work/func.rpt, $work/shift.rpt" | tee -a "$report"
 verdict=$([ $failed = 0 ] && echo PASS || echo FAIL)
 echo "MEASURE flat ${worst:-none} $limit $verdict" | tee -a "$report"
 exit $failed

@@ -435,15 +435,22 @@ revision, with the slice's parasitics added to the top's in each slice instance 
 drivers bare in the base and 431 of 366,444 in stepping B, against the check's limit of one in a
 hundred), and times mode ``func`` (setup at SS, hold at SS and FF) and mode ``shift`` (hold at
 SS and FF, +10.6 ps at FF in both revisions) between registers of both levels (run
-release-1.1, reports ``build/measure/flat/flat.rpt`` and ``build/measure_b/flat/flat.rpt``). It
-leaves port paths to each level's own sign-off run, because the SDC times ports from the mean
-clock arrival at the registers, which a flat reading takes over the slices' registers too: read
-so, the input ``m_axi_wready`` shows -2.8 ps of hold at FF in the base and -2.7 ps in stepping
-B, where the top's sign-off run gives +11.5 ps and +11.0 ps. A timer that keeps one set of
-parasitics for each corner replaces the top's with each slice's: the check's earlier version,
-timed so, read a hold miss of 8.4 ps at FF with most drivers bare (``runs/fourth-layouts.rst``,
-section Flat timing). Read your own flat timing the same way, check the annotation, and take the
-port paths from the block's views and constraints.
+release-1.1, reports ``build/measure/flat/flat.rpt`` and ``build/measure_b/flat/flat.rpt``).
+
+The check also judges the top's port paths, each against its budget. The SDC counts the budgets
+from the mean clock arrival at the registers, and a flat reading would take that mean over the
+slices' registers too, so the check holds the clock out of the slices while it reads the SDC:
+the ports then count from the top's registers and their mean, as in the top's own sign-off run.
+On the runs of release-1.1 (run flat-ports, ``runs/flat-ports.rst``) the port paths read +11.4 ps
+of setup at SS (``m_axi_rdata[255]``) and +11.3 ps of hold at FF (``m_axi_wready``) in both
+revisions, against +11.8 and +11.5 ps (base) and +11.9 and +11.0 ps (stepping B) in the tops'
+sign-off runs. The release-1.1 version of the check took the mean over both levels and showed
+-2.8 ps of hold on that input (-2.7 ps in stepping B). A timer that keeps one set of parasitics
+for each corner replaces the top's with each slice's: an earlier version of the check, timed so,
+read a hold miss of 8.4 ps at FF with most drivers bare (``runs/fourth-layouts.rst``, section
+Flat timing). Read your own flat timing the same way, check the annotation, and count the port
+budgets from the top's registers alone, as the hand-off SDC does with its resolved reference
+pins.
 
 Stepping B
 ----------

@@ -454,3 +454,32 @@ functional enable
 Make exits with 2 in both. The simulation is zero-delay, so it shows the order, polarity and
 clocking of each chain, not its timing in mode ``shift``, which the sign-off command's timing
 checks cover.
+
+Flat timing
+-----------
+
+``make measure-flat`` (and ``make measure-b`` for stepping B) times the top with the slice's
+netlist and parasitics in each of the eight instances, in modes ``func`` and ``shift``, setup at
+SS and hold at SS and FF. It judges paths between registers and the top's port paths, each at a
+slack of at least 0, and prints ``MEASURE flat`` with the worst of them. The ports count from
+the top's registers and their mean clock arrival, as in the top's own sign-off run
+(``doc/integration.rst``, Timing and sign-off). The check fails where it cannot read the
+parasitics of more than one driver in a hundred, or where the clock still reaches the slices'
+registers while the constraints are read.
+
+``MEASURE_FLAT_EDIT`` names a script that runs after each mode's constraints. One faulty budget
+shows the check failing on a port path alone::
+
+   make measure-flat MEASURE_DIR=build/flat-ports/budget \
+     MEASURE_FLAT_EDIT=tests/cases/flat_port_budget/edit.tcl
+
+=============================================== ==================================================
+fault (on the runs of release-1.1, run          result
+flat-ports)
+=============================================== ==================================================
+``flat_port_budget``: the AXI read-data inputs  setup at SS -8.6 ps on ``m_axi_rdata[255]``, paths
+take 520 ps outside the unit instead of 500 ps  between registers +28.0 ps;
+                                                ``MEASURE flat -8.571411 0 FAIL``
+=============================================== ==================================================
+
+Make exits with 2.

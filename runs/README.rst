@@ -51,28 +51,31 @@ release-1.1           tbu       sign-off         +11.8    0         +11.5  0    
 release-1.1           tbu B     sign-off         +11.9    0         +11.0  0          0     214,896    die
 release-1.1           flat      sign-off runs    +28.0    0         +10.6  --         --    --         --
 release-1.1           flat B    sign-off runs    +28.1    0         +10.6  --         --    --         --
+flat-ports            flat      sign-off runs    +11.4    0         +10.6  --         --    --         --
+flat-ports            flat B    sign-off runs    +11.4    0         +10.6  --         --    --         --
 ===================== ========= ================ ======== ========= ====== ========== ===== ========== =====
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
-tracks. Placed hold is before hold repair. The area is that of the standard cells without taps
-and fill (cells), of the core (core) or of the die (die). Row sixth-layouts' cell area was read
-later by ``make report-route-top`` on the release-1.1 build of that layout, which gives the
-record's 41,241 cells, setup and hold. Row stepping-b-top-eco at global route gives the slack of
-the ``bc_data[289]`` paths alone. Rows ``flat`` and ``flat B`` are the flat timing check
-(``make measure-flat``, ``make measure-b``) on the whole sign-off runs of both levels. Records:
-``first-layouts.rst``, ``second-layouts.rst`` (with the third top run), ``third-layouts.rst`` (the top rebuilt after the power-on fix, row power-on-fix),
-``fourth-layouts.rst`` (the top with its static test nets repaired on the global routes and
-setup repaired on the placement; the flat timing script corrected),
-``fifth-layouts.rst`` (the top timed and routed against the stepping-B slice's views, so that
-one top serves both revisions), ``stepping-b-eco.rst`` and ``stepping-b-reserves.rst`` (the
-stepping-B change on the routed slice), ``idle-power.rst`` (the whole unit's idle ratio) and
-``release-1.0.rst`` (every level of both revisions rebuilt from a clean checkout, signed off,
-recorded and released; its rows hold the sign-off figures of the layouts of runs
-second-layouts, stepping-b-eco and fifth-layouts), ``release-1.0.1.rst`` (the same layouts,
-signed off again from a clean checkout by ``make signoff``, one run at a time) and
-``stepping-b-top-eco.rst`` (the base top built from base inputs alone, run sixth-layouts, and
-the stepping-B top made by ECO with the revision field; working checkout) and
-``release-1.1.rst`` (every level of both revisions from a clean checkout, with the base top of
-run sixth-layouts and the stepping-B top of run stepping-b-top-eco, signed off, recorded and
-released). Rows ``slice B`` and ``tbu B`` are stepping
-B's.
+tracks. Placed hold is before hold repair. The area is that of the standard cells without taps and
+fill (cells), of the core (core) or of the die (die). Row sixth-layouts' cell area was read later
+by ``make report-route-top`` on the release-1.1 build of that layout, which gives the record's
+41,241 cells, setup and hold. Row stepping-b-top-eco at global route gives the slack of the
+``bc_data[289]`` paths alone. Rows ``flat`` and ``flat B`` are the flat timing check
+(``make measure-flat``, ``make measure-b``) on the whole sign-off runs of both levels, between
+registers up to run release-1.1 and with the top's port paths from run flat-ports on. Records:
+``first-layouts.rst``, ``second-layouts.rst`` (with the third top run), ``third-layouts.rst`` (the
+top rebuilt after the power-on fix, row power-on-fix), ``fourth-layouts.rst`` (the top with its
+static test nets repaired on the global routes and setup repaired on the placement; the flat timing
+script corrected), ``fifth-layouts.rst`` (the top timed and routed against the stepping-B slice's
+views, so that one top serves both revisions), ``stepping-b-eco.rst`` and
+``stepping-b-reserves.rst`` (the stepping-B change on the routed slice), ``idle-power.rst`` (the
+whole unit's idle ratio) and ``release-1.0.rst`` (every level of both revisions rebuilt from a
+clean checkout, signed off, recorded and released; its rows hold the sign-off figures of the
+layouts of runs second-layouts, stepping-b-eco and fifth-layouts), ``release-1.0.1.rst`` (the same
+layouts, signed off again from a clean checkout by ``make signoff``, one run at a time),
+``stepping-b-top-eco.rst`` (the base top built from base inputs alone, run sixth-layouts, and the
+stepping-B top made by ECO with the revision field; working checkout), ``release-1.1.rst`` (every
+level of both revisions from a clean checkout, with the base top of run sixth-layouts and the
+stepping-B top of run stepping-b-top-eco, signed off, recorded and released) and ``flat-ports.rst``
+(the flat timing check's ports counted from the top's registers, as in the top's SDC, and judged,
+on the runs of release-1.1). Rows ``slice B`` and ``tbu B`` are stepping B's.

@@ -159,6 +159,12 @@ judge port paths: the SDC times ports from the mean clock arrival at the registe
 reading takes over the slices' registers too (``scripts/measure_flat.tcl``), and the sign-off
 run of each top times that input at +11.5 ps (base) and +11.0 ps (stepping B).
 
+The flat check's port reading was changed after this release (run flat-ports,
+``runs/flat-ports.rst``): the ports count from the top's registers and their mean, as in the
+top's SDC, and port paths are judged. On this release's sign-off runs it reads the same figures
+between registers and, on the port paths, +11.4 ps of setup at SS and +11.3 ps of hold at FF in
+both revisions.
+
 Hand-off views
 --------------
 

@@ -463,9 +463,9 @@ netlist and parasitics in each of the eight instances, in modes ``func`` and ``s
 SS and hold at SS and FF. It judges paths between registers and the top's port paths, each at a
 slack of at least 0, and prints ``MEASURE flat`` with the worst of them. The ports count from
 the top's registers and their mean clock arrival, as in the top's own sign-off run
-(``doc/integration.rst``, Timing and sign-off). The check fails where it cannot read the
-parasitics of more than one driver in a hundred, or where the clock still reaches the slices'
-registers while the constraints are read.
+(``doc/integration.rst``, Timing and sign-off). The check also fails where more than one driver
+in a hundred carries no parasitics, or where the clock still reaches the slices' registers while
+the constraints are read.
 
 ``MEASURE_FLAT_EDIT`` names a script that runs after each mode's constraints. One faulty budget
 shows the check failing on a port path alone::

@@ -159,11 +159,17 @@ judge port paths: the SDC times ports from the mean clock arrival at the registe
 reading takes over the slices' registers too (``scripts/measure_flat.tcl``), and the sign-off
 run of each top times that input at +11.5 ps (base) and +11.0 ps (stepping B).
 
+The flat check's port reading was changed after this release (run flat-ports,
+``runs/flat-ports.rst``): the ports count from the top's registers and their mean, as in the
+top's SDC, and port paths are judged. On this release's sign-off runs it reads the same figures
+between registers and, on the port paths, +11.4 ps of setup at SS and +11.3 ps of hold at FF in
+both revisions.
+
 Hand-off views
 --------------
 
 ``make handoff`` ran in the same checkout after the whole runs (03:14 to 03:16) and wrote all 48
-files of both revisions (``build/handoff/MANIFEST.txt``: commit 2815fb5, laypnr 0.25.0,
+files of both revisions (``build/handoff/MANIFEST.txt``: commit 2815fb5, the router's version,
 KLayout 0.30.8). Each revision's top views come from its own top: the base from
 ``build/tbu/final/tbu.def`` (layout run sixth-layouts) with the parasitics of sign-off run
 ``build/signoff/tbu``, stepping B from ``build/stepping_b/top/tbu.def`` (layout run

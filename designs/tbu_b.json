@@ -21,6 +21,7 @@
     "build/stepping_b/src/rtl/top/wr_merge.sv",
     "build/stepping_b/src/rtl/top/rd_merge.sv",
     "build/stepping_b/src/rtl/top/rp_merge.sv",
+    "build/stepping_b/src/rtl/top/rev_ties.sv",
     "build/stepping_b/src/rtl/top/apb_regs.sv",
     "build/stepping_b/src/rtl/top/rst_ctl.sv",
     "build/stepping_b/src/rtl/top/cmd_ctl.sv",

@@ -42,6 +42,7 @@
       "rtl/top/wr_merge.sv",
       "rtl/top/rd_merge.sv",
       "rtl/top/rp_merge.sv",
+      "rtl/top/rev_ties.sv",
       "rtl/top/apb_regs.sv",
       "rtl/top/rst_ctl.sv",
       "rtl/top/cmd_ctl.sv",

@@ -124,15 +124,17 @@ diff -ru a/rtl/slice/zstate.sv b/rtl/slice/zstate.sv
      if (append) begin
        new_offset = offset + {14'd0, delta_length};
 diff -ru a/rtl/top/apb_regs.sv b/rtl/top/apb_regs.sv
---- a/rtl/top/apb_regs.sv	2026-12-24 18:14:11.719394900 +0000
-+++ b/rtl/top/apb_regs.sv	2026-12-24 18:14:11.909216137 +0000
-@@ -30,7 +30,8 @@
-   input  logic [31:0] replay_count
- );
+--- a/rtl/top/apb_regs.sv	2026-12-25 10:05:07.983471649 +0000
++++ b/rtl/top/apb_regs.sv	2026-12-25 10:05:08.134184822 +0000
+@@ -142,9 +142,9 @@
+   assign cmd_accept = decide & cmd_write & !cmd_refused;
  
--  localparam logic [31:0] ID_VALUE = 32'h7B1A_0001;
-+  // Part field [31:16] and revision field [15:0]: revision 2 is stepping B
-+  localparam logic [31:0] ID_VALUE = 32'h7B1A_0002;
- 
-   localparam logic [11:0] ADDR_ID = 12'h000;
-   localparam logic [11:0] ADDR_CMD = 12'h004;
+   // Revision field of ID, each bit wired to a tie-high or a tie-low cell:
+-  // revision 1 is the base
++  // revision 2 is stepping B
+   rev_ties #(
+-    .REVISION (16'h0001)
++    .REVISION (16'h0002)
+   ) u_rev_ties (
+     .revision (id_revision)
+   );

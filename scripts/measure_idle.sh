@@ -41,8 +41,9 @@ for level in top slice; do
 done
 
 # Build the testbench with the top's netlist and every slice as the slice's
-# netlist, unless built from these inputs
-sources=(tb/power/trace.vlt "$cells" tb/cells/*.sv rtl/macro/*.sv "$slice_run/layout/final.v" "$top_run/layout/final.v"
+# netlist, unless built from these inputs. The cell models from Liberty hold
+# the tie cells; the clock gate, which has no Liberty function, takes its own
+sources=(tb/power/trace.vlt "$cells" tb/cells/ICGx1_ASAP7_75t_R.sv rtl/macro/*.sv "$slice_run/layout/final.v" "$top_run/layout/final.v"
   $BENCH tb/power/saif_window.cpp)
 binary=$work/obj/tbu_tb
 rebuild=0

@@ -14,7 +14,8 @@ fi
 rtl=$1
 stepping=$2
 
-sources=("$rtl/common/sync_2ff.sv" "$rtl/top/rst_ctl.sv" "$rtl/top/apb_regs.sv" "$rtl/top/cmd_ctl.sv")
+sources=("$rtl/common/sync_2ff.sv" "$rtl/top/rst_ctl.sv" "$rtl/top/rev_ties.sv" "$rtl/top/apb_regs.sv"
+         "$rtl/top/cmd_ctl.sv" tb/cells/TIEHIx1_ASAP7_75t_R.sv tb/cells/TIELOx1_ASAP7_75t_R.sv)
 for file in "${sources[@]}"; do
   [ -f "$file" ] || { echo "missing RTL file: $file"; exit 1; }
 done

@@ -30,7 +30,8 @@ module apb_regs (
   input  logic [31:0] replay_count
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h7B1A_0001;
+  // Part field of ID; its revision field comes from the tie cells of u_rev_ties
+  localparam logic [15:0] ID_PART = 16'h7B1A;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CMD = 12'h004;
@@ -79,6 +80,7 @@ module apb_regs (
   logic        cmd_refused;
   logic        cmd_accept;
   logic [31:0] read_value;
+  logic [15:0] id_revision;
 
   // Synchronize the APB reset; test mode takes the raw port
   sync_2ff u_presetn_sync (
@@ -139,10 +141,18 @@ module apb_regs (
   assign cmd_refused = !cmd_defined | busy | core_reset_sync;
   assign cmd_accept = decide & cmd_write & !cmd_refused;
 
+  // Revision field of ID, each bit wired to a tie-high or a tie-low cell:
+  // revision 1 is the base
+  rev_ties #(
+    .REVISION (16'h0001)
+  ) u_rev_ties (
+    .revision (id_revision)
+  );
+
   // Select the read data
   always_comb begin
     case (apb_paddr)
-      ADDR_ID: read_value = ID_VALUE;
+      ADDR_ID: read_value = {ID_PART, id_revision};
       ADDR_STATUS: read_value = {22'd0, overflow_count_held != 13'd0, axi_error_count_held != 32'd0, 1'b0,
                                  cmd_code, 2'd0, core_reset_sync, busy & !core_reset_sync};
       ADDR_SCREEN: read_value = {18'd0, cfg_last_row, 2'd0, cfg_last_column};

@@ -155,6 +155,12 @@ field. Match the part field alone, then read the revision field to tell the revi
 driver that compared the whole word with ``0x7B1A0001`` would refuse a stepping-B part, which is
 why the part field is matched on its own.
 
+The revision field is metal-programmable. Each of its 16 bits has a tie-high and a tie-low cell
+of its own and is wired to one of them; the other cell's output is left open. A later stepping
+that changes the field moves each changed bit's wire to the other cell of its pair, in metal
+alone: no cell is added, removed or moved. Stepping B's field differs from the base's in bits 0
+and 1.
+
 What a driver does with visibility and discard depends on the revision. A draw has visibility on
 when its records are sent with ``opaque`` and ``depth_test`` as the draw has them, so that a
 primitive that covers a whole tile can set the tile's occluder.

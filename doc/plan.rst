@@ -599,7 +599,9 @@ they go with. ``STATUS[0]`` reads 0 while ``STATUS[1]`` is 1.
 
 ``ID`` reads ``0x7B1A0001`` in the base and ``0x7B1A0002`` in stepping B. The part field is the
 same in every revision, so a driver matches ``ID[31:16]`` alone and takes the revision from
-``ID[15:0]``. A driver that compared the whole word would refuse every later revision.
+``ID[15:0]``. A driver that compared the whole word would refuse every later revision. The
+revision field is read from tie cells, one pair for each bit, so that a later stepping changes
+it in metal alone (`Revision field`_).
 
 An access whose setup phase falls while ``presetn`` is low or in the three ``pclk`` cycles
 after it rises is answered once the slave has left reset, with ``apb_pready`` low until then.
@@ -823,21 +825,42 @@ are in ``runs/stepping-b-reserves.rst``.
 Revision field
 ~~~~~~~~~~~~~~
 
-The top's only change is the value of ``ID``: the patched ``apb_regs`` (last hunk of
-``eco/stepping_b.patch``) gives ``0x7B1A0002``. Bits 0 and 1 of the value change, so only the
-read data of ``apb_prdata[0]`` and ``apb_prdata[1]`` for address ``0x000`` differ, in the ``pclk``
-domain. No register is added or removed, and no ``clk`` path changes. The base top's RTL does
-not change: it reads ``0x7B1A0001``.
+``ID[15:0]`` is not a constant of the read logic: ``apb_regs`` reads it from the wrapper
+``rev_ties`` (``rtl/top/rev_ties.sv``, instance ``u_apb_regs.u_rev_ties``), in the ``pclk``
+domain beside the APB read multiplexer. For each bit ``i`` the wrapper holds a tie-high cell
+``g_bit[i].u_tie_high`` (``TIEHIx1_ASAP7_75t_R``, output ``H`` on net ``g_bit[i].tie_high``)
+and a tie-low cell ``g_bit[i].u_tie_low`` (``TIELOx1_ASAP7_75t_R``, output ``L`` on net
+``g_bit[i].tie_low``). The wrapper's parameter ``REVISION`` wires each bit to one of the two
+outputs; the other output is left open. Synthesis keeps both cells of every bit and both nets
+(``keep`` attributes in the wrapper), so the read multiplexer takes each bit of ``ID`` from its
+tie net into ``apb_prdata[i]`` and never folds the value into its logic: the synthesized top
+holds the 32 cells under their names, ``u_apb_regs.u_rev_ties.g_bit[0].u_tie_high`` to
+``u_apb_regs.u_rev_ties.g_bit[15].u_tie_low``.
 
-The stepping-B top is made by a layout ECO on a copy of the routed base top
-(``flow/stepping_b/top_eco.tcl``). Seven cells in the APB read path are placed beside the APB
-logic and routed incrementally: three OR4, a NOR3 and an OR3 decode ``apb_paddr == 0x000``, an
-AND2 clears the read value of bit 0 there and an OR2 sets that of bit 1. The top's wires are kept
-clear of the shapes that the stepping-B slice's abstract adds at the slice edge (19 nets routed
-again), and the cells of the broadcast of ``bc_data[289]``, which the base top leaves untimed,
-are sized where the stepping-B slice's views find it short (five cells). Outline, pins, pin order, the placement of the slices (the top's macros) and the
-clock tree stay as in the base top. Its slices are the stepping-B slice, whose pins and outline
-are the base slice's.
+The base sets ``REVISION`` to ``0x0001`` and reads ``0x7B1A0001``. Stepping B's patch (last hunk
+of ``eco/stepping_b.patch``) sets it to ``0x0002``, so the patched top reads ``0x7B1A0002``.
+Bits 0 and 1 of the value change, so only the read data of ``apb_prdata[0]`` and
+``apb_prdata[1]`` for address ``0x000`` differ, in the ``pclk`` domain. No register is added or
+removed, and no ``clk`` path changes. In the RTL the two revisions differ only in which
+output of the pair drives bits 0 and 1.
+
+A stepping changes the field in metal alone: on a copy of the routed base top, each changed
+bit's wire moves from one output of its pair to the other, and no cell is added, removed,
+resized or moved. This needs both cells of every pair in the base layout, placed side by side
+and on their own nets. The floorplan's tie-fanout repair remakes every tie cell that is not
+``dont_touch`` beside its load and deletes the unused one, so the layout must make the 32 cells
+and their nets ``dont_touch`` before that repair.
+
+In release 1.1 the field was a constant of the RTL, folded by synthesis into the read logic, and
+the stepping-B top was made by a layout ECO on a copy of the routed base top
+(``flow/stepping_b/top_eco.tcl``). Seven cells in the APB read path were placed beside the APB
+logic and routed incrementally: three OR4, a NOR3 and an OR3 decoded ``apb_paddr == 0x000``, an
+AND2 cleared the read value of bit 0 there and an OR2 set that of bit 1. The top's wires were
+kept clear of the shapes that the stepping-B slice's abstract adds at the slice edge (19 nets
+routed again), and the cells of the broadcast of ``bc_data[289]``, which the base top left
+untimed, were sized where the stepping-B slice's views found it short (five cells). Outline,
+pins, pin order, the placement of the slices (the top's macros) and the clock tree stay as in
+the base top. Its slices are the stepping-B slice, whose pins and outline are the base slice's.
 
 Sources and checks
 ~~~~~~~~~~~~~~~~~~

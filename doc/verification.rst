@@ -75,7 +75,9 @@ run                 what it covers
                     the end of a bin pass, narrowly missed full covers, lines of one-byte entries
 ``discard``         discard covers before and after occluders on one tile, back to back through the
                     bypass at every spacing it has, on both state banks, some with the depth test
-                    off; large discard covers over walker pairs; a truncated tile
+                    off; large discard covers over walker pairs; a truncated tile; then a second
+                    frame (case ``discard_first``) in which a discard cover is the first record of
+                    each of four bin passes
 ``scan_clock``      ``scan_en`` and ``test_mode`` at 1 for 100 cycles with the unit idle after a
                     frame, so that every gate passes the clock through its test enable alone; a
                     reset and the frame again follow
@@ -212,7 +214,8 @@ Stepping B
 
 Both revisions run the same bench and cases. ``+stepping=B`` makes the bench take a case's
 expected results from ``tests/cases/NAME_b/`` where that folder exists; the model writes one for
-every case whose results differ between the revisions, which are ``discard`` and ``workload``.
+every case whose results differ between the revisions, which are ``discard``, ``discard_first``
+and ``workload``.
 The other cases expect the same results in both. ``make bench-b`` runs every test on the patched
 copy against stepping B's results, and ``designs/tbu_b.json`` and ``designs/tbu_slice_b.json``
 give the sign-off command the same runs.
@@ -295,6 +298,36 @@ failed on each: the flag of the walker's first or second candidate held at 0; th
 queue entry held at 0 and at 1 (eight faults); the update enable taking the capture stage's flag
 for the update stage's; the flag lost only when the state word is forwarded; and the flag lost
 only when the bank is read.
+
+First record of a bin pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's input register takes ``bc_data`` on the ungated ``clk``, and the broadcast FIFO
+takes it from there on the FIFO's gated clock, whose enable is a register of ``slice_ctl`` set
+by ``bc_valid`` at the pin. A record that arrives with the FIFO empty therefore finds the FIFO's
+gate closed for one more edge. Were the discard bit of the input register (``bc_data_q[289]``)
+clocked from the FIFO's gate, it would miss that edge, and the FIFO would take the record with
+the flag of the last record that the slice saw before: the first record of every bin pass would
+carry the previous pass's flag. In the ``discard`` frame the first record of the pass is no
+discard cover, and no discard cover arrives at an empty FIFO, so that frame passes with this
+fault. The ``discard`` run therefore plays a second frame, case ``discard_first``: four bin
+passes on a 16 x 16 tile screen, each opened by an opaque discard cover over a block of 4 x 4
+tiles (two tiles of every slice), with entries at quantized depths 0x30 and 0x60 behind it on
+every tile of the block, a farther occluder (0x500000) on every other tile, and last records
+without discard. Stepping B ends each block's tiles with the cleared occluder or 0x500000 and
+shows the 0x30 entries; the base, and stepping B with the fault, end them at 0x100000 and cull
+both entries.
+
+With the fault written into a scratch copy of the stepping-B RTL under ``build/mutants/``
+(``bc_data_q[289]`` taken on the FIFO's gated clock), ``STEPPING=B scripts/run_bench.sh`` fails
+``discard`` with ``slice 2: 4 state words differ from the model at the end of bin pass 0``
+(occluder ``100000`` for ``ffffff``) and passes every other run but ``workload``, which fails at
+a state word of bin pass 1; the ``discard`` frame alone passes. Built without the bound checks,
+as on a netlist, the run fails at the ports in visibility, at ``write to 0700000200: data ...01,
+expected ...7f`` and 19 more bitmap words. Expected results from the model with the flag of the
+first record cleared in the first one, two or three passes move the first differing state word
+to bin pass 1, 2 or 3, and with it cleared in all four the run passes: the fault changes the
+first record of every pass and nothing else in the case.
 
 Mutants
 -------

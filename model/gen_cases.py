@@ -789,6 +789,48 @@ def case_discard():
     assert os.path.isdir(os.path.join(CASES_ROOT, "discard_b")), "the revisions give one result"
 
 
+def case_discard_first():
+    """A discard cover as the first record of every bin pass, which reaches each slice with its
+    broadcast FIFO empty and its clock gate closed, after a pass whose last records carry no
+    discard flag. Each pass covers a block of 4 x 4 tiles, two tiles of every slice, with entries
+    behind the cover, and half of the block's tiles with a farther occluder."""
+    rng = random.Random(12)
+    cfg = m.Config(16, 16, 0x0600000000, 0x0700000000, 12)
+    prims = []
+    number = 0x300
+
+    def add(prim):
+        nonlocal number
+        prims.append(prim)
+        number += 1
+
+    blocks = [(0, 0), (4, 8), (8, 4), (12, 12)]
+    for bx, by in blocks:
+        block = [(bx + x, by + y) for y in range(4) for x in range(4)]
+        add(cover(bx, by, DISCARD_LOW, number, size=4, discard=1))
+        for index, (tx, ty) in enumerate(block):
+            if index % 2:
+                add(single_cover(tx, ty, DISCARD_HIGH, number))
+            add(tiny(tx, ty, 0x300000 + rng.randrange(0, 0x10000), number))
+            add(tiny(tx, ty, 0x600000 + rng.randrange(0, 0x10000), number))
+        # The pass ends with records without discard on tiles of no block
+        for _ in range(4):
+            add(tiny(rng.randrange(0, 16), rng.choice((4, 5, 10, 11)), rng.randrange(0, 0xFFFFFF), number))
+        end_pass(prims)
+    assert prims[0].discard and all(not p.discard for p in prims[1:] if p.last)
+
+    def occluders(frame, stepping):
+        for bx, by in blocks:
+            for index in range(16):
+                tx, ty = bx + index % 4, by + index // 4
+                state = frame.slices[m.slice_of(tx, ty)].states[m.local_index(tx, ty)]
+                expected = DISCARD_LOW if stepping == "A" else (DISCARD_HIGH if index % 2 else m.CLEARED_OCCLUDER)
+                assert state.occluder == expected, (tx, ty, hex(state.occluder), hex(expected))
+    write_case("discard_first", cfg, prims, checks=lambda frame: occluders(frame, "A"),
+               checks_b=lambda frame: occluders(frame, "B"))
+    assert os.path.isdir(os.path.join(CASES_ROOT, "discard_first_b")), "the revisions give one result"
+
+
 def main():
     global CASES_ROOT
     if len(sys.argv) > 1:
@@ -805,6 +847,7 @@ def main():
     case_stall()
     case_backpressure()
     case_discard()
+    case_discard_first()
 
 
 if __name__ == "__main__":

@@ -17,6 +17,7 @@ help:
 	@echo "make bench          run every bench test on the RTL (Verilator)"
 	@echo "make bench-4state   run every bench test in the four-state simulator"
 	@echo "make unit-apb       the top's APB unit bench on the base RTL and on stepping B's patched copy"
+	@echo "make bench-netlist-b   the discard run on stepping B's top RTL with every slice as its final netlist"
 	@echo "make check-design   sign-off checks lock, design and bench at both levels"
 	@echo "make ci             the CI suite (README: Tests)"
 	@echo "make ci-flow ci-equivalence ci-early   the CI suite's flow, equivalence and early steps"

@@ -329,6 +329,34 @@ first record cleared in the first one, two or three passes move the first differ
 to bin pass 1, 2 or 3, and with it cleared in all four the run passes: the fault changes the
 first record of every pass and nothing else in the case.
 
+Bench on the slice netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-netlist-b`` runs bench tests on the stepping-B top RTL of the patched copy with all
+eight slices as the netlist of the stepping-B slice's final DEF, against stepping B's expected
+results. ``scripts/run_bench_netlist.sh`` writes the netlist from the DEF with
+``scripts/def_netlist.tcl``, without fill, tap and decap cells, and builds the top-level bench in
+Verilator with the cell models written from the typical Liberty files, the clock gate model
+``tb/cells/ICGx1_ASAP7_75t_R.sv`` and the SRAM models of ``rtl/macro``, as the scan shift check
+does (`Scan shift`_). The clock gate, SRAM and state word checks are left out, since they bind
+into the slice's RTL; the bench compares every memory write and replay record at the ports.
+Every register starts from a random value (``+verilator+rand+reset+2``, seed 11). The bench is
+built again only when the netlist, a source or a build option changes. Its variables:
+
+=========================== ===================================================================
+variable                    meaning (default)
+=========================== ===================================================================
+``BENCH_NETLIST_DEF``       the slice's final DEF (``build/stepping_b/slice/tbu_slice.def``)
+``BENCH_NETLIST_TESTS``     the runs (``discard``: the ``discard`` and ``discard_first`` frames)
+``BENCH_NETLIST_EDIT``      an edit script run on the layout before the netlist is written
+``BENCH_NETLIST_DIR``       work folder and report ``bench.rpt`` (``build/bench_netlist_b``)
+``BENCH_NETLIST_JOBS``      threads of the build (4)
+``BENCH_NETLIST_RUN_ARGS``  more arguments of every run (the random start above)
+=========================== ===================================================================
+
+The target fails, and the report ends with ``BENCH_NETLIST FAIL``, when the DEF is missing, the
+netlist is not written, the bench does not build or a run ends without ``BENCH PASS``.
+
 Mutants
 -------
 

@@ -5,6 +5,8 @@
 #                          and scripts of the base, patched
 #   make bench-b           every bench test on the patched copy, against stepping B's
 #                          expected results
+#   make bench-netlist-b   bench tests on the patched top RTL with every slice as the
+#                          stepping-B slice's final netlist (BENCH_NETLIST_DEF)
 
 STEPPING_B := build/stepping_b
 STEPPING_B_SRC := $(STEPPING_B)/src
@@ -32,3 +34,22 @@ $(STEPPING_B_SRC)/patched.sha256: FORCE
 .PHONY: bench-b
 bench-b: stepping-b-src
 	cd $(STEPPING_B_SRC) && STEPPING=B scripts/run_bench.sh
+
+# Bench tests on the patched top RTL with all eight slices as the netlist of
+# the stepping-B slice's final DEF, against stepping B's expected results. The
+# netlist is written from the DEF on every run; the bench is built again only
+# when the netlist or a source changes (about 15 minutes). BENCH_NETLIST_EDIT
+# names an edit script run on the layout before its netlist is written, for
+# the failing case (doc/verification.rst, Bench on the slice netlist).
+BENCH_NETLIST_DEF ?= $(STEPPING_B)/slice/tbu_slice.def
+BENCH_NETLIST_DIR ?= build/bench_netlist_b
+BENCH_NETLIST_TESTS ?= discard
+BENCH_NETLIST_EDIT ?=
+BENCH_NETLIST_JOBS ?= 4
+BENCH_NETLIST_RUN_ARGS ?= +verilator+rand+reset+2 +verilator+seed+11
+
+.PHONY: bench-netlist-b
+bench-netlist-b: stepping-b-src $(MEASURE_CELL_MODELS)
+	LEF_FILES='$(MEASURE_LEFS)' NETLIST_EDIT='$(BENCH_NETLIST_EDIT)' BENCH_JOBS=$(BENCH_NETLIST_JOBS) \
+	RUN_ARGS='$(BENCH_NETLIST_RUN_ARGS)' scripts/run_bench_netlist.sh $(BENCH_NETLIST_DEF) $(MEASURE_CELL_MODELS) \
+	  $(STEPPING_B_SRC) B $(BENCH_NETLIST_DIR) $(BENCH_NETLIST_TESTS)

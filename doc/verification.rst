@@ -357,6 +357,47 @@ variable                    meaning (default)
 The target fails, and the report ends with ``BENCH_NETLIST FAIL``, when the DEF is missing, the
 netlist is not written, the bench does not build or a run ends without ``BENCH PASS``.
 
+On the stepping-B slice's final DEF of run release-1.1 (``runs/release-1.1.rst``), at commit
+d63bfac, with ``-j 4``:
+
+================================================ ==============================================
+command                                          result
+================================================ ==============================================
+``make bench-netlist-b``, first call             bench built in 203 s, at most 3.3 GB (the
+                                                 largest process; 3.4 GB summed over the
+                                                 build's processes); ``discard`` PASS in 48 s,
+                                                 both frames matching the model, 18 MB
+``make bench-netlist-b``, bench built            ``discard`` PASS in 46 s; 50 s in all
+the same bench with ``+stepping=A``              fails: 20 errors, the first a bitmap word 0xe
+                                                 for 0x2, as the stepping-B RTL does
+``make bench-netlist-b BENCH_NETLIST_TESTS=``    12 runs PASS: ``workload`` 69 s, ``frame``
+the other 13 runs of ``scripts/run_bench.sh``    32 s, ``bypass`` 27 s, ``replay_latency`` 43 s,
+                                                 ``axi_delay`` 19 s, ``core_reset`` 76 s,
+                                                 ``apb_reset`` 27 s, ``reset_sweep`` 791 s,
+                                                 ``por`` 41 s, ``stall`` 46 s, ``depth_off``
+                                                 9 s, ``backpressure`` 22 s; ``scan_clock``
+                                                 FAIL (AXI requests during the scan window)
+================================================ ==============================================
+
+``scan_clock`` does not apply to a netlist: it holds ``scan_en`` at 1 for 100 cycles, which in
+the RTL only opens the clock gates, but in the netlist shifts the stitched scan chains through
+every register of the slice, which then issues requests that no pass makes. It is not among
+the sign-off command's runs either.
+
+The failing case ``tests/cases/discard_fifo_clock/edit.tcl`` finds the flop that takes
+``bc_data[289]`` from the port through buffers, and the broadcast FIFO's clock gate by its
+name, and moves the flop's clock pin from its ``clk`` leaf to the leaf of the FIFO gate's tree
+nearest to it, the net that a spare flop of the FIFO's set would sit on::
+
+   make bench-netlist-b BENCH_NETLIST_DIR=build/bench_netlist_b_fault \
+     BENCH_NETLIST_EDIT=tests/cases/discard_fifo_clock/edit.tcl
+
+On the same DEF it moved ``bc_data_q[289]$_DFF_P_`` from ``clknet_leaf_19_clk`` to
+``clknet_leaf_14__07300_`` of ``u_fifo_gate.u_icg``, and nothing else in the netlist changed.
+The ``discard`` frame matched the model; the ``discard_first`` frame failed in its visibility
+pass with 20 errors, the first ``write to 0700004200: data ...001, expected ...1ff``, and
+``BENCH FAIL`` (run 70 s, build 259 s, 3.3 GB); make exited with 2.
+
 Mutants
 -------
 

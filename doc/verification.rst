@@ -75,7 +75,9 @@ run                 what it covers
                     the end of a bin pass, narrowly missed full covers, lines of one-byte entries
 ``discard``         discard covers before and after occluders on one tile, back to back through the
                     bypass at every spacing it has, on both state banks, some with the depth test
-                    off; large discard covers over walker pairs; a truncated tile
+                    off; large discard covers over walker pairs; a truncated tile; then a second
+                    frame (case ``discard_first``) in which a discard cover is the first record of
+                    each of four bin passes
 ``scan_clock``      ``scan_en`` and ``test_mode`` at 1 for 100 cycles with the unit idle after a
                     frame, so that every gate passes the clock through its test enable alone; a
                     reset and the frame again follow
@@ -212,7 +214,8 @@ Stepping B
 
 Both revisions run the same bench and cases. ``+stepping=B`` makes the bench take a case's
 expected results from ``tests/cases/NAME_b/`` where that folder exists; the model writes one for
-every case whose results differ between the revisions, which are ``discard`` and ``workload``.
+every case whose results differ between the revisions, which are ``discard``, ``discard_first``
+and ``workload``.
 The other cases expect the same results in both. ``make bench-b`` runs every test on the patched
 copy against stepping B's results, and ``designs/tbu_b.json`` and ``designs/tbu_slice_b.json``
 give the sign-off command the same runs.
@@ -295,6 +298,105 @@ failed on each: the flag of the walker's first or second candidate held at 0; th
 queue entry held at 0 and at 1 (eight faults); the update enable taking the capture stage's flag
 for the update stage's; the flag lost only when the state word is forwarded; and the flag lost
 only when the bank is read.
+
+First record of a bin pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's input register takes ``bc_data`` on the ungated ``clk``, and the broadcast FIFO
+takes it from there on the FIFO's gated clock, whose enable is a register of ``slice_ctl`` set
+by ``bc_valid`` at the pin. A record that arrives with the FIFO empty therefore finds the FIFO's
+gate closed for one more edge. Were the discard bit of the input register (``bc_data_q[289]``)
+clocked from the FIFO's gate, it would miss that edge, and the FIFO would take the record with
+the flag of the last record that the slice saw before: the first record of every bin pass would
+carry the previous pass's flag. In the ``discard`` frame the first record of the pass is no
+discard cover, and no discard cover arrives at an empty FIFO, so that frame passes with this
+fault. The ``discard`` run therefore plays a second frame, case ``discard_first``: four bin
+passes on a 16 x 16 tile screen, each opened by an opaque discard cover over a block of 4 x 4
+tiles (two tiles of every slice), with entries at quantized depths 0x30 and 0x60 behind it on
+every tile of the block, a farther occluder (0x500000) on every other tile, and last records
+without discard. Stepping B ends each block's tiles with the cleared occluder or 0x500000 and
+shows the 0x30 entries; the base, and stepping B with the fault, end them at 0x100000 and cull
+both entries.
+
+With the fault written into a scratch copy of the stepping-B RTL under ``build/mutants/``
+(``bc_data_q[289]`` taken on the FIFO's gated clock), ``STEPPING=B scripts/run_bench.sh`` fails
+``discard`` with ``slice 2: 4 state words differ from the model at the end of bin pass 0``
+(occluder ``100000`` for ``ffffff``) and passes every other run but ``workload``, which fails at
+a state word of bin pass 1; the ``discard`` frame alone passes. Built without the bound checks,
+as on a netlist, the run fails at the ports in visibility, at ``write to 0700000200: data ...01,
+expected ...7f`` and 19 more bitmap words. Expected results from the model with the flag of the
+first record cleared in the first one, two or three passes move the first differing state word
+to bin pass 1, 2 or 3, and with it cleared in all four the run passes: the fault changes the
+first record of every pass and nothing else in the case.
+
+Bench on the slice netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-netlist-b`` runs bench tests on the stepping-B top RTL of the patched copy with all
+eight slices as the netlist of the stepping-B slice's final DEF, against stepping B's expected
+results. ``scripts/run_bench_netlist.sh`` writes the netlist from the DEF with
+``scripts/def_netlist.tcl``, without fill, tap and decap cells, and builds the top-level bench in
+Verilator with the cell models written from the typical Liberty files, the clock gate model
+``tb/cells/ICGx1_ASAP7_75t_R.sv`` and the SRAM models of ``rtl/macro``, as the scan shift check
+does (`Scan shift`_). The clock gate, SRAM and state word checks are left out, since they bind
+into the slice's RTL; the bench compares every memory write and replay record at the ports.
+Every register starts from a random value (``+verilator+rand+reset+2``, seed 11). The bench is
+built again only when the netlist, a source or a build option changes. Its variables:
+
+=========================== ===================================================================
+variable                    meaning (default)
+=========================== ===================================================================
+``BENCH_NETLIST_DEF``       the slice's final DEF (``build/stepping_b/slice/tbu_slice.def``)
+``BENCH_NETLIST_TESTS``     the runs (``discard``: the ``discard`` and ``discard_first`` frames)
+``BENCH_NETLIST_EDIT``      an edit script run on the layout before the netlist is written
+``BENCH_NETLIST_DIR``       work folder and report ``bench.rpt`` (``build/bench_netlist_b``)
+``BENCH_NETLIST_JOBS``      threads of the build (4)
+``BENCH_NETLIST_RUN_ARGS``  more arguments of every run (the random start above)
+=========================== ===================================================================
+
+The target fails, and the report ends with ``BENCH_NETLIST FAIL``, when the DEF is missing, the
+netlist is not written, the bench does not build or a run ends without ``BENCH PASS``.
+
+On the stepping-B slice's final DEF of run release-1.1 (``runs/release-1.1.rst``), at commit
+d63bfac, with ``-j 4``:
+
+================================================ ==============================================
+command                                          result
+================================================ ==============================================
+``make bench-netlist-b``, first call             bench built in 203 s, at most 3.3 GB (the
+                                                 largest process; 3.4 GB summed over the
+                                                 build's processes); ``discard`` PASS in 48 s,
+                                                 both frames matching the model, 18 MB
+``make bench-netlist-b``, bench built            ``discard`` PASS in 46 s; 50 s in all
+the same bench with ``+stepping=A``              fails: 20 errors, the first a bitmap word 0xe
+                                                 for 0x2, as the stepping-B RTL does
+``make bench-netlist-b BENCH_NETLIST_TESTS=``    12 runs PASS: ``workload`` 69 s, ``frame``
+the other 13 runs of ``scripts/run_bench.sh``    32 s, ``bypass`` 27 s, ``replay_latency`` 43 s,
+                                                 ``axi_delay`` 19 s, ``core_reset`` 76 s,
+                                                 ``apb_reset`` 27 s, ``reset_sweep`` 791 s,
+                                                 ``por`` 41 s, ``stall`` 46 s, ``depth_off``
+                                                 9 s, ``backpressure`` 22 s; ``scan_clock``
+                                                 FAIL (AXI requests during the scan window)
+================================================ ==============================================
+
+``scan_clock`` does not apply to a netlist: it holds ``scan_en`` at 1 for 100 cycles, which in
+the RTL only opens the clock gates, but in the netlist shifts the stitched scan chains through
+every register of the slice, which then issues requests that no pass makes. It is not among
+the sign-off command's runs either.
+
+The failing case ``tests/cases/discard_fifo_clock/edit.tcl`` finds the flop that takes
+``bc_data[289]`` from the port through buffers, and the broadcast FIFO's clock gate by its
+name, and moves the flop's clock pin from its ``clk`` leaf to the leaf of the FIFO gate's tree
+nearest to it, the net that a spare flop of the FIFO's set would sit on::
+
+   make bench-netlist-b BENCH_NETLIST_DIR=build/bench_netlist_b_fault \
+     BENCH_NETLIST_EDIT=tests/cases/discard_fifo_clock/edit.tcl
+
+On the same DEF it moved ``bc_data_q[289]$_DFF_P_`` from ``clknet_leaf_19_clk`` to
+``clknet_leaf_14__07300_`` of ``u_fifo_gate.u_icg``, and nothing else in the netlist changed.
+The ``discard`` frame matched the model; the ``discard_first`` frame failed in its visibility
+pass with 20 errors, the first ``write to 0700004200: data ...001, expected ...1ff``, and
+``BENCH FAIL`` (run 70 s, build 259 s, 3.3 GB); make exited with 2.
 
 Mutants
 -------

@@ -53,12 +53,33 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
-# Placement; scan chains are stitched by location after the first global placement
+# Placement; after the first global placement the spare cells are placed and
+# fixed, then the scan chains stitched by location, spare flops among them
 export PLACE_DENSITY_LB_ADDON = 0.20
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/place_gp_skip_io_post.tcl
 export SCAN_CHAINS = clk 16
 export SCAN_FIRST_PORT = 0
 export SCAN_CHAIN_LIMIT = 497
+
+# Spare cells (flow/common/spare_cells.tcl): a grid of groups over the core
+# less the macros, their halos and the pin band, tiles of about 15 um, each
+# tile at least half free holding one group; dense groups and reserved flops
+# beside the registers where late changes land (flow/tbu_slice/spare_dense.tcl).
+# The pin band is 5 um deep along the south edge: in the routed slice of
+# release 1.1, 719 of the 1,023 port buffers lie within 5 um of that edge.
+export SPARE_GRID_TCL = flow/tbu_slice/spare_grid.tcl
+export SPARE_DENSE_TCL = flow/tbu_slice/spare_dense.tcl
+export SPARE_GRID_PITCH = 15
+export SPARE_GRID_MIN_FREE = 0.5
+export SPARE_GRID_MIX = NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 \
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 1 OA22x2_ASAP7_75t_R 1 \
+  INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 flop 1
+export SPARE_FLOP_CELL = SDFHx1
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_PIN_BAND = 5
+export SPARE_PIN_EDGES = S
+export SPARE_TRIAL = 3
+export SPARE_REPORT = $(REPORTS_DIR)/3_1_spare_cells.rpt
 
 # Clock tree: skew bounded, since the tree builder otherwise spends skew on
 # timing; the constraints are read again after the tree for the port budgets

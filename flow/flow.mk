@@ -245,7 +245,10 @@ FLOORPLAN_SETTINGS_slice = MAX_ROUTING_LAYER=$(call config-value,$(SLICE_CONFIG)
   TOP_LAYER=$(call limit-value,signoff/tbu_slice.limits.toml,top_layer) \
   UTIL_TARGET=52 UTIL_BELOW=$(or $(UTIL_BELOW),$(if $(filter 2_% 3_%,$(FLOORPLAN_STAGE)),6,3)) \
   UTIL_ABOVE=$(or $(UTIL_ABOVE),$(if $(filter 2_% 3_%,$(FLOORPLAN_STAGE)),1,3)) \
-  PIN_LAYERS='M3 M5' SCAN_CHAIN_LIMIT=$(or $(SCAN_CHAIN_LIMIT),497) SCAN_CHAIN_COUNT=16 CHANNEL_LIMIT=12
+  PIN_LAYERS='M3 M5' SCAN_CHAIN_LIMIT=$(or $(SCAN_CHAIN_LIMIT),497) SCAN_CHAIN_COUNT=16 CHANNEL_LIMIT=12 \
+  SPARE_CHECK=1 SPARE_DENSE_AREAS='port fifo walker zstate' \
+  SPARE_RESERVED='clk clk 1 fifo u_fifo_gate.* 4 walker u_walker_gate.* 5 tile u_tile_gate.* 2' \
+  SPARE_PIN_BAND=$(call config-value,$(SLICE_CONFIG),SPARE_PIN_BAND)
 FLOORPLAN_SETTINGS_top = MAX_ROUTING_LAYER=$(call config-value,$(TOP_CONFIG),MAX_ROUTING_LAYER) \
   TOP_LAYER=$(call limit-value,signoff/tbu.limits.toml,top_layer) UTIL_TARGET=0 UTIL_BELOW=0 UTIL_ABOVE=0 \
   PIN_LAYERS= SCAN_CHAIN_LIMIT=$(or $(SCAN_CHAIN_LIMIT),497) SCAN_CHAIN_COUNT=16 \
@@ -256,7 +259,7 @@ FLOORPLAN_ODB ?= $(FLOORPLAN_RESULTS_$(FLOORPLAN_LEVEL))/$(FLOORPLAN_STAGE).odb
 
 .PHONY: check-floorplan
 check-floorplan:
-	@FLOORPLAN_ODB=$(FLOORPLAN_ODB) FLOORPLAN_LEVEL=$(FLOORPLAN_LEVEL) $(FLOORPLAN_SETTINGS_$(FLOORPLAN_LEVEL)) \
+	@FLOORPLAN_ODB=$(FLOORPLAN_ODB) FLOORPLAN_LEVEL=$(FLOORPLAN_LEVEL) FLOORPLAN_EDIT=$(FLOORPLAN_EDIT) $(FLOORPLAN_SETTINGS_$(FLOORPLAN_LEVEL)) \
 	$(PNR_EXE) -no_init -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl > $(dir $(FLOORPLAN_ODB))check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|  |Floorplan)' $(dir $(FLOORPLAN_ODB))check_floorplan.log; \
 	if [ $$status -ne 0 ]; then grep -E '^\[ERROR|^Error' $(dir $(FLOORPLAN_ODB))check_floorplan.log; fi; exit $$status

@@ -15,6 +15,14 @@
 #   SCAN_CHAIN_LIMIT       most flops on a chain (497)
 #   SCAN_CHAIN_COUNT       chains of the level (slice: 16)
 #   CHANNEL_LIMIT          widest channel between slices at the top, in um (12)
+#   SPARE_CHECK            1: check the spare cells (below); else none are checked
+#   SPARE_DENSE_AREAS      areas that must have dense groups (port fifo walker zstate)
+#   SPARE_RESERVED         reserved flops in triples: clock, root (a clock gate
+#                          instance pattern or a port), count
+#   SPARE_PIN_BAND         depth in um of the band along each pin edge that
+#                          holds no spare
+#   FLOORPLAN_EDIT         optional: a script run on the database before the
+#                          checks (the faulty inputs under tests/cases)
 read_db $::env(FLOORPLAN_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -98,6 +106,11 @@ proc port_place {port} {
     }
   }
   return [list [lsort -unique $edges] [lsort -unique $layers]]
+}
+
+if {[info exists ::env(FLOORPLAN_EDIT)] && $::env(FLOORPLAN_EDIT) ne ""} {
+  puts "Floorplan check: database edited by $::env(FLOORPLAN_EDIT)"
+  source $::env(FLOORPLAN_EDIT)
 }
 
 set die [$block getDieArea]
@@ -249,7 +262,9 @@ if {$level eq "top"} {
 # to its scan output port; every scan flop on one chain, none over the limit
 
 # Follow a net through buffers and inverters, which repair puts on ports and
-# hold paths, to the next scan flop of a chain or to a scan output port
+# hold paths (the clock inverters CKINV among them, which timing-driven
+# placement's repair has put on a data path), to the next scan flop of a
+# chain or to a scan output port
 proc chain_step {net} {
   set nets [list $net]
   set seen {}
@@ -267,7 +282,7 @@ proc chain_step {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return [list $inst ""]
       }
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
@@ -338,6 +353,254 @@ foreach text [lrange $broken 0 9] {
   puts "  $text"
 }
 verdict [expr {$off_chain == 0}] "scan: $off_chain of [dict size $scan_flops] scan flops on no chain"
+
+# Spare cells (flow/common/spare_cells.tcl): groups and their kinds, the
+# reserved flops on each named clock, every gate dont_touch with its inputs
+# tied and its output open, every flop free, on a clock and on a chain, and
+# every spare fixed, clear of the pin band
+if {[info exists ::env(SPARE_CHECK)] && $::env(SPARE_CHECK)} {
+  # Follow a net back through buffers and inverters (the tree's, repair's)
+  # to its source: {port NAME}, {MASTER NAME} for the cell that drives it, or
+  # {nothing ""}
+  proc net_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+          return [list port [[lindex $ports 0] getName]]
+        }
+        return {nothing ""}
+      }
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        return [list $master [string map {\\ {}} [$driver getName]]]
+      }
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs $iterm
+        }
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    return {nothing ""}
+  }
+
+  # The source of the net on a pin, as above
+  proc pin_source {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      return {nothing ""}
+    }
+    return [net_source $net]
+  }
+
+  set spare_gates {}
+  set spare_flops {}
+  set spare_ties {}
+  set group_kinds {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_(g\d+|[a-z]+\d+|rsv_[a-z]+)_([a-z0-9]+)(_\d+)?$} $name -> group kind]} {
+      continue
+    }
+    if {$kind eq "tielo"} {
+      dict set spare_ties $group $inst
+    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend spare_flops [list $inst $group]
+      dict lappend group_kinds $group flop
+    } else {
+      lappend spare_gates [list $inst $group]
+      dict lappend group_kinds $group $kind
+    }
+  }
+  set grid_groups {}
+  set dense_groups {}
+  foreach group [dict keys $group_kinds] {
+    if {[regexp {^g\d+$} $group]} {
+      lappend grid_groups $group
+    } elseif {[regexp {^[a-z]+\d+$} $group]} {
+      lappend dense_groups $group
+    }
+  }
+  set dense_groups [lsort $dense_groups]
+  set kinds {}
+  foreach {group list} $group_kinds {
+    foreach kind $list {
+      dict incr kinds $kind
+    }
+  }
+  puts "Spare cells: [llength $grid_groups] grid groups, [llength $dense_groups] dense groups ([join $dense_groups { }]),\
+ [llength $spare_gates] gates, [llength $spare_flops] flops; by kind: [join [lmap {k v} [lsort -stride 2 $kinds] { list $k $v }] {, }]"
+
+  # Groups: some grid groups, each with the general mix and one or two flops;
+  # dense groups in every area
+  set thin {}
+  foreach group $grid_groups {
+    set list [dict get $group_kinds $group]
+    set missing {}
+    foreach need {nand2 nor2 {and2 or2} {aoi21 oai21} {ao21 ao32 oa22} inv buf} {
+      set found 0
+      foreach kind $need {
+        if {$kind in $list} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        lappend missing [join $need /]
+      }
+    }
+    set flops [llength [lsearch -all $list flop]]
+    if {$flops < 1 || $flops > 2} {
+      lappend missing "1 or 2 flops ($flops)"
+    }
+    if {[llength $missing]} {
+      lappend thin "$group lacks [join $missing {, }]"
+    }
+  }
+  verdict [expr {[llength $grid_groups] > 0 && [llength $thin] == 0}] \
+    "spares: [llength $grid_groups] grid groups, [llength $thin] without NAND2, NOR2, AND2/OR2, AOI21/OAI21, AO21/AO32/OA22, INV, BUF and 1 or 2 flops"
+  foreach text [lrange $thin 0 9] {
+    puts "  $text"
+  }
+  set bare {}
+  foreach area $::env(SPARE_DENSE_AREAS) {
+    if {[llength [lsearch -all -regexp $dense_groups "^${area}\\d+\$"]] == 0} {
+      lappend bare $area
+    }
+  }
+  verdict [expr {[llength $bare] == 0}] "spares: dense groups in [llength $::env(SPARE_DENSE_AREAS)] areas ($::env(SPARE_DENSE_AREAS)), [llength $bare] without ([join $bare { }])"
+
+  # Reserved flops: the number on each named clock, each flop traced to its root
+  foreach {clock root count} $::env(SPARE_RESERVED) {
+    set on 0
+    set off {}
+    foreach entry $spare_flops {
+      lassign $entry inst group
+      if {$group ne "rsv_$clock"} {
+        continue
+      }
+      lassign [pin_source $inst CLK] kind source
+      if {($kind eq "port" || [string match ICG* $kind]) && [string match $root $source]} {
+        incr on
+      } else {
+        lappend off "[$inst getName] clocked from $kind $source"
+      }
+    }
+    verdict [expr {$on == $count && [llength $off] == 0}] "spares: $on reserved flops on clock $clock (from $root), $count wanted"
+    foreach text $off {
+      puts "  $text"
+    }
+  }
+
+  # Gates: dont_touch, every input on the group's tie net, the output open;
+  # the tie cell and net dont_touch
+  set faults {}
+  dict for {group tie} $spare_ties {
+    set net "NULL"
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || [$net getName] ne "spare_${group}_tie"} {
+      lappend faults "[$tie getName] does not drive spare_${group}_tie"
+    } elseif {![$net isDoNotTouch] || ![$tie isDoNotTouch]} {
+      lappend faults "[$tie getName] or its net is not dont_touch"
+    }
+  }
+  foreach entry $spare_gates {
+    lassign $entry inst group
+    if {![$inst isDoNotTouch]} {
+      lappend faults "[$inst getName] is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "spare_${group}_tie")} {
+        lappend faults "[$inst getName]/$pin is not on spare_${group}_tie"
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        lappend faults "[$inst getName]/$pin drives [$net getName]"
+      }
+    }
+  }
+  verdict [expr {[llength $faults] == 0}] "spares: [llength $spare_gates] gates and [dict size $spare_ties] tie cells, [llength $faults] not dont_touch, not tied or with an output in use"
+  foreach text [lrange $faults 0 9] {
+    puts "  $text"
+  }
+
+  # Flops: free for the tree builder, D tied, SE from scan_en, CLK from a
+  # clock (a clock gate or the clk port), and on a chain
+  set faults {}
+  foreach entry $spare_flops {
+    lassign $entry inst group
+    set name [$inst getName]
+    if {[$inst isDoNotTouch]} {
+      lappend faults "$name is dont_touch"
+    }
+    set d [[$inst findITerm D] getNet]
+    if {$d eq "NULL" || [$d getName] ne "spare_${group}_tie"} {
+      lappend faults "$name/D is not on spare_${group}_tie"
+    }
+    if {[pin_source $inst SE] ne {port scan_en}} {
+      lappend faults "$name/SE is not on scan_en"
+    }
+    lassign [pin_source $inst CLK] kind source
+    if {!($kind eq "port" && $source eq "clk") && ![string match ICG* $kind]} {
+      lappend faults "$name/CLK comes from $kind $source, not the clk port or a clock gate"
+    }
+    if {![dict exists $scan_flops $name] || ![dict get $scan_flops $name]} {
+      lappend faults "$name is on no scan chain"
+    }
+  }
+  verdict [expr {[llength $faults] == 0}] "spares: [llength $spare_flops] flops, [llength $faults] faults of dont_touch, D, SE, clock or chain"
+  foreach text [lrange $faults 0 9] {
+    puts "  $text"
+  }
+
+  # Places: fixed, and clear of the pin band along every edge with pins
+  set edges {}
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND}} {
+      foreach edge [lindex [port_place $port] 0] {
+        if {$edge in {N S E W}} {
+          dict set edges $edge 1
+        }
+      }
+    }
+  }
+  set depth [expr {round($::env(SPARE_PIN_BAND) * $dbu)}]
+  set misplaced {}
+  foreach entry [concat $spare_gates $spare_flops [lmap {group tie} $spare_ties { list $tie $group }]] {
+    set inst [lindex $entry 0]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend misplaced "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    foreach edge [dict keys $edges] {
+      set inside [switch $edge {
+        S { expr {[$box yMin] < [$die yMin] + $depth} }
+        N { expr {[$box yMax] > [$die yMax] - $depth} }
+        W { expr {[$box xMin] < [$die xMin] + $depth} }
+        E { expr {[$box xMax] > [$die xMax] - $depth} }
+      }]
+      if {$inside} {
+        lappend misplaced "[$inst getName] in the pin band of edge $edge"
+      }
+    }
+  }
+  verdict [expr {[llength $misplaced] == 0}] \
+    "spares: [llength $misplaced] spares not fixed or within $::env(SPARE_PIN_BAND) um of a pin edge ([join [dict keys $edges] { }])"
+  foreach text [lrange $misplaced 0 9] {
+    puts "  $text"
+  }
+}
 
 if {$failures} {
   puts "Floorplan check: $failures failed"

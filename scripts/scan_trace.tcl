@@ -55,7 +55,7 @@ proc clock_root {iterm} {
     }
     set inst [$item getInst]
     switch -glob -- [[$inst getMaster] getName] {
-      BUF* - HB* - INV* {
+      BUF* - HB* - INV* - CKINV* {
         set net [[$inst findITerm A] getNet]
       }
       ICG* {
@@ -144,7 +144,7 @@ proc trace_chain {port} {
       BUF* - HB* {
         set net [[$inst findITerm A] getNet]
       }
-      INV* {
+      INV* - CKINV* {
         incr inversions
         set net [[$inst findITerm A] getNet]
       }

@@ -81,6 +81,15 @@ runs/pictures/tbu_sixth_routed.png: $(TOP_FINAL)/tbu.def
 runs/pictures/tbu_b_routed.png: $(STEPPING_B)/top/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
 
+# The routed slice with its spare cells highlighted and the signal routing
+# left out, so that the spare groups show
+.PHONY: picture-spares-slice
+picture-spares-slice: build/pictures/tbu_slice_spares.png
+
+build/pictures/tbu_slice_spares.png: $(SLICE_FINAL)/tbu_slice.def
+	mkdir -p $(@D)
+	HIGHLIGHT='spare_*' HIDE_NETS=1 $(call PICTURE,,700)
+
 # Every level of both revisions from the sources to sign-off, then the
 # project's own measurements. The layouts are built in order (slice, top,
 # stepping-B slice by ECO, stepping-B top); the stages of one layout run one

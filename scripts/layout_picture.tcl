@@ -24,6 +24,14 @@ proc draw_picture {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  # Optional: highlight the instances whose names match HIGHLIGHT (spare_*),
+  # and leave the signal routing out (HIDE_NETS=1) so that they show
+  if {[info exists ::env(HIDE_NETS)] && $::env(HIDE_NETS)} {
+    gui::set_display_controls "Nets/*" visible false
+  }
+  if {[info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne ""} {
+    select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+  }
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
   save_image -resolution [expr {$height / $::env(HEIGHT_PX)}] $::env(PNG)
 }

@@ -475,7 +475,9 @@ if {[info exists ::env(SPARE_CHECK)] && $::env(SPARE_CHECK)} {
       lappend bare $area
     }
   }
-  verdict [expr {[llength $bare] == 0}] "spares: dense groups in [llength $::env(SPARE_DENSE_AREAS)] areas ($::env(SPARE_DENSE_AREAS)), [llength $bare] without ([join $bare { }])"
+  set areas [llength $::env(SPARE_DENSE_AREAS)]
+  verdict [expr {[llength $bare] == 0}] \
+    "spares: dense groups in [expr {$areas - [llength $bare]}] of $areas areas ($::env(SPARE_DENSE_AREAS))[expr {[llength $bare] ? ", none in [join $bare { }]" : ""}]"
 
   # Reserved flops: the number on each named clock, each flop traced to its root
   foreach {clock root count} $::env(SPARE_RESERVED) {

@@ -439,6 +439,18 @@ proc spare::width_of {master_name} {
   return [[$db findMaster $master_name] getWidth]
 }
 
+# The mean position of registers {inst x y}
+proc spare::centre {entries} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $entries {
+    lassign $entry inst x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $entries])}] [expr {round($sum_y / [llength $entries])}]]
+}
+
 # Level interface: dense groups beside the registers that match the patterns,
 # numbered within their area; with several groups the registers are split
 # along the longer side of their spread, one part a group
@@ -446,6 +458,9 @@ proc spare::dense {area patterns mix {count 1}} {
   variable dense_numbers
   variable pending_dont_touch
   set found [registers_matching $patterns]
+  if {[llength $found] < $count} {
+    error "Spare cells: $count groups in area $area for [llength $found] registers"
+  }
   set xs [lmap entry $found { lindex $entry 1 }]
   set ys [lmap entry $found { lindex $entry 2 }]
   set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
@@ -454,8 +469,7 @@ proc spare::dense {area patterns mix {count 1}} {
   set size [expr {double([llength $found]) / $count}]
   for {set k 0} {$k < $count} {incr k} {
     set part [lrange $found [expr {int(round($k * $size))}] [expr {int(round(($k + 1) * $size)) - 1}]]
-    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap entry $part { lindex $entry 1 }]]] / [llength $part])}]
-    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap entry $part { lindex $entry 2 }]]] / [llength $part])}]
+    lassign [centre $part] x y
     set number [expr {[dict exists $dense_numbers $area] ? [dict get $dense_numbers $area] : 0}]
     dict set dense_numbers $area [expr {$number + 1}]
     lappend pending_dont_touch {*}[make_group $area$number dense $x $y $mix $part]
@@ -476,8 +490,7 @@ proc spare::reserved {clock root partners} {
     }
     lappend entries [lindex $found 0]
   }
-  set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]]] / [llength $entries])}]
-  set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 2 }]]] / [llength $entries])}]
+  lassign [centre $entries] x y
   lassign [make_tie rsv_$clock $x $y] tie tie_net
   set n 0
   foreach entry $entries {

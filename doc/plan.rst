@@ -685,6 +685,107 @@ Every slice signal input has an input delay of 364 ps and every signal output an
 inputs go into registers through at most a select, so 545 ps remain inside the slice and the top
 has 545 ps for a spine hop between a top register and a slice pin.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare gates and scan flops, so that a later change can be made in metal
+alone: a change takes a spare by moving its inputs off the tie net and joining its output to
+its own nets, and the spare keeps its name and place. The spares are placed and fixed after
+the first global placement, before scan stitching (``flow/common/spare_cells.tcl``, run with
+``flow/common/scan_stitch.tcl`` by the hook ``flow/common/place_gp_skip_io_post.tcl``), so
+that the second global placement and legalisation place the logic round them and the chains
+take the spare flops by location. Spares are counted apart from the synthesis cells: the
+synthesis counts of `Size and slice count`_ hold none, and none is logic added to reach a size.
+
+Names and connections:
+
+========================== ============================================================
+cells                      names and connections
+========================== ============================================================
+grid group K               ``spare_gK_<kind>_<n>``, kind the function in lower case
+                           (``nand2``, ``ao32``, ``flop``), n counted within the group
+dense group K of an area   ``spare_<area>K_<kind>_<n>``, areas ``port``, ``fifo``,
+                           ``walker``, ``zstate``
+reserved flops             ``spare_rsv_<clock>_<n>``, clocks ``clk``, ``fifo``,
+                           ``walker``, ``tile``
+tie-low cell of a group    ``spare_<group>_tielo`` on net ``spare_<group>_tie``
+spare gate                 every input on its group's tie net, output on no net;
+                           gate, tie cell and tie net ``dont_touch``
+spare flop                 ``SDFHx1`` of its neighbours' threshold: D on the tie net, SE
+                           on ``scan_en``'s net, CLK on the clock net of the registers
+                           beside it (before the tree: a clock gate's output or ``clk``),
+                           on a scan chain; not ``dont_touch``, since the tree builder
+                           must reconnect its clock pin
+========================== ============================================================
+
+Slice. The grid is derived from the database (``flow/tbu_slice/spare_grid.tcl``): the core
+is cut into 11 x 8 tiles of 14.5 x 15.3 um (``SPARE_GRID_PITCH`` 15 um), and every tile whose
+rows are at least half free of the macros, their 1.5 um halos and the pin band holds one group
+at the middle of its free rows. The pin band is 5 um deep along the south edge, where the
+port buffers sit. 67 tiles hold a group; 21 lie under the macros, their halos or the band. A
+grid group holds two NAND2, two NOR2, an AND2, an OR2, an AOI21, an OAI21, an AO21, an AO32,
+an OA22, two inverters, a buffer and a scan flop, whose clock is that of the nearest register.
+
+The dense groups and the reserved flops (``flow/tbu_slice/spare_dense.tcl``) lie beside the
+registers where the stepping-B change landed. That change synthesised to 12 flops and 33
+gates (Stepping-B ECO on the routed slice, ``runs/stepping-b-eco.rst``); each area's groups
+hold its functions about twice over:
+
+====== ===================================== ====== ================================== ==========================
+area   beside                                groups cells of a group                   the change needs there
+====== ===================================== ====== ================================== ==========================
+port   ``bc_data_q[288]``                    1      3 BUFx4, 3 BUFx2, 2 INV, NAND2,    4 buffers
+                                                    NOR2
+fifo   ``u_bc_fifo.entry[0..3][264]``        2      3 AO32, 2 AO21, 5 INV, 2 BUF,      5 INV, 4 AO32, 3 AO21,
+                                                    NAND2, NOR2, OR2, flop             1 BUF
+walker ``u_walker.queue[0..3][0]``,          2      5 AO32, AO21, OA22, OA331, 5 INV,  5 INV, 5 AO32
+       ``u_walker.depth_test``                      BUF, NAND2, NOR2, flop
+zstate ``u_zstate.capture_depth_test``,      1      2 OA331, 2 OA22, 2 OR2, AO21,      3 INV, OA22, OA331, OR2
+       ``update_depth_test``                        AO32, 3 INV, BUF, NAND2, NOR2,
+                                                    flop
+zstate ``u_zstate.write_state[0..23]``       1      as above                           (the occluder bits that the
+       (occluder bits)                                                                 update stage's flag reaches)
+====== ===================================== ====== ================================== ==========================
+
+Reserved flops, each beside the register whose clock it shares (Design review, finding C2):
+one on the ungated ``clk`` beside ``bc_data_q[288]``, four on the broadcast
+FIFO's gate beside ``u_bc_fifo.entry[0..3][264]``, five on the walker's gate beside
+``u_walker.queue[0..3][0]`` and ``u_walker.depth_test``, and two on the tile gate beside
+``u_zstate.capture_depth_test`` and ``update_depth_test``. A change takes a flop only onto a
+reserved or other spare flop on its partner's clock.
+
+The second global placement starts again from the centre of the core with the pins placed,
+so where the first placed a register says little of where it ends up (in the slice of
+release 1.1 the registers moved a median of 24 um between the two). The hook therefore runs
+the flow's next steps (scan stitching, pin placement, second global placement) on a copy and
+takes the registers' positions from it, in three rounds, each with the previous round's spares
+in place; the spares are then placed beside those positions.
+
+Figures of the routed slice (run spares-slice, ``runs/spares-slice.rst``):
+
+=============================== ===================================================================
+figure                          value
+=============================== ===================================================================
+groups                          67 grid, 7 dense (port 1, fifo 2, walker 2, zstate 2), and 12
+                                reserved flops
+spare cells                     1,201: 1,038 gates, 85 scan flops, 78 tie cells
+mix                             162 INV, 141 NAND2, 141 NOR2, 85 AO32, 81 BUF, 75 AO21, 73 OA22,
+                                73 OR2, 67 AND2, 67 AOI21, 67 OAI21, 6 OA331
+spare flops by clock            15 FIFO gate, 15 walker gate, 15 tile gate, 13 replay gate, 12
+                                visibility gate, 7 write-queue gate, 8 ``clk`` (12 reserved among
+                                them)
+share of cells                  2.97% of the 40,407 placed cells (taps and fill apart)
+area and share of area          128.0 um2: 2.27% of the 5,635.2 um2 of standard cells, 0.66% of
+                                the core
+utilization                     52.5% (cells, taps and SRAMs over the core), against 51.9% in
+                                release 1.1; the outline goal of 51% to 53% holds
+die area                        161.3 x 124.7 um, 20,109 um2, as release 1.1 (frozen outline)
+scan                            6,740 flops in 16 chains of at most 422
+=============================== ===================================================================
+
+A spare costs utilization at its area alone: 1% of the core is 195 um2, so the slice holds
+about 90 um2 more of spares before it passes 53%.
+
 RTL freeze
 ----------
 

@@ -454,3 +454,49 @@ functional enable
 Make exits with 2 in both. The simulation is zero-delay, so it shows the order, polarity and
 clocking of each chain, not its timing in mode ``shift``, which the sign-off command's timing
 checks cover.
+
+Spare cells
+-----------
+
+``make check-floorplan`` (``scripts/check_floorplan.tcl``) holds a placed level to its floorplan
+and scan targets, and CI runs it on the first placed slice (``make ci-flow``). With
+``SPARE_CHECK=1`` (the slice's settings in ``flow/flow.mk``) it also checks the spare cells of
+the specification (Tile binning unit: specification, section Spare cells), each line PASS or
+FAIL:
+
+* every grid group holds a NAND2, a NOR2, an AND2 or OR2, an AOI21 or OAI21, an AO21, AO32 or
+  OA22, an inverter, a buffer and one or two scan flops
+* each area of ``SPARE_DENSE_AREAS`` (``port fifo walker zstate``) has a dense group
+* the reserved flops of each clock (``SPARE_RESERVED``: 1 on ``clk``, 4 on the FIFO's gate,
+  5 on the walker's, 2 on the tile gate) are there, each with its clock pin traced back through
+  the tree's buffers and inverters to that clock gate or port
+* every spare gate is ``dont_touch``, with every input on its group's tie net and its output on
+  no net; every tie cell drives its group's net, and both are ``dont_touch``
+* every spare flop is free (not ``dont_touch``), has D on its group's tie net, SE from
+  ``scan_en``, its clock from ``clk`` or a clock gate, and lies on a scan chain
+* every spare is fixed and lies outside the band of ``SPARE_PIN_BAND`` um along each edge that
+  holds pins
+
+``FLOORPLAN_EDIT`` names a script that the check runs on the database before it checks. Two
+faulty inputs show the spare checks failing, on the placed slice of run spares-slice::
+
+   make check-floorplan FLOORPLAN_EDIT=tests/cases/spare_reserved_clock/edit.tcl
+   make check-floorplan FLOORPLAN_EDIT=tests/cases/spare_gate_loose/edit.tcl
+
+=========================== ========================================================================
+fault                       result
+=========================== ========================================================================
+``spare_reserved_clock``    ``spare_rsv_clk_0`` clocked from the FIFO's gate, as a flop taken from
+                            the FIFO's set would be (Design review, finding C2): ``FAIL spares: 0
+                            reserved flops on clock clk (from clk), 1 wanted``, the flop named as
+                            clocked from ``u_fifo_gate.u_icg``; every other line passes
+``spare_gate_loose``        ``spare_fifo0_ao32_0`` and its tie net without ``dont_touch``, its input
+                            A1 off the tie net: ``FAIL spares: 1038 gates and 78 tie cells, 3 not
+                            dont_touch, not tied or with an output in use``, naming the tie, the
+                            gate and its input
+=========================== ========================================================================
+
+Make exits with 2 in both. On the slice of run spares-slice the check passes after placement
+(``3_place``) and after the clock tree (``4_cts``, every spare flop's clock pin traced through
+the tree to its gate), and in CI's placed slice. It reads wire shapes for its routing-layer
+lines, which the routed database does not give, so it does not run on ``5_route``.

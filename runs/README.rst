@@ -51,6 +51,10 @@ release-1.1           tbu       sign-off         +11.8    0         +11.5  0    
 release-1.1           tbu B     sign-off         +11.9    0         +11.0  0          0     214,896 die
 release-1.1           flat      sign-off runs    +28.0    0         +10.6  --         --    measure-flat
 release-1.1           flat B    sign-off runs    +28.1    0         +10.6  --         --    measure-b
+spares-slice          tbu_slice placed           +15.5    0         -5.4   --         --    5,119 cells
+spares-slice          tbu_slice clock tree       +21.2    0         +10.0  --         --    5,496 cells
+spares-slice          tbu_slice routed           +27.4    0         +11.2  0          0     5,635 cells
+spares-slice          tbu_slice sign-off         +31.6    0         +11.2  0          0     19,458 core
 ===================== ========= ================ ======== ========= ====== ========== ===== ================
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
@@ -69,5 +73,6 @@ signed off again from a clean checkout by ``make signoff``, one run at a time) a
 the stepping-B top made by ECO with the revision field; working checkout) and
 ``release-1.1.rst`` (every level of both revisions from a clean checkout, with the base top of
 run sixth-layouts and the stepping-B top of run stepping-b-top-eco, signed off, recorded and
-released). Rows ``slice B`` and ``tbu B`` are stepping
+released) and ``spares-slice.rst`` (the base slice rebuilt with spare cells; working
+checkout). Rows ``slice B`` and ``tbu B`` are stepping
 B's.

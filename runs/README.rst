@@ -53,6 +53,10 @@ release-1.1           flat      sign-off runs    +28.0    0         +10.6  --   
 release-1.1           flat B    sign-off runs    +28.1    0         +10.6  --         --    --         --
 flat-ports            flat      sign-off runs    +11.4    0         +10.6  --         --    --         --
 flat-ports            flat B    sign-off runs    +11.4    0         +10.6  --         --    --         --
+spares-slice          tbu_slice placed           +15.5    0         -5.4   --         --    5,119      cells
+spares-slice          tbu_slice clock tree       +21.2    0         +10.0  --         --    5,496      cells
+spares-slice          tbu_slice routed           +27.4    0         +11.2  0          0     5,635      cells
+spares-slice          tbu_slice sign-off         +31.6    0         +11.2  0          0     19,458     core
 ===================== ========= ================ ======== ========= ====== ========== ===== ========== =====
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
@@ -78,4 +82,5 @@ stepping-B top made by ECO with the revision field; working checkout), ``release
 level of both revisions from a clean checkout, with the base top of run sixth-layouts and the
 stepping-B top of run stepping-b-top-eco, signed off, recorded and released) and ``flat-ports.rst``
 (the flat timing check's ports counted from the top's registers, as in the top's SDC, and judged,
-on the runs of release-1.1). Rows ``slice B`` and ``tbu B`` are stepping B's.
+on the runs of release-1.1) and ``spares-slice.rst`` (the base slice rebuilt with spare cells;
+working checkout). Rows ``slice B`` and ``tbu B`` are stepping B's.

@@ -22,12 +22,19 @@ step() {
 }
 
 # Check that the committed cases are what the model generates; the failing
-# cases of the scan and flat timing checks are written by hand
+# inputs of the project's own checks are written by hand and listed in
+# tests/cases/handwritten.txt
 cases_current() {
   rm -rf build/ci/cases
   mkdir -p build/ci/cases
   python3 model/gen_cases.py build/ci/cases > build/ci/gen_cases.log 2>&1 || return 1
-  diff -r -q -x scan_chain_swap -x scan_gate_enable -x flat_port_budget tests/cases build/ci/cases
+  local skip=(-x handwritten.txt)
+  local name
+  for name in $(grep -v '^#' tests/cases/handwritten.txt); do
+    [ -d "tests/cases/$name" ] || { echo "tests/cases/handwritten.txt names $name, which is not there"; return 1; }
+    skip+=(-x "$name")
+  done
+  diff -r -q "${skip[@]}" tests/cases build/ci/cases
 }
 
 # Sign-off checks on the sources: locked limits, design, bench, coverage and mutants

@@ -60,6 +60,19 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
+# The discard flag of the broadcast record into every slice, bc_data[289].
+# The base slice does not read it, so its timing view has no check at that
+# pin, and the other broadcast bits are timed by that view alone. Stepping B's
+# slice reads the flag beside bit 288, and its top is the base top changed in
+# metal alone, where no cell may be sized. So the base top times the flag at
+# every slice pin against the slice's own input budget: the slice takes its
+# inputs 364 ps after the mean clock arrival at its registers, to which the
+# top's clock balance brings the mean arrival at the top's registers, and
+# leaves the remaining 545 ps of the period to its own logic.
+set slice_flag_pins [get_pins -of_objects [get_cells -filter "ref_name == tbu_slice" *] -filter "name == bc_data\[289\]"]
+set_output_delay {*}$core_outside -max 545 $slice_flag_pins
+set_output_delay {*}$core_outside -min 0 $slice_flag_pins
+
 # Scan ports: the last chain holds the pclk flops, all others the clk flops
 set pclk_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_inputs [get_ports {scan_en test_mode}]

@@ -17,9 +17,10 @@ export CORNER = WC
 export CORNERS = slow fast
 # The base top is built from base inputs alone: the base slice's abstract and
 # views, and its GDS. The base slice does not read bc_data[289], so its view
-# has no check at that pin and the base top leaves the broadcast of that bit
-# untimed; the stepping-B top's ECO times and repairs it against the
-# stepping-B slice's views (flow/stepping_b/top_eco.tcl).
+# has no check at that pin; the top's constraints time the broadcast of that
+# bit to every slice pin against the slice's input budget instead
+# (constraints/tbu_func.sdc), so that the stepping-B top, which reads it and
+# is changed in metal alone, needs no sizing.
 export SLICE_VIEWS = build/tbu_slice/views
 export ADDITIONAL_LEFS += $(SLICE_VIEWS)/tbu_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/tbu_slice_slow.lib

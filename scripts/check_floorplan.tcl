@@ -23,6 +23,10 @@
 #                          holds no spare
 #   FLOORPLAN_EDIT         optional: a script run on the database before the
 #                          checks (the faulty inputs under tests/cases)
+#   REVISION_TIES          top: pattern of the revision field's tie cells
+#   REVISION_BITS          top: bits of the revision field (16)
+#   REVISION_PAIR_SPACING  top: most distance in um between the centres of a
+#                          bit's two tie cells
 read_db $::env(FLOORPLAN_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -600,6 +604,90 @@ if {[info exists ::env(SPARE_CHECK)] && $::env(SPARE_CHECK)} {
   foreach text [lrange $misplaced 0 9] {
     puts "  $text"
   }
+}
+
+# Revision field (top): the tie pairs of ID's revision field, found by the
+# level's REVISION_TIES pattern. Each of the REVISION_BITS bits has one
+# tie-high and one tie-low cell, exactly one of them read, both cells and
+# their nets dont_touch, both fixed, their centres at most
+# REVISION_PAIR_SPACING um apart (review C3)
+proc check_revision_ties {pattern bits spacing_limit} {
+  set block [ord::get_db_block]
+  set pairs {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match $pattern $name] || ![regexp {^TIE(HI|LO)} [[$inst getMaster] getName] -> kind]} {
+      continue
+    }
+    if {![regexp {g_bit\[(\d+)\]} $name -> bit]} {
+      set bit "?"
+    }
+    dict lappend pairs $bit $inst
+  }
+  set faults {}
+  set widest 0.0
+  set complete 0
+  foreach bit [lsort -dictionary [dict keys $pairs]] {
+    set cells [dict get $pairs $bit]
+    set kinds [lsort [lmap inst $cells { string range [[$inst getMaster] getName] 0 4 }]]
+    if {$kinds ne {TIEHI TIELO}} {
+      lappend faults "bit $bit has [join $kinds { and }], one TIEHI and one TIELO wanted"
+      continue
+    }
+    set read 0
+    foreach inst $cells {
+      set name [string map {\\ {}} [$inst getName]]
+      if {![$inst isDoNotTouch]} {
+        lappend faults "$name is not dont_touch"
+      }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend faults "$name is [$inst getPlacementStatus], not fixed"
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend faults "$name has no net"
+          continue
+        }
+        if {![$net isDoNotTouch]} {
+          lappend faults "[$net getName] is not dont_touch"
+        }
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr read
+            break
+          }
+        }
+      }
+    }
+    if {$read != 1} {
+      lappend faults "bit $bit has $read of its two cells read, one wanted"
+    }
+    lassign $cells a b
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    set spacing [expr {hypot(([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2.0, \
+      ([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2.0) / [$block getDbUnitsPerMicron]}]
+    set widest [expr {max($widest, $spacing)}]
+    if {$spacing > $spacing_limit} {
+      lappend faults [format "bit %s: its cells are %.2f um apart" $bit $spacing]
+    } else {
+      incr complete
+    }
+  }
+  verdict [expr {[dict size $pairs] == $bits && [llength $faults] == 0}] \
+    [format "revision field: %d tie pairs of %d bits, %d within %s um (widest %.2f um); %d faults of kind, read, dont_touch or place" \
+      $complete $bits $complete $spacing_limit $widest [llength $faults]]
+  foreach text [lrange $faults 0 9] {
+    puts "  $text"
+  }
+}
+
+if {$level eq "top"} {
+  check_revision_ties $::env(REVISION_TIES) $::env(REVISION_BITS) $::env(REVISION_PAIR_SPACING)
 }
 
 if {$failures} {

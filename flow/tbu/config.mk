@@ -42,6 +42,13 @@ DIE_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{printf "%.3f", 2 * $$2 + $(SPIN
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - 1.08, $(DIE_HEIGHT) - 1.08}')
 export PRE_FLOORPLAN_TCL = flow/common/floorplan_pre.tcl
+# The revision field of ID: a tie-high and a tie-low cell for each of its 16
+# bits (rtl/top/rev_ties.sv), dont_touch with their nets from the floorplan's
+# first hook on, before its dead-logic removal and tie-fanout repair
+# (flow/common/floorplan_pre.tcl), and fixed in pairs beside their read logic
+# after the first global placement (flow/tbu/place_rev_ties.tcl)
+export REVISION_TIES = u_apb_regs.u_rev_ties.*
+export REVISION_BITS = 16
 export KEEP_PORT_BUFFERS = 1
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 
@@ -64,13 +71,15 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# Placement; scan chains are stitched by location after the first global
-# placement, and the first stages of the reset synchronizers are fixed beside
-# their ports before the second
+# Placement; after the first global placement the revision field's tie
+# pairs, then the spare cells are placed and fixed, and the scan chains are
+# stitched by location, spare flops among them (flow/tbu/place_gp_skip_io_post.tcl);
+# the first stages of the reset synchronizers are fixed beside their ports
+# before the second
 export PLACE_DENSITY_LB_ADDON = 0.20
 export PRE_GLOBAL_PLACE_TCL = flow/tbu/place_syncs.tcl
 export SYNC_PORTS = rst_n por_n presetn
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/tbu/place_gp_skip_io_post.tcl
 # Setup repair after the placement's own repair, before legalization
 export POST_RESIZE_TCL = flow/tbu/place_repair.tcl
 export PLACE_SETUP_MARGIN = 0

@@ -686,8 +686,56 @@ proc check_revision_ties {pattern bits spacing_limit} {
   }
 }
 
+# Spare cells of the top: each within the spine band, which the rows of
+# slices bound (between the north row's lowest edge and the south row's
+# highest, and between the westernmost slice's west edge and the
+# easternmost's east edge): none in a channel between slices or in the
+# die-edge margin (review C4)
+proc check_top_spares_in_spine {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set centre [expr {([$die yMin] + [$die yMax]) / 2}]
+  set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+  set south [lmap inst $slices { expr {[[$inst getBBox] yMax] <= $centre ? [[$inst getBBox] yMax] : [continue]} }]
+  set north [lmap inst $slices { expr {[[$inst getBBox] yMin] >= $centre ? [[$inst getBBox] yMin] : [continue]} }]
+  if {![llength $south] || ![llength $north]} {
+    verdict 0 "spares: no spine band, slices in [llength $south] south and [llength $north] north positions"
+    return
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap inst $slices { [$inst getBBox] xMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap inst $slices { [$inst getBBox] xMax }]]
+  set y0 [tcl::mathfunc::max {*}$south]
+  set y1 [tcl::mathfunc::min {*}$north]
+  set count 0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    incr count
+    set box [$inst getBBox]
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+      if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        set where "the die-edge margin"
+      } else {
+        set where "a channel or a row of slices"
+      }
+      lappend outside [format "%s at (%.2f, %.2f) um, in %s" [$inst getName] [um [$box xMin]] [um [$box yMin]] $where]
+    }
+  }
+  verdict [expr {$count > 0 && [llength $outside] == 0}] \
+    [format "spares: %d of %d spare cells outside the spine band x %.2f to %.2f um, y %.2f to %.2f um" \
+      [llength $outside] $count [um $x0] [um $x1] [um $y0] [um $y1]]
+  foreach text [lrange $outside 0 9] {
+    puts "  $text"
+  }
+}
+
 if {$level eq "top"} {
   check_revision_ties $::env(REVISION_TIES) $::env(REVISION_BITS) $::env(REVISION_PAIR_SPACING)
+  if {[info exists ::env(SPARE_CHECK)] && $::env(SPARE_CHECK)} {
+    check_top_spares_in_spine
+  }
 }
 
 if {$failures} {

@@ -27,7 +27,7 @@ cases_current() {
   rm -rf build/ci/cases
   mkdir -p build/ci/cases
   python3 model/gen_cases.py build/ci/cases > build/ci/gen_cases.log 2>&1 || return 1
-  diff -r -q -x scan_chain_swap -x scan_gate_enable -x spare_reserved_clock -x spare_gate_loose -x rev_tie_apart tests/cases build/ci/cases
+  diff -r -q -x scan_chain_swap -x scan_gate_enable -x spare_reserved_clock -x spare_gate_loose -x rev_tie_apart -x spare_in_channel tests/cases build/ci/cases
 }
 
 # Sign-off checks on the sources: locked limits, design, bench, coverage and mutants

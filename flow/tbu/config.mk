@@ -88,6 +88,28 @@ export SCAN_FIRST_PORT = 128
 export SCAN_CHAIN_LIMIT = 497
 export SCAN_NOT_LAST = *stage1*
 
+# Spare cells (flow/common/spare_cells.tcl): a grid of groups over the spine
+# band alone, found from the rows of slices (flow/tbu/spare_grid.tcl): tiles
+# of about 20 um, each at least half free holding one group of the slice's
+# mix, so that no point of the spine lies more than about 10 um from a group
+# in each direction; none in a channel between slices or in the die-edge
+# margin. Each spare flop takes the clock net of the registers beside it, the
+# unit's gated clock or clk (pclk beside the APB registers). The pin band is
+# 5 um deep along the west, east and north edges; one trial placement finds
+# where the registers land in the second global placement.
+export SPARE_GRID_TCL = flow/tbu/spare_grid.tcl
+export SPARE_GRID_PITCH = 20
+export SPARE_GRID_MIN_FREE = 0.5
+export SPARE_GRID_MIX = NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 \
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 1 OA22x2_ASAP7_75t_R 1 \
+  INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 flop 1
+export SPARE_FLOP_CELL = SDFHx1
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_PIN_BAND = 5
+export SPARE_PIN_EDGES = W E N
+export SPARE_TRIAL = 1
+export SPARE_REPORT = $(REPORTS_DIR)/3_1_spare_cells.rpt
+
 # Clock tree: an own trunk along the spine to a tap at each slice column, with
 # a branch to each slice's clock pin and a delay chain to the column's spine
 # registers (flow/tbu/clock_trunk.tcl); the tree builder makes the trees below

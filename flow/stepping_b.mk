@@ -140,12 +140,14 @@ $(B_ECO)/reserves.txt: $(B_ECO_ODB) flow/stepping_b/reserves.tcl
 	cat $@
 
 # Stepping-B top: its own database. The patched top RTL is synthesised (the
-# netlist that sign-off compares the layout with), and the change is made by
-# ECO on a copy of the routed base top (flow/stepping_b/top_eco.tcl): the
-# revision field of ID, the top's wires kept clear of the shapes that the
-# stepping-B slice's abstract adds, and the repair of the broadcast of
-# bc_data[289] against the stepping-B slice's views. Outline, pins, pin order and clock
-# tree are held by the [frozen] table of signoff/tbu_b.toml.
+# netlist that sign-off compares the layout with), and the change is made in
+# metal alone on a copy of the routed base top (flow/stepping_b/top_eco.tcl):
+# the bits of the revision field of ID that the patched synthesis reads from
+# the other tie cell of their pair are rewired to it, and the top's wires are
+# kept clear of the shapes that the stepping-B slice's abstract adds. The
+# broadcast of bc_data[289] is timed in the base already. Base layers, outline,
+# pins, pin order and clock tree are held by the [frozen] table of
+# signoff/tbu_b.toml.
 B_TOP := $(B_OUT)/top
 B_TOP_SYNTH := $(B_OUT)/top_synth
 B_TOP_NETLIST := $(B_TOP_SYNTH)/tbu.v
@@ -171,7 +173,8 @@ $(B_TOP_SYNTH)/inputs.sha256: $(STEPPING_B_SRC)/patched.sha256 $(B_SLICE)/tbu_sl
 .PHONY: synth-top-b
 synth-top-b: $(B_TOP_NETLIST)
 
-# The ECO on the routed base top, timed with the stepping-B slice's views
+# The ECO on the routed base top, timed with the stepping-B slice's views; the
+# patched synthesis tells which tie cell each bit of the revision field reads
 B_TOP_ECO := $(B_TOP)/eco
 B_TOP_ECO_ODB := $(B_TOP_ECO)/tbu.odb
 B_TOP_LIBS_SLOW = $(SLOW_CELL_LIBS) $(B_SLICE)/tbu_slice_slow.lib
@@ -194,7 +197,8 @@ $(B_TOP_ECO_ODB): $(B_TOP_ECO)/inputs.sha256
 	mkdir -p $(B_TOP_ECO)
 	SLOW_LIB_FILES='$(B_TOP_LIBS_SLOW)' FAST_LIB_FILES='$(B_TOP_LIBS_FAST)' \
 	ECO_BASE_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(B_TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FILL_CELLS='$(B_FILL_CELLS)' \
+	ECO_NETLIST=$(B_TOP_NETLIST) REVISION_TIES='$(call config-value,$(TOP_CONFIG),REVISION_TIES)' \
+	REVISION_BITS=$(call config-value,$(TOP_CONFIG),REVISION_BITS) \
 	MIN_ROUTING_LAYER=$(call config-value,$(TOP_CONFIG),MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call config-value,$(TOP_CONFIG),MAX_ROUTING_LAYER) \
 	MIN_CLK_ROUTING_LAYER=$(call config-value,$(TOP_CONFIG),MIN_CLK_ROUTING_LAYER) \
@@ -202,7 +206,7 @@ $(B_TOP_ECO_ODB): $(B_TOP_ECO)/inputs.sha256
 	ECO_DIR=$(B_TOP_ECO) ECO_PLACED_ODB=$(B_TOP_ECO)/placed.odb ECO_ODB=$@.tmp \
 	$(call run-pnr-script,flow/stepping_b/top_eco.tcl,$(B_TOP_ECO)/eco.log)
 	mv $@.tmp $@
-	grep -E '^(ECO|\[INFO (DRT-0199|ANT-000[12])\])' $(B_TOP_ECO)/eco.log
+	grep -E '^(ECO|\[INFO DRT-0199\])' $(B_TOP_ECO)/eco.log
 
 .PHONY: eco-top-b
 eco-top-b: $(B_TOP_ECO_ODB)

@@ -39,22 +39,21 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 [power]
 workload = "test=workload,stepping=B"
 
-# The change is an ECO on a copy of the routed base top (flow/stepping_b/top_eco.tcl):
-# outline, pins, pin order and clock tree stay as they are
+# The change is made in metal alone on a copy of the routed base top
+# (flow/stepping_b/top_eco.tcl): base layers (every cell and the fill, in
+# place), outline, pins, pin order and clock tree stay as they are
 [frozen]
 start = "build/tbu/final/tbu.def"
-keep = ["outline", "pins", "pin_order", "clock_tree"]
+keep = ["base_layers", "outline", "pins", "pin_order", "clock_tree"]
 
-# The bound on the change, sized from it: seven cells added for the revision
-# field of ID (three OR4, NOR3 and OR3 decoding the address, AND2 and OR2 on
-# the read values of bits 0 and 1), and at most eight cells sized on the
-# broadcast paths of bc_data[289] to the eight slices, each of which may move
-# when legalised (the sizing of flow/stepping_b/top_eco.tcl changed five);
-# every other cell is locked while these are legalised
+# The bound on the change: none added or moved. Bits 0 and 1 of the revision
+# field of ID move to the other tie cell of their pair, which the base layout
+# keeps beside each read gate; the broadcast of bc_data[289] is timed in the
+# base top against the slice's input budget, so no cell is sized
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 15
+max = 0
 
 # Clock-domain crossings between clk and pclk, and the asynchronous inputs
 [[crossing]]

@@ -10,8 +10,10 @@ slice instance.
     python3 abstract_conflicts.py TOP_DEF BASE_LEF B_LEF MARGIN_UM NETS SHAPES
 
 NETS gets one net name a line, SHAPES one new shape a line in die coordinates
-and DEF units (layer x1 y1 x2 y2, instance). The script fails if it reads no
-slice instance, no new shape or no routed net.
+and DEF units (layer x1 y1 x2 y2, instance). Where the stepping-B abstract
+adds no shape, both files are written empty: no top wire is at fault. The
+script fails if it reads no obstruction in either abstract, no slice instance
+or no routed net.
 """
 
 import re
@@ -71,8 +73,6 @@ def main():
         sys.exit("abstract_conflicts: the two abstracts differ in size")
     new_shapes = sorted(b_shapes - base_shapes)
     print(f"{len(new_shapes)} obstruction shapes of the stepping-B abstract are not in the base one")
-    if not new_shapes:
-        sys.exit("abstract_conflicts: the abstracts have the same obstructions")
 
     with open(top_def) as handle:
         text = handle.read()

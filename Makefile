@@ -90,6 +90,15 @@ build/pictures/tbu_slice_spares.png: $(SLICE_FINAL)/tbu_slice.def
 	mkdir -p $(@D)
 	HIGHLIGHT='spare_*' HIDE_NETS=1 $(call PICTURE,,700)
 
+# The routed top with its spare cells highlighted and the signal routing left
+# out: the groups in the spine band, none in the channels or the die-edge margin
+.PHONY: picture-spares-top
+picture-spares-top: build/pictures/tbu_spares.png
+
+build/pictures/tbu_spares.png: $(TOP_FINAL)/tbu.def
+	mkdir -p $(@D)
+	HIGHLIGHT='spare_*' HIDE_NETS=1 $(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,700)
+
 # Every level of both revisions from the sources to sign-off, then the
 # project's own measurements. The layouts are built in order (slice, top,
 # stepping-B slice by ECO, stepping-B top); the stages of one layout run one

@@ -23,6 +23,10 @@
 #                          holds no spare
 #   FLOORPLAN_EDIT         optional: a script run on the database before the
 #                          checks (the faulty inputs under tests/cases)
+#   REVISION_TIES          top: pattern of the revision field's tie cells
+#   REVISION_BITS          top: bits of the revision field (16)
+#   REVISION_PAIR_SPACING  top: most distance in um between the centres of a
+#                          bit's two tie cells
 read_db $::env(FLOORPLAN_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -601,6 +605,138 @@ if {[info exists ::env(SPARE_CHECK)] && $::env(SPARE_CHECK)} {
     "spares: [llength $misplaced] spares not fixed or within $::env(SPARE_PIN_BAND) um of a pin edge ([join [dict keys $edges] { }])"
   foreach text [lrange $misplaced 0 9] {
     puts "  $text"
+  }
+}
+
+# Revision field (top): the tie pairs of ID's revision field, found by the
+# level's REVISION_TIES pattern. Each of the REVISION_BITS bits has one
+# tie-high and one tie-low cell, exactly one of them read, both cells and
+# their nets dont_touch, both fixed, their centres at most
+# REVISION_PAIR_SPACING um apart (review C3)
+proc check_revision_ties {pattern bits spacing_limit} {
+  set block [ord::get_db_block]
+  set pairs {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match $pattern $name] || ![regexp {^TIE(HI|LO)} [[$inst getMaster] getName] -> kind]} {
+      continue
+    }
+    if {![regexp {g_bit\[(\d+)\]} $name -> bit]} {
+      set bit "?"
+    }
+    dict lappend pairs $bit $inst
+  }
+  set faults {}
+  set widest 0.0
+  set complete 0
+  foreach bit [lsort -dictionary [dict keys $pairs]] {
+    set cells [dict get $pairs $bit]
+    set kinds [lsort [lmap inst $cells { string range [[$inst getMaster] getName] 0 4 }]]
+    if {$kinds ne {TIEHI TIELO}} {
+      lappend faults "bit $bit has [join $kinds { and }], one TIEHI and one TIELO wanted"
+      continue
+    }
+    set read 0
+    foreach inst $cells {
+      set name [string map {\\ {}} [$inst getName]]
+      if {![$inst isDoNotTouch]} {
+        lappend faults "$name is not dont_touch"
+      }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend faults "$name is [$inst getPlacementStatus], not fixed"
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend faults "$name has no net"
+          continue
+        }
+        if {![$net isDoNotTouch]} {
+          lappend faults "[$net getName] is not dont_touch"
+        }
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr read
+            break
+          }
+        }
+      }
+    }
+    if {$read != 1} {
+      lappend faults "bit $bit has $read of its two cells read, one wanted"
+    }
+    lassign $cells a b
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    set spacing [expr {hypot(([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2.0, \
+      ([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2.0) / [$block getDbUnitsPerMicron]}]
+    set widest [expr {max($widest, $spacing)}]
+    if {$spacing > $spacing_limit} {
+      lappend faults [format "bit %s: its cells are %.2f um apart" $bit $spacing]
+    } else {
+      incr complete
+    }
+  }
+  verdict [expr {[dict size $pairs] == $bits && [llength $faults] == 0}] \
+    [format "revision field: %d tie pairs of %d bits, %d within %s um (widest %.2f um); %d faults of kind, read, dont_touch or place" \
+      $complete $bits $complete $spacing_limit $widest [llength $faults]]
+  foreach text [lrange $faults 0 9] {
+    puts "  $text"
+  }
+}
+
+# Spare cells of the top: each within the spine band, which the rows of
+# slices bound (between the north row's lowest edge and the south row's
+# highest, and between the westernmost slice's west edge and the
+# easternmost's east edge): none in a channel between slices or in the
+# die-edge margin (review C4)
+proc check_top_spares_in_spine {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set centre [expr {([$die yMin] + [$die yMax]) / 2}]
+  set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+  set south [lmap inst $slices { expr {[[$inst getBBox] yMax] <= $centre ? [[$inst getBBox] yMax] : [continue]} }]
+  set north [lmap inst $slices { expr {[[$inst getBBox] yMin] >= $centre ? [[$inst getBBox] yMin] : [continue]} }]
+  if {![llength $south] || ![llength $north]} {
+    verdict 0 "spares: no spine band, slices in [llength $south] south and [llength $north] north positions"
+    return
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap inst $slices { [$inst getBBox] xMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap inst $slices { [$inst getBBox] xMax }]]
+  set y0 [tcl::mathfunc::max {*}$south]
+  set y1 [tcl::mathfunc::min {*}$north]
+  set count 0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    incr count
+    set box [$inst getBBox]
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+      if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        set where "the die-edge margin"
+      } else {
+        set where "a channel or a row of slices"
+      }
+      lappend outside [format "%s at (%.2f, %.2f) um, in %s" [$inst getName] [um [$box xMin]] [um [$box yMin]] $where]
+    }
+  }
+  verdict [expr {$count > 0 && [llength $outside] == 0}] \
+    [format "spares: %d of %d spare cells outside the spine band x %.2f to %.2f um, y %.2f to %.2f um" \
+      [llength $outside] $count [um $x0] [um $x1] [um $y0] [um $y1]]
+  foreach text [lrange $outside 0 9] {
+    puts "  $text"
+  }
+}
+
+if {$level eq "top"} {
+  check_revision_ties $::env(REVISION_TIES) $::env(REVISION_BITS) $::env(REVISION_PAIR_SPACING)
+  if {[info exists ::env(SPARE_CHECK)] && $::env(SPARE_CHECK)} {
+    check_top_spares_in_spine
   }
 }
 

@@ -17,9 +17,10 @@ export CORNER = WC
 export CORNERS = slow fast
 # The base top is built from base inputs alone: the base slice's abstract and
 # views, and its GDS. The base slice does not read bc_data[289], so its view
-# has no check at that pin and the base top leaves the broadcast of that bit
-# untimed; the stepping-B top's ECO times and repairs it against the
-# stepping-B slice's views (flow/stepping_b/top_eco.tcl).
+# has no check at that pin; the top's constraints time the broadcast of that
+# bit to every slice pin against the slice's input budget instead
+# (constraints/tbu_func.sdc), so that the stepping-B top, which reads it and
+# is changed in metal alone, needs no sizing.
 export SLICE_VIEWS = build/tbu_slice/views
 export ADDITIONAL_LEFS += $(SLICE_VIEWS)/tbu_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/tbu_slice_slow.lib
@@ -41,6 +42,13 @@ DIE_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{printf "%.3f", 2 * $$2 + $(SPIN
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - 1.08, $(DIE_HEIGHT) - 1.08}')
 export PRE_FLOORPLAN_TCL = flow/common/floorplan_pre.tcl
+# The revision field of ID: a tie-high and a tie-low cell for each of its 16
+# bits (rtl/top/rev_ties.sv), dont_touch with their nets from the floorplan's
+# first hook on, before its dead-logic removal and tie-fanout repair
+# (flow/common/floorplan_pre.tcl), and fixed in pairs beside their read logic
+# after the first global placement (flow/tbu/place_rev_ties.tcl)
+export REVISION_TIES = u_apb_regs.u_rev_ties.*
+export REVISION_BITS = 16
 export KEEP_PORT_BUFFERS = 1
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 
@@ -63,13 +71,15 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# Placement; scan chains are stitched by location after the first global
-# placement, and the first stages of the reset synchronizers are fixed beside
-# their ports before the second
+# Placement; after the first global placement the revision field's tie
+# pairs, then the spare cells are placed and fixed, and the scan chains are
+# stitched by location, spare flops among them (flow/tbu/place_gp_skip_io_post.tcl);
+# the first stages of the reset synchronizers are fixed beside their ports
+# before the second
 export PLACE_DENSITY_LB_ADDON = 0.20
 export PRE_GLOBAL_PLACE_TCL = flow/tbu/place_syncs.tcl
 export SYNC_PORTS = rst_n por_n presetn
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/tbu/place_gp_skip_io_post.tcl
 # Setup repair after the placement's own repair, before legalization
 export POST_RESIZE_TCL = flow/tbu/place_repair.tcl
 export PLACE_SETUP_MARGIN = 0
@@ -77,6 +87,28 @@ export SCAN_CHAINS = clk 15 pclk 1
 export SCAN_FIRST_PORT = 128
 export SCAN_CHAIN_LIMIT = 497
 export SCAN_NOT_LAST = *stage1*
+
+# Spare cells (flow/common/spare_cells.tcl): a grid of groups over the spine
+# band alone, found from the rows of slices (flow/tbu/spare_grid.tcl): tiles
+# of about 20 um, each at least half free holding one group of the slice's
+# mix, so that no point of the spine lies more than about 10 um from a group
+# in each direction; none in a channel between slices or in the die-edge
+# margin. Each spare flop takes the clock net of the registers beside it, the
+# unit's gated clock or clk (pclk beside the APB registers). The pin band is
+# 5 um deep along the west, east and north edges; one trial placement finds
+# where the registers land in the second global placement.
+export SPARE_GRID_TCL = flow/tbu/spare_grid.tcl
+export SPARE_GRID_PITCH = 20
+export SPARE_GRID_MIN_FREE = 0.5
+export SPARE_GRID_MIX = NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 \
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 1 OA22x2_ASAP7_75t_R 1 \
+  INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 flop 1
+export SPARE_FLOP_CELL = SDFHx1
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_PIN_BAND = 5
+export SPARE_PIN_EDGES = W E N
+export SPARE_TRIAL = 1
+export SPARE_REPORT = $(REPORTS_DIR)/3_1_spare_cells.rpt
 
 # Clock tree: an own trunk along the spine to a tap at each slice column, with
 # a branch to each slice's clock pin and a delay chain to the column's spine

@@ -54,8 +54,12 @@ $(B_RESERVES): $(SLICE_RESULTS)/5_route.odb flow/stepping_b/reserves.tcl
 	grep -E '^(PASS|SHORT|Bypass|Clock|  leaf|  density|Scan|Parasitics|Reserves)' $@.log > $@
 	cat $@
 
-# The change as an ECO on the routed base slice (flow/stepping_b/eco.tcl),
-# after a check that flow/stepping_b/change.tcl describes the new synthesis
+# The change as an ECO in metal alone on the routed base slice
+# (flow/stepping_b/eco.tcl): the new registers and gates are spare cells of
+# the base, rewired and routed again, after a check that
+# flow/stepping_b/change.tcl describes the new synthesis. The log's "ECO map"
+# lines give the spare that each new register and gate takes, and the
+# clock of each taken flop
 B_ECO := $(B_OUT)/eco
 B_ECO_ODB := $(B_ECO)/tbu_slice.odb
 B_ECO_SCRIPTS := flow/stepping_b/change.tcl flow/stepping_b/check_change.tcl flow/stepping_b/eco.tcl
@@ -74,15 +78,14 @@ $(B_ECO)/change.txt: $(B_ECO)/inputs.sha256
 $(B_ECO_ODB): $(B_ECO)/change.txt
 	SLOW_LIB_FILES='$(SLOW_CELL_LIBS) $(SRAM_LIBS)' FAST_LIB_FILES='$(FAST_CELL_LIBS) $(SRAM_LIBS)' \
 	ECO_BASE_ODB=$(SLICE_RESULTS)/5_route.odb ECO_SDC=$(B_SLICE_SDC) ECO_SHIFT_SDC=$(B_SLICE_SHIFT_SDC) \
-	PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS='$(B_FILL_CELLS)' \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
 	MIN_ROUTING_LAYER=$(call config-value,$(SLICE_CONFIG),MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call config-value,$(SLICE_CONFIG),MAX_ROUTING_LAYER) \
 	MIN_CLK_ROUTING_LAYER=$(call config-value,$(SLICE_CONFIG),MIN_CLK_ROUTING_LAYER) \
-	ECO_INVERTER=INVx1_ASAP7_75t_R ECO_OR=OR2x2_ASAP7_75t_R \
 	ECO_DIR=$(B_ECO) ECO_PLACED_ODB=$(B_ECO)/placed.odb ECO_ODB=$@.tmp \
 	$(call run-pnr-script,flow/stepping_b/eco.tcl,$(B_ECO)/eco.log)
 	mv $@.tmp $@
-	grep -E '^(ECO|\[INFO (DRT-0199|ANT-000[12])\])' $(B_ECO)/eco.log
+	grep -E '^(ECO|\[INFO (DRT-0199|ANT-000[12])\])' $(B_ECO)/eco.log | tee $(B_ECO)/eco.txt
 
 # Final DEF and GDS of the stepping-B slice, as the base's final-slice makes
 # them: the GDS is merged by the flow's KLayout step in a work folder of its own

@@ -51,13 +51,13 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 [power]
 workload = "test=workload,stepping=B"
 
-# The change is an ECO on the routed base slice: outline, pins and clock tree
-# stay as they are, but for the new flops that join existing clock leaves
+# The change is made in metal alone on the routed base slice: it takes spare
+# cells of the base, so every cell and fill cell keeps its place, name and
+# size (base layers), and outline, pins and clock tree stay as they are; a
+# taken spare flop is already a sink of its partner's clock
 [frozen]
 start = "build/tbu_slice/final/tbu_slice.def"
-keep = ["outline", "pins", "pin_order", "clock_tree"]
-except = ["bc_data_q[289]$_DFF_P_", "u_bc_fifo.entry[0][265]$_DFFE_PP_", "u_bc_fifo.entry[1][265]$_DFFE_PP_", "u_bc_fifo.entry[2][265]$_DFFE_PP_", "u_bc_fifo.entry[3][265]$_DFFE_PP_", "u_walker.discard$_DFFE_PP_", "u_walker.queue[0][70]$_DFFE_PP_", "u_walker.queue[1][70]$_DFFE_PP_", "u_walker.queue[2][70]$_DFFE_PP_", "u_walker.queue[3][70]$_DFFE_PP_", "u_zstate.capture_discard$_DFF_P_", "u_zstate.update_discard$_DFF_P_"]
-reason = "the twelve discard flops of stepping B, one beside each depth-test flop of its stage, join that flop's clock leaf or the nearest leaf of its clock gate"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 # The specification's bound on the ECO: at most 300 cells added or moved
 [[goal]]

@@ -427,39 +427,93 @@ foreach name $gate_order {
 dict set gates discard_or loads [lmap iterm $flag_loads {list pin $iterm}]
 
 # ---------------------------------------------------------------------------
-# The map. Each new register takes the free spare flop nearest its partner
-# among those whose clock comes from the partner's clock gate or port
+# The map. Each new register takes a free spare flop whose clock comes from
+# its partner's clock gate or port. The flops reserved for the change
+# (spare_rsv_*), which the base puts beside the partners, go first; other
+# spare flops on that clock only where they are too few. Among the
+# candidates, the registers of one clock take the flops with the least
+# distance to their partners in all
 set taken {}
 set failures {}
+set by_root {}
 dict for {new entry} $flops {
   set partner [dict get $entry partner]
-  set partner_leaf [[$partner findITerm CLK] getNet]
-  set root [clock_root $partner_leaf]
-  set here [centre $partner]
-  set best ""
-  set best_distance 1e9
+  dict lappend by_root [clock_root [[$partner findITerm CLK] getNet]] $new
+}
+
+# Least total distance of an assignment of registers to candidates: a search
+# over the candidates, which are few
+proc assign {news candidates cost_of} {
+  if {![llength $news]} {
+    return [list 0.0 {}]
+  }
+  set rest [lassign $news first]
+  set best [list 1e18 {}]
+  foreach candidate $candidates {
+    lassign [assign $rest [lsearch -all -inline -not -exact $candidates $candidate] $cost_of] cost chosen
+    set cost [expr {$cost + [dict get $cost_of $first $candidate]}]
+    if {$cost < [lindex $best 0]} {
+      set best [list $cost [concat [list $candidate] $chosen]]
+    }
+  }
+  return $best
+}
+
+# Spare flops by their distance to the nearest of the partners
+proc by_nearest {names news cost_of} {
+  set pairs [lmap name $names {
+    list $name [tcl::mathfunc::min {*}[lmap new $news {dict get $cost_of $new $name}]]
+  }]
+  return [lmap pair [lsort -real -index 1 $pairs] {lindex $pair 0}]
+}
+
+dict for {root news} $by_root {
+  set reserved {}
+  set others {}
   dict for {name spare} $spare_flops {
-    lassign $spare inst spare_root
-    if {$spare_root ne $root || [dict exists $taken $name]} {
-      continue
-    }
-    set d [distance [centre $inst] $here]
-    if {$d < $best_distance || $d == $best_distance && $name < $best} {
-      set best $name
-      set best_distance $d
+    if {[lindex $spare 1] eq $root} {
+      if {[string match spare_rsv_* $name]} {
+        lappend reserved $name
+      } else {
+        lappend others $name
+      }
     }
   }
-  if {$best eq ""} {
-    lappend failures "no free spare flop on the clock of [plain [$partner getName]] (root $root) for $new"
-    continue
+  # The reserved flops, and the other flops on the clock nearest the
+  # partners where the reserved are too few; at most eight candidates
+  set cost_of {}
+  foreach new $news {
+    set here [centre [dict get $flops $new partner]]
+    foreach name [concat $reserved $others] {
+      dict set cost_of $new $name [distance [centre [lindex [dict get $spare_flops $name] 0]] $here]
+    }
   }
-  dict set taken $best 1
-  set inst [lindex [dict get $spare_flops $best] 0]
-  dict set flops $new spare $inst
-  dict set flops $new position [centre $inst]
-  puts [format "ECO map: register %-36s -> %-20s %-20s %5.1f um from %s; clock %s (root %s), the partner's %s (root %s)" \
-    $new $best [[$inst getMaster] getName] $best_distance [plain [$partner getName]] \
-    [[[$inst findITerm CLK] getNet] getName] [lindex [dict get $spare_flops $best] 1] [$partner_leaf getName] $root]
+  set candidates [lrange [by_nearest $reserved $news $cost_of] 0 7]
+  foreach name [by_nearest $others $news $cost_of] {
+    if {[llength $candidates] >= [llength $news]} {
+      break
+    }
+    lappend candidates $name
+  }
+  set short [expr {[llength $news] - [llength $candidates]}]
+  if {$short > 0} {
+    foreach new [lrange $news end-[expr {$short - 1}] end] {
+      lappend failures "no free spare flop on the clock of [plain [[dict get $flops $new partner] getName]] (root $root) for $new"
+    }
+    set news [lrange $news 0 end-$short]
+  }
+  lassign [assign $news $candidates $cost_of] total chosen
+  foreach new $news best $chosen {
+    set partner [dict get $flops $new partner]
+    set inst [lindex [dict get $spare_flops $best] 0]
+    dict set taken $best 1
+    dict set flops $new spare $inst
+    dict set flops $new position [centre $inst]
+    puts [format "ECO map: register %-36s -> %-20s %-20s %5.1f um from %s; clock %s (root %s), the partner's %s (root %s)" \
+      $new $best [[$inst getMaster] getName] [dict get $cost_of $new $best] [plain [$partner getName]] \
+      [[[$inst findITerm CLK] getNet] getName] [lindex [dict get $spare_flops $best] 1] \
+      [[[$partner findITerm CLK] getNet] getName] $root]
+  }
 }
 
 # Where a source is: the cells on a net of the base, the spare that a new
@@ -759,8 +813,11 @@ report_checks -corner fast -path_delay min -to [get_pins $changed_pins] -group_p
   -format full -digits 1 > $::env(ECO_DIR)/changed_hold_ff.rpt
 foreach inst $new_registers {
   set pin "[plain [$inst getName]]/D"
-  puts "ECO slack register [plain [$inst getName]]: setup [slack_text [pin_slack $pin slow max] $pin SS],\
-    hold [slack_text [pin_slack $pin fast min] $pin FF]"
+  set setup [pin_slack $pin slow max]
+  set hold [pin_slack $pin fast min]
+  puts [format "ECO slack register %-20s setup %s, hold %s" [plain [$inst getName]] \
+    [expr {$setup < 1e9 ? [format "%.1f ps at SS" $setup] : "unconstrained"}] \
+    [expr {$hold < 1e9 ? [format "%.1f ps at FF" $hold] : "unconstrained"}]]
 }
 read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]

@@ -196,3 +196,159 @@ final layout itself; its DEF is a copy of the base top's, and only its GDS is me
 ``make check-top-b-frozen`` (within ``make final-top-b``) now compares that DEF with the base
 top's byte for byte in its place; run release-1.0 tried the frozen check once more, with the
 same refusal, and signed off and released the stepping-B top (``runs/release-1.0.rst``).
+
+Run stepping-b-metal: the change in metal alone
+-----------------------------------------------
+
+The base slice now carries spare cells (doc/plan.rst, "Spare cells"), and ``make eco-slice-b``
+makes the same logical change without adding a cell: ``flow/stepping_b/eco.tcl`` maps it onto
+free spares of the routed base and only reconnects and routes nets. The base was the routed
+slice with spare cells of commit c7d8b0f (1,123 spare cells besides the tie cells, 85 spare
+flops, among the gates 162 ``INV``, 81 ``BUF``, 85 ``AO32``, 75 ``AO21``, 73 ``OR2``, 73
+``OA22`` and 6 ``OA331``), copied whole into ``build/tbu_slice``; the figures below are that
+build's, in ``build/stepping_b``.
+
+The script works in four steps:
+
+1. It derives the change at gate level from the base netlist exactly as the release-1.1 script
+   did (``change.tcl``'s register pairs, the copied next-state logic, the gated flag): 12
+   registers, 31 copied gates (13 inverters with the gated flag's, 9 ``AO32``, 3 ``AO21``, an
+   ``OA331``, an ``OA22`` and 5 buffers, here the input buffer and four hold buffers of bit 289)
+   and the gated flag's ``OR2`` and inverter.
+2. Each register takes a free spare flop whose clock net comes, through the tree's buffers,
+   from its partner's clock gate or from the ``clk`` port: the reserved flops
+   (``spare_rsv_<clock>_<n>``) first, the registers of one clock taking those with the least
+   total distance to their partners; other spare flops on that clock only where the reserved
+   are too few. After the rewiring the script reads each taken flop's clock again and stops if
+   its root differs from its partner's.
+3. Each gate, once its loads have their places, takes the free spare of its function (the
+   master's name without drive strength and threshold; buffers and hold buffers are one
+   class) that adds the least wire: the sum, over its nets, of the distance to the nearest
+   other cell of the net.
+4. Each taken spare loses ``dont_touch`` and leaves its group's tie-low net, which stays
+   ``dont_touch`` for the others; a taken flop keeps its ``QN`` net, which leads to the next
+   scan input, so it keeps its place in its chain. The touched nets' wires are destroyed and
+   routed again by incremental global routing and the detailed router, which cures antenna
+   violations with metal alone (``-bridge_antennas``). The script then proves that every cell
+   of the base, fill among them, has its name, master, place, orientation and status, and
+   reports setup at SS and hold at FF at the changed endpoints (the new registers' and the 24
+   occluder bits' ``D``) and, in the shift mode, at the scan inputs of and after the taken
+   flops.
+
+The map (``build/stepping_b/eco/eco.txt``; distance from the partner's centre for a flop, to
+its loads and from the gate that it copies for a gate):
+
+==================================== ====================== ======= ========================================
+register                             spare flop             um      clock leaf (root); the partner's leaf
+==================================== ====================== ======= ========================================
+``bc_data_q[289]``                   ``spare_rsv_clk_0``    3.9     ``clknet_leaf_0_clk`` (``clk``);
+                                                                    ``clknet_leaf_1_clk``
+``u_bc_fifo.entry[0][265]``          ``spare_rsv_fifo_0``   0.5     ``clknet_leaf_11__07300_``
+                                                                    (``u_fifo_gate.u_icg``); the same
+``u_bc_fifo.entry[1][265]``          ``spare_rsv_fifo_1``   1.4     ``clknet_leaf_10__07300_``
+                                                                    (``u_fifo_gate.u_icg``);
+                                                                    ``clknet_leaf_9__07300_``
+``u_bc_fifo.entry[2][265]``          ``spare_rsv_fifo_2``   1.6     ``clknet_leaf_9__07300_``
+                                                                    (``u_fifo_gate.u_icg``); the same
+``u_bc_fifo.entry[3][265]``          ``spare_rsv_fifo_3``   1.8     ``clknet_leaf_9__07300_``
+                                                                    (``u_fifo_gate.u_icg``); the same
+``u_walker.discard``                 ``spare_rsv_walker_4`` 1.7     ``clknet_leaf_0__07299_``
+                                                                    (``u_walker_gate.u_icg``); the same
+``u_walker.queue[0][70]``            ``spare_rsv_walker_0`` 3.9     ``clknet_leaf_1__07299_``
+                                                                    (``u_walker_gate.u_icg``); the same
+``u_walker.queue[1][70]``            ``spare_rsv_walker_2`` 3.6     the same
+``u_walker.queue[2][70]``            ``spare_rsv_walker_1`` 4.4     the same
+``u_walker.queue[3][70]``            ``spare_rsv_walker_3`` 4.2     the same
+``u_zstate.capture_discard``         ``spare_rsv_tile_0``   3.2     ``clknet_leaf_0__07298_``
+                                                                    (``u_tile_gate.u_icg``); the same
+``u_zstate.update_discard``          ``spare_rsv_tile_1``   1.5     the same
+==================================== ====================== ======= ========================================
+
+==================== ======== ========================= ========== ============
+gate copied          function spare                     to loads   from the copy
+==================== ======== ========================= ========== ============
+``input193``         BUF      ``spare_port0_buf_0``     1.0        6.6
+``hold6888``         BUF      ``spare_port0_buf_4``     0.4        3.5
+``hold6889``         BUF      ``spare_port0_buf_1``     1.1        4.4
+``hold6890``         BUF      ``spare_port0_buf_5``     0.3        3.7
+``hold9310``         BUF      ``spare_port0_buf_2``     0.3        4.4
+``_39409_``          INV      ``spare_port0_inv_1``     1.8        3.8
+``_39407_``          INV      ``spare_fifo1_inv_1``     0.4        2.9
+``_39410_``          AO32     ``spare_fifo1_ao32_0``    0.3        4.7
+``_39411_``          AO21     ``spare_fifo1_ao21_1``    4.3        3.5
+``_39408_``          INV      ``spare_g22_inv_0``       0.6        2.6
+``_40421_``          AO32     ``spare_fifo0_ao32_0``    7.2        3.7
+``_40422_``          AO21     ``spare_g22_ao21_0``      2.3        2.7
+``_40420_``          INV      ``spare_fifo0_inv_4``     0.3        2.2
+``_40858_``          AO32     ``spare_fifo0_ao32_2``    0.9        2.3
+``_40859_``          AO21     ``spare_fifo0_ao21_1``    2.2        1.7
+``_40857_``          INV      ``spare_fifo0_inv_2``     0.6        3.4
+``_41174_``          AO32     ``spare_fifo0_ao32_1``    2.0        3.5
+``_36681_``          INV      ``spare_fifo1_inv_4``     1.2        8.1
+``_54824_``          AO32     ``spare_fifo1_ao32_2``    1.6        3.8
+``_36682_``          INV      ``spare_walker0_inv_3``   0.4        4.3
+``_36683_``          AO32     ``spare_walker0_ao32_2``  2.9        4.3
+``_37795_``          INV      ``spare_walker1_inv_3``   1.3        4.8
+``_37796_``          AO32     ``spare_walker1_ao32_2``  0.6        2.7
+``_37942_``          INV      ``spare_walker1_inv_0``   1.6        5.5
+``_37943_``          AO32     ``spare_walker1_ao32_0``  2.1        3.5
+``_38084_``          INV      ``spare_walker1_inv_2``   0.4        5.6
+``_38085_``          AO32     ``spare_walker1_ao32_1``  0.6        4.9
+``_55017_``          OA22     ``spare_walker1_oa22_0``  0.8        5.2
+``_55018_``          OA331    ``spare_walker1_oa331_0`` 4.3        4.3
+``_55019_``          INV      ``spare_zstate0_inv_1``   1.4        2.6
+``_54912_``          INV      ``spare_zstate0_inv_0``   1.7        1.9
+gated flag, inverter INV      ``spare_zstate0_inv_2``   0.3        4.3
+gated flag, OR       OR2      ``spare_zstate0_or2_0``   4.1        4.1
+==================== ======== ========================= ========== ============
+
+No gate is more than 7.2 um from its loads (a 60 um detour costs about 10 ps), so the change
+costs little time:
+
+============================================ ================================================
+figure                                       stepping B in metal alone
+============================================ ================================================
+spares taken; cells added, removed, moved,   45; 0, 0, 0, 0 (sign-off ``frozen``:
+resized                                      ``base_layers``, ``pins``, ``pin_order``,
+                                             ``outline`` and ``clock_tree`` 0 changes)
+nets routed again                            85 in the script, 86 by sign-off's count
+detailed route                               11 violations, then 0 and 0; 0 antenna
+                                             violations
+setup at SS, new registers                   +113.4 ps (``spare_rsv_fifo_1``), the port's
+                                             bit 289 +246.2 ps
+setup at SS, occluder bits                   +266.6 ps (``u_zstate.write_state[22]``)
+hold at FF, changed endpoints                +26.1 ps (``spare_rsv_fifo_3``)
+hold at FF, the 24 scan inputs of and after  +16.2 ps (``spare_rsv_fifo_0/SI``, shift mode)
+the taken flops
+slice, sign-off ``slack``                    setup +31.3 ps at SS, hold +11.2 ps at FF
+``eco_cells`` (goal at most 300)             0
+run time of the script                       9 s on 4 threads
+============================================ ================================================
+
+The slack of the new registers and scan inputs is the script's, on its own extraction
+(``build/stepping_b/eco/eco.log``, paths in ``changed_setup_ss.rpt`` and
+``changed_hold_ff.rpt``); the slice's is the sign-off command's. ``signoff run
+signoff/tbu_slice_b.toml --only frozen,equiv,rtl,timing,structure,goals -j 4 --out
+build/signoff/tbu_slice_b.metal`` passed ``structure``, ``frozen``, ``equiv`` (6,734
+registers' next states and 6,667 clocks, the twelve taken spare flops paired with their
+registers of the new synthesis by function), ``rtl`` (6,592 of 6,746 next states by proof;
+154 points of ``u_replay_reader.pending`` rest on random cycles, as 155 did in release 1.1),
+``parasitics``, ``electrical``, ``slack``, ``corners``, ``exceptions``, ``clocks``,
+``constrained`` and ``sdc``; ``goals`` could not judge ``die_area_um2``, which that selection
+does not measure, and passed whole with ``placement`` beside it (``--only
+frozen,placement,goals``, ``build/signoff/tbu_slice_b.metal_goals``: die 20,109 um2,
+``eco_cells`` 0). ``[frozen]`` lists no exception.
+
+The reserves read on the changed slice (``build/stepping_b/eco/reserves.txt``) hold for the
+occluder bits, density, clock leaves and scan chains (longest 422), but the bypass loop's state
+word, bits 24 and up of ``u_zstate.write_state``, which the change does not reach, has +38.3 ps
+at SS against the 40 ps that section 7 of the plan asks of the base; the base slice reads the
+same. ``make eco-slice-b`` therefore ends with that check's failure after every other product
+is made.
+
+The script was first run on a copy of the release-1.1 base, which has no spares: the map finds
+no spare flop on any of the four clocks and no spare gate of any function, lists the 45 that it
+lacks and stops before it changes anything. Until the spares were in the base, the same script
+was tried on a copy of the release-1.1 base with spare groups put in place of fill beside the
+change (not a project build, and not kept); that run's rewiring, route and sign-off ``frozen``,
+``equiv`` and ``rtl`` passed, and showed nothing that the run above did not.

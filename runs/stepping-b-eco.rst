@@ -200,7 +200,7 @@ same refusal, and signed off and released the stepping-B top (``runs/release-1.0
 Run stepping-b-metal: the change in metal alone
 -----------------------------------------------
 
-The base slice now carries spare cells (doc/plan.rst, "Spare cells"), and ``make eco-slice-b``
+The base slice now carries spare cells (``flow/common/spare_cells.tcl``), and ``make eco-slice-b``
 makes the same logical change without adding a cell: ``flow/stepping_b/eco.tcl`` maps it onto
 free spares of the routed base and only reconnects and routes nets. The base was the routed
 slice with spare cells of commit c7d8b0f (1,123 spare cells besides the tie cells, 85 spare
@@ -348,7 +348,4 @@ is made.
 
 The script was first run on a copy of the release-1.1 base, which has no spares: the map finds
 no spare flop on any of the four clocks and no spare gate of any function, lists the 45 that it
-lacks and stops before it changes anything. Until the spares were in the base, the same script
-was tried on a copy of the release-1.1 base with spare groups put in place of fill beside the
-change (not a project build, and not kept); that run's rewiring, route and sign-off ``frozen``,
-``equiv`` and ``rtl`` passed, and showed nothing that the run above did not.
+lacks and stops before it changes anything.

@@ -6,7 +6,7 @@
 # spare gate of the same function that adds the least wire. Only nets are
 # reconnected and routed again: no cell is added, removed, moved or resized,
 # and the fill stays as it is. The spares and their connections are those of
-# the base layout (doc/plan.rst, section "Spare cells"): spare gates have every
+# the base layout (flow/common/spare_cells.tcl): spare gates have every
 # input on their group's tie-low net and no output net, and are dont_touch;
 # spare flops have D on the tie-low net, CLK on a clock leaf and SI and QN in
 # a scan chain. A spare that the change takes keeps its name and place and

@@ -342,8 +342,8 @@ frozen,placement,goals``, ``build/signoff/tbu_slice_b.metal_goals``: die 20,109 
 The reserves read on the changed slice (``build/stepping_b/eco/reserves.txt``) hold for the
 occluder bits, density, clock leaves and scan chains (longest 422), but the bypass loop's state
 word, bits 24 and up of ``u_zstate.write_state``, which the change does not reach, has +38.3 ps
-at SS against the 40 ps that section 7 of the plan asks of the base; the base slice reads the
-same. ``make eco-slice-b`` therefore ends with that check's failure after every other product
+at SS against the 40 ps that the specification asks of the base (``doc/plan.rst``, Stepping B,
+Reserves of the base slice); the base slice reads the same. ``make eco-slice-b`` therefore ends with that check's failure after every other product
 is made.
 
 The script was first run on a copy of the release-1.1 base, which has no spares: the map finds

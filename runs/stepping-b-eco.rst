@@ -337,7 +337,10 @@ registers of the new synthesis by function), ``rtl`` (6,592 of 6,746 next states
 ``constrained`` and ``sdc``; ``goals`` could not judge ``die_area_um2``, which that selection
 does not measure, and passed whole with ``placement`` beside it (``--only
 frozen,placement,goals``, ``build/signoff/tbu_slice_b.metal_goals``: die 20,109 um2,
-``eco_cells`` 0). ``[frozen]`` lists no exception.
+``eco_cells`` 0). ``[frozen]`` lists no exception. ``--only gatesim -j 2``
+(``build/signoff/tbu_slice_b.metal_gatesim``, 694 s) passed the bench's twelve runs on the
+synthesised and on the final netlist from three random starts and from all ones, the discard
+run (``+test=depth_off,discard +stepping=B``) among them.
 
 The reserves read on the changed slice (``build/stepping_b/eco/reserves.txt``) hold for the
 occluder bits, density, clock leaves and scan chains (longest 422), but the bypass loop's state

@@ -342,12 +342,17 @@ frozen,placement,goals``, ``build/signoff/tbu_slice_b.metal_goals``: die 20,109 
 synthesised and on the final netlist from three random starts and from all ones, the discard
 run (``+test=depth_off,discard +stepping=B``) among them.
 
-The reserves read on the changed slice (``build/stepping_b/eco/reserves.txt``) hold for the
-occluder bits, density, clock leaves and scan chains (longest 422), but the bypass loop's state
-word, bits 24 and up of ``u_zstate.write_state``, which the change does not reach, has +38.3 ps
-at SS against the 40 ps that the specification asks of the base (``doc/plan.rst``, Stepping B,
-Reserves of the base slice); the base slice reads the same. ``make eco-slice-b`` therefore ends with that check's failure after every other product
-is made.
+The reserves read on the changed slice (``build/stepping_b/eco/reserves.txt``, on the
+platform's extraction, as the rule reads them) hold for the occluder bits (+266.6 ps), density,
+clock leaves and scan chains (longest 422), but the bypass loop's state word, bits 24 and up of
+``u_zstate.write_state``, which the change does not reach, reads +38.3 ps at SS against the
+40 ps that the specification asks of the base (``doc/plan.rst``, Stepping B, Reserves of the
+base slice); the base slice reads the same on that extraction. ``make eco-slice-b`` therefore
+ends with that check's failure after every other product is made. Read with the parasitics of
+the sign-off run above (``build/signoff/tbu_slice_b.metal/parasitics/SS.spef``), every reserve
+holds: state word +43.1 ps, occluder bits +271.6 ps, as the base reads with its own sign-off
+parasitics (``runs/spares-slice.rst``). The platform's extraction is about 4 to 5 ps more
+pessimistic here than the sign-off command's (slice setup +27.2 against +31.3 ps).
 
 The script was first run on a copy of the release-1.1 base, which has no spares: the map finds
 no spare flop on any of the four clocks and no spare gate of any function, lists the 45 that it

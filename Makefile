@@ -82,23 +82,29 @@ runs/pictures/tbu_sixth_routed.png: $(TOP_FINAL)/tbu.def
 runs/pictures/tbu_b_routed.png: $(STEPPING_B)/top/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
 
-# The routed slice with its spare cells highlighted and the signal routing
-# left out, so that the spare groups show
-.PHONY: picture-spares-slice
-picture-spares-slice: build/pictures/tbu_slice_spares.png
+# Pictures of release 1.2, with the signal routing left out so that the
+# highlighted cells show: the routed base slice and top with every spare cell
+# highlighted (at the top: the groups in the spine band, none in a channel or
+# the die-edge margin), and the stepping-B slice with the spares that its
+# change took (the ECO's map, build/stepping_b/eco/eco.txt)
+.PHONY: pictures-spares picture-spares-slice picture-spares-top picture-spares-slice-b
+pictures-spares: picture-spares-slice picture-spares-top picture-spares-slice-b
+picture-spares-slice: runs/pictures/tbu_slice_spares.png
+picture-spares-top: runs/pictures/tbu_spares.png
+picture-spares-slice-b: runs/pictures/tbu_slice_b_spares_taken.png
 
-build/pictures/tbu_slice_spares.png: $(SLICE_FINAL)/tbu_slice.def
-	mkdir -p $(@D)
+runs/pictures/tbu_slice_spares.png: $(SLICE_FINAL)/tbu_slice.def
 	HIGHLIGHT='spare_*' HIDE_NETS=1 $(call PICTURE,,700)
 
-# The routed top with its spare cells highlighted and the signal routing left
-# out: the groups in the spine band, none in the channels or the die-edge margin
-.PHONY: picture-spares-top
-picture-spares-top: build/pictures/tbu_spares.png
-
-build/pictures/tbu_spares.png: $(TOP_FINAL)/tbu.def
-	mkdir -p $(@D)
+runs/pictures/tbu_spares.png: $(TOP_FINAL)/tbu.def
 	HIGHLIGHT='spare_*' HIDE_NETS=1 $(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,700)
+
+$(STEPPING_B)/eco/taken.txt: $(STEPPING_B)/eco/tbu_slice.odb
+	sed -n 's/^ECO map: .*-> *\(spare_[^ ]*\).*/\1/p' $(STEPPING_B)/eco/eco.txt > $@
+	test -s $@
+
+runs/pictures/tbu_slice_b_spares_taken.png: $(STEPPING_B)/slice/tbu_slice.def $(STEPPING_B)/eco/taken.txt
+	HIGHLIGHT_FILE=$(STEPPING_B)/eco/taken.txt HIDE_NETS=1 $(call PICTURE,,700)
 
 # Every level of both revisions from the sources to sign-off, then the
 # project's own measurements. The layouts are built in order (slice, top,
@@ -163,6 +169,7 @@ signoff-top-b-run: layout-top-b signoff-slice-b-run
 signoff: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run
 	$(MAKE) -j2 measure measure-b
 	$(MAKE) equiv-slice-final
+	$(MAKE) bench-netlist-b
 
 # The release runs judge the layouts that make signoff built, and rebuild
 # nothing: the flow's stages would be entered again while a run reads them

@@ -129,14 +129,20 @@ $(B_SLICE)/tbu_slice_typical.lib: $(B_ECO_ODB) $(B_SLICE)/views.sdc flow/common/
 	$(call run-pnr-script,flow/common/write_views.tcl,$(B_SLICE)/typical.log)
 
 # The same reserves read on the changed slice, which must hold: its scan
-# chains at most 500 flops, with no new flop left to place
+# chains at most 500 flops, with no new flop left to place. The 40 ps of the
+# bypass loop are the base's reserve for the change (make reserves-b, on the
+# base's sign-off parasitics: +43.1 ps in run spares-slice); once the change
+# is made the reserve is spent, and the changed loop must meet timing, so
+# this reading holds it to 0 ps. It extracts with the platform's rules, which
+# gave the unchanged state word 38.3 ps where sign-off's extraction gave
+# 43.1 ps (run stepping-b-metal)
 .PHONY: eco-slice-b
 eco-slice-b: $(B_SLICE)/tbu_slice.def $(B_SLICE)/tbu_slice.gds $(B_SLICE)/tbu_slice.lef \
   $(B_SLICE)/tbu_slice_slow.lib $(B_SLICE)/tbu_slice_fast.lib $(B_SLICE)/tbu_slice_typical.lib $(B_ECO)/reserves.txt
 
 $(B_ECO)/reserves.txt: $(B_ECO_ODB) flow/stepping_b/reserves.tcl
 	RESERVES_ODB=$< RESERVES_SDC=$(B_SLICE_SDC) RESERVES_LIB_FILES='$(SLOW_CELL_LIBS) $(SRAM_LIBS)' \
-	PLATFORM_DIR=$(PLATFORM_DIR) NEW_FLOPS=0 NEIGHBOUR_REGISTERS='$(B_SIBLINGS)' SLACK_TARGET_PS=40 \
+	PLATFORM_DIR=$(PLATFORM_DIR) NEW_FLOPS=0 NEIGHBOUR_REGISTERS='$(B_SIBLINGS)' SLACK_TARGET_PS=0 \
 	DENSITY_LIMIT_PCT=65 CLOCK_SLEW_LIMIT_PS=60 SCAN_CHAIN_LIMIT=500 DENSITY_WINDOW_UM=10 RESERVES_STRICT=1 \
 	$(call run-pnr-script,flow/stepping_b/reserves.tcl,$@.log)
 	grep -E '^(PASS|SHORT|Bypass|Clock|  leaf|  density|Scan|Parasitics|Reserves)' $@.log > $@

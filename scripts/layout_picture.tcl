@@ -32,6 +32,17 @@ proc draw_picture {} {
   if {[info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne ""} {
     select -type Inst -name $::env(HIGHLIGHT) -highlight 0
   }
+  # Or the instances named in HIGHLIGHT_FILE, one a line; each must exist
+  if {[info exists ::env(HIGHLIGHT_FILE)] && $::env(HIGHLIGHT_FILE) ne ""} {
+    set file [open $::env(HIGHLIGHT_FILE)]
+    foreach name [split [string trim [read $file]] "\n"] {
+      if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+        error "no instance $name in the layout"
+      }
+      select -type Inst -name $name -highlight 0
+    }
+    close $file
+  }
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
   save_image -resolution [expr {$height / $::env(HEIGHT_PX)}] $::env(PNG)
 }

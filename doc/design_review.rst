@@ -353,3 +353,75 @@ been made, its status says so and names the command that makes it.
        ASAP7 at TT (``runs/stepping-b-reserves.rst``).
      - document update; figures read from run release-1.0
      - corrected
+
+Release-1.2 review
+------------------
+
+Rows C1 to C4 come from a review by reading of the plan for release 1.2 (spare cells, a
+metal-programmable revision field, and stepping B as a change in metal alone: Tile binning
+unit: architecture plan, section 9), before the work. Nothing was run in it. Each row names the
+check that covers it and the run that made that check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 12 8
+
+   * - id
+     - case
+     - severity
+     - fix or reason
+     - covered by
+     - status
+   * - C1
+     - Spares are placed after the first global placement, before the clock tree. Were every
+       spare ``dont_touch``, the tree builder could not reconnect a spare flop's clock pin and
+       neither base level would build; left off the clock until after the tree, they would fail
+       CI's check of register clock pins without a clock.
+     - serious
+     - Only spare gates, their tie cells and tie nets are ``dont_touch``. Spare flops are left
+       free and put on the clock net of the registers beside them before the tree; their scan
+       chain keeps them. The ECO clears ``dont_touch`` on each spare that it takes.
+     - ``make layout-slice`` and ``make layout-top`` with spares through the tree and routing;
+       CI's placed-design checks (``make ci-flow``)
+     - passed in the working checkout: the tree took all 85 spare flops of the slice and all 99
+       of the top as sinks, both levels routed with 0 violations (runs spares-slice and
+       spares-top), ``make ci-flow`` passed
+   * - C2
+     - The 12 stepping-B flops sit on four clocks. A spare for ``bc_data_q[289]`` taken from the
+       FIFO's dense set sits on the FIFO's gate: with the FIFO empty, a discard record at the
+       pin in cycle n is missed, and the first primitive of every bin pass updates the occluder.
+       ``clock_tree`` of ``[frozen]`` forbids moving the sink in metal.
+     - serious
+     - Spare flops reserved on each clock that the change uses, in its numbers (one on ``clk``
+       beside ``bc_data_q[288]``, four FIFO, five walker, two tile); the ECO takes a flop only
+       from a spare on its partner's clock and reports each taken flop's clock.
+     - bench case ``discard_first`` (a discard cover first in each of four bin passes) in the
+       ``discard`` run, on the RTL and, by ``make bench-netlist-b``, on the stepping-B slice's
+       final netlist; the ECO's clock report (``build/stepping_b/eco/eco.txt``); the placed
+       check fails on ``tests/cases/spare_reserved_clock``
+     - passed in the working checkout: the 12 flops each on their partner's clock (run
+       stepping-b-metal); ``make bench-netlist-b`` passes on the stepping-B slice and fails
+       with the flop of bit 289 moved to the FIFO's clock (``tests/cases/discard_fifo_clock``)
+   * - C3
+     - The floorplan's tie-fanout repair replaces every tie cell that is not ``dont_touch`` by a
+       new one beside each load and deletes the original: the unused tie of each revision bit
+       would be lost, and the stepping-B top would need a new cell, against ``base_layers``.
+     - serious
+     - The 32 tie cells and their nets are ``dont_touch`` from the floorplan's first hook
+       (``flow/common/floorplan_pre.tcl``), before dead-logic removal and tie repair; each
+       pair is placed by script; the placed-design check counts the pairs and their spacing.
+       The ECO clears the flag on the nets that it rewires.
+     - the placed-design check (``make check-floorplan FLOORPLAN_LEVEL=top``), which fails on
+       ``tests/cases/rev_tie_apart``; ``frozen`` with ``base_layers`` in the stepping-B top's
+       sign-off run
+     - passed in the working checkout: 16 pairs, 0.22 um apart; the stepping-B top moved two
+       read gates and changed no cell (run spares-top)
+   * - C4
+     - A top grid derived from the core less the macro and pin keep-outs reaches the 7.9 to
+       8.1 um channels between slices, which hold only routing and slew repeaters.
+     - minor
+     - The top's grid is derived from the spine band alone, its edges found from the slice
+       instances.
+     - the placed-design check, which fails on ``tests/cases/spare_in_channel``
+     - passed in the working checkout: 99 groups, none in a channel or the die-edge margin (run
+       spares-top)

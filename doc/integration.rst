@@ -606,3 +606,44 @@ Known limits
   own. Their insertion delays and margins differ from release 1.0's (setup +11.8 ps and
   +11.9 ps against +18.0 ps), so a chip timed with release 1.0's views must be timed again
   with those of release 1.1.
+
+Later changes in metal
+----------------------
+
+From release 1.2 the layouts of both levels are ready for a late change made in metal alone,
+which changes no base layer of either level: the slices and the top keep their cells, places,
+fill, pins and clock trees, and only wires and vias change. Release 1.1's layouts have neither
+spares nor the tie-cell revision field, and a change to them needs base layers.
+
+Spare cells. Each slice holds 1,201 spare cells and the top 1,584 in its spine band (counts,
+mix, places and names: ``doc/plan.rst``, Spare cells). Every spare is named ``spare_*`` and
+fixed. A spare gate has its inputs on its group's tie-low net and its output open, and is
+``dont_touch`` with its tie cell and tie net; a spare flop (``SDFHx1``) has D on the tie net, is
+a sink of the clock of the registers beside it and sits on its level's scan chains. A change
+takes a spare by clearing ``dont_touch`` on it and on its tie net, moving its inputs to the
+change's nets and joining its output to its loads; it keeps its name and place. A taken flop
+keeps its clock leaf and its chain position, so it must be taken from a spare on the clock that
+the function needs: in the slice, twelve flops are reserved beside the registers of the
+``clk`` port, the broadcast FIFO's gate, the walker's gate and the tile gate, and the
+stepping-B change took all twelve (``runs/stepping-b-eco.rst``, run stepping-b-metal). The
+project's ECO scripts show the procedure (``flow/stepping_b/eco.tcl`` for the slice,
+``flow/stepping_b/top_eco.tcl`` for the top): open incremental global routing, rewire, destroy
+the wires of the touched nets, close the incremental route, route in detail, extract, and hold
+the result to the base's final DEF with the sign-off command's ``[frozen]`` table (``base_layers``,
+``pins``, ``pin_order``, ``outline``, ``clock_tree``). The equivalence checks pair a taken spare
+flop with its RTL register by function; its name stays ``spare_*``.
+
+Revision field. ``ID[15:0]`` is read from 16 pairs of a tie-high and a tie-low cell at the top
+(``u_apb_regs.u_rev_ties.g_bit[i].u_tie_high`` and ``u_tie_low``), each pair side by side beside
+the read gate of its bit. A later stepping sets its revision by moving each changed bit's read
+gate input to the other cell of its pair, as stepping B does for bits 0 and 1; its patch sets the
+wrapper's ``REVISION`` parameter, so that its synthesis, which the sign-off command compares
+with the layout, reads the same cells.
+
+A change in the slice changes its GDS and may change its abstract (a new wire at a pin, as
+stepping B's at ``bc_data[289]``) and its timing views, so the top's wires are checked against
+the new abstract's shapes (``flow/stepping_b/abstract_conflicts.py``) and routed clear of them,
+and the top is timed again with the new views. The base top times ``bc_data[289]``, which the
+base slice does not read, against the slice's input budget for the broadcast, so that stepping
+B needs no sizing at the top; a later change that makes another unread slice input live needs
+the same at the top beforehand.

@@ -788,6 +788,37 @@ scan                            6,740 flops in 16 chains of at most 422
 A spare costs utilization at its area alone: 1% of the core is 195 um2, so the slice holds
 about 90 um2 more of spares before it passes 53%.
 
+Top. The grid is derived from the spine band alone (``flow/tbu/spare_grid.tcl``): the band's
+edges are found from the slice instances, between the north row's lower edge and the south
+row's upper edge, less the 4 um die-edge margin at its ends, so that no spare stands in a
+channel between slices, which holds only routing and slew repeaters, or in the margin. The
+band, x 4.03 to 673.20 um and y 128.68 to 188.68 um, is cut into 33 x 3 tiles of 20.3 x 20.0 um,
+and every tile holds one group of the slice's grid mix (two NAND2, two NOR2, two inverters, an
+AND2, an OR2, an AOI21, an OAI21, an AO21, an AO32, an OA22, a buffer and a scan flop whose clock
+is that of the nearest register). The top has no dense set and no reserved flop: its stepping-B
+change rewires the revision field alone.
+
+Figures of the routed top (run spares-top, ``runs/spares-top.rst``):
+
+=============================== ===================================================================
+figure                          value
+=============================== ===================================================================
+groups                          99 grid groups in the spine band
+spare cells                     1,584: 1,386 gates, 99 scan flops, 99 tie cells
+mix                             198 each of NAND2, NOR2 and INV; 99 each of AND2, OR2, AOI21,
+                                OAI21, AO21, AO32, OA22 and BUF
+spare flops by clock            39 ``u_wr_merge`` gate, 25 ``u_setup`` gate, 12 ``u_rp_merge``
+                                gate, 10 ``u_rd_merge`` gate, 7 ``u_bcast`` gate, 6 ``clk``
+share of cells                  3.7% of the routed top's 42,728 cells
+area and share of area          166.0 um2: 2.8% of the routed top's 5,887.5 um2 of standard cells
+utilization                     78.4% (cells and slices over the core; 78.3% without the spares)
+die area                        677.12 x 317.37 um, 214,896 um2, as release 1.1 (frozen outline)
+=============================== ===================================================================
+
+The revision field's 32 tie cells (`Revision field`_) are not spares: they are the function's,
+and the top places each bit's pair side by side beside the read gate of its used net
+(``flow/tbu/place_rev_ties.tcl``), 0.22 um apart (run spares-top).
+
 RTL freeze
 ----------
 
@@ -901,6 +932,13 @@ input and hold buffers of bit 289), and the ``OR2`` and inverter that gate the u
 depth-test flag. With the twelve flops that makes 45 cells in each slice, against the 300 that
 may be added or moved.
 
+From release 1.2 the change is made in metal alone (``flow/stepping_b/eco.tcl``, run
+stepping-b-metal): the same twelve flops and 33 gates are taken from the spare cells of the
+routed base slice (`Spare cells`_), each flop from a spare on its partner's clock (the twelve
+reserved flops), each gate from a free spare of its function near its loads, and only nets are
+reconnected and routed again. No cell is added, removed, resized or moved, and the fill stays:
+0 of the 300 cells.
+
 Reserves of the base slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -962,6 +1000,13 @@ routed again), and the cells of the broadcast of ``bc_data[289]``, which the bas
 untimed, were sized where the stepping-B slice's views found it short (five cells). Outline,
 pins, pin order, the placement of the slices (the top's macros) and the clock tree stay as in
 the base top. Its slices are the stepping-B slice, whose pins and outline are the base slice's.
+
+From release 1.2 the stepping-B top is the base top with bits 0 and 1 moved to the other cell
+of their pairs, and nothing else resized or placed (run spares-top). The base top therefore
+times the broadcast of ``bc_data[289]`` itself, as it does the other broadcast bits: its SDC
+gives each slice pin of bit 289 an output delay that leaves the slice's input budget of 364 ps
+from the mean clock arrival (``constraints/tbu_func.sdc``), because the stepping-B slice reads
+that pin and the stepping-B top may not be resized.
 
 Sources and checks
 ~~~~~~~~~~~~~~~~~~

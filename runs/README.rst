@@ -57,6 +57,9 @@ spares-slice          tbu_slice placed           +15.5    0         -5.4   --   
 spares-slice          tbu_slice clock tree       +21.2    0         +10.0  --         --    5,496      cells
 spares-slice          tbu_slice routed           +27.4    0         +11.2  0          0     5,635      cells
 spares-slice          tbu_slice sign-off         +31.6    0         +11.2  0          0     19,458     core
+stepping-b-metal      slice B   sign-off, no drc +31.3    0         +11.2  --         --    20,109     die
+spares-top            tbu       routed           +21.9    0         +11.9  0          0     5,888      cells
+spares-top            tbu       sign-off, timing +0.2     0         +11.9  --         --    --         --
 ===================== ========= ================ ======== ========= ====== ========== ===== ========== =====
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
@@ -82,5 +85,9 @@ stepping-B top made by ECO with the revision field; working checkout), ``release
 level of both revisions from a clean checkout, with the base top of run sixth-layouts and the
 stepping-B top of run stepping-b-top-eco, signed off, recorded and released) and ``flat-ports.rst``
 (the flat timing check's ports counted from the top's registers, as in the top's SDC, and judged,
-on the runs of release-1.1) and ``spares-slice.rst`` (the base slice rebuilt with spare cells;
-working checkout). Rows ``slice B`` and ``tbu B`` are stepping B's.
+on the runs of release-1.1), ``spares-slice.rst`` (the base slice rebuilt with spare cells;
+working checkout), ``stepping-b-eco.rst``, section Run stepping-b-metal (the stepping-B slice
+change made in metal alone on spares; working checkout) and ``spares-top.rst`` (the top with
+spare cells and the tie-cell revision field, and the stepping-B top in metal; working
+checkout). Row spares-top at sign-off is the partial run of the timing and logic checks, whose
+worst setup path is the core resets' bound (+0.2 ps; ``clk`` paths +11.3 ps). Rows ``slice B`` and ``tbu B`` are stepping B's.

@@ -31,19 +31,69 @@ foreach corner {SS FF} {
   }
 }
 
-# Every driver must carry its parasitics: count those that carry none, and
-# fail where more than one in a hundred of them do (unconnected outputs and constant nets have no
-# wires); one parasitics set a corner that each read replaced would leave
-# all but the last instance bare
+# Every driver that has a load must carry its parasitics: count those that
+# carry none, and fail where more than one in a hundred of them do (constant
+# nets have no wires); one parasitics set a corner that each read replaced
+# would leave all but the last instance bare. A driver with no load has no
+# wire to annotate and is counted apart: the open outputs of the spare gates
+# and tie cells, and the inputs that a level leaves unread. A listed driver
+# that cannot be found fails the check.
+proc unannotated_drivers {text} {
+  set loaded 0
+  set open 0
+  set listing 0
+  set found -1
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> found]} {
+      set listing 1
+      continue
+    }
+    if {[regexp {^Found} $line]} {
+      set listing 0
+      continue
+    }
+    set name [string trim $line]
+    if {!$listing || $name eq ""} {
+      continue
+    }
+    set escaped [string map {[ \\[ ] \\]} $name]
+    set object [get_pins -quiet $escaped]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+    if {$object eq ""} {
+      set object [get_ports -quiet $escaped]
+    }
+    if {$object eq ""} {
+      error "the annotation report lists $name, which is neither a pin nor a port"
+    }
+    set loads 0
+    set net [get_nets -quiet -of_objects $object]
+    if {$net ne ""} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads} {
+      incr loaded
+    } else {
+      incr open
+    }
+  }
+  if {$found < 0 || $loaded + $open != $found} {
+    error "the parasitic annotation report could not be read"
+  }
+  return [list $loaded $open]
+}
 set drivers_text ""
-with_output_to_variable drivers_text { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $drivers_text -> unannotated]} {
-  puts "the parasitic annotation report could not be read"
+with_output_to_variable drivers_text { report_parasitic_annotation -report_unannotated }
+if {[catch {unannotated_drivers $drivers_text} counts]} {
+  puts $counts
   puts "MEASURE flat_$mode none $margin FAIL"
   exit 1
 }
+lassign $counts unannotated open
 set all_drivers [llength [get_pins -hierarchical -filter "direction == output"]]
-puts "$unannotated of $all_drivers drivers carry no parasitics"
+puts "$unannotated of $all_drivers drivers with a load carry no parasitics ($open drivers without a load)"
 if {$unannotated > $all_drivers / 100} {
   puts "too many drivers carry no parasitics: the timing would be that of bare wires"
   puts "MEASURE flat_$mode none $margin FAIL"

@@ -567,7 +567,13 @@ slack of at least 0, and prints ``MEASURE flat`` with the worst of them. The por
 the top's registers and their mean clock arrival, as in the top's own sign-off run
 (``doc/integration.rst``, Timing and sign-off). The check also fails where more than one driver
 in a hundred carries no parasitics, or where the clock still reaches the slices' registers while
-the constraints are read.
+the constraints are read. Only drivers with a load count there: the open outputs of the spare
+gates and of the unused tie cells, and the inputs that a level leaves unread, have no wire to
+annotate and are counted apart (9,978 of 379,682 drivers in the layouts of run spares-top, 2.6%,
+which failed the bound before the count took loads into account). A driver that the
+annotation report lists and the script cannot find fails the check. Read without the
+parasitics of the slice, the same count gives 41,162 drivers with a load and no parasitics in one
+slice, over the bound.
 
 ``MEASURE_FLAT_EDIT`` names a script that runs after each mode's constraints. One faulty budget
 shows the check failing on a port path alone::

@@ -571,9 +571,9 @@ the constraints are read. Only drivers with a load count there: the open outputs
 gates and of the unused tie cells, and the inputs that a level leaves unread, have no wire to
 annotate and are counted apart (9,978 of 379,682 drivers in the layouts of run spares-top, 2.6%,
 which failed the bound before the count took loads into account). A driver that the
-annotation report lists and the script cannot find fails the check. Read without the
-parasitics of the slice, the same count gives 41,162 drivers with a load and no parasitics in one
-slice, over the bound.
+annotation report lists and the script cannot find fails the check. The same count, tried on
+the slice's final netlist of run spares-slice alone, gives 0 drivers with a load and no
+parasitics (and 1,120 without a load) with the slice's SPEF read, and 41,162 without it.
 
 ``MEASURE_FLAT_EDIT`` names a script that runs after each mode's constraints. One faulty budget
 shows the check failing on a port path alone::

@@ -35,7 +35,12 @@ Every net of the top (46,223) and of each slice (40,741) is traced in its own sc
 cell pins, while the bench records nets, so ``scripts/measure_power.tcl`` sets each net's activity
 on the net's leaf pins, at the top and then under each slice instance (``g_slice[0].u_slice`` to
 ``g_slice[7].u_slice``). The slice's parasitics are read into each instance with
-``read_spef -path``. Every net of every level was annotated (100.0%). Each window takes one timer
+``read_spef -path``. Every net of every level was annotated (100.0%). Since release 1.2's tie-cell
+revision field, the simulator folds the top's 32 revision tie nets into constants and leaves them
+out of the file; the script sets a net that a tie cell drives to no toggles and the cell's level,
+and any other net missing from the file still fails the check (a copy of the full window's file
+without ``apb_pwdata[13]`` gave "no activity for 1 nets", on the layouts of run spares-top, where
+the check gave an idle ratio of 9.91%). Each window takes one timer
 session of about 11 minutes, and the two run side by side. The whole check took 14 minutes with
 the model built, and about 26 minutes when it builds the model first.
 

@@ -125,7 +125,9 @@ for window in full idle; do
     || { grep -v '^Warning' "$work/$window.power.log" | tail -20; fail "the power run of the $window window failed"; }
 done
 cat "$work/full.power.log" "$work/idle.power.log" > "$work/power.log"
-unannotated=$(awk '$1 == "ACTIVITY" && ($5 != $9 || $7 != $9)' "$work/power.log" | wc -l)
+# Every net of a level is in the activity file and annotated, or driven by a
+# tie cell (field 12: the nets that measure_power.tcl took as constant)
+unannotated=$(awk '$1 == "ACTIVITY" && ($4 != "nets_in_file" || $5 + $12 != $9 || $7 + $12 != $9)' "$work/power.log" | wc -l)
 [ "$unannotated" = 0 ] || fail "$unannotated levels have nets without activity: the netlists and the bench disagree"
 
 # Table by level: standard cells in each window, by part

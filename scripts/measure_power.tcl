@@ -183,11 +183,41 @@ proc annotate {window level scope_nets duration} {
       }
     }
   }
-  set all [llength [get_nets *]]
+  # A net that the simulation left out of the file is taken as annotated only
+  # where a tie cell drives it: it never toggles, and its level is the
+  # cell's (the revision field's tie cells and the spare groups' tie-low
+  # cells, whose nets the simulator folds into constants)
+  set all_nets [get_nets *]
+  set all [llength $all_nets]
+  set tied 0
+  set missing {}
+  if {$found < $all} {
+    set seen [dict create]
+    foreach net [get_nets -quiet [dict keys $scope_nets]] {
+      dict set seen [get_full_name $net] 1
+    }
+    foreach net $all_nets {
+      if {[dict exists $seen [get_full_name $net]]} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set cell [expr {[llength $driver] == 1 ? [get_property [get_cells -of_objects $driver] ref_name] : ""}]
+      if {[regexp {^TIE(HI|LO)} $cell -> value]} {
+        set pins [get_pins -quiet -of_objects $net -filter "is_hierarchical == 0"]
+        set_power_activity -pins $pins -density 0 -duty [expr {$value eq "HI" ? 1.0 : 0.0}]
+        incr tied
+      } else {
+        lappend missing [get_full_name $net]
+      }
+    }
+  }
   current_instance
-  puts [format "ACTIVITY %s %s nets_in_file %d annotated %d of %d nets (%.1f%%)" $window $level \
-    [dict size $scope_nets] $found $all [expr {100.0 * $found / $all}]]
-  return [expr {$found == $all}]
+  puts [format "ACTIVITY %s %s nets_in_file %d annotated %d of %d nets (%.1f%%), %d more driven by tie cells" $window $level \
+    [dict size $scope_nets] $found $all [expr {100.0 * $found / $all}] $tied]
+  if {[llength $missing]} {
+    puts "ACTIVITY $window $level: no activity for [llength $missing] nets, first [lrange $missing 0 4]"
+  }
+  return [expr {$found + $tied == $all}]
 }
 
 set scope $::env(SCOPE)

@@ -87,8 +87,14 @@ bypass of its reset synchronizer (``_30424_`` is ``test_mode & por_n | !test_mod
 which the placer put at x = 383 um in the middle of the spine, beside the reset logic that it
 feeds, 383 um from the port on the west edge. In mode ``func`` ``test_mode`` is 0, so the raw
 port reaches no register through it, and the sign-off command ends the path at that input. In
-release 1.1 the same bound had +134.8 ps; the flow's own report of this layout reads it above
-+21.9 ps, so its repair did not take it up. It passes, but with almost no margin.
+release 1.1 the same bound had +134.8 ps, with the same gate (``_30437_`` there) at x = 167 um,
+127 ps from the port; the flow's own report of this layout reads it above +21.9 ps, so its
+repair did not take it up. It passes, but with almost no margin. The gate's place follows the
+reset logic that it feeds, which the spares and the new slice's views moved; a later release
+can fix it beside its synchronizer's last stage before the second global placement, as
+``flow/tbu/place_syncs.tcl`` fixes the first stages beside their ports, so that the raw port's
+wire is short and the long wire is on the register-to-register side, which has the whole
+period. This was not tried in this run.
 
 Stepping-B top
 --------------

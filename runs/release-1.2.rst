@@ -114,7 +114,25 @@ Excerpts of the whole runs' reports (``build/signoff/NAME/report.json``, item te
 Measurements
 ------------
 
-MEASUREMENTS
+``make -j2 measure measure-b`` (15:06 to 15:45), ``make equiv-slice-final`` (15:45) and ``make
+bench-netlist-b`` ran after the four whole runs, as ``make signoff`` runs them. Every
+measurement passed for both revisions::
+
+   MEASURE vt 11.08% 28% PASS            (top; slice 7.62%, unit 8.02%; the same in stepping B)
+   MEASURE scan 422 500 PASS             (both revisions: 16 chains, 6,740 flops, longest 422)
+   MEASURE scan_top 459 500 PASS         (every chain of the top's final netlist; both revisions)
+   MEASURE xprop 0 0 PASS                (every control output known; both revisions)
+   MEASURE idle_ratio 9.91 15 PASS       (14.610 of 147.475 mW; stepping B 9.90%, 14.610 of 147.541 mW)
+   MEASURE flat 2.151184 0 PASS          (stepping B 2.176330)
+
+The flat check's worst paths between registers are +28.1 ps of setup at SS (stepping B
++28.0 ps) and +11.2 ps of hold at FF; its worst port path is the core resets' bound above, at
++2.2 ps (the top's own sign-off reads +0.2 ps there). ``make equiv-slice-final``: EQUIVALENT.
+``make bench-netlist-b``: the discard run (with case ``discard_first``) on the stepping-B top RTL
+with all eight slices as the stepping-B slice's final netlist, BENCH PASS, and
+``BENCH_NETLIST PASS``. ``make signoff`` ended at 15:49 with no error.
+
+The clone's ``runs/signoff.csv`` after the four recording runs is committed with this record.
 
 Pictures
 --------

@@ -1,61 +1,61 @@
 name,figure,value
 tbu,bench_replay_latency_cycles,9
 tbu,bench_single_tile_cycles_per_prim,1.997
-tbu,cell_area_um2,5718.99
+tbu,cell_area_um2,5887.54
 tbu,core_area_um2,212669
 tbu,die_area_um2,214896
 tbu,excepted_endpoints,1496
 tbu,exceptions,22
-tbu,hold_slack_ns,0.011526
+tbu,hold_slack_ns,0.011895
 tbu,max_delays_ns,12.909
 tbu,period_ns,0.909
-tbu,power_mw,312.088
-tbu,setup_slack_ns,0.011798
-tbu,synth_cells,25162
-tbu,timed_endpoints,39169
-tbu,wire_length_um,1.32172e+06
+tbu,power_mw,313.234
+tbu,setup_slack_ns,0.000212
+tbu,synth_cells,25199
+tbu,timed_endpoints,39375
+tbu,wire_length_um,1.33701e+06
 tbu_b,bench_replay_latency_cycles,9
 tbu_b,bench_single_tile_cycles_per_prim,1.997
-tbu_b,cell_area_um2,5720.36
+tbu_b,cell_area_um2,5887.54
 tbu_b,core_area_um2,212669
 tbu_b,die_area_um2,214896
-tbu_b,eco_cells,8
+tbu_b,eco_cells,0
 tbu_b,excepted_endpoints,1496
 tbu_b,exceptions,22
-tbu_b,hold_slack_ns,0.011043
+tbu_b,hold_slack_ns,0.011895
 tbu_b,max_delays_ns,12.909
 tbu_b,period_ns,0.909
-tbu_b,power_mw,311.853
-tbu_b,setup_slack_ns,0.011881
-tbu_b,synth_cells,26198
-tbu_b,timed_endpoints,39185
-tbu_b,wire_length_um,1.32333e+06
+tbu_b,power_mw,312.945
+tbu_b,setup_slack_ns,0.001127
+tbu_b,synth_cells,25273
+tbu_b,timed_endpoints,39383
+tbu_b,wire_length_um,1.337e+06
 tbu_slice,bench_replay_latency_cycles,9
 tbu_slice,bench_single_tile_cycles_per_prim,1.997
-tbu_slice,cell_area_um2,5504.5
+tbu_slice,cell_area_um2,5635.24
 tbu_slice,core_area_um2,19457.6
 tbu_slice,die_area_um2,20109
 tbu_slice,excepted_endpoints,0
 tbu_slice,exceptions,4
-tbu_slice,hold_slack_ns,0.010624
+tbu_slice,hold_slack_ns,0.011155
 tbu_slice,period_ns,0.909
-tbu_slice,power_mw,37.721
-tbu_slice,setup_slack_ns,0.042248
+tbu_slice,power_mw,37.8589
+tbu_slice,setup_slack_ns,0.031588
 tbu_slice,synth_cells,30488
-tbu_slice,timed_endpoints,28752
-tbu_slice,wire_length_um,278394
+tbu_slice,timed_endpoints,28922
+tbu_slice,wire_length_um,280103
 tbu_slice_b,bench_replay_latency_cycles,9
 tbu_slice_b,bench_single_tile_cycles_per_prim,1.997
-tbu_slice_b,cell_area_um2,5511.56
+tbu_slice_b,cell_area_um2,5635.24
 tbu_slice_b,core_area_um2,19457.6
 tbu_slice_b,die_area_um2,20109
-tbu_slice_b,eco_cells,45
+tbu_slice_b,eco_cells,0
 tbu_slice_b,excepted_endpoints,0
 tbu_slice_b,exceptions,4
-tbu_slice_b,hold_slack_ns,0.010612
+tbu_slice_b,hold_slack_ns,0.011155
 tbu_slice_b,period_ns,0.909
-tbu_slice_b,power_mw,37.6982
-tbu_slice_b,setup_slack_ns,0.042248
+tbu_slice_b,power_mw,37.8295
+tbu_slice_b,setup_slack_ns,0.031334
 tbu_slice_b,synth_cells,30158
-tbu_slice_b,timed_endpoints,28800
-tbu_slice_b,wire_length_um,278569
+tbu_slice_b,timed_endpoints,28946
+tbu_slice_b,wire_length_um,280257

@@ -385,7 +385,8 @@ check that covers it and the run that made that check.
        CI's placed-design checks (``make ci-flow``)
      - passed in the working checkout: the tree took all 85 spare flops of the slice and all 99
        of the top as sinks, both levels routed with 0 violations (runs spares-slice and
-       spares-top), ``make ci-flow`` passed
+       spares-top), ``make ci-flow`` passed; the clean run release-1.2 built the same layouts
+       and gave SIGNOFF PASS at both levels
    * - C2
      - The 12 stepping-B flops sit on four clocks. A spare for ``bc_data_q[289]`` taken from the
        FIFO's dense set sits on the FIFO's gate: with the FIFO empty, a discard record at the
@@ -401,7 +402,9 @@ check that covers it and the run that made that check.
        check fails on ``tests/cases/spare_reserved_clock``
      - passed in the working checkout: the 12 flops each on their partner's clock (run
        stepping-b-metal); ``make bench-netlist-b`` passes on the stepping-B slice and fails
-       with the flop of bit 289 moved to the FIFO's clock (``tests/cases/discard_fifo_clock``)
+       with the flop of bit 289 moved to the FIFO's clock (``tests/cases/discard_fifo_clock``);
+       in the clean run release-1.2, ``make bench-netlist-b`` passed and ``tbu_slice_b`` gave
+       SIGNOFF PASS with ``frozen`` ``clock_tree`` 0 changes
    * - C3
      - The floorplan's tie-fanout repair replaces every tie cell that is not ``dont_touch`` by a
        new one beside each load and deletes the original: the unused tie of each revision bit
@@ -415,7 +418,8 @@ check that covers it and the run that made that check.
        ``tests/cases/rev_tie_apart``; ``frozen`` with ``base_layers`` in the stepping-B top's
        sign-off run
      - passed in the working checkout: 16 pairs, 0.22 um apart; the stepping-B top moved two
-       read gates and changed no cell (run spares-top)
+       read gates and changed no cell (run spares-top); in the clean run release-1.2 ``tbu_b``
+       gave SIGNOFF PASS with ``frozen`` ``base_layers`` 0 changes
    * - C4
      - A top grid derived from the core less the macro and pin keep-outs reaches the 7.9 to
        8.1 um channels between slices, which hold only routing and slew repeaters.
@@ -424,4 +428,4 @@ check that covers it and the run that made that check.
        instances.
      - the placed-design check, which fails on ``tests/cases/spare_in_channel``
      - passed in the working checkout: 99 groups, none in a channel or the die-edge margin (run
-       spares-top)
+       spares-top); run release-1.2 built the same top

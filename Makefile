@@ -85,13 +85,15 @@ runs/pictures/tbu_b_routed.png: $(STEPPING_B)/top/tbu.def
 # Pictures of release 1.2, with the signal routing left out so that the
 # highlighted cells show: the routed base slice and top with every spare cell
 # highlighted (at the top: the groups in the spine band, none in a channel or
-# the die-edge margin), and the stepping-B slice with the spares that its
-# change took (the ECO's map, build/stepping_b/eco/eco.txt)
-.PHONY: pictures-spares picture-spares-slice picture-spares-top picture-spares-slice-b
-pictures-spares: picture-spares-slice picture-spares-top picture-spares-slice-b
+# the die-edge margin), the stepping-B slice with the spares that its
+# change took (the ECO's map, build/stepping_b/eco/eco.txt), and the
+# stepping-B top with the revision field's tie cells
+.PHONY: pictures-spares picture-spares-slice picture-spares-top picture-spares-slice-b picture-ties-top-b
+pictures-spares: picture-spares-slice picture-spares-top picture-spares-slice-b picture-ties-top-b
 picture-spares-slice: runs/pictures/tbu_slice_spares.png
 picture-spares-top: runs/pictures/tbu_spares.png
 picture-spares-slice-b: runs/pictures/tbu_slice_b_spares_taken.png
+picture-ties-top-b: runs/pictures/tbu_b_rev_ties.png
 
 runs/pictures/tbu_slice_spares.png: $(SLICE_FINAL)/tbu_slice.def
 	HIGHLIGHT='spare_*' HIDE_NETS=1 $(call PICTURE,,700)
@@ -105,6 +107,11 @@ $(STEPPING_B)/eco/taken.txt: $(STEPPING_B)/eco/tbu_slice.odb
 
 runs/pictures/tbu_slice_b_spares_taken.png: $(STEPPING_B)/slice/tbu_slice.def $(STEPPING_B)/eco/taken.txt
 	HIGHLIGHT_FILE=$(STEPPING_B)/eco/taken.txt HIDE_NETS=1 $(call PICTURE,,700)
+
+# The stepping-B top after its change in metal: the revision field's 32 tie
+# cells highlighted, at the APB read logic under the central channel
+runs/pictures/tbu_b_rev_ties.png: $(STEPPING_B)/top/tbu.def
+	HIGHLIGHT='u_apb_regs.u_rev_ties.*' HIDE_NETS=1 $(call PICTURE,$(STEPPING_B)/slice/tbu_slice.lef,700)
 
 # Every level of both revisions from the sources to sign-off, then the
 # project's own measurements. The layouts are built in order (slice, top,

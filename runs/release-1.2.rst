@@ -140,5 +140,8 @@ Pictures
 ``runs/pictures/tbu_slice_spares.png`` (the base slice, every spare highlighted),
 ``runs/pictures/tbu_spares.png`` (the base top, the spares in the spine band) and
 ``runs/pictures/tbu_slice_b_spares_taken.png`` (the stepping-B slice, the 45 spares that its
-change took) were drawn by ``make pictures-spares`` from the working checkout's final DEFs, which
-this run built again byte for byte.
+change took) and ``runs/pictures/tbu_b_rev_ties.png`` (the stepping-B top, the revision field's
+32 tie cells under the central channel) were drawn by ``make pictures-spares`` from the working
+checkout's final DEFs, which this run built again byte for byte.
+
+``signoff/pending`` is empty: nothing failed in this run. There is no ``tb/pending``.

@@ -18,33 +18,35 @@ HANDOFF_BASE_SLICE_DEF ?= $(SLICE_FINAL)/tbu_slice.def
 HANDOFF_BASE_SLICE_GDS ?= $(SLICE_FINAL)/tbu_slice.gds
 HANDOFF_BASE_SLICE_STAMP ?= $(SLICE_WORK)/synth/inputs.sha256
 HANDOFF_BASE_SLICE_SIGNOFF ?= build/signoff/tbu_slice
-HANDOFF_BASE_SLICE_RUN ?= second-layouts
+HANDOFF_BASE_SLICE_RUN ?= spares-slice
 HANDOFF_BASE_TOP_ODB ?= $(TOP_RESULTS)/5_route.odb
 HANDOFF_BASE_TOP_DEF ?= $(TOP_FINAL)/tbu.def
 HANDOFF_BASE_TOP_GDS ?= $(TOP_FINAL)/tbu.gds
 HANDOFF_BASE_TOP_STAMP ?= $(TOP_WORK)/synth/inputs.sha256
 HANDOFF_BASE_TOP_SIGNOFF ?= build/signoff/tbu
-HANDOFF_BASE_TOP_RUN ?= sixth-layouts
+HANDOFF_BASE_TOP_RUN ?= spares-top
 # The slice abstract that the top was placed and routed against: the base
 # slice's (flow/tbu/config.mk)
 HANDOFF_BASE_TOP_SLICE_LEF ?= build/tbu_slice/views/tbu_slice.lef
 HANDOFF_BASE_CONSTRAINTS ?= constraints
 
-# Stepping B: the slice from the ECO flow, and the top from its own ECO on a
-# copy of the routed base top (flow/stepping_b.mk); both tops were routed
-# against the base slice's abstract, whose pins are the stepping-B slice's
+# Stepping B: the slice from its metal-only ECO on a copy of the routed base
+# slice, and the top from its own metal-only ECO on a copy of the routed base
+# top (flow/stepping_b.mk), which run spares-top describes in its section
+# Stepping-B top; both tops were routed against the base slice's abstract,
+# whose pins are the stepping-B slice's
 HANDOFF_B_SLICE_ODB ?= $(STEPPING_B)/eco/tbu_slice.odb
 HANDOFF_B_SLICE_DEF ?= $(STEPPING_B)/slice/tbu_slice.def
 HANDOFF_B_SLICE_GDS ?= $(STEPPING_B)/slice/tbu_slice.gds
 HANDOFF_B_SLICE_STAMP ?= $(STEPPING_B_SRC)/patched.sha256
 HANDOFF_B_SLICE_SIGNOFF ?= build/signoff/tbu_slice_b
-HANDOFF_B_SLICE_RUN ?= stepping-b-eco
+HANDOFF_B_SLICE_RUN ?= stepping-b-metal
 HANDOFF_B_TOP_ODB ?= $(STEPPING_B)/top/eco/tbu.odb
 HANDOFF_B_TOP_DEF ?= $(STEPPING_B)/top/tbu.def
 HANDOFF_B_TOP_GDS ?= $(STEPPING_B)/top/tbu.gds
 HANDOFF_B_TOP_STAMP ?= $(STEPPING_B)/top/eco/inputs.sha256
 HANDOFF_B_TOP_SIGNOFF ?= build/signoff/tbu_b
-HANDOFF_B_TOP_RUN ?= stepping-b-top-eco
+HANDOFF_B_TOP_RUN ?= spares-top
 HANDOFF_B_TOP_SLICE_LEF ?= $(HANDOFF_BASE_TOP_SLICE_LEF)
 HANDOFF_B_CONSTRAINTS ?= $(STEPPING_B_SRC)/constraints
 

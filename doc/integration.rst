@@ -11,26 +11,28 @@ same ports (``doc/interface.rst``, section Revisions); what differs for the inte
 Stepping B below.
 
 The figures on this page come from these layouts and their whole sign-off runs. Run
-release-1.1 (``runs/release-1.1.rst``) rebuilt all four from a clean checkout of commit 2815fb5
-with ``make -j4 signoff SIGNOFF_SLOTS=2 SIGNOFF_JOBS=7 SIGNOFF_RECORD=1``, and each whole
-sign-off run gave SIGNOFF PASS (sign-off command 1.6d), as did each release run in the same
-checkout; its whole sign-off runs are the ones quoted below, and their figures are recorded in
-``runs/signoff.csv``. The slices are those of runs
-second-layouts and stepping-b-eco, as in releases 1.0 and 1.0.1 (``runs/release-1.0.rst``,
-``runs/release-1.0.1.rst``): run release-1.1 built them again and gave the same sign-off figures.
-The tops are new since release 1.0: the base top is built from base inputs alone, and the
-stepping-B top is its own database, made by an ECO on a copy of the routed base top
-(``runs/stepping-b-top-eco.rst``).
+release-1.2 (``runs/release-1.2.rst``) built all four from a clean checkout with
+``make -j4 signoff SIGNOFF_SLOTS=2 SIGNOFF_JOBS=7 SIGNOFF_RECORD=1``, and each whole sign-off
+run gave SIGNOFF PASS (sign-off command 1.6d); each level of each revision then passed its
+release run in run release-1.2 (``make -j4 release SIGNOFF_SLOTS=2 SIGNOFF_JOBS=7``), and
+``make handoff`` wrote the hand-off views in the same checkout. Its whole sign-off runs are the
+ones quoted below, and their figures are recorded in ``runs/signoff.csv``. Both base levels are
+new since release 1.1: they are built from base inputs alone with spare cells at both levels,
+and the revision field of ``ID`` is read from tie cells (runs spares-slice and spares-top).
+Stepping B is made at both levels on a copy of the routed base layout as a change in metal
+alone: no cell is added, removed, moved or resized, and only wires and vias change.
 
 =============== ========== =================== ======================================= ============================
 revision        level      layout run          record                                  sign-off run
 =============== ========== =================== ======================================= ============================
-base            tbu_slice  second-layouts      ``runs/second-layouts.rst``             ``build/signoff/tbu_slice``
-base            tbu        sixth-layouts       ``runs/stepping-b-top-eco.rst``,        ``build/signoff/tbu``
-                                               section Sixth layouts
-stepping B      tbu_slice  stepping-b-eco      ``runs/stepping-b-eco.rst``             ``build/signoff/tbu_slice_b``
-stepping B      tbu        stepping-b-top-eco  ``runs/stepping-b-top-eco.rst`` (ECO    ``build/signoff/tbu_b``
-                                               on a copy of the routed base top)
+base            tbu_slice  spares-slice        ``runs/spares-slice.rst``               ``build/signoff/tbu_slice``
+base            tbu        spares-top          ``runs/spares-top.rst``                 ``build/signoff/tbu``
+stepping B      tbu_slice  stepping-b-metal    ``runs/stepping-b-eco.rst``, section    ``build/signoff/tbu_slice_b``
+                                               Run stepping-b-metal (metal-only ECO
+                                               on a copy of the routed base slice)
+stepping B      tbu        spares-top          ``runs/spares-top.rst``, section        ``build/signoff/tbu_b``
+                                               Stepping-B top (metal-only ECO on a
+                                               copy of the routed base top)
 =============== ========== =================== ======================================= ============================
 
 The SRAMs have a typical-only timing view, derated by 10% (see Known limits), so every figure
@@ -40,18 +42,20 @@ Outline
 -------
 
 Both levels are rectangles with a core margin of 1.08 um. Sizes are read from the final DEFs
-(``build/tbu_slice/final/tbu_slice.def``, ``build/tbu/final/tbu.def``) of run release-1.1. The
-stepping-B top (``build/stepping_b/top/tbu.def``, run stepping-b-top-eco) keeps the base top's
-outline, pins, pin order and clock tree: its sign-off check ``frozen`` compares them with the
-base top's final DEF and found 0 changes in each (run release-1.1). Its slice placements and
-supply pins read the same as the base top's too, so the outline, slice placements, pins and
-supply pins given below hold for both revisions.
+(``build/tbu_slice/final/tbu_slice.def``, ``build/tbu/final/tbu.def``) of run release-1.2. The
+stepping-B levels (``build/stepping_b/slice/tbu_slice.def``, run stepping-b-metal, and
+``build/stepping_b/top/tbu.def``, run spares-top, section Stepping-B top) keep the base levels'
+base layers, outline, pins, pin order and clock tree: their sign-off checks ``frozen`` compare
+them with the base levels' final DEFs and found 0 changes in each (run release-1.2). Their slice
+placements, macro placements and supply pins read the same as the base's too, so the outline,
+placements, pins and supply pins given below hold for both revisions. The outlines, slice
+placements and supply pins are release 1.1's; the signal pins are not (Pins, below).
 
 ========== ===================== ===================== ============== ==================== ====================
 level      die (um)              core (um)             core (um2)     routing layers       run
 ========== ===================== ===================== ============== ==================== ====================
-tbu        677.124 x 317.366     674.946 x 315.090     212,669        M1 to M7             sixth-layouts
-tbu_slice  161.281 x 124.683     159.084 x 122.310     19,458         M1 to M6             second-layouts
+tbu        677.124 x 317.366     674.946 x 315.090     212,669        M1 to M7             spares-top
+tbu_slice  161.281 x 124.683     159.084 x 122.310     19,458         M1 to M6             spares-slice
 ========== ===================== ===================== ============== ==================== ====================
 
 M8 and M9 are free over the whole of ``tbu`` for the chip's own grid and routing. Each abstract
@@ -59,9 +63,9 @@ closes every layer that its level uses over the whole area, and keeps the level'
 only within 1 um of the edge, where the pins are.
 
 The slices stand in two rows of four on either side of a 60 um spine, with 7.9 to 8.1 um
-channels between them (run sixth-layouts). The north row is at R0 and the south row mirrored
+channels between them (run spares-top). The north row is at R0 and the south row mirrored
 (FS in the DEF), so that every slice's pin edge faces the spine. The slice origins and
-orientations are read from the final DEF of run sixth-layouts:
+orientations are read from the final DEF of run spares-top, and equal release 1.1's:
 
 ========== ========================== =============
 slices     origin (um)                orientation
@@ -71,7 +75,7 @@ slices     origin (um)                orientation
 4 to 7     the same x; y 4.000        FS
 ========== ========================== =============
 
-Each slice holds four SRAM macros, 32 in the unit (run second-layouts):
+Each slice holds four SRAM macros, 32 in the unit (run spares-slice; MY is FN in the DEF):
 
 ========================= =================== ============
 instance in the slice     macro               orientation
@@ -87,30 +91,36 @@ Pins
 
 Every signal pin of ``tbu`` lies on the west, east or north edge. West and east pins are on
 M4 and M6 within the spine band (y 128.683 to 188.683 um), and north pins on M5 and M7 over
-the central channel. Counts and spans are read from the final DEF of run sixth-layouts.
+the central channel. Counts and spans (of the pin centres) are read from the final DEF of run
+spares-top.
 
 =================================== ====== ====== ======== ==================== ===============
 interface                           edge   pins   layers   span (um)            run
 =================================== ====== ====== ======== ==================== ===============
-primitive (``prim_*``)              west   258    M4, M6   y 129.7 to 187.4     sixth-layouts
-clock, resets and test (``clk``,    west   5      M4, M6   y 131.5 to 159.0     sixth-layouts
+primitive (``prim_*``)              west   258    M4, M6   y 129.7 to 187.0     spares-top
+clock, resets and test (``clk``,    west   5      M4, M6   y 135.6 to 155.3     spares-top
 ``rst_n``, ``por_n``, ``scan_en``,
 ``test_mode``)
-scan (``scan_in``, ``scan_out``)    west   288    M4, M6   y 135.5 to 187.7     sixth-layouts
-AXI4 manager (``m_axi_*``)          east   682    M4, M6   y 129.7 to 187.7     sixth-layouts
-replay (``replay0_*``,              east   132    M4, M6   y 159.3 to 177.4     sixth-layouts
+scan (``scan_in``, ``scan_out``)    west   288    M4, M6   y 136.2 to 187.7     spares-top
+AXI4 manager (``m_axi_*``)          east   682    M4, M6   y 129.7 to 187.7     spares-top
+replay (``replay0_*``,              east   132    M4, M6   y 171.8 to 183.1     spares-top
 ``replay1_*``)
-APB3 with ``pclk`` and ``presetn``  north  84     M5, M7   x 334.7 to 342.5     sixth-layouts
+APB3 with ``pclk`` and ``presetn``  north  84     M5, M7   x 334.7 to 342.5     spares-top
 =================================== ====== ====== ======== ==================== ===============
 
 In all there are 551 pins on the west edge, 814 on the east and 84 on the north (run
-sixth-layouts). The exact shapes are in the top's abstract, ``tbu.lef``, which ``make handoff``
-writes from the final DEF.
+spares-top). The exact shapes are in the top's abstract, ``tbu.lef``, which ``make handoff``
+writes from the final DEF. The edges, bands and counts are those of release 1.1, but the top's
+pins were placed again with its new layout: 1,399 of the 1,449 signal pins lie elsewhere than
+in the final DEF of release 1.1 (layout run sixth-layouts, as run release-1.1 built it), 673 of
+them on the other layer of their pair, and the order along each edge differs. Take the pins
+from release 1.2's ``tbu.lef``.
 
-The slice has all 1,106 of its signal pins on its south edge (in slice coordinates), 635 on
-M3 and 471 on M5 (run second-layouts). Broadcast and credits lie in the west third (x 1.0 to
-47.4 um), the read and write buses in the middle (x 47.4 to 132.9 um), and replay, status,
-configuration and scan in the east third. Its clock pin is at x 80.652 um on M5.
+The slice has all 1,106 of its signal pins on its south edge (in slice coordinates), 636 on
+M3 and 470 on M5 (run spares-slice; 17 scan and configuration pins lie elsewhere than in the
+slice of release 1.1, layout run second-layouts). Broadcast and credits lie in the west third
+(x 1.0 to 47.4 um), the read and write buses in the middle (x 47.4 to 132.9 um), and replay,
+status, configuration and scan in the east third. Its clock pin is at x 80.652 um on M5.
 
 Power
 -----
@@ -120,11 +130,11 @@ The unit has one supply, ``VDD`` and ``VSS``. Its supply pins are the top grid's
 ========== ====== ================ ==========================================================
 level      layer  run              supply pins of each net
 ========== ====== ================ ==========================================================
-tbu        M7     sixth-layouts    125 vertical straps, 0.544 um wide, every 5.4 um, from
+tbu        M7     spares-top       125 vertical straps, 0.544 um wide, every 5.4 um, from
                                    y 1.071 to 316.179 um (the core height); one more ``VSS``
                                    strap at the east edge is split around the spine band
                                    (y 131.337 to 185.049 um open), so ``VSS`` has 127 shapes
-tbu_slice  M6     second-layouts   23 horizontal straps, 0.288 um wide, every 5.4 um over the
+tbu_slice  M6     spares-slice     23 horizontal straps, 0.288 um wide, every 5.4 um over the
                                    core width
 ========== ====== ================ ==========================================================
 
@@ -135,40 +145,43 @@ Grid layers:
 * top: the same M1, M2, M5 and M6 grid in the spine and channels, and M7 straps over the
   whole core that join every slice's M6 pins and the spine grid (``flow/tbu/pdn.tcl``).
 
-Connect the chip's grid to every M7 strap along its length. The static IR-drop figures below
-come from the whole sign-off runs of run release-1.1, computed with the supply applied to each
-level's own supply pins along their length (the top's M7 straps, the slice's M6 straps), at TT
-(0.70 V) with the activity of the bench run ``workload``. The specification's 3% per rail is
-divided between the levels because their drops add.
+The supply pins of both levels are those of release 1.1, shape for shape. Connect the chip's
+grid to every M7 strap along its length. The static IR-drop figures below come from the whole
+sign-off runs of run release-1.2, computed with the supply applied to each level's own supply
+pins along their length (the top's M7 straps, the slice's M6 straps), at TT (0.70 V) with the
+activity of the bench run ``workload``. The specification's 3% per rail is divided between the
+levels because their drops add.
 
 ========== ======== ============ ===================================== ================================
 level      share    worst drop   worst rail                            run
 ========== ======== ============ ===================================== ================================
-tbu        1.0%     0.66%        ``VSS`` (``VDD`` 0.61%)               sixth-layouts (``build/signoff/tbu``)
-tbu_slice  2.0%     0.57%        ``VSS`` (``VDD`` 0.55%)               second-layouts (``build/signoff/tbu_slice``)
-sum        3.0%     1.23%
+tbu        1.0%     0.66%        ``VSS`` (``VDD`` 0.62%)               spares-top (``build/signoff/tbu``)
+tbu_slice  2.0%     0.55%        ``VDD`` (``VSS`` 0.52%)               spares-slice (``build/signoff/tbu_slice``)
+sum        3.0%     1.21%
 ========== ======== ============ ===================================== ================================
 
-The worst drops are 4.59 mV on ``VSS`` and 4.29 mV on ``VDD`` of the top, both inside north-row
-slices (``g_slice[1]`` and ``g_slice[2]``; run sixth-layouts), and 4.02 mV and 3.82 mV in the
-slice, at a clock leaf buffer at (124.7, 122.9) um in slice coordinates, near its north edge (run
-second-layouts). Release 1.0's top of run fifth-layouts gave the same drops. Stepping B's
-figures are under Stepping B.
+The worst drops are 4.61 mV on ``VSS`` and 4.31 mV on ``VDD`` of the top, both inside north-row
+slices (``g_slice[1]`` and ``g_slice[2]``; run spares-top), and 3.83 mV on ``VDD`` and 3.67 mV
+on ``VSS`` in the slice, at a clock leaf buffer at (105.6, 122.9) um in slice coordinates, near
+its north edge (run spares-slice). Run release-1.1 gave 0.66% at the top and 0.57% in the
+slice, 1.23% in all. Stepping B's figures are under Stepping B.
 
 These drops are estimates, since they rest on the SRAM power that the specification assumes
 (4 mW for each ``fakeram_256x64`` and 6 mW for each ``fakeram7_64x256``). On the same basis
-the unit draws 312.1 mW at TT under the workload (``runs/signoff.csv``, ``power_mw`` of ``tbu``,
-layout run sixth-layouts, sign-off run of run release-1.1), of which each slice draws 37.7 mW
-(``power_mw`` of ``tbu_slice``, run second-layouts, the same in runs release-1.0 and
-release-1.1), 301.8 mW for the eight. Release 1.0's top of run fifth-layouts drew 312.2 mW.
+the unit draws 313.2 mW at TT under the workload (``runs/signoff.csv``, ``power_mw`` of ``tbu``,
+layout run spares-top, sign-off run of run release-1.2), of which each slice draws 37.9 mW
+(``power_mw`` of ``tbu_slice``, run spares-slice), 302.9 mW for the eight. In run release-1.1
+the unit drew 312.1 mW and its slice 37.7 mW.
 
 Idle, with every clock gate closed and only the clocks running, the unit's standard cells (the
-top and all eight slices) draw 9.67% of their power under full load in both revisions:
-14.046 mW against 145.225 mW at TT in the base, 14.059 mW against 145.435 mW in stepping B
-(``make measure-idle`` and ``make measure-b`` in run release-1.1, on the routed netlists of the
-tops of runs sixth-layouts and stepping-b-top-eco and of their slices, with the extracted
-parasitics of their whole sign-off runs; reports ``build/measure/idle/idle.rpt`` and
-``build/measure_b/idle/idle.rpt``). Release 1.0 gave 9.65% in both revisions. The SRAMs are left
+top and all eight slices) draw 9.91% of their power under full load in the base and 9.90% in
+stepping B: 14.610 mW against 147.475 mW at TT in the base, 14.610 mW against 147.541 mW in
+stepping B (``make measure-idle`` and ``make measure-b`` in run release-1.2, on the routed
+netlists of the base and stepping-B tops of run spares-top and of the slices of runs
+spares-slice and stepping-b-metal, with the extracted parasitics of their whole sign-off runs;
+reports ``build/measure/idle/idle.rpt`` and ``build/measure_b/idle/idle.rpt``). Run release-1.1
+gave 9.67% in both revisions. The spare flops on the ungated ``clk`` (eight in each slice, six
+at the top) are among the registers on a running clock in the idle figure. The SRAMs are left
 out of that ratio, and the part of it on SRAM pin nets (3.2 mW at full load) is an estimate.
 
 Clocks
@@ -177,8 +190,8 @@ Clocks
 ========= ======================= ============ ============ ==================================
 clock     pin                     function     scan shift   domain
 ========= ======================= ============ ============ ==================================
-``clk``   west edge, M4, y 146.1  909 ps       10 ns        everything but the APB registers
-``pclk``  north edge, M5, x 337.5 10 ns        10 ns        the APB slave and its registers
+``clk``   west edge, M4, y 146.7  909 ps       10 ns        everything but the APB registers
+``pclk``  north edge, M5, x 337.9 10 ns        10 ns        the APB slave and its registers
 ========= ======================= ============ ============ ==================================
 
 The two clocks are asynchronous to each other: declare them so in your constraints. Every
@@ -190,51 +203,51 @@ Inside ``tbu`` a trunk along the spine carries ``clk`` to a branch for each slic
 and to the spine registers, whose leaves are delayed to match the slices' own insertion. The
 insertion from the pin to the registers, as the hand-off views give it (rising edge, zero
 input transition, early and late with the 5% derates), and the minimum period that each view
-states, are as follows for the base top (run sixth-layouts), the stepping-B top (run
-stepping-b-top-eco) and the slice:
+states, are as follows for the base and stepping-B tops (run spares-top) and the slice (run
+spares-slice; the stepping-B slice of run stepping-b-metal gives the same figures to the
+0.01 ps):
 
 ========================== ========= ======================== ======================== ========================
 level and layout run       clock     SS (0.63 V, 100 C)       TT (0.70 V, 25 C)        FF (0.77 V, 0 C)
 ========================== ========= ======================== ======================== ========================
-tbu, sixth-layouts         ``clk``   566 to 619 ps, 881.0     438 to 487 ps, 639.9     360 to 411 ps, 522.8
-tbu, sixth-layouts         ``pclk``  98 to 109 ps, 919.0      79 to 87 ps, 624.9       68 to 76 ps, 463.9
-tbu, stepping-b-top-eco    ``clk``   566 to 619 ps, 880.9     438 to 487 ps, 639.9     360 to 411 ps, 522.8
-tbu, stepping-b-top-eco    ``pclk``  100 to 111 ps, 919.0     81 to 90 ps, 624.9       70 to 78 ps, 464.0
-tbu_slice, second-layouts  ``clk``   236 to 276 ps, 897.9     167 to 197 ps, 644.2     124 to 153 ps, 556.8
+tbu, base, spares-top      ``clk``   581 to 644 ps, 879.6     452 to 498 ps, 637.2     373 to 420 ps, 509.1
+tbu, base, spares-top      ``pclk``  116 to 124 ps, 814.4     90 to 97 ps, 557.6       75 to 83 ps, 414.6
+tbu, B, spares-top         ``clk``   581 to 644 ps, 879.6     452 to 498 ps, 637.3     373 to 420 ps, 509.1
+tbu, B, spares-top         ``pclk``  116 to 124 ps, 814.4     90 to 97 ps, 557.6       75 to 83 ps, 414.6
+tbu_slice, spares-slice    ``clk``   259 to 301 ps, 895.9     183 to 214 ps, 643.7     140 to 165 ps, 537.2
 ========================== ========= ======================== ======================== ========================
 
 Each cell gives the insertion range and the minimum period in ps, read from the views that
-``make handoff`` wrote in run release-1.1 (``build/handoff/base/LEVEL/LEVEL_CORNER.lib`` and
-``build/handoff/b/tbu/tbu_CORNER.lib``): the ``min_clock_tree_path`` and
-``max_clock_tree_path`` rise values at zero input transition, and the ``minimum_period`` of the
-clock pin. The slice's figures equal those of release 1.0's views. The two tops' ``clk`` figures
-agree to 0.04 ps (the minimum period at SS, 880.96 ps in the base and 880.93 ps in stepping B);
-``pclk`` reaches the registers of the stepping-B top 2.2 to 2.5 ps later. The minimum periods are
-estimates, because they include the SRAM paths; that of ``pclk`` comes from its APB paths, whose
-clock is 10 ns. Release 1.0's top of run fifth-layouts gave ``clk`` 574 to 631 ps and 875.4 ps at
-SS.
+``make handoff`` wrote in run release-1.2 (``build/handoff/REVISION/LEVEL/LEVEL_CORNER.lib``):
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` rise values at zero input transition,
+and the ``minimum_period`` of the clock pin. The two tops' insertion ranges agree to 0.02 ps and
+their minimum periods to 0.1 ps (at TT, 637.21 ps in the base and 637.31 ps in stepping B); the
+stepping-B change adds no cell to either clock. The minimum periods are estimates, because they
+include the SRAM paths; that of ``pclk`` comes from its APB paths, whose clock is 10 ns. The
+views of run release-1.1 gave ``clk`` 566 to 619 ps and 881.0 ps at SS at the top, and 236 to
+276 ps and 897.9 ps in the slice; the slice's tree is one level deeper since the spares
+(``runs/spares-slice.rst``, Timing and layout).
 
 The port budgets below count from the mean arrival of each clock at the unit's registers. In the
-whole sign-off runs of the tops in run release-1.1 (``build/signoff/tbu``, layout run
-sixth-layouts, and ``build/signoff/tbu_b``, layout run stepping-b-top-eco; figures
-``clock_arrival_*_func_*``) that arrival is:
+whole sign-off runs of the tops in run release-1.2 (``build/signoff/tbu`` and
+``build/signoff/tbu_b``, layout run spares-top; figures ``clock_arrival_*_func_*``) that arrival
+is:
 
 ========= ============ ========= ========= =========
 clock     revision     SS        TT        FF
 ========= ============ ========= ========= =========
-``clk``   both         605.5 ps  474.4 ps  398.7 ps
-``pclk``  base         112.8 ps  88.6 ps   75.9 ps
-``pclk``  stepping B   115.3 ps  90.9 ps   78.1 ps
+``clk``   both         622.1 ps  486.5 ps  407.8 ps
+``pclk``  both         128.6 ps  99.1 ps   83.7 ps
 ========= ============ ========= ========= =========
 
-The two tops' ``clk`` arrivals agree to 0.01 ps. Release 1.0's top of run fifth-layouts gave
-613.1, 483.1 and 407.8 ps for ``clk`` and 116.0, 90.6 and 77.0 ps for ``pclk``. These are a mean
-over the registers, as the sign-off command computes it for port timing, and a different measure
-from the views' insertion ranges above, so the two tables are not compared. The sign-off runs of
-run release-1.1 also report a clock-pin slew at TT of 26.6 ps at the top in both revisions (runs
-sixth-layouts and stepping-b-top-eco) and 26.8 ps in the slice (run second-layouts), and a clock
-skew of 26.8 ps at the top and 24.6 ps in the slice. Release 1.0's top gave 27.3 ps of slew and
-29.4 ps of skew.
+The two tops' arrivals agree to 0.01 ps. The tops of run release-1.1 gave 605.5, 474.4 and
+398.7 ps for ``clk`` and 112.8, 88.6 and 75.9 ps for ``pclk`` (base). These are a mean over the
+registers, as the sign-off command computes it for port timing, and a different measure from the
+views' insertion ranges above, so the two tables are not compared. The sign-off runs of run
+release-1.2 also report a clock-pin slew at TT of 27.8 ps at the top in both revisions (run
+spares-top) and 26.3 ps in the slice (runs spares-slice and stepping-b-metal), and a clock skew
+of 32.7 ps at the top and 15.3 ps in the slice (15.4 ps in stepping B). Run release-1.1 gave
+26.6 ps of slew and 26.8 ps of skew at the top, and 26.8 ps and 24.6 ps in the slice.
 
 Balance your clock tree to the ``clk`` pin of ``tbu`` with the insertion delays of the hand-off
 views delivered with the block (the first table above). The slices' clocks are inside the
@@ -255,7 +268,9 @@ reset        domain   use                                               minimum 
 
 All three are asynchronous, active low, and enter their domains through two-stage
 synchronizers placed beside their pins. Drive them from any source; the clock of the domain
-must run while a reset is low.
+must run while a reset is low. The bound of one core period on ``por_n`` and ``rst_n``
+(Port budgets) holds with little margin in release 1.2: see Timing and sign-off and Known
+limits.
 
 At power-on, hold ``por_n`` and ``presetn`` low together, with both clocks running, while the
 L2 is also in reset. Never use ``rst_n`` alone at power-on: the outstanding-transfer counts
@@ -312,26 +327,31 @@ ports. The flops capture on the rising edge. No chain leaves its slice.
 ================ ==================== ========== ============================ ============================
 chains           owner                clock      flops                        run
 ================ ==================== ========== ============================ ============================
-``16s`` to       slice ``s``          ``clk``    416 each for the slice's     second-layouts and
-``16s + 15``     (``s`` = 0 to 7)                chains 0 to 14, 415 for its  sixth-layouts
+``16s`` to       slice ``s``          ``clk``    422 each for the slice's     spares-slice and
+``16s + 15``     (``s`` = 0 to 7)                chains 0 to 14, 410 for its  spares-top
                                                  chain 15                     (``make measure-scan``,
                                                                               ``make measure-scan-top``)
-128 to 141       top                  ``clk``    452 each                     sixth-layouts
+128 to 141       top                  ``clk``    459 each                     spares-top
                                                                               (``make measure-scan-top``)
-142              top                  ``clk``    446                          sixth-layouts
-143              top                  ``pclk``   254                          sixth-layouts
+142              top                  ``clk``    447                          spares-top
+143              top                  ``pclk``   254                          spares-top
 ================ ==================== ========== ============================ ============================
 
-These are the base revision's chains; stepping B's slice chains are under Stepping B. A slice
-holds 6,655 flops and the top 7,028, so the unit holds 60,268. All 144 chains were shifted in
-simulation through the top's final netlist with each slice instance as the slice's final
-netlist (``make measure-scan-top`` in run release-1.1, on the top of run sixth-layouts;
+These are the chains of both revisions: stepping B's change took only spare flops that were
+already on their chains (under Stepping B). A slice holds 6,740 flops (6,655 registers of its
+logic and 85 spare flops) and the top 7,127 (7,028 and 99 spare flops), so the unit holds
+61,047. All 144 chains were shifted in simulation through the top's final netlist with each
+slice instance as the slice's final netlist (``make measure-scan-top`` in run release-1.2, on
+the base top of run spares-top and, in ``make measure-b``, on the stepping-B top; reports
+``build/measure/scan/top/scan_top.rpt`` and ``build/measure_b/scan/top/scan_top.rpt``;
 ``doc/verification.rst``, Scan shift), and the pattern of each arrived at its scan output after
-its traced length, with its traced polarity. The chains have the same lengths as on release
-1.0's top of run fifth-layouts. All 7,028 flops of the top and all 6,655 of the slice lie on
-chains, each chain has the flops of one clock, and chains 0 to 127 hold no flop of the top. Each
-scan flop drives its successor from ``QN``, so a chain with an odd number of flops inverts: in
-the base revision chain 15 of each slice does, and no other.
+its traced length, with its traced polarity. All 7,127 flops of the top and all 6,740 of the
+slice lie on chains, each chain has the flops of one clock, and chains 0 to 127 hold no flop of
+the top. Each scan flop drives its successor from ``QN``, so a chain with an odd number of flops
+inverts: chains 128 to 142 of the top do; chain 143 and the slice chains do not. The longest
+chain, 459 flops, is within the 500 that the specification allows. The chains of run
+release-1.1 were shorter (416 and 415 flops in the slice, 452 and 446 at the top) and only chain
+15 of each slice inverted, so scan patterns of release 1.1 do not apply.
 
 Hand-off views
 --------------
@@ -378,215 +398,267 @@ and ``build/stepping_b/top/tbu.gds``), not the base top's; the top's parasitics 
 stepping-B top's sign-off run (``build/signoff/tbu_b``) where its report names the same DEF.
 Each top's layout is read with its own revision's slice abstract, and the make fails if that
 abstract's pins or size differ from the ones the top was routed to. It also fails, naming each
-variable, while an input is missing. ``flow/handoff.mk`` names the runs: second-layouts for the
-base slice, stepping-b-eco for the stepping-B slice, sixth-layouts for the base top and
-stepping-b-top-eco for the stepping-B top. Both tops were placed and routed against the base
-slice's abstract (``build/tbu_slice/views/tbu_slice.lef``), whose pins and size are the
+variable, while an input is missing. ``flow/handoff.mk`` names the runs: spares-slice for the
+base slice, stepping-b-metal for the stepping-B slice, and spares-top for both tops (the
+stepping-B top in its section Stepping-B top). Both tops were placed and routed against the
+base slice's abstract (``build/tbu_slice/views/tbu_slice.lef``), whose pins and size are the
 stepping-B slice's (1,108 pins and the size compared, 0 differ, in both revisions of run
-release-1.1).
+release-1.2).
 
-In run release-1.1, ``make handoff`` wrote all 48 files of both revisions from a clean checkout,
+In run release-1.2, ``make handoff`` wrote all 48 files of both revisions from a clean checkout,
 each SPEF from the whole sign-off run of its level and revision (``build/handoff/MANIFEST.txt``
-names commit 2815fb5 and the runs second-layouts, sixth-layouts, stepping-b-eco and
-stepping-b-top-eco).
+names the commit and the runs spares-slice, stepping-b-metal and spares-top). Of the slice's
+views of the two revisions, the abstracts differ in one obstruction (under Stepping B), and the
+timing views give the same clock insertion and minimum periods.
 
 Timing and sign-off
 -------------------
 
 These are the sign-off command's figures from each level's whole sign-off run in run
-release-1.1, from fresh extraction with 5% OCV, and the project's flat timing check across the
+release-1.2, from fresh extraction with 5% OCV, and the project's flat timing check across the
 two levels. SRAM paths are timed on their derated typical view, so any of these figures that
 rests on an SRAM path is an estimate. Each level of each revision then passed its release run
-in run release-1.1 (``signoff run ... --release``, which also holds the figures to
+in run release-1.2 (``signoff run ... --release``, which also holds the figures to
 ``runs/signoff.csv``).
 
 ============== =============== ============ ================ ======================= ===========================
 level          setup at SS     hold at FF   clock slew, TT   verdict                 layout run
 ============== =============== ============ ================ ======================= ===========================
-tbu_slice      +42.2 ps        +10.6 ps     26.8 ps          SIGNOFF PASS, release   second-layouts
-tbu            +11.8 ps        +11.5 ps     26.6 ps          SIGNOFF PASS, release   sixth-layouts
-both levels,   +28.0 ps        +10.6 ps     --               pass (project check,    sixth-layouts and
-flat                                                         not a sign-off)         second-layouts
-tbu_slice,     +42.2 ps        +10.6 ps     26.8 ps          SIGNOFF PASS, release   stepping-b-eco
+tbu_slice      +31.6 ps        +11.2 ps     26.3 ps          SIGNOFF PASS, release   spares-slice
+tbu            +0.2 ps         +11.9 ps     27.8 ps          SIGNOFF PASS, release   spares-top
+both levels,   +28.1 ps        +11.2 ps     --               pass (project check,    spares-top and
+flat                                                         not a sign-off)         spares-slice
+tbu_slice,     +31.3 ps        +11.2 ps     26.3 ps          SIGNOFF PASS, release   stepping-b-metal
 stepping B
-tbu,           +11.9 ps        +11.0 ps     26.6 ps          SIGNOFF PASS, release   stepping-b-top-eco
-stepping B
-both levels,   +28.1 ps        +10.6 ps     --               pass (project check,    stepping-b-top-eco and
-flat,                                                        not a sign-off)         stepping-b-eco
+tbu,           +1.1 ps         +11.9 ps     27.8 ps          SIGNOFF PASS, release   spares-top, section
+stepping B                                                                           Stepping-B top
+both levels,   +28.0 ps        +11.2 ps     --               pass (project check,    spares-top (stepping B)
+flat,                                                        not a sign-off)         and stepping-b-metal
 stepping B
 ============== =============== ============ ================ ======================= ===========================
 
-The slices' figures are those of release 1.0. The tops' differ from release 1.0's top of run
-fifth-layouts, which gave +18.0 ps of setup and +12.1 ps of hold in both revisions and +33.6 ps
-of flat setup, and now differ between the revisions: setup +11.8 ps in the base and +11.9 ps in
-stepping B, hold +11.5 ps and +11.0 ps. In both tops the worst setup path is an AXI read-data
-input, ``m_axi_rdata[255]`` into ``u_rd_merge``, and the worst hold path the input
-``m_axi_wready`` into ``u_wr_merge``, both timed against the port budgets above.
+The flat rows give the worst paths between registers; the flat check's port paths are below.
+
+Run release-1.1 gave +42.2 ps of setup in the slice and +11.8 ps (base) and +11.9 ps (stepping
+B) at the top. The slice lost 10.6 ps of setup to its clock tree, which is one level deeper
+since the spares (latency at SS 309 ps against 284 ps), on the same worst paths, from the
+broadcast FIFO into the walker (``u_bc_fifo.entry[0][155]`` to ``u_walker.value[2][19]``;
+``runs/spares-slice.rst``, Timing and layout). The stepping-B slice's change costs 0.3 ps there.
+
+The tops' worst setup path is now the core resets' bound of one core period from the port
+(``set_max_delay -ignore_clock_latency 909`` in ``constraints/tbu_func.sdc``): ``por_n`` into an
+input of the test-mode bypass gate of its reset synchronizer (``_30424_/A3``), +0.2 ps at SS in
+the base and +1.1 ps in stepping B; ``rst_n`` into the bypass gate of its own synchronizer
+(``_46240_``) is next, +9.7 ps and +10.6 ps. The placer put the gate of ``por_n`` in the middle of the spine, 383 um from the
+port (``runs/spares-top.rst``, Sign-off checks). In mode ``func`` ``test_mode`` is 0 and the raw
+port reaches no register through the gate; ``por_n`` into the first stage of its synchronizer
+has +184.0 ps (base). The bound passes, with almost no margin: see Known limits. The tops' worst
+paths of ``clk`` are AXI read-data inputs, ``m_axi_rdata[4]`` into ``u_rd_merge.r_beat[4]``,
++11.3 ps (base) and +12.2 ps (stepping B), timed against the port budgets above; in run
+release-1.1 they were ``m_axi_rdata[255]`` at +11.8 ps and +11.9 ps. The tops' worst hold path
+is between registers of the write merge (``u_wr_merge.u_chain.stage_payload[3][139]`` into the
+scan input of ``[102]``), +11.9 ps at FF in both, and their worst input at FF is
+``m_axi_rdata[131]``, +19.3 ps.
 
 The base top's whole run passed 29 checks and the stepping-B top's 30 (``frozen`` too), none
 open; ``antenna``, ``rebuilt`` and ``faults`` had nothing to judge in either, nor ``frozen`` in
 the base, and ``record`` wrote the figures to ``runs/signoff.csv`` instead of comparing them.
-Their release runs compared them and passed 30 and 31 checks. ``electrical`` is among those
-passed: no pin exceeds the slew or capacitance limit at any corner in either mode (worst slew
-0.258 ns at SS against 0.32 ns, worst capacitance 5.5 fF at FF against 23.0 fF, in both tops).
+The slices' whole runs passed 28 (base) and 29 (stepping B, ``frozen`` too) checks.
+``electrical`` is among those passed: no pin exceeds the slew or capacitance limit at any corner
+in either mode (worst slew 0.270 ns at SS against 0.32 ns, worst capacitance 6.3 fF at FF
+against 23.0 fF, in both tops).
 
 The flat check (``make measure-flat``, ``make measure-b``) reads both whole sign-off runs of a
-revision, with the slice's parasitics added to the top's in each slice instance (431 of 366,077
-drivers bare in the base and 431 of 366,444 in stepping B, against the check's limit of one in a
-hundred), and times mode ``func`` (setup at SS, hold at SS and FF) and mode ``shift`` (hold at
-SS and FF, +10.6 ps at FF in both revisions) between registers of both levels (run
-release-1.1, reports ``build/measure/flat/flat.rpt`` and ``build/measure_b/flat/flat.rpt``).
+revision, with the slice's parasitics added to the top's in each slice instance (0 of 379,682
+drivers with a load are bare in either revision, against the check's limit of one in a hundred;
+9,978 drivers in the base and 9,746 in stepping B have no load, among them the open outputs of
+spare gates and tie cells, and are counted apart), and times mode ``func`` (setup at SS, hold at
+SS and FF) and mode ``shift`` (hold at SS and FF, +11.2 ps at FF in both revisions) between
+registers of both levels (run release-1.2, reports ``build/measure/flat/flat.rpt`` and
+``build/measure_b/flat/flat.rpt``).
 
 The check also judges the top's port paths, each against its budget. The SDC counts the budgets
 from the mean clock arrival at the registers, and a flat reading would take that mean over the
 slices' registers too, so the check holds the clock out of the slices while it reads the SDC:
 the ports then count from the top's registers and their mean, as in the top's own sign-off run.
-On the runs of release-1.1 (run flat-ports, ``runs/flat-ports.rst``) the port paths read +11.4 ps
-of setup at SS (``m_axi_rdata[255]``) and +11.3 ps of hold at FF (``m_axi_wready``) in both
-revisions, against +11.8 and +11.5 ps (base) and +11.9 and +11.0 ps (stepping B) in the tops'
-sign-off runs. The release-1.1 version of the check took the mean over both levels and showed
--2.8 ps of hold on that input (-2.7 ps in stepping B). A timer that keeps one set of parasitics
-for each corner replaces the top's with each slice's: an earlier version of the check, timed so,
-read a hold miss of 8.4 ps at FF with most drivers bare (``runs/fourth-layouts.rst``, section
-Flat timing). Read your own flat timing the same way, check the annotation, and count the port
-budgets from the top's registers alone, as the hand-off SDC does with its resolved reference
-pins.
+In run release-1.2 the port paths read +2.2 ps of setup at SS (the core resets' bound on
+``por_n`` above, which the tops' own runs read at +0.2 ps and +1.1 ps) and +17.4 ps of hold at
+FF (``m_axi_arready``) in both revisions. Release 1.1's first version of the check took the mean
+over both levels and showed -2.8 ps of hold on the input ``m_axi_wready`` (run flat-ports,
+``runs/flat-ports.rst``). A timer that keeps one set of parasitics for each corner replaces the
+top's with each slice's: an earlier version of the check, timed so, read a hold miss of 8.4 ps at
+FF with most drivers bare (``runs/fourth-layouts.rst``, section Flat timing). Read your own flat
+timing the same way, check the annotation, and count the port budgets from the top's registers
+alone, as the hand-off SDC does with its resolved reference pins.
 
 Stepping B
 ----------
 
 Stepping B changes one rule of the function: a primitive whose ``discard`` flag is set never
-updates a tile's occluder (``doc/plan.rst``, section Stepping B). It is made on the routed base
-slice by an ECO (``runs/stepping-b-eco.rst``). Its top holds the stepping-B slice, and its own
-logic differs from the base top's only in the revision field of the ``ID`` register. Since
-release 1.1 the stepping-B top is a database of its own (run stepping-b-top-eco), and its
-hand-off views are written from it.
+updates a tile's occluder (``doc/plan.rst``, section Stepping B). Since release 1.2 it is made
+at both levels as a change in metal alone, each on a copy of the routed base layout: the slice
+by ``flow/stepping_b/eco.tcl`` (run stepping-b-metal, ``runs/stepping-b-eco.rst``, section Run
+stepping-b-metal) and the top by ``flow/stepping_b/top_eco.tcl`` (``runs/spares-top.rst``,
+section Stepping-B top). Its top holds the stepping-B slice, and its own logic differs from the
+base top's only in the revision field of the ``ID`` register. The hand-off views of stepping B
+are written from these two layouts.
 
 For the integrator:
 
-* Nothing changes at the pins of ``tbu`` or of ``tbu_slice``. The stepping-B top is made by a
-  layout ECO on a copy of the routed base top of run sixth-layouts
-  (``flow/stepping_b/top_eco.tcl``, run stepping-b-top-eco): seven cells in the APB read path
-  (``pclk`` domain) decode the address of ``ID`` and change read-data bits 0 and 1, placed
-  beside the APB logic and routed incrementally; 19 nets are routed again clear of the shape
-  that the stepping-B slice's abstract adds at the slice edge, and five cells on the broadcast
-  of ``bc_data[289]`` are sized. Against the base top, its sign-off run in run release-1.1
-  counts 7 cells added, 5 resized, 1 moved and 50 nets rerouted (``eco_cells`` 8, at most 15).
-  Outline, pins, pin order and the clock tree are those of the base top (sign-off check
-  ``frozen`` against the base top's final DEF: 0 changes in each, run release-1.1), and so are
-  the slice placements and the port budgets given above.
+* Nothing changes at the pins of ``tbu`` or of ``tbu_slice``, and no cell of either level is
+  added, removed, resized or moved; fill stays in place, and only wires and vias change. The
+  slice's change maps its 12 flops and 33 gates onto spare cells of the routed base slice near
+  their loads, each flop onto a reserved spare flop on its partner's clock, and routes the
+  touched nets again: its sign-off run in run release-1.2 counts 0 cells added, removed,
+  resized or moved and 86 nets rerouted (``eco_cells`` 0, at most 300). The top's change moves
+  the read gates of bits 0 and 1 of ``ID`` to the other tie cell of their pair and routes the
+  rewired nets and the nets that cross the shape that the stepping-B slice's abstract adds in
+  each slice instance: its sign-off run counts 0 cells changed and 25 nets rerouted
+  (``eco_cells`` 0, at most 0). At both levels base layers, outline, pins, pin order and the
+  clock tree are those of the base (sign-off check ``frozen`` against the base level's final
+  DEF: 0 changes in each of the five, run release-1.2), and so are the slice placements and the
+  port budgets given above.
 * ``ID`` reads ``0x7B1A0001`` in the base and ``0x7B1A0002`` in stepping B. Bits 31:16 hold the
   part, ``0x7B1A`` in both, and bits 15:0 the revision. Software matches the part field and
   reads the revision field (``doc/interface.rst``, section Revisions), and on the base it must
   keep visibility off for draws that may discard. The bench reads each value through its top's
   final netlist (sign-off check ``gatesim`` of ``build/signoff/tbu`` and
-  ``build/signoff/tbu_b``, run release-1.1).
-* The revision field is not metal-programmable. No spare cells or tie cells are kept for it in
-  either top: the base top's value is a constant of its RTL (``ID_VALUE`` in
-  ``rtl/top/apb_regs.sv``), folded by synthesis into the read-data logic, and stepping B's comes
-  from the seven cells that the ECO added. A later stepping that changes the field needs a
-  layout ECO of its own, as stepping B does.
+  ``build/signoff/tbu_b``, run release-1.2).
+* The revision field is metal-programmable in both tops: each bit of ``ID[15:0]`` has a
+  tie-high and a tie-low cell of its own, side by side, and is wired to one of them (Later
+  changes in metal, below). Stepping B's field differs from the base's in bits 0 and 1.
 * The slice's abstract keeps every pin and the outline and gains one obstruction on M5,
   x 1.728 to 1.752 um and y 0 to 1 um in slice coordinates: the new wire that leaves the
-  ``bc_data[289]`` pin into the slice, which the base left unread. The top drives that pin in
-  both revisions (``doc/interface.rst``, section Revisions).
-* The scan chains of each slice change length and two of them change polarity (below), so scan
-  patterns of the base do not apply to stepping B.
+  ``bc_data[289]`` pin into the slice, which the base leaves unread. It is the only difference
+  between the two revisions' ``tbu_slice.lef`` of run release-1.2. The top drives that pin in
+  both revisions (``doc/interface.rst``, section Revisions), and the base top already times it
+  against the slice's 364 ps input budget (``constraints/tbu_func.sdc``), so that the stepping-B
+  top needs no sizing: the bound reads +70.9 ps at SS in the stepping-B top's sign-off run with
+  the stepping-B slice's views (+105.7 ps in the base top), and +10.3 ps in the flat check of
+  stepping B, which ends it at the output of the last buffer before the slice pin.
+* The scan chains are those of the base, with the same lengths, order and polarity: every flop
+  that the change took was a spare flop on its chain already and keeps its place. Shift patterns
+  therefore apply to both revisions, but the taken flops and gates capture the stepping-B logic,
+  so capture patterns of the base do not apply to stepping B.
 * Take the views of stepping B from ``make handoff-b``, which writes them from the stepping-B
   top's own layout and the stepping-B slice's.
 
-Figures of the stepping-B slice (run stepping-b-eco, whole sign-off run
-``build/signoff/tbu_slice_b`` of run release-1.1, SIGNOFF PASS with 29 checks passed, among them
-``frozen``, ``equiv`` and ``rtl``), beside the base slice's (run second-layouts). Run release-1.1
-gave the same figures as release 1.0 for both slices:
+Figures of the stepping-B slice (run stepping-b-metal, whole sign-off run
+``build/signoff/tbu_slice_b`` of run release-1.2, SIGNOFF PASS with 29 checks passed, among them
+``frozen``, ``equiv`` and ``rtl``), beside the base slice's (run spares-slice,
+``build/signoff/tbu_slice``, SIGNOFF PASS with 28 checks passed):
 
 ================================================ ============== ==============
 figure                                           base           stepping B
 ================================================ ============== ==============
-registers                                        6,655          6,667
-placed cells                                     38,897         38,942
-cells added and moved by the ECO (``eco_cells``) --             45 (at most
+registers of the logic                           6,655          6,667
+flops on the scan chains (spares among them)     6,740          6,740
+placed cells                                     40,407         40,407
+spare cells left free (tie cells among them)     1,201          1,156 (45
+                                                                taken)
+cells added and moved by the ECO (``eco_cells``) --             0 (at most
                                                                 300)
-nets rerouted                                    --             108
-utilization                                      51.9%          51.9%
-setup slack at SS                                +42.2 ps       +42.2 ps
-hold slack at FF                                 +10.6 ps       +10.6 ps
-clock-pin slew at TT, clock skew                 26.8, 24.6 ps  26.8, 24.6 ps
-mean ``clk`` arrival at SS, TT, FF               284.3, 198.3,  284.4, 198.4,
-                                                 149.8 ps       149.8 ps
-power at TT under the workload (estimate)        37.72 mW       37.70 mW
-static drop at TT, worst rail (estimate)         0.57% ``VSS``  0.58% ``VSS``
-                                                 (``VDD``       (``VDD``
-                                                 0.55%)         0.55%)
+nets rerouted                                    --             86
+utilization                                      52.5%          52.5%
+setup slack at SS                                +31.6 ps       +31.3 ps
+hold slack at FF                                 +11.2 ps       +11.2 ps
+clock-pin slew at TT, clock skew                 26.3, 15.3 ps  26.3, 15.4 ps
+mean ``clk`` arrival at SS, TT, FF               309.0, 215.6,  308.9, 215.6,
+                                                 162.8 ps       162.8 ps
+power at TT under the workload (estimate)        37.86 mW       37.83 mW
+static drop at TT, worst rail (estimate)         0.55% ``VDD``  0.55% ``VDD``
+                                                 (``VSS``       (``VSS``
+                                                 0.52%)         0.53%)
 router violations, DRC, LVS                      0, pass, pass  0, pass, pass
 ================================================ ============== ==============
 
-Figures of the two tops in their whole sign-off runs of run release-1.1: the stepping-B top (run
-stepping-b-top-eco, ``build/signoff/tbu_b``, SIGNOFF PASS with 30 checks passed, among them
-``frozen``, ``equiv`` and ``rtl``) beside the base top (run sixth-layouts, ``build/signoff/tbu``,
-SIGNOFF PASS with 29 checks passed):
+The registers of the logic are the synthesis netlist's (figure ``registers``); the twelve that
+stepping B adds are twelve of the base's 85 spare flops, so the flops on the chains stay 6,740.
+The slices of run release-1.1 gave 6,655 and 6,667 registers, 38,897 and 38,942 placed cells
+(45 cells added by the ECO of that release), +42.2 ps of setup and +10.6 ps of hold in both
+revisions.
+
+Figures of the two tops in their whole sign-off runs of run release-1.2: the stepping-B top (run
+spares-top, section Stepping-B top, ``build/signoff/tbu_b``, SIGNOFF PASS with 30 checks passed,
+among them ``frozen``, ``equiv`` and ``rtl``) beside the base top (run spares-top,
+``build/signoff/tbu``, SIGNOFF PASS with 29 checks passed):
 
 ================================================ ============== ==============
 figure                                           base           stepping B
 ================================================ ============== ==============
 ``ID``                                           ``0x7B1A0001`` ``0x7B1A0002``
-registers                                        7,028          7,028
-placed cells                                     41,241         41,248
-cells added, resized and moved by the ECO        --             7, 5, 1 (8 in
+registers of the logic                           7,028          7,028
+flops on the scan chains (spares among them)     7,127          7,127
+placed cells                                     42,728         42,728
+spare cells left free (tie cells among them)     1,584          1,584
+cells added, resized and moved by the ECO        --             0, 0, 0 (0 in
                                                                 ``eco_cells``,
-                                                                at most 15)
-nets rerouted                                    --             50
-setup slack at SS                                +11.8 ps       +11.9 ps
-hold slack at FF                                 +11.5 ps       +11.0 ps
-clock-pin slew at TT, clock skew                 26.6, 26.8 ps  26.6, 26.8 ps
-mean ``clk`` arrival at SS, TT, FF               605.5, 474.4,  605.5, 474.4,
-                                                 398.7 ps       398.7 ps
-mean ``pclk`` arrival at SS, TT, FF              112.8, 88.6,   115.3, 90.9,
-                                                 75.9 ps        78.1 ps
-power at TT under the workload (estimate)        312.09 mW      311.85 mW
+                                                                at most 0)
+nets rerouted                                    --             25
+setup slack at SS                                +0.2 ps        +1.1 ps
+hold slack at FF                                 +11.9 ps       +11.9 ps
+clock-pin slew at TT, clock skew                 27.8, 32.7 ps  27.8, 32.7 ps
+mean ``clk`` arrival at SS, TT, FF               622.1, 486.5,  622.1, 486.5,
+                                                 407.8 ps       407.8 ps
+mean ``pclk`` arrival at SS, TT, FF              128.6, 99.1,   128.6, 99.1,
+                                                 83.7 ps        83.7 ps
+power at TT under the workload (estimate)        313.23 mW      312.95 mW
 static drop at TT, worst rail (estimate)         0.66% ``VSS``  0.66% ``VSS``
                                                  (``VDD``       (``VDD``
-                                                 0.61%)         0.61%)
+                                                 0.62%)         0.61%)
 router violations, DRC, LVS                      0, pass, pass  0, pass, pass
 ================================================ ============== ==============
 
-The stepping-B levels' drops sum to 1.23% of the 3.0% (0.656% and 0.577%), as the base's do
-(0.656% and 0.575%). The hand-off views of stepping B (``make handoff-b``, run release-1.1) give
+The stepping-B levels' drops sum to 1.21% of the 3.0% (0.658% and 0.549%), as the base's do
+(0.659% and 0.547%). The hand-off views of stepping B (``make handoff-b``, run release-1.2) give
 the stepping-B slice's ``clk`` pin the insertion ranges and minimum periods of the base slice in
-the table under Clocks, to the 0.01 ps, except for the minimum period at TT, 644.17 ps against
-644.21 ps; the stepping-B top's rows are in that table. Release 1.0's stepping-B top, the layout
-of run fifth-layouts with the stepping-B slice, gave setup +18.0 ps, hold +12.1 ps, a clock-pin
-slew of 27.3 ps and 312.0 mW.
+the table under Clocks, to the 0.01 ps; the stepping-B top's rows are in that table. The
+stepping-B top of run release-1.1, made by an ECO that added seven cells and resized five, gave
++11.9 ps of setup, +11.0 ps of hold and 311.85 mW.
 
-Each slice's chains in stepping B, traced with ``scripts/scan_trace.tcl`` through a netlist
-written from ``build/stepping_b/slice/tbu_slice.def`` as for the base top above; the lengths
-equal those of the reserves report of the ECO (``build/stepping_b/eco/reserves.txt``):
+Each slice's chains in stepping B, as ``make measure-b`` traced them through a netlist written
+from ``build/stepping_b/slice/tbu_slice.def`` and shifted them (run release-1.2, report
+``build/measure_b/scan/scan.rpt``):
 
 ============ ========== ============= =================================================
 slice chain  flops      polarity      change from the base
 ============ ========== ============= =================================================
-0            421        inverting     5 flops added; inverting in stepping B only
-1            416        not inverting none
-2            423        inverting     7 flops added; inverting in stepping B only
-3 to 14      416 each   not inverting none
-15           415        inverting     none
+0 to 14      422 each   not inverting none
+15           410        not inverting none
 ============ ========== ============= =================================================
 
-All 6,667 flops of the slice lie on its chains. The longest slice chain, 423 flops, is within
-the 500 that the specification allows. The unit holds 60,364 flops in stepping B. The top's
-chains are those of the base top: the top's ECO added no flop. The stepping-B slice's chains
-were also shifted through its final netlist, and all 144 chains of the stepping-B top of run
-stepping-b-top-eco through its netlist with each slice instance as the stepping-B slice's
-netlist (the scan part of ``make measure-b``, run release-1.1). Each pattern arrived after its
-traced length with its traced polarity, and the longest chain is 452 flops, at the top.
+All 6,740 flops of the slice lie on its chains, and the unit holds 61,047 flops in stepping B,
+as in the base. The top's chains are those of the base top: the top's change took no flop. All
+144 chains of the stepping-B top were also shifted through its netlist with each slice instance
+as the stepping-B slice's netlist (the scan part of ``make measure-b``, run release-1.2). Each
+pattern arrived after its traced length with its traced polarity, and the longest chain is 459
+flops, at the top. In run release-1.1, stepping B added seven flops to slice chain 2 and five
+to chain 0, and made both inverting.
 
 Known limits
 ------------
 
-* Release 1.1: each level of each revision gave SIGNOFF PASS in its whole sign-off run and in
-  its release run, from a clean checkout of commit 2815fb5 (run release-1.1,
-  ``runs/release-1.1.rst``), and every measurement of ``make measure`` and ``make measure-b``
-  passed.
+* Release 1.2: each level of each revision gave SIGNOFF PASS in its whole sign-off run and in
+  its release run, from a clean checkout (run release-1.2, ``runs/release-1.2.rst``), every
+  measurement of ``make measure`` and ``make measure-b`` passed, and ``make equiv-slice-final``
+  proved the routed base slice equal to the RTL.
+* The core resets' bound has almost no margin: ``por_n`` reaches the test-mode bypass gate of
+  its reset synchronizer with +0.2 ps (base) and +1.1 ps (stepping B) of setup at SS against the
+  bound of one core period, because the placer put that gate 383 um from the port, beside the
+  reset logic that it feeds (release 1.1: +134.8 ps, with the gate at 167 um; run spares-top).
+  The path is a
+  bound of the constraints, not a functional one: in mode ``func`` the raw port reaches no
+  register through that gate. It passes; the cause and a fix for a later release, fixing the
+  gate beside its synchronizer, are in ``runs/spares-top.rst``, Sign-off checks. The bound
+  counts the port's arrival from the mean clock arrival at the top's registers (input delay 0 in
+  the hand-off SDC): a reset that reaches the pin later breaks the bound at this gate first,
+  while the path into the synchronizer's first stage keeps +184.0 ps.
+* The slice's setup margin fell from +42.2 ps (run release-1.1) to +31.6 ps (+31.3 ps in
+  stepping B, run release-1.2): its clock tree is one level deeper since the spares
+  (``runs/spares-slice.rst``). The tops' worst paths of ``clk`` are AXI read-data inputs at
+  +11.3 ps (base) and +12.2 ps (stepping B), as in release 1.1; placing those input registers at
+  their pins was tried and lost setup after hold repair (``runs/spares-top.rst``, The AXI
+  read-data inputs).
 * The SRAMs are the platform's ``fakeram_256x64`` and ``fakeram7_64x256``. Their Liberty
   views have a typical corner only, so the constraints derate their cell delays by 10%
   (0.90 early, 1.10 late) at every corner. Every timing figure on an SRAM path, the power and
@@ -599,13 +671,13 @@ Known limits
   ``-through`` or ``-to``, so it may be tighter than the block on those paths.
 * The scan shift simulation is zero-delay. It shows each chain's order, polarity and clock, and
   the timing of mode ``shift`` rests on the sign-off command's timing checks.
-* The tops of release 1.1 are not those of release 1.0: the base top is built from base inputs
-  alone (run sixth-layouts) and the stepping-B top is its own database, made by ECO with the
-  revision field (run stepping-b-top-eco). Run release-1.1 built both from a clean checkout,
-  signed them off and wrote their hand-off views, and the tops' figures on this page are its
-  own. Their insertion delays and margins differ from release 1.0's (setup +11.8 ps and
-  +11.9 ps against +18.0 ps), so a chip timed with release 1.0's views must be timed again
-  with those of release 1.1.
+* The layouts of release 1.2 are not those of release 1.1: both base levels were built again
+  with spare cells and the tie-cell revision field (runs spares-slice and spares-top), and
+  stepping B is made on them in metal alone. Outline, slice placements and supply pins are
+  release 1.1's, but the top's signal pins were placed again (1,399 of 1,449 lie elsewhere; see
+  Pins), 17 of the slice's, the chains are longer, and the insertion delays and margins differ
+  (``clk`` at the top 581 to 644 ps at SS against 566 to 619 ps). A chip floorplanned or timed
+  with release 1.1's views must take release 1.2's abstract and be timed again with its views.
 
 Later changes in metal
 ----------------------
@@ -626,19 +698,25 @@ keeps its clock leaf and its chain position, so it must be taken from a spare on
 the function needs: in the slice, twelve flops are reserved beside the registers of the
 ``clk`` port, the broadcast FIFO's gate, the walker's gate and the tile gate, and the
 stepping-B change took all twelve (``runs/stepping-b-eco.rst``, run stepping-b-metal). The
-project's ECO scripts show the procedure (``flow/stepping_b/eco.tcl`` for the slice,
-``flow/stepping_b/top_eco.tcl`` for the top): open incremental global routing, rewire, destroy
-the wires of the touched nets, close the incremental route, route in detail, extract, and hold
-the result to the base's final DEF with the sign-off command's ``[frozen]`` table (``base_layers``,
-``pins``, ``pin_order``, ``outline``, ``clock_tree``). The equivalence checks pair a taken spare
+stepping-B slice keeps 1,156 free spares (45 taken), among them 73 flops: by clock, 11 on the
+FIFO's gate, 10 on the walker's, 13 on the tile gate, 13 on the replay gate, 12 on the
+visibility gate, 7 on the write queue's gate and 7 on ``clk`` (the counts of ``doc/plan.rst``,
+Spare cells, less the twelve taken). A later change on the stepping-B slice takes grid flops
+of the clock it needs. The stepping-B top took no spare. The project's ECO scripts show the
+procedure (``flow/stepping_b/eco.tcl`` for the slice, ``flow/stepping_b/top_eco.tcl`` for the
+top): open incremental global routing, rewire, destroy the wires of the touched nets, close the
+incremental route, route in detail, extract, and hold the result to the base's final DEF with
+the sign-off command's ``[frozen]`` table (``base_layers``, ``pins``, ``pin_order``,
+``outline``, ``clock_tree``). The equivalence checks pair a taken spare
 flop with its RTL register by function; its name stays ``spare_*``.
 
 Revision field. ``ID[15:0]`` is read from 16 pairs of a tie-high and a tie-low cell at the top
 (``u_apb_regs.u_rev_ties.g_bit[i].u_tie_high`` and ``u_tie_low``), each pair side by side beside
-the read gate of its bit. A later stepping sets its revision by moving each changed bit's read
-gate input to the other cell of its pair, as stepping B does for bits 0 and 1; its patch sets the
-wrapper's ``REVISION`` parameter, so that its synthesis, which the sign-off command compares
-with the layout, reads the same cells.
+the read gate of its bit, fixed in the spine band at x 317 to 331 um and y 138 to 149 um (cell
+origins in the final DEF of run spares-top). A later stepping sets its revision by moving each
+changed bit's read gate input to the other cell of its pair, as stepping B does for bits 0 and
+1; its patch sets the wrapper's ``REVISION`` parameter, so that its synthesis, which the sign-off
+command compares with the layout, reads the same cells.
 
 A change in the slice changes its GDS and may change its abstract (a new wire at a pin, as
 stepping B's at ``bc_data[289]``) and its timing views, so the top's wires are checked against

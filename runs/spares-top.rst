@@ -81,8 +81,10 @@ path delay      ``rst_n`` to ``_46240_/A3``                      +9.7 ps
 Hold at FF is +11.9 ps (``u_wr_merge.u_chain.stage_payload[3][139]`` to ``[102]``).
 
 The two path-delay paths are the core resets' bound of one period from the port
-(``set_max_delay -ignore_clock_latency 909``; the port's input delay counts from the mean clock
-arrival at the top's registers, 666 ps at SS here). Each ends on an input of the test-mode
+(``set_max_delay -ignore_clock_latency 909``; the port's input delay counts from the clock
+arrival at the SDC's reference register pin, which stands for the mean arrival at the top's
+registers: 666 ps at SS in this path, with the 5% late derate, where the sign-off run's
+``clock_arrival_clk_func_SS`` gives a mean of 622.1 ps). Each ends on an input of the test-mode
 bypass of its reset synchronizer (``_30424_`` is ``test_mode & por_n | !test_mode & ...``),
 which the placer put at x = 383 um in the middle of the spine, beside the reset logic that it
 feeds, 383 um from the port on the west edge. In mode ``func`` ``test_mode`` is 0, so the raw

@@ -34,6 +34,10 @@
 #                     where the second global placement puts them
 #                     (spare_trial.tcl), rather than where the first did
 #   SPARE_REPORT      optional: file for the list of groups and the summary
+#   SPARE_CLOCK_PORT  optional: the core clock port; a grid group's flop then
+#                     takes the clock of the nearest register clocked from a
+#                     clock gate or from that port, never from another clock
+#                     port (the top's APB registers on pclk)
 
 namespace eval spare {
   variable block [ord::get_db_block]
@@ -53,6 +57,7 @@ namespace eval spare {
   variable predicted {}
   # Registers: list of {inst x y}
   variable registers {}
+  variable core_registers {}
   # Every group made: {name kind x y cells clock}
   variable groups {}
   variable counts {}
@@ -290,27 +295,47 @@ proc spare::place_cell {name master_name tx ty} {
   return $inst
 }
 
-# Registers of the level (spares aside), each at its position
+# Registers of the level (spares aside), each at its position; those on the
+# core clock (a clock gate's output, or SPARE_CLOCK_PORT where it is given) are
+# the candidates of grid flops
 proc spare::collect_registers {} {
   variable block
   variable registers
+  variable core_registers
   set registers {}
+  set core_registers {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match spare_* [$inst getName]] || ![regexp {^(SDF|DFF)} [$master getName]]} {
       continue
     }
-    lappend registers [list $inst {*}[position $inst]]
+    set entry [list $inst {*}[position $inst]]
+    lappend registers $entry
+    if {![info exists ::env(SPARE_CLOCK_PORT)]} {
+      lappend core_registers $entry
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set on_port [expr {[llength [$net getBTerms]] > 0}]
+    if {!$on_port || [clock_root $net] eq $::env(SPARE_CLOCK_PORT)} {
+      lappend core_registers $entry
+    }
   }
   if {[llength $registers] == 0} {
     error "Spare cells: no registers found"
   }
+  if {[llength $core_registers] == 0} {
+    error "Spare cells: no register on the core clock"
+  }
 }
 
 proc spare::nearest_register {x y {candidates ""}} {
-  variable registers
+  variable core_registers
   if {$candidates eq ""} {
-    set candidates $registers
+    set candidates $core_registers
   }
   set best ""
   set best_distance inf
@@ -386,8 +411,8 @@ proc spare::tie_inputs {gate tie_net} {
 }
 
 # One group: a tie cell at the point, then its cells nearest the point.
-# Flops take the clock of the nearest of the given registers (all registers
-# if none are given).
+# Flops take the clock of the nearest of the given registers (the registers
+# on the core clock if none are given).
 proc spare::make_group {group kind x y mix {near ""}} {
   variable groups
   lassign [make_tie $group $x $y] tie tie_net

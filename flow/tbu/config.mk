@@ -74,8 +74,8 @@ export MAX_ROUTING_LAYER = M7
 # Placement; after the first global placement the revision field's tie
 # pairs, then the spare cells are placed and fixed, and the scan chains are
 # stitched by location, spare flops among them (flow/tbu/place_gp_skip_io_post.tcl);
-# the first stages of the reset synchronizers are fixed beside their ports
-# before the second
+# the first stages of the reset synchronizers and their test-mode bypass
+# gates are fixed beside their ports before the second
 export PLACE_DENSITY_LB_ADDON = 0.20
 export PRE_GLOBAL_PLACE_TCL = flow/tbu/place_syncs.tcl
 export SYNC_PORTS = rst_n por_n presetn
@@ -93,8 +93,9 @@ export SCAN_NOT_LAST = *stage1*
 # of about 20 um, each at least half free holding one group of the slice's
 # mix, so that no point of the spine lies more than about 10 um from a group
 # in each direction; none in a channel between slices or in the die-edge
-# margin. Each spare flop takes the clock net of the registers beside it, the
-# unit's gated clock or clk (pclk beside the APB registers). The pin band is
+# margin. Each spare flop takes the clock net of the nearest register on the
+# core clock, the unit's gated clock or clk, never pclk (SPARE_CLOCK_PORT),
+# as the placed-design check requires. The pin band is
 # 5 um deep along the west, east and north edges; one trial placement finds
 # where the registers land in the second global placement.
 export SPARE_GRID_TCL = flow/tbu/spare_grid.tcl
@@ -109,6 +110,9 @@ export SPARE_PIN_BAND = 5
 export SPARE_PIN_EDGES = W E N
 export SPARE_TRIAL = 1
 export SPARE_REPORT = $(REPORTS_DIR)/3_1_spare_cells.rpt
+# Grid flops on the core clock: never a pclk register's clock, though the
+# APB registers lie in the spine band
+export SPARE_CLOCK_PORT = clk
 
 # Clock tree: an own trunk along the spine to a tap at each slice column, with
 # a branch to each slice's clock pin and a delay chain to the column's spine

@@ -60,6 +60,8 @@ spares-slice          tbu_slice sign-off         +31.6    0         +11.2  0    
 stepping-b-metal      slice B   sign-off, no drc +31.3    0         +11.2  --         --    20,109     die
 spares-top            tbu       routed           +21.9    0         +11.9  0          0     5,888      cells
 spares-top            tbu       sign-off, timing +0.2     0         +11.9  --         --    --         --
+reset-gates           tbu       routed           +21.6    0         +12.1  0          0     --         --
+reset-gates           tbu       sign-off, timing +4.6     0         +11.5  --         --    --         --
 ===================== ========= ================ ======== ========= ====== ========== ===== ========== =====
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
@@ -90,4 +92,7 @@ working checkout), ``stepping-b-eco.rst``, section Run stepping-b-metal (the ste
 change made in metal alone on spares; working checkout) and ``spares-top.rst`` (the top with
 spare cells and the tie-cell revision field, and the stepping-B top in metal; working
 checkout). Row spares-top at sign-off is the partial run of the timing and logic checks, whose
-worst setup path is the core resets' bound (+0.2 ps; ``clk`` paths +11.3 ps). Rows ``slice B`` and ``tbu B`` are stepping B's.
+worst setup path is the core resets' bound (+0.2 ps; ``clk`` paths +11.3 ps). Run reset-gates
+(``spares-top.rst``, its last section) is the top built again with the reset ports' bypass gates
+fixed beside their synchronizers and the grid's spare flops on the core clock; its sign-off row
+is the ``slack`` check alone. Rows ``slice B`` and ``tbu B`` are stepping B's.

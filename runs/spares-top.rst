@@ -96,7 +96,7 @@ reset logic that it feeds, which the spares and the new slice's views moved; a l
 can fix it beside its synchronizer's last stage before the second global placement, as
 ``flow/tbu/place_syncs.tcl`` fixes the first stages beside their ports, so that the raw port's
 wire is short and the long wire is on the register-to-register side, which has the whole
-period. This was not tried in this run.
+period. This was not tried in this run; run reset-gates (below) did it.
 
 Stepping-B top
 --------------
@@ -137,3 +137,47 @@ hold repair added 7 to 8 ``BUFx2`` a path and overshot (median hold slack at FF 
 cost setup; release 1.1's long wires give the same hold delay more cheaply. The placement is not
 a fault of the scripts, and it was left as it is: this run's worst ``clk`` path is
 ``m_axi_rdata[4]`` at +11.3 ps.
+
+Run reset-gates: the bypass gates beside their ports
+----------------------------------------------------
+
+After run release-1.2's first clean sign-off, the fix proposed above was made in the scripts
+(commit 955249b) and the base top built again in a working copy of the same build folder, from
+the placement on (``make place-top cts-top route-top final-top``, eight threads as in ``make
+layout-top``), then the stepping-B top (``make final-top-b``):
+
+* ``flow/tbu/place_syncs.tcl`` fixes, besides each reset port's first synchronizer stage, every
+  other cell that the raw port drives, on the same row beside it: ``_30424_`` (AO32, ``por_n``)
+  and ``_46240_`` (AO32, ``rst_n``) at x = 2.754 um, and the inverter ``_46388_`` of
+  ``presetn`` beside its stage under the central channel. It fails if a port drives more than
+  two such cells. The gate's output then crosses the spine on the synchronizer's side, which has
+  the whole period from the last stage.
+* The bypass gates' new places move the registers of the spare cells' trial placement, and a
+  grid group at (318.3, 178.2) um then took its flop's clock from its nearest register, an APB
+  register on ``pclk``. The placed-design check fails on that (``spare_g81_flop_0/CLK comes from
+  port pclk, not the clk port or a clock gate``), as the plan's rule for spare flops wants
+  (``doc/plan.rst``, Spare cells: a clock gate's output or ``clk``); the top's configuration had
+  said otherwise. ``flow/common/spare_cells.tcl`` now takes, where ``SPARE_CLOCK_PORT`` is set
+  (``clk`` at the top), the clock of the nearest register on the core clock only. The slice does
+  not set it, and its final DEF is unchanged byte for byte.
+
+The sign-off command's ``slack`` check alone (``signoff run signoff/tbu.toml --only slack``) on
+the new base top:
+
+==================================== ============================= =============================
+figure                               run spares-top                run reset-gates
+==================================== ============================= =============================
+core resets' bound, ``por_n``        +0.2 ps                       +173.5 ps
+core resets' bound, ``rst_n``        +9.7 ps                       +173.7 ps
+setup at SS, worst                   +0.2 ps (``por_n``)           +4.6 ps (``m_axi_rdata[115]``)
+worst ``clk`` path at SS             +11.3 ps (``m_axi_rdata[4]``) +4.6 ps (``m_axi_rdata[115]``)
+hold at FF                           +11.9 ps                      +11.5 ps
+flow's routed setup / hold           +21.9 / +11.9 ps              +21.6 / +12.1 ps
+placed-design check                  pass                          pass
+stepping-B top's ECO                 0 cells, 26 nets              0 cells, 28 nets
+==================================== ============================= =============================
+
+The bound now has the margin of any register path. The worst path of the top is again an AXI
+read-data input, whose slack moves with the placement between +4.6 and +15.4 ps (+15.4 ps on a
+first build with the bypass gates alone, which the placed-design check failed as above); the
+cause is the port budget read above, not the scripts. Run release-1.2 signs off this top.

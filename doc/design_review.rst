@@ -385,8 +385,9 @@ check that covers it and the run that made that check.
        CI's placed-design checks (``make ci-flow``)
      - passed in the working checkout: the tree took all 85 spare flops of the slice and all 99
        of the top as sinks, both levels routed with 0 violations (runs spares-slice and
-       spares-top), ``make ci-flow`` passed; the clean run release-1.2 built the same layouts
-       and gave SIGNOFF PASS at both levels
+       spares-top), ``make ci-flow`` passed; the clean run release-1.2 built both levels again
+       from the sources (the top with the reset ports' bypass gates of run reset-gates) and
+       gave SIGNOFF PASS at both levels
    * - C2
      - The 12 stepping-B flops sit on four clocks. A spare for ``bc_data_q[289]`` taken from the
        FIFO's dense set sits on the FIFO's gate: with the FIFO empty, a discard record at the
@@ -428,4 +429,5 @@ check that covers it and the run that made that check.
        instances.
      - the placed-design check, which fails on ``tests/cases/spare_in_channel``
      - passed in the working checkout: 99 groups, none in a channel or the die-edge margin (run
-       spares-top); run release-1.2 built the same top
+       spares-top); the clean run release-1.2 built the top again (run reset-gates' scripts), with
+       the same 99 groups in the same band (placement log), and its whole run passed

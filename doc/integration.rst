@@ -13,9 +13,9 @@ Stepping B below.
 The figures on this page come from these layouts and their whole sign-off runs. Run
 release-1.2 (``runs/release-1.2.rst``) built all four from a clean checkout with
 ``make -j4 signoff SIGNOFF_SLOTS=2 SIGNOFF_JOBS=7 SIGNOFF_RECORD=1``, and each whole sign-off
-run gave SIGNOFF PASS (sign-off command 1.6d); each level of each revision then passed its
-release run in run release-1.2 (``make -j4 release SIGNOFF_SLOTS=2 SIGNOFF_JOBS=7``), and
-``make handoff`` wrote the hand-off views in the same checkout. Its whole sign-off runs are the
+run gave SIGNOFF PASS (sign-off command 1.6d); the release runs of each level of each revision
+followed in the same checkout (``make -j4 release SIGNOFF_SLOTS=2 SIGNOFF_JOBS=7``, verdicts in
+``runs/release-1.2.rst``), and ``make handoff`` wrote the hand-off views there. Its whole sign-off runs are the
 ones quoted below, and their figures are recorded in ``runs/signoff.csv``. Both base levels are
 new since release 1.1: they are built from base inputs alone with spare cells at both levels,
 and the revision field of ``ID`` is read from tie cells (runs spares-slice and spares-top).
@@ -26,14 +26,26 @@ alone: no cell is added, removed, moved or resized, and only wires and vias chan
 revision        level      layout run          record                                  sign-off run
 =============== ========== =================== ======================================= ============================
 base            tbu_slice  spares-slice        ``runs/spares-slice.rst``               ``build/signoff/tbu_slice``
-base            tbu        spares-top          ``runs/spares-top.rst``                 ``build/signoff/tbu``
+base            tbu        spares-top          ``runs/spares-top.rst``, section Run    ``build/signoff/tbu``
+                           (section Run        reset-gates (the reset ports' bypass
+                           reset-gates)        gates beside their ports)
 stepping B      tbu_slice  stepping-b-metal    ``runs/stepping-b-eco.rst``, section    ``build/signoff/tbu_slice_b``
                                                Run stepping-b-metal (metal-only ECO
                                                on a copy of the routed base slice)
-stepping B      tbu        spares-top          ``runs/spares-top.rst``, section        ``build/signoff/tbu_b``
-                                               Stepping-B top (metal-only ECO on a
-                                               copy of the routed base top)
+stepping B      tbu        spares-top          ``runs/spares-top.rst``, sections       ``build/signoff/tbu_b``
+                           (section Run        Stepping-B top and Run reset-gates
+                           reset-gates)        (metal-only ECO on a copy of the
+                                               routed base top)
 =============== ========== =================== ======================================= ============================
+
+Run release-1.2 built both tops from the sources, with the scripts of section Run reset-gates
+of ``runs/spares-top.rst`` (commit 955249b: the test-mode bypass gates of the reset ports fixed
+beside their synchronizers' first stages, and the top's grid spare flops on the core clock
+only). The tops' figures on this page are those of that build, not of that section's trial
+layout. In run release-1.2 the base top's routing log reads +21.6 ps of setup at SS and +12.1 ps
+of hold at FF after its last repair round (``5_2_route.log``), and the flow's report of the
+routed database (``make report-route-top``) +19.2 ps and +12.1 ps. The slices are those of runs
+spares-slice and stepping-b-metal.
 
 The SRAMs have a typical-only timing view, derated by 10% (see Known limits), so every figure
 that rests on an SRAM path or on SRAM power is an estimate and is marked so.
@@ -42,19 +54,22 @@ Outline
 -------
 
 Both levels are rectangles with a core margin of 1.08 um. Sizes are read from the final DEFs
-(``build/tbu_slice/final/tbu_slice.def``, ``build/tbu/final/tbu.def``) of run release-1.2. The
-stepping-B levels (``build/stepping_b/slice/tbu_slice.def``, run stepping-b-metal, and
-``build/stepping_b/top/tbu.def``, run spares-top, section Stepping-B top) keep the base levels'
-base layers, outline, pins, pin order and clock tree: their sign-off checks ``frozen`` compare
-them with the base levels' final DEFs and found 0 changes in each (run release-1.2). Their slice
-placements, macro placements and supply pins read the same as the base's too, so the outline,
-placements, pins and supply pins given below hold for both revisions. The outlines, slice
-placements and supply pins are release 1.1's; the signal pins are not (Pins, below).
+(``build/tbu_slice/final/tbu_slice.def``, layout run spares-slice, and ``build/tbu/final/tbu.def``,
+layout run spares-top, section Run reset-gates) of run release-1.2. The stepping-B levels
+(``build/stepping_b/slice/tbu_slice.def``, run stepping-b-metal, and
+``build/stepping_b/top/tbu.def``, run spares-top, sections Stepping-B top and Run reset-gates) keep
+the base levels' base layers, outline, pins, pin order and clock tree: their sign-off checks
+``frozen`` compare them with the base levels' final DEFs and found 0 changes in each (run
+release-1.2). Their slice placements, macro placements and supply pins read the same as the base's
+too, so the outline, placements, pins and supply pins given below hold for both revisions. The
+outlines, slice placements and supply pins are release 1.1's; the signal pins are not (Pins,
+below).
 
 ========== ===================== ===================== ============== ==================== ====================
 level      die (um)              core (um)             core (um2)     routing layers       run
 ========== ===================== ===================== ============== ==================== ====================
-tbu        677.124 x 317.366     674.946 x 315.090     212,669        M1 to M7             spares-top
+tbu        677.124 x 317.366     674.946 x 315.090     212,669        M1 to M7             spares-top (section
+                                                                                           Run reset-gates)
 tbu_slice  161.281 x 124.683     159.084 x 122.310     19,458         M1 to M6             spares-slice
 ========== ===================== ===================== ============== ==================== ====================
 
@@ -63,9 +78,10 @@ closes every layer that its level uses over the whole area, and keeps the level'
 only within 1 um of the edge, where the pins are.
 
 The slices stand in two rows of four on either side of a 60 um spine, with 7.9 to 8.1 um
-channels between them (run spares-top). The north row is at R0 and the south row mirrored
-(FS in the DEF), so that every slice's pin edge faces the spine. The slice origins and
-orientations are read from the final DEF of run spares-top, and equal release 1.1's:
+channels between them (run spares-top, section Run reset-gates). The north row is at R0 and the
+south row mirrored (FS in the DEF), so that every slice's pin edge faces the spine. The slice
+origins and orientations are read from the final DEFs of both tops of run release-1.2 (layout run
+spares-top, section Run reset-gates), which agree, and equal release 1.1's:
 
 ========== ========================== =============
 slices     origin (um)                orientation
@@ -91,30 +107,35 @@ Pins
 
 Every signal pin of ``tbu`` lies on the west, east or north edge. West and east pins are on
 M4 and M6 within the spine band (y 128.683 to 188.683 um), and north pins on M5 and M7 over
-the central channel. Counts and spans (of the pin centres) are read from the final DEF of run
-spares-top.
+the central channel. Counts and spans (of the pin centres) are read from the final DEF of the
+base top of run release-1.2 (layout run spares-top, section Run reset-gates); the stepping-B
+top's final DEF of the same run has the same pins, shape for shape.
 
-=================================== ====== ====== ======== ==================== ===============
+=================================== ====== ====== ======== ==================== ====================
 interface                           edge   pins   layers   span (um)            run
-=================================== ====== ====== ======== ==================== ===============
-primitive (``prim_*``)              west   258    M4, M6   y 129.7 to 187.0     spares-top
-clock, resets and test (``clk``,    west   5      M4, M6   y 135.6 to 155.3     spares-top
-``rst_n``, ``por_n``, ``scan_en``,
+=================================== ====== ====== ======== ==================== ====================
+primitive (``prim_*``)              west   258    M4, M6   y 129.7 to 187.0     spares-top (section
+                                                                                Run reset-gates)
+clock, resets and test (``clk``,    west   5      M4, M6   y 135.6 to 155.3     spares-top (section
+``rst_n``, ``por_n``, ``scan_en``,                                              Run reset-gates)
 ``test_mode``)
-scan (``scan_in``, ``scan_out``)    west   288    M4, M6   y 136.2 to 187.7     spares-top
-AXI4 manager (``m_axi_*``)          east   682    M4, M6   y 129.7 to 187.7     spares-top
-replay (``replay0_*``,              east   132    M4, M6   y 171.8 to 183.1     spares-top
-``replay1_*``)
-APB3 with ``pclk`` and ``presetn``  north  84     M5, M7   x 334.7 to 342.5     spares-top
-=================================== ====== ====== ======== ==================== ===============
+scan (``scan_in``, ``scan_out``)    west   288    M4, M6   y 136.2 to 187.7     spares-top (section
+                                                                                Run reset-gates)
+AXI4 manager (``m_axi_*``)          east   682    M4, M6   y 129.7 to 187.7     spares-top (section
+                                                                                Run reset-gates)
+replay (``replay0_*``,              east   132    M4, M6   y 171.8 to 183.1     spares-top (section
+``replay1_*``)                                                                  Run reset-gates)
+APB3 with ``pclk`` and ``presetn``  north  84     M5, M7   x 334.7 to 342.5     spares-top (section
+                                                                                Run reset-gates)
+=================================== ====== ====== ======== ==================== ====================
 
 In all there are 551 pins on the west edge, 814 on the east and 84 on the north (run
-spares-top). The exact shapes are in the top's abstract, ``tbu.lef``, which ``make handoff``
-writes from the final DEF. The edges, bands and counts are those of release 1.1, but the top's
-pins were placed again with its new layout: 1,399 of the 1,449 signal pins lie elsewhere than
-in the final DEF of release 1.1 (layout run sixth-layouts, as run release-1.1 built it), 673 of
-them on the other layer of their pair, and the order along each edge differs. Take the pins
-from release 1.2's ``tbu.lef``.
+spares-top, section Run reset-gates). The exact shapes are in the top's abstract, ``tbu.lef``,
+which ``make handoff`` writes from the final DEF. The edges, bands and counts are those of
+release 1.1, but the top's pins were placed again with its new layout: 1,399 of the 1,449 signal
+pins lie elsewhere than in the final DEF of release 1.1 (layout run sixth-layouts, built again
+from commit 2815fb5), 673 of them on the other layer of their pair, and the order along each
+edge differs. Take the pins from release 1.2's ``tbu.lef``.
 
 The slice has all 1,106 of its signal pins on its south edge (in slice coordinates), 636 on
 M3 and 470 on M5 (run spares-slice; 17 scan and configuration pins lie elsewhere than in the
@@ -131,8 +152,8 @@ The unit has one supply, ``VDD`` and ``VSS``. Its supply pins are the top grid's
 level      layer  run              supply pins of each net
 ========== ====== ================ ==========================================================
 tbu        M7     spares-top       125 vertical straps, 0.544 um wide, every 5.4 um, from
-                                   y 1.071 to 316.179 um (the core height); one more ``VSS``
-                                   strap at the east edge is split around the spine band
+                  (section Run     y 1.071 to 316.179 um (the core height); one more ``VSS``
+                  reset-gates)     strap at the east edge is split around the spine band
                                    (y 131.337 to 185.049 um open), so ``VSS`` has 127 shapes
 tbu_slice  M6     spares-slice     23 horizontal straps, 0.288 um wide, every 5.4 um over the
                                    core width
@@ -145,7 +166,8 @@ Grid layers:
 * top: the same M1, M2, M5 and M6 grid in the spine and channels, and M7 straps over the
   whole core that join every slice's M6 pins and the spine grid (``flow/tbu/pdn.tcl``).
 
-The supply pins of both levels are those of release 1.1, shape for shape. Connect the chip's
+The supply pins of both levels are those of release 1.1, shape for shape (at the top, the final
+DEF of run release-1.2 against release 1.1's, built again from commit 2815fb5). Connect the chip's
 grid to every M7 strap along its length. The static IR-drop figures below come from the whole
 sign-off runs of run release-1.2, computed with the supply applied to each level's own supply
 pins along their length (the top's M7 straps, the slice's M6 straps), at TT (0.70 V) with the
@@ -155,34 +177,38 @@ levels because their drops add.
 ========== ======== ============ ===================================== ================================
 level      share    worst drop   worst rail                            run
 ========== ======== ============ ===================================== ================================
-tbu        1.0%     0.66%        ``VSS`` (``VDD`` 0.62%)               spares-top (``build/signoff/tbu``)
+tbu        1.0%     0.66%        ``VSS`` (``VDD`` 0.62%)               spares-top, section Run
+                                                                       reset-gates (``build/signoff/tbu``)
 tbu_slice  2.0%     0.55%        ``VDD`` (``VSS`` 0.52%)               spares-slice (``build/signoff/tbu_slice``)
 sum        3.0%     1.21%
 ========== ======== ============ ===================================== ================================
 
 The worst drops are 4.61 mV on ``VSS`` and 4.31 mV on ``VDD`` of the top, both inside north-row
-slices (``g_slice[1]`` and ``g_slice[2]``; run spares-top), and 3.83 mV on ``VDD`` and 3.67 mV
-on ``VSS`` in the slice, at a clock leaf buffer at (105.6, 122.9) um in slice coordinates, near
-its north edge (run spares-slice). Run release-1.1 gave 0.66% at the top and 0.57% in the
-slice, 1.23% in all. Stepping B's figures are under Stepping B.
+slices (``g_slice[1]`` at (254.0, 249.7) um and ``g_slice[2]`` at (423.2, 250.1) um; items
+``ir/drop/VSS`` and ``ir/drop/VDD`` of ``build/signoff/tbu``, run release-1.2, layout run
+spares-top, section Run reset-gates), and 3.83 mV on ``VDD`` and 3.67 mV on ``VSS`` in the slice,
+at a clock leaf buffer at (105.6, 122.9) um in slice coordinates, near its north edge (run
+spares-slice). Run release-1.1 gave 0.66% at the top and 0.57% in the slice, 1.23% in all. Stepping
+B's figures are under Stepping B.
 
-These drops are estimates, since they rest on the SRAM power that the specification assumes
-(4 mW for each ``fakeram_256x64`` and 6 mW for each ``fakeram7_64x256``). On the same basis
-the unit draws 313.2 mW at TT under the workload (``runs/signoff.csv``, ``power_mw`` of ``tbu``,
-layout run spares-top, sign-off run of run release-1.2), of which each slice draws 37.9 mW
-(``power_mw`` of ``tbu_slice``, run spares-slice), 302.9 mW for the eight. In run release-1.1
-the unit drew 312.1 mW and its slice 37.7 mW.
+These drops are estimates, since they rest on the SRAM power that the specification assumes (4 mW
+for each ``fakeram_256x64`` and 6 mW for each ``fakeram7_64x256``). On the same basis the unit
+draws 313.2 mW at TT under the workload (figure ``power_mw`` of ``build/signoff/tbu`` in run
+release-1.2, layout run spares-top, section Run reset-gates), of which each slice draws 37.9 mW
+(``power_mw`` of ``build/signoff/tbu_slice``, run release-1.2, layout run spares-slice), 302.9 mW
+for the eight. In run release-1.1 the unit drew 312.1 mW and its slice 37.7 mW.
 
-Idle, with every clock gate closed and only the clocks running, the unit's standard cells (the
-top and all eight slices) draw 9.91% of their power under full load in the base and 9.90% in
-stepping B: 14.610 mW against 147.475 mW at TT in the base, 14.610 mW against 147.541 mW in
-stepping B (``make measure-idle`` and ``make measure-b`` in run release-1.2, on the routed
-netlists of the base and stepping-B tops of run spares-top and of the slices of runs
-spares-slice and stepping-b-metal, with the extracted parasitics of their whole sign-off runs;
-reports ``build/measure/idle/idle.rpt`` and ``build/measure_b/idle/idle.rpt``). Run release-1.1
-gave 9.67% in both revisions. The spare flops on the ungated ``clk`` (eight in each slice, six
-at the top) are among the registers on a running clock in the idle figure. The SRAMs are left
-out of that ratio, and the part of it on SRAM pin nets (3.2 mW at full load) is an estimate.
+Idle, with every clock gate closed and only the clocks running, the unit's standard cells (the top
+and all eight slices) draw 9.88% of their power under full load in both revisions: 14.572 mW
+against 147.483 mW at TT in the base, 14.572 mW against 147.548 mW in stepping B
+(``make measure-idle`` and ``make measure-b`` in run release-1.2, lines ``MEASURE idle_ratio``, on
+the routed netlists of the base and stepping-B tops of run spares-top, section Run reset-gates, and
+of the slices of runs spares-slice and stepping-b-metal, with the extracted parasitics of their
+whole sign-off runs; reports ``build/measure/idle/idle.rpt`` and
+``build/measure_b/idle/idle.rpt``). Run release-1.1 gave 9.67% in both revisions. The spare flops
+on the ungated ``clk`` (eight in each slice, six at the top) are among the registers on a running
+clock in the idle figure. The SRAMs are left out of that ratio, and the part of it on SRAM pin nets
+(3.2 mW at full load) is an estimate.
 
 Clocks
 ------
@@ -203,51 +229,51 @@ Inside ``tbu`` a trunk along the spine carries ``clk`` to a branch for each slic
 and to the spine registers, whose leaves are delayed to match the slices' own insertion. The
 insertion from the pin to the registers, as the hand-off views give it (rising edge, zero
 input transition, early and late with the 5% derates), and the minimum period that each view
-states, are as follows for the base and stepping-B tops (run spares-top) and the slice (run
-spares-slice; the stepping-B slice of run stepping-b-metal gives the same figures to the
-0.01 ps):
+states, are as follows for the base and stepping-B tops (run spares-top, section Run
+reset-gates) and the slice (run spares-slice; the stepping-B slice of run stepping-b-metal gives
+the same figures to the 0.01 ps):
 
 ========================== ========= ======================== ======================== ========================
 level and layout run       clock     SS (0.63 V, 100 C)       TT (0.70 V, 25 C)        FF (0.77 V, 0 C)
 ========================== ========= ======================== ======================== ========================
-tbu, base, spares-top      ``clk``   581 to 644 ps, 879.6     452 to 498 ps, 637.2     373 to 420 ps, 509.1
-tbu, base, spares-top      ``pclk``  116 to 124 ps, 814.4     90 to 97 ps, 557.6       75 to 83 ps, 414.6
-tbu, B, spares-top         ``clk``   581 to 644 ps, 879.6     452 to 498 ps, 637.3     373 to 420 ps, 509.1
-tbu, B, spares-top         ``pclk``  116 to 124 ps, 814.4     90 to 97 ps, 557.6       75 to 83 ps, 414.6
+tbu, base, spares-top      ``clk``   588 to 649 ps, 879.0     458 to 501 ps, 631.3     379 to 421 ps, 503.9
+tbu, base, spares-top      ``pclk``  103 to 111 ps, 943.4     83 to 90 ps, 639.5       73 to 79 ps, 468.9
+tbu, B, spares-top         ``clk``   588 to 649 ps, 879.0     458 to 501 ps, 631.3     379 to 421 ps, 503.9
+tbu, B, spares-top         ``pclk``  103 to 111 ps, 943.4     83 to 90 ps, 639.5       73 to 79 ps, 468.9
 tbu_slice, spares-slice    ``clk``   259 to 301 ps, 895.9     183 to 214 ps, 643.7     140 to 165 ps, 537.2
 ========================== ========= ======================== ======================== ========================
 
 Each cell gives the insertion range and the minimum period in ps, read from the views that
-``make handoff`` wrote in run release-1.2 (``build/handoff/REVISION/LEVEL/LEVEL_CORNER.lib``):
-the ``min_clock_tree_path`` and ``max_clock_tree_path`` rise values at zero input transition,
-and the ``minimum_period`` of the clock pin. The two tops' insertion ranges agree to 0.02 ps and
-their minimum periods to 0.1 ps (at TT, 637.21 ps in the base and 637.31 ps in stepping B); the
-stepping-B change adds no cell to either clock. The minimum periods are estimates, because they
-include the SRAM paths; that of ``pclk`` comes from its APB paths, whose clock is 10 ns. The
-views of run release-1.1 gave ``clk`` 566 to 619 ps and 881.0 ps at SS at the top, and 236 to
-276 ps and 897.9 ps in the slice; the slice's tree is one level deeper since the spares
-(``runs/spares-slice.rst``, Timing and layout).
+``make handoff`` wrote in run release-1.2 (``build/handoff/REVISION/LEVEL/LEVEL_CORNER.lib``): the
+``min_clock_tree_path`` and ``max_clock_tree_path`` rise values at zero input transition, and the
+``minimum_period`` of the clock pin. The two tops' insertion ranges agree to 0.01 ps and their
+minimum periods to 0.02 ps (``clk`` at TT: 631.30 ps in both); the stepping-B change adds no cell
+to either clock. The minimum periods are estimates, because they include the SRAM paths; that of
+``pclk`` comes from its APB paths, whose clock is 10 ns. The views of run release-1.1 gave ``clk``
+566 to 619 ps and 881.0 ps at SS at the top, and 236 to 276 ps and 897.9 ps in the slice; the
+slice's tree is one level deeper since the spares (``runs/spares-slice.rst``, Timing and layout).
 
 The port budgets below count from the mean arrival of each clock at the unit's registers. In the
 whole sign-off runs of the tops in run release-1.2 (``build/signoff/tbu`` and
-``build/signoff/tbu_b``, layout run spares-top; figures ``clock_arrival_*_func_*``) that arrival
-is:
+``build/signoff/tbu_b``, layout run spares-top, section Run reset-gates; figures
+``clock_arrival_*_func_*``) that arrival is:
 
 ========= ============ ========= ========= =========
 clock     revision     SS        TT        FF
 ========= ============ ========= ========= =========
-``clk``   both         622.1 ps  486.5 ps  407.8 ps
-``pclk``  both         128.6 ps  99.1 ps   83.7 ps
+``clk``   both         627.6 ps  490.8 ps  411.4 ps
+``pclk``  both         115.8 ps  92.2 ps   80.0 ps
 ========= ============ ========= ========= =========
 
-The two tops' arrivals agree to 0.01 ps. The tops of run release-1.1 gave 605.5, 474.4 and
-398.7 ps for ``clk`` and 112.8, 88.6 and 75.9 ps for ``pclk`` (base). These are a mean over the
-registers, as the sign-off command computes it for port timing, and a different measure from the
-views' insertion ranges above, so the two tables are not compared. The sign-off runs of run
-release-1.2 also report a clock-pin slew at TT of 27.8 ps at the top in both revisions (run
-spares-top) and 26.3 ps in the slice (runs spares-slice and stepping-b-metal), and a clock skew
-of 32.7 ps at the top and 15.3 ps in the slice (15.4 ps in stepping B). Run release-1.1 gave
-26.6 ps of slew and 26.8 ps of skew at the top, and 26.8 ps and 24.6 ps in the slice.
+The two tops' arrivals agree to 0.01 ps for ``clk`` and 0.02 ps for ``pclk``. The tops of run
+release-1.1 gave 605.5, 474.4 and 398.7 ps for ``clk`` and 112.8, 88.6 and 75.9 ps for ``pclk``
+(base). These are a mean over the registers, as the sign-off command computes it for port timing,
+and a different measure from the views' insertion ranges above, so the two tables are not compared.
+The sign-off runs of run release-1.2 also report a clock-pin slew at TT of 26.6 ps at the top in
+both revisions (run spares-top, section Run reset-gates) and 26.3 ps in the slice (runs
+spares-slice and stepping-b-metal), and a clock skew of 26.4 ps at the top in both revisions and
+15.3 ps in the slice (15.4 ps in stepping B). Run release-1.1 gave 26.6 ps of slew and 26.8 ps of
+skew at the top, and 26.8 ps and 24.6 ps in the slice.
 
 Balance your clock tree to the ``clk`` pin of ``tbu`` with the insertion delays of the hand-off
 views delivered with the block (the first table above). The slices' clocks are inside the
@@ -269,8 +295,11 @@ reset        domain   use                                               minimum 
 All three are asynchronous, active low, and enter their domains through two-stage
 synchronizers placed beside their pins. Drive them from any source; the clock of the domain
 must run while a reset is low. The bound of one core period on ``por_n`` and ``rst_n``
-(Port budgets) holds with little margin in release 1.2: see Timing and sign-off and Known
-limits.
+(Port budgets) holds with +173.5 ps and +173.7 ps at SS in both tops, into the first stages of
+their synchronizers, and with +202.0 ps and +202.1 ps into the test-mode bypass gates that the
+raw ports also drive (whole sign-off runs ``build/signoff/tbu`` and ``build/signoff/tbu_b`` of run
+release-1.2, path group ``path delay``; layout run spares-top, section Run reset-gates, where
+those gates stand beside their ports): see Timing and sign-off.
 
 At power-on, hold ``por_n`` and ``presetn`` low together, with both clocks running, while the
 L2 is also in reset. Never use ``rst_n`` alone at power-on: the outstanding-transfer counts
@@ -328,30 +357,36 @@ ports. The flops capture on the rising edge. No chain leaves its slice.
 chains           owner                clock      flops                        run
 ================ ==================== ========== ============================ ============================
 ``16s`` to       slice ``s``          ``clk``    422 each for the slice's     spares-slice and
-``16s + 15``     (``s`` = 0 to 7)                chains 0 to 14, 410 for its  spares-top
-                                                 chain 15                     (``make measure-scan``,
+``16s + 15``     (``s`` = 0 to 7)                chains 0 to 14, 410 for its  spares-top, section Run
+                                                 chain 15                     reset-gates
+                                                                              (``make measure-scan``,
                                                                               ``make measure-scan-top``)
-128 to 141       top                  ``clk``    459 each                     spares-top
+128 to 141       top                  ``clk``    459 each                     spares-top, section Run
+                                                                              reset-gates
                                                                               (``make measure-scan-top``)
-142              top                  ``clk``    447                          spares-top
-143              top                  ``pclk``   254                          spares-top
+142              top                  ``clk``    447                          spares-top, section Run
+                                                                              reset-gates
+143              top                  ``pclk``   254                          spares-top, section Run
+                                                                              reset-gates
 ================ ==================== ========== ============================ ============================
 
-These are the chains of both revisions: stepping B's change took only spare flops that were
-already on their chains (under Stepping B). A slice holds 6,740 flops (6,655 registers of its
-logic and 85 spare flops) and the top 7,127 (7,028 and 99 spare flops), so the unit holds
-61,047. All 144 chains were shifted in simulation through the top's final netlist with each
-slice instance as the slice's final netlist (``make measure-scan-top`` in run release-1.2, on
-the base top of run spares-top and, in ``make measure-b``, on the stepping-B top; reports
+These are the chains of both revisions: stepping B's change took only spare flops that were already
+on their chains (under Stepping B). The top's chain lengths are those that the placement log of run
+release-1.2 gives (``3_1_place_gp_skip_io.log`` of the base top) and that the shift below traced. A
+slice holds 6,740 flops (6,655 registers of its logic and 85 spare flops) and the top 7,127 (7,028
+and 99 spare flops), so the unit holds 61,047. All 144 chains were shifted in simulation through
+the top's final netlist with each slice instance as the slice's final netlist
+(``make measure-scan-top`` in run release-1.2, on the base top of run spares-top, section Run
+reset-gates, and, in ``make measure-b``, on the stepping-B top; reports
 ``build/measure/scan/top/scan_top.rpt`` and ``build/measure_b/scan/top/scan_top.rpt``;
-``doc/verification.rst``, Scan shift), and the pattern of each arrived at its scan output after
-its traced length, with its traced polarity. All 7,127 flops of the top and all 6,740 of the
-slice lie on chains, each chain has the flops of one clock, and chains 0 to 127 hold no flop of
-the top. Each scan flop drives its successor from ``QN``, so a chain with an odd number of flops
-inverts: chains 128 to 142 of the top do; chain 143 and the slice chains do not. The longest
-chain, 459 flops, is within the 500 that the specification allows. The chains of run
-release-1.1 were shorter (416 and 415 flops in the slice, 452 and 446 at the top) and only chain
-15 of each slice inverted, so scan patterns of release 1.1 do not apply.
+``doc/verification.rst``, Scan shift), and the pattern of each arrived at its scan output after its
+traced length, with its traced polarity. All 7,127 flops of the top and all 6,740 of the slice lie
+on chains, each chain has the flops of one clock, and chains 0 to 127 hold no flop of the top. Each
+scan flop drives its successor from ``QN``, so a chain with an odd number of flops inverts: chains
+128 to 142 of the top do; chain 143 and the slice chains do not. The longest chain, 459 flops, is
+within the 500 that the specification allows. The chains of run release-1.1 were shorter (416 and
+415 flops in the slice, 452 and 446 at the top) and only chain 15 of each slice inverted, so scan
+patterns of release 1.1 do not apply.
 
 Hand-off views
 --------------
@@ -400,16 +435,18 @@ Each top's layout is read with its own revision's slice abstract, and the make f
 abstract's pins or size differ from the ones the top was routed to. It also fails, naming each
 variable, while an input is missing. ``flow/handoff.mk`` names the runs: spares-slice for the
 base slice, stepping-b-metal for the stepping-B slice, and spares-top for both tops (the
-stepping-B top in its section Stepping-B top). Both tops were placed and routed against the
+stepping-B top in its section Stepping-B top; both tops as its section Run reset-gates made them,
+and run release-1.2 built them from the sources). Both tops were placed and routed against the
 base slice's abstract (``build/tbu_slice/views/tbu_slice.lef``), whose pins and size are the
 stepping-B slice's (1,108 pins and the size compared, 0 differ, in both revisions of run
-release-1.2).
+release-1.2: ``build/handoff/REVISION/work/tbu/pins.log``).
 
 In run release-1.2, ``make handoff`` wrote all 48 files of both revisions from a clean checkout,
 each SPEF from the whole sign-off run of its level and revision (``build/handoff/MANIFEST.txt``
-names the commit and the runs spares-slice, stepping-b-metal and spares-top). Of the slice's
+names commit c1414db and the runs spares-slice, stepping-b-metal and spares-top). Of the slice's
 views of the two revisions, the abstracts differ in one obstruction (under Stepping B), and the
-timing views give the same clock insertion and minimum periods.
+timing views give the same clock insertion and minimum periods; the two tops' abstracts are the
+same file, byte for byte.
 
 Timing and sign-off
 -------------------
@@ -417,22 +454,25 @@ Timing and sign-off
 These are the sign-off command's figures from each level's whole sign-off run in run
 release-1.2, from fresh extraction with 5% OCV, and the project's flat timing check across the
 two levels. SRAM paths are timed on their derated typical view, so any of these figures that
-rests on an SRAM path is an estimate. Each level of each revision then passed its release run
-in run release-1.2 (``signoff run ... --release``, which also holds the figures to
-``runs/signoff.csv``).
+rests on an SRAM path is an estimate. The release runs of run release-1.2 (``signoff run ...
+--release``, which also holds the figures to ``runs/signoff.csv``) are recorded in
+``runs/release-1.2.rst``.
 
 ============== =============== ============ ================ ======================= ===========================
 level          setup at SS     hold at FF   clock slew, TT   verdict                 layout run
 ============== =============== ============ ================ ======================= ===========================
-tbu_slice      +31.6 ps        +11.2 ps     26.3 ps          SIGNOFF PASS, release   spares-slice
-tbu            +0.2 ps         +11.9 ps     27.8 ps          SIGNOFF PASS, release   spares-top
-both levels,   +28.1 ps        +11.2 ps     --               pass (project check,    spares-top and
-flat                                                         not a sign-off)         spares-slice
-tbu_slice,     +31.3 ps        +11.2 ps     26.3 ps          SIGNOFF PASS, release   stepping-b-metal
+tbu_slice      +31.6 ps        +11.2 ps     26.3 ps          SIGNOFF PASS            spares-slice
+tbu            +4.6 ps         +11.5 ps     26.6 ps          SIGNOFF PASS            spares-top (section Run
+                                                                                     reset-gates)
+both levels,   +30.0 ps        +11.2 ps     --               pass (project check,    spares-top (section Run
+flat                                                         not a sign-off)         reset-gates) and
+                                                                                     spares-slice
+tbu_slice,     +31.3 ps        +11.2 ps     26.3 ps          SIGNOFF PASS            stepping-b-metal
 stepping B
-tbu,           +1.1 ps         +11.9 ps     27.8 ps          SIGNOFF PASS, release   spares-top, section
-stepping B                                                                           Stepping-B top
-both levels,   +28.0 ps        +11.2 ps     --               pass (project check,    spares-top (stepping B)
+tbu,           +4.6 ps         +11.5 ps     26.6 ps          SIGNOFF PASS            spares-top, sections
+stepping B                                                                           Stepping-B top and Run
+                                                                                     reset-gates
+both levels,   +30.0 ps        +11.2 ps     --               pass (project check,    spares-top (stepping B)
 flat,                                                        not a sign-off)         and stepping-b-metal
 stepping B
 ============== =============== ============ ================ ======================= ===========================
@@ -445,79 +485,93 @@ since the spares (latency at SS 309 ps against 284 ps), on the same worst paths,
 broadcast FIFO into the walker (``u_bc_fifo.entry[0][155]`` to ``u_walker.value[2][19]``;
 ``runs/spares-slice.rst``, Timing and layout). The stepping-B slice's change costs 0.3 ps there.
 
-The tops' worst setup path is now the core resets' bound of one core period from the port
-(``set_max_delay -ignore_clock_latency 909`` in ``constraints/tbu_func.sdc``): ``por_n`` into an
-input of the test-mode bypass gate of its reset synchronizer (``_30424_/A3``), +0.2 ps at SS in
-the base and +1.1 ps in stepping B; ``rst_n`` into the bypass gate of its own synchronizer
-(``_46240_``) is next, +9.7 ps and +10.6 ps. The placer put the gate of ``por_n`` in the middle of the spine, 383 um from the
-port (``runs/spares-top.rst``, Sign-off checks). In mode ``func`` ``test_mode`` is 0 and the raw
-port reaches no register through the gate; ``por_n`` into the first stage of its synchronizer
-has +184.0 ps (base). The bound passes, with almost no margin: see Known limits. The tops' worst
-paths of ``clk`` are AXI read-data inputs, ``m_axi_rdata[4]`` into ``u_rd_merge.r_beat[4]``,
-+11.3 ps (base) and +12.2 ps (stepping B), timed against the port budgets above; in run
-release-1.1 they were ``m_axi_rdata[255]`` at +11.8 ps and +11.9 ps. The tops' worst hold path
-is between registers of the write merge (``u_wr_merge.u_chain.stage_payload[3][139]`` into the
-scan input of ``[102]``), +11.9 ps at FF in both, and their worst input at FF is
-``m_axi_rdata[131]``, +19.3 ps.
+The core resets' bound of one core period from the port (``set_max_delay -ignore_clock_latency
+909`` in ``constraints/tbu_func.sdc``) now has the margin of a register path: ``por_n`` into the
+first stage of its synchronizer reads +173.5 ps at SS and ``rst_n`` into its own +173.7 ps, and
+the raw ports into the test-mode bypass gates of their synchronizers (``_30424_``, ``_46240_``)
++202.0 ps and +202.1 ps, the same in both tops (path group ``path delay`` of
+``timing/func/SS/setup.rpt`` in ``build/signoff/tbu`` and ``build/signoff/tbu_b``, run
+release-1.2). Since section Run reset-gates of ``runs/spares-top.rst``, ``flow/tbu/place_syncs.tcl``
+fixes each bypass gate beside its port and the first stage of its synchronizer (at x = 2.754 um in
+the placement log of run release-1.2), so the raw port's wire is short and the long wire is on
+the register side, which has the whole period. In the tops of run spares-top before that change
+the placer had put the gate of ``por_n`` 383 um from the port, and the bound read +0.2 ps.
+
+The tops' worst setup path is an AXI read-data input, ``m_axi_rdata[115]`` into
+``u_rd_merge.r_beat[115]``, +4.6 ps at SS in both tops (item ``slack/setup/func/SS`` of
+``build/signoff/tbu`` and ``build/signoff/tbu_b``, run release-1.2), timed against the port
+budgets above; the next are read-data inputs too (``m_axi_rdata[130]`` +7.5 ps,
+``m_axi_rdata[109]`` +9.5 ps). This is thinner than release 1.1's worst, ``m_axi_rdata[255]`` at
++11.8 ps (base) and +11.9 ps (stepping B): see Known limits. The tops' worst hold path is
+between registers of the write merge (``u_wr_merge.u_chain.stage_payload[3][35]`` into the scan
+input of ``[30]``), +11.5 ps at FF in both, and their worst input for hold at FF is
+``m_axi_awready`` into ``u_wr_merge.wdata[253]``, +22.0 ps in the base and +20.6 ps in stepping
+B (``timing/func/FF`` of the same runs).
 
 The base top's whole run passed 29 checks and the stepping-B top's 30 (``frozen`` too), none
 open; ``antenna``, ``rebuilt`` and ``faults`` had nothing to judge in either, nor ``frozen`` in
 the base, and ``record`` wrote the figures to ``runs/signoff.csv`` instead of comparing them.
 The slices' whole runs passed 28 (base) and 29 (stepping B, ``frozen`` too) checks.
 ``electrical`` is among those passed: no pin exceeds the slew or capacitance limit at any corner
-in either mode (worst slew 0.270 ns at SS against 0.32 ns, worst capacitance 6.3 fF at FF
-against 23.0 fF, in both tops).
+in either mode (worst slew 0.255 ns at SS, at ``rebuffer2601/A``, against 0.32 ns, and worst
+capacitance 6.41 fF at FF, at ``_46443_/Y``, against 23.0 fF, in both tops; items
+``electrical/*`` of ``build/signoff/tbu`` and ``build/signoff/tbu_b``, run release-1.2).
 
 The flat check (``make measure-flat``, ``make measure-b``) reads both whole sign-off runs of a
-revision, with the slice's parasitics added to the top's in each slice instance (0 of 379,682
+revision, with the slice's parasitics added to the top's in each slice instance (0 of 379,675
 drivers with a load are bare in either revision, against the check's limit of one in a hundred;
-9,978 drivers in the base and 9,746 in stepping B have no load, among them the open outputs of
+9,980 drivers in the base and 9,748 in stepping B have no load, among them the open outputs of
 spare gates and tie cells, and are counted apart), and times mode ``func`` (setup at SS, hold at
 SS and FF) and mode ``shift`` (hold at SS and FF, +11.2 ps at FF in both revisions) between
 registers of both levels (run release-1.2, reports ``build/measure/flat/flat.rpt`` and
-``build/measure_b/flat/flat.rpt``).
+``build/measure_b/flat/flat.rpt``). Its worst setup path between registers is at the top in both
+revisions, ``u_setup.stage3_c[0][6]`` into ``u_setup.record_data[99]`` (+30.0 ps), and its worst
+hold path at FF inside a slice, ``u_wq.tail_addr[2][9]`` into the scan input of
+``u_wq.tail_addr[2][5]`` of ``g_slice[3]`` (+11.2 ps).
 
 The check also judges the top's port paths, each against its budget. The SDC counts the budgets
 from the mean clock arrival at the registers, and a flat reading would take that mean over the
-slices' registers too, so the check holds the clock out of the slices while it reads the SDC:
-the ports then count from the top's registers and their mean, as in the top's own sign-off run.
-In run release-1.2 the port paths read +2.2 ps of setup at SS (the core resets' bound on
-``por_n`` above, which the tops' own runs read at +0.2 ps and +1.1 ps) and +17.4 ps of hold at
-FF (``m_axi_arready``) in both revisions. Release 1.1's first version of the check took the mean
-over both levels and showed -2.8 ps of hold on the input ``m_axi_wready`` (run flat-ports,
-``runs/flat-ports.rst``). A timer that keeps one set of parasitics for each corner replaces the
-top's with each slice's: an earlier version of the check, timed so, read a hold miss of 8.4 ps at
-FF with most drivers bare (``runs/fourth-layouts.rst``, section Flat timing). Read your own flat
-timing the same way, check the annotation, and count the port budgets from the top's registers
-alone, as the hand-off SDC does with its resolved reference pins.
+slices' registers too, so the check holds the clock out of the slices while it reads the SDC: the
+ports then count from the top's registers and their mean, as in the top's own sign-off run. In run
+release-1.2 the port paths read +5.0 ps of setup at SS (``m_axi_rdata[115]``, which the tops' own
+runs read at +4.6 ps) and +18.7 ps of hold at FF (``m_axi_awready``; +18.6 ps in stepping B), and
+the core resets' bound on ``por_n`` +174.0 ps, in both revisions (full paths in
+``build/measure/flat/func.rpt`` and ``build/measure_b/flat/func.rpt``). Release 1.1's first version
+of the check took the mean over both levels and showed -2.8 ps of hold on the input
+``m_axi_wready`` (run flat-ports, ``runs/flat-ports.rst``). A timer that keeps one set of
+parasitics for each corner replaces the top's with each slice's: an earlier version of the check,
+timed so, read a hold miss of 8.4 ps at FF with most drivers bare (``runs/fourth-layouts.rst``,
+section Flat timing). Read your own flat timing the same way, check the annotation, and count the
+port budgets from the top's registers alone, as the hand-off SDC does with its resolved reference
+pins.
 
 Stepping B
 ----------
 
 Stepping B changes one rule of the function: a primitive whose ``discard`` flag is set never
-updates a tile's occluder (``doc/plan.rst``, section Stepping B). Since release 1.2 it is made
-at both levels as a change in metal alone, each on a copy of the routed base layout: the slice
-by ``flow/stepping_b/eco.tcl`` (run stepping-b-metal, ``runs/stepping-b-eco.rst``, section Run
-stepping-b-metal) and the top by ``flow/stepping_b/top_eco.tcl`` (``runs/spares-top.rst``,
-section Stepping-B top). Its top holds the stepping-B slice, and its own logic differs from the
-base top's only in the revision field of the ``ID`` register. The hand-off views of stepping B
-are written from these two layouts.
+updates a tile's occluder (``doc/plan.rst``, section Stepping B). Since release 1.2 it is made at
+both levels as a change in metal alone, each on a copy of the routed base layout: the slice by
+``flow/stepping_b/eco.tcl`` (run stepping-b-metal, ``runs/stepping-b-eco.rst``, section Run
+stepping-b-metal) and the top by ``flow/stepping_b/top_eco.tcl`` (``runs/spares-top.rst``, section
+Stepping-B top, on the base top of its section Run reset-gates). Its top holds the stepping-B
+slice, and its own logic differs from the base top's only in the revision field of the ``ID``
+register. The hand-off views of stepping B are written from these two layouts.
 
 For the integrator:
 
 * Nothing changes at the pins of ``tbu`` or of ``tbu_slice``, and no cell of either level is
   added, removed, resized or moved; fill stays in place, and only wires and vias change. The
   slice's change maps its 12 flops and 33 gates onto spare cells of the routed base slice near
-  their loads, each flop onto a reserved spare flop on its partner's clock, and routes the
-  touched nets again: its sign-off run in run release-1.2 counts 0 cells added, removed,
-  resized or moved and 86 nets rerouted (``eco_cells`` 0, at most 300). The top's change moves
-  the read gates of bits 0 and 1 of ``ID`` to the other tie cell of their pair and routes the
-  rewired nets and the nets that cross the shape that the stepping-B slice's abstract adds in
-  each slice instance: its sign-off run counts 0 cells changed and 25 nets rerouted
-  (``eco_cells`` 0, at most 0). At both levels base layers, outline, pins, pin order and the
-  clock tree are those of the base (sign-off check ``frozen`` against the base level's final
-  DEF: 0 changes in each of the five, run release-1.2), and so are the slice placements and the
-  port budgets given above.
+  their loads, each flop onto a reserved spare flop on its partner's clock, and routes the touched
+  nets again: its sign-off run in run release-1.2 counts 0 cells added, removed, resized or moved
+  and 86 nets rerouted (``eco_cells`` 0, at most 300). The top's change moves the read gates of
+  bits 0 and 1 of ``ID`` to the other tie cell of their pair and routes the rewired nets and the
+  nets that cross the shape that the stepping-B slice's abstract adds in each slice instance: its
+  sign-off run in run release-1.2 counts 0 cells added, removed, resized or moved and 28 nets
+  rerouted (figures ``cells_*`` and ``nets_rerouted`` of ``build/signoff/tbu_b``; ``eco_cells`` 0,
+  at most 0). At both levels base layers, outline, pins, pin order and the clock tree are those of
+  the base (sign-off check ``frozen`` against the base level's final DEF: 0 changes in each of the
+  five, run release-1.2), and so are the slice placements and the port budgets given above.
 * ``ID`` reads ``0x7B1A0001`` in the base and ``0x7B1A0002`` in stepping B. Bits 31:16 hold the
   part, ``0x7B1A`` in both, and bits 15:0 the revision. Software matches the part field and
   reads the revision field (``doc/interface.rst``, section Revisions), and on the base it must
@@ -533,9 +587,12 @@ For the integrator:
   between the two revisions' ``tbu_slice.lef`` of run release-1.2. The top drives that pin in
   both revisions (``doc/interface.rst``, section Revisions), and the base top already times it
   against the slice's 364 ps input budget (``constraints/tbu_func.sdc``), so that the stepping-B
-  top needs no sizing: the bound reads +70.9 ps at SS in the stepping-B top's sign-off run with
-  the stepping-B slice's views (+105.7 ps in the base top), and +10.3 ps in the flat check of
-  stepping B, which ends it at the output of the last buffer before the slice pin.
+  top needs no sizing: the bound reads +65.3 ps at SS in the stepping-B top's sign-off run with
+  the stepping-B slice's views (+91.4 ps in the base top; worst of the eight slice pins in
+  ``timing/func/SS`` of ``build/signoff/tbu_b`` and ``build/signoff/tbu``, run release-1.2), but
+  only +1.2 ps in the flat check of stepping B, which ends it at the output of the last buffer
+  before the slice pin (``u_bcast.group_data[1][289]`` to ``hold18705/Y``; the worst path through
+  a slice boundary in ``build/measure_b/flat/flat.rpt``, run release-1.2).
 * The scan chains are those of the base, with the same lengths, order and polarity: every flop
   that the change took was a spare flop on its chain already and keeps its place. Shift patterns
   therefore apply to both revisions, but the taken flops and gates capture the stepping-B logic,
@@ -579,9 +636,9 @@ The slices of run release-1.1 gave 6,655 and 6,667 registers, 38,897 and 38,942 
 revisions.
 
 Figures of the two tops in their whole sign-off runs of run release-1.2: the stepping-B top (run
-spares-top, section Stepping-B top, ``build/signoff/tbu_b``, SIGNOFF PASS with 30 checks passed,
-among them ``frozen``, ``equiv`` and ``rtl``) beside the base top (run spares-top,
-``build/signoff/tbu``, SIGNOFF PASS with 29 checks passed):
+spares-top, sections Stepping-B top and Run reset-gates, ``build/signoff/tbu_b``, SIGNOFF PASS
+with 30 checks passed, among them ``frozen``, ``equiv`` and ``rtl``) beside the base top (run
+spares-top, section Run reset-gates, ``build/signoff/tbu``, SIGNOFF PASS with 29 checks passed):
 
 ================================================ ============== ==============
 figure                                           base           stepping B
@@ -589,20 +646,20 @@ figure                                           base           stepping B
 ``ID``                                           ``0x7B1A0001`` ``0x7B1A0002``
 registers of the logic                           7,028          7,028
 flops on the scan chains (spares among them)     7,127          7,127
-placed cells                                     42,728         42,728
+placed cells                                     42,721         42,721
 spare cells left free (tie cells among them)     1,584          1,584
 cells added, resized and moved by the ECO        --             0, 0, 0 (0 in
                                                                 ``eco_cells``,
                                                                 at most 0)
-nets rerouted                                    --             25
-setup slack at SS                                +0.2 ps        +1.1 ps
-hold slack at FF                                 +11.9 ps       +11.9 ps
-clock-pin slew at TT, clock skew                 27.8, 32.7 ps  27.8, 32.7 ps
-mean ``clk`` arrival at SS, TT, FF               622.1, 486.5,  622.1, 486.5,
-                                                 407.8 ps       407.8 ps
-mean ``pclk`` arrival at SS, TT, FF              128.6, 99.1,   128.6, 99.1,
-                                                 83.7 ps        83.7 ps
-power at TT under the workload (estimate)        313.23 mW      312.95 mW
+nets rerouted                                    --             28
+setup slack at SS                                +4.6 ps        +4.6 ps
+hold slack at FF                                 +11.5 ps       +11.5 ps
+clock-pin slew at TT, clock skew                 26.6, 26.4 ps  26.6, 26.4 ps
+mean ``clk`` arrival at SS, TT, FF               627.6, 490.8,  627.6, 490.8,
+                                                 411.4 ps       411.4 ps
+mean ``pclk`` arrival at SS, TT, FF              115.8, 92.2,   115.8, 92.2,
+                                                 80.0 ps        80.0 ps
+power at TT under the workload (estimate)        313.19 mW      312.91 mW
 static drop at TT, worst rail (estimate)         0.66% ``VSS``  0.66% ``VSS``
                                                  (``VDD``       (``VDD``
                                                  0.62%)         0.61%)
@@ -638,27 +695,23 @@ to chain 0, and made both inverting.
 Known limits
 ------------
 
-* Release 1.2: each level of each revision gave SIGNOFF PASS in its whole sign-off run and in
-  its release run, from a clean checkout (run release-1.2, ``runs/release-1.2.rst``), every
+* Release 1.2: each level of each revision gave SIGNOFF PASS in its whole sign-off run from a
+  clean checkout (run release-1.2, ``runs/release-1.2.rst``, which also gives the release runs'
+  verdicts), every
   measurement of ``make measure`` and ``make measure-b`` passed, and ``make equiv-slice-final``
   proved the routed base slice equal to the RTL.
-* The core resets' bound has almost no margin: ``por_n`` reaches the test-mode bypass gate of
-  its reset synchronizer with +0.2 ps (base) and +1.1 ps (stepping B) of setup at SS against the
-  bound of one core period, because the placer put that gate 383 um from the port, beside the
-  reset logic that it feeds (release 1.1: +134.8 ps, with the gate at 167 um; run spares-top).
-  The path is a
-  bound of the constraints, not a functional one: in mode ``func`` the raw port reaches no
-  register through that gate. It passes; the cause and a fix for a later release, fixing the
-  gate beside its synchronizer, are in ``runs/spares-top.rst``, Sign-off checks. The bound
-  counts the port's arrival from the mean clock arrival at the top's registers (input delay 0 in
-  the hand-off SDC): a reset that reaches the pin later breaks the bound at this gate first,
-  while the path into the synchronizer's first stage keeps +184.0 ps.
+* The core resets' bound now has the margin of a register path: +173.5 ps (``por_n``) and
+  +173.7 ps (``rst_n``) at SS in both tops of run release-1.2 (Timing and sign-off).
 * The slice's setup margin fell from +42.2 ps (run release-1.1) to +31.6 ps (+31.3 ps in
   stepping B, run release-1.2): its clock tree is one level deeper since the spares
-  (``runs/spares-slice.rst``). The tops' worst paths of ``clk`` are AXI read-data inputs at
-  +11.3 ps (base) and +12.2 ps (stepping B), as in release 1.1; placing those input registers at
-  their pins was tried and lost setup after hold repair (``runs/spares-top.rst``, The AXI
-  read-data inputs).
+  (``runs/spares-slice.rst``). The tops' worst paths of ``clk`` are AXI read-data inputs, as in
+  release 1.1, but with less margin: ``m_axi_rdata[115]`` into ``u_rd_merge.r_beat[115]`` at
+  +4.6 ps at SS in both revisions (run release-1.2), against +11.8 ps (base) and +11.9 ps
+  (stepping B) in release 1.1. That slack moves with the placement of the top (+4.6 to +15.4 ps
+  over the builds of ``runs/spares-top.rst``, section Run reset-gates), because the budget counts
+  from the mean clock arrival and gives these port paths no common-path credit; placing those
+  input registers at their pins was tried and lost setup after hold repair
+  (``runs/spares-top.rst``, The AXI read-data inputs).
 * The SRAMs are the platform's ``fakeram_256x64`` and ``fakeram7_64x256``. Their Liberty
   views have a typical corner only, so the constraints derate their cell delays by 10%
   (0.90 early, 1.10 late) at every corner. Every timing figure on an SRAM path, the power and
@@ -671,13 +724,13 @@ Known limits
   ``-through`` or ``-to``, so it may be tighter than the block on those paths.
 * The scan shift simulation is zero-delay. It shows each chain's order, polarity and clock, and
   the timing of mode ``shift`` rests on the sign-off command's timing checks.
-* The layouts of release 1.2 are not those of release 1.1: both base levels were built again
-  with spare cells and the tie-cell revision field (runs spares-slice and spares-top), and
-  stepping B is made on them in metal alone. Outline, slice placements and supply pins are
-  release 1.1's, but the top's signal pins were placed again (1,399 of 1,449 lie elsewhere; see
-  Pins), 17 of the slice's, the chains are longer, and the insertion delays and margins differ
-  (``clk`` at the top 581 to 644 ps at SS against 566 to 619 ps). A chip floorplanned or timed
-  with release 1.1's views must take release 1.2's abstract and be timed again with its views.
+* The layouts of release 1.2 are not those of release 1.1: both base levels were built again with
+  spare cells and the tie-cell revision field (runs spares-slice and spares-top), and stepping B is
+  made on them in metal alone. Outline, slice placements and supply pins are release 1.1's, but the
+  top's signal pins were placed again (1,399 of 1,449 lie elsewhere; see Pins), 17 of the slice's,
+  the chains are longer, and the insertion delays and margins differ (``clk`` at the top 588 to 649
+  ps at SS in run release-1.2 against 566 to 619 ps). A chip floorplanned or timed with release
+  1.1's views must take release 1.2's abstract and be timed again with its views.
 
 Later changes in metal
 ----------------------
@@ -712,8 +765,9 @@ flop with its RTL register by function; its name stays ``spare_*``.
 
 Revision field. ``ID[15:0]`` is read from 16 pairs of a tie-high and a tie-low cell at the top
 (``u_apb_regs.u_rev_ties.g_bit[i].u_tie_high`` and ``u_tie_low``), each pair side by side beside
-the read gate of its bit, fixed in the spine band at x 317 to 331 um and y 138 to 149 um (cell
-origins in the final DEF of run spares-top). A later stepping sets its revision by moving each
+the read gate of its bit, fixed in the spine band at x 317.1 to 331.3 um and y 137.7 to 149.0 um
+(origins of the 32 cells in the final DEFs of both tops of run release-1.2, layout run
+spares-top, section Run reset-gates). A later stepping sets its revision by moving each
 changed bit's read gate input to the other cell of its pair, as stepping B does for bits 0 and
 1; its patch sets the wrapper's ``REVISION`` parameter, so that its synthesis, which the sign-off
 command compares with the layout, reads the same cells.

@@ -658,8 +658,9 @@ spine about 60 um high; the north row at R0, the south row mirrored (MX) so that
 pin edge faces the spine. Channels between slices are at most 12 um. Spine order, west to east:
 primitive pins, ``setup``, ``bcast`` trunk, ``apb_regs`` under the central channel, merge chains,
 AXI and replay pins on the east edge within the spine band. The first stages of the reset
-synchronizers are placed beside their ports, because the bound on ``rst_n``, ``por_n`` and
-``presetn`` (one period) counts from the mean clock arrival of about 0.6 ns.
+synchronizers, and the test-mode bypass gates that the raw reset ports drive, are placed beside
+their ports, because the bound on ``rst_n``, ``por_n`` and ``presetn`` (one period) counts from
+the mean clock arrival of about 0.6 ns (``flow/tbu/place_syncs.tcl``; run reset-gates).
 
 Power grid. Slice: M1 followpins, M2 rails, M5 and M6 straps, supply pins on M6. Top: M7 straps
 over the die onto the slices' M6 and the spine's grid. The static IR-drop limit of 3% per rail is
@@ -798,7 +799,9 @@ AND2, an OR2, an AOI21, an OAI21, an AO21, an AO32, an OA22, a buffer and a scan
 is that of the nearest register). The top has no dense set and no reserved flop: its stepping-B
 change rewires the revision field alone.
 
-Figures of the routed top (run spares-top, ``runs/spares-top.rst``):
+Figures of the routed top (run spares-top, ``runs/spares-top.rst``; the spare flops' clocks and
+the routed top's cells as built again in run release-1.2, with the reset ports' bypass gates
+beside their ports):
 
 =============================== ===================================================================
 figure                          value
@@ -807,10 +810,11 @@ groups                          99 grid groups in the spine band
 spare cells                     1,584: 1,386 gates, 99 scan flops, 99 tie cells
 mix                             198 each of NAND2, NOR2 and INV; 99 each of AND2, OR2, AOI21,
                                 OAI21, AO21, AO32, OA22 and BUF
-spare flops by clock            39 ``u_wr_merge`` gate, 25 ``u_setup`` gate, 12 ``u_rp_merge``
-                                gate, 10 ``u_rd_merge`` gate, 7 ``u_bcast`` gate, 6 ``clk``
-share of cells                  3.7% of the routed top's 42,728 cells
-area and share of area          166.0 um2: 2.8% of the routed top's 5,887.5 um2 of standard cells
+spare flops by clock            37 ``u_wr_merge`` gate, 19 ``u_setup`` gate, 16 ``u_rp_merge``
+                                gate, 12 ``u_rd_merge`` gate, 9 ``u_bcast`` gate, 6 ``clk``; none
+                                on ``pclk``
+share of cells                  3.7% of the routed top's 42,721 cells
+area and share of area          166.0 um2: 2.8% of the routed top's 5,877.3 um2 of standard cells
 utilization                     78.4% (cells and slices over the core; 78.3% without the spares)
 die area                        677.12 x 317.37 um, 214,896 um2, as release 1.1 (frozen outline)
 =============================== ===================================================================

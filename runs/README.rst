@@ -62,6 +62,13 @@ spares-top            tbu       routed           +21.9    0         +11.9  0    
 spares-top            tbu       sign-off, timing +0.2     0         +11.9  --         --    --         --
 reset-gates           tbu       routed           +21.6    0         +12.1  0          0     --         --
 reset-gates           tbu       sign-off, timing +4.6     0         +11.5  --         --    --         --
+release-1.2           tbu_slice sign-off         +31.6    0         +11.2  0          0     19,458     core
+release-1.2           slice B   sign-off         +31.3    0         +11.2  0          0     19,458     core
+release-1.2           tbu       routed           +21.6    0         +12.1  0          0     5,877      cells
+release-1.2           tbu       sign-off         +4.6     0         +11.5  0          0     214,896    die
+release-1.2           tbu B     sign-off         +4.6     0         +11.5  0          0     214,896    die
+release-1.2           flat      sign-off runs    +5.0     0         +11.2  --         --    --         --
+release-1.2           flat B    sign-off runs    +5.0     0         +11.2  --         --    --         --
 ===================== ========= ================ ======== ========= ====== ========== ===== ========== =====
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
@@ -95,4 +102,7 @@ checkout). Row spares-top at sign-off is the partial run of the timing and logic
 worst setup path is the core resets' bound (+0.2 ps; ``clk`` paths +11.3 ps). Run reset-gates
 (``spares-top.rst``, its last section) is the top built again with the reset ports' bypass gates
 fixed beside their synchronizers and the grid's spare flops on the core clock; its sign-off row
-is the ``slack`` check alone. Rows ``slice B`` and ``tbu B`` are stepping B's.
+is the ``slack`` check alone. ``release-1.2.rst`` records every level of both revisions built
+from a clean checkout of commit c1414db (the base top of run reset-gates), signed off and
+recorded, and their release runs; its routed top row gives the slack of the flow's routing log
+and the cell area of ``make report-route-top``. Rows ``slice B`` and ``tbu B`` are stepping B's.

@@ -1,41 +1,57 @@
-Release 1.2: the clean make signoff
-===================================
+Release 1.2
+===========
 
-Both revisions of release 1.2 built from a clean clone and signed off by ``make signoff``: the
-base with spare cells at both levels and the tie-cell revision field, and stepping B as a change
-in metal alone at both levels. Sign-off command: ``signoff 1.6d`` (``signoff --version``, and
-the ``version`` of every ``report.json`` of this run). The release runs (``make release``) have
-not been made yet; release 1.1 stays the released design until they pass.
+Both revisions of release 1.2 built from a clean clone and signed off by ``make signoff``, then
+judged by ``make release``: the base with spare cells at both levels and the tie-cell revision
+field, and stepping B as a change in metal alone at both levels. Sign-off command: ``signoff
+1.6d`` (``signoff --version``, and the ``version`` of every ``report.json`` of this run).
 
 The run
 -------
 
-A clean clone of commit a9ed2ac, with ``build/`` a link to an empty folder, ran from 12:46::
+A clean clone of commit c1414db, with ``build/`` a link to an empty folder, ran these three
+commands one after the other from a script, unattended, from 17:49 (UTC, all times below)::
 
    make -j4 signoff SIGNOFF_SLOTS=2 SIGNOFF_JOBS=7 SIGNOFF_RECORD=1
+   make -j4 release SIGNOFF_SLOTS=2 SIGNOFF_JOBS=7
+   make handoff
 
-One change was made to the clone while the command ran. At 13:27, while the stepping-B top's
-whole run was going and before ``make`` had reached the measurements, the clone was moved on
-(``git merge --ff-only``) to commit 4d02da3, whose only changes to anything that the command
-runs are in the idle-power measurement (``scripts/measure_power.tcl``,
-``scripts/measure_idle.sh``): the top's 32 revision tie nets, which the simulator leaves out of
-its activity file, failed that measurement's check that every net has its activity (found on
-the working checkout's layouts, which this run's equal byte for byte). The other changes of
-those commits are documents. The command itself was not stopped or started again, and nothing
-was run by hand in the clone.
+``make handoff`` was also started by hand in the clone at 20:36, once the four whole runs had
+ended and while ``make signoff`` ran its measurements, so that the hand-off views could be read
+before ``make release`` ended (20:36 to 20:38); it writes only under ``build/handoff`` and reads
+the layouts and the whole runs' reports. Nothing else was run in the clone.
 
-A first clean run, of commit fe1a04c, had been started at 12:01 and was stopped at 12:45, after
-both slices' whole runs had passed (``tbu_slice`` 28 passed, ``tbu_slice_b`` 29), because the
-flat timing check of that commit counted the spare gates' open outputs as drivers without
-parasitics and would have failed (fixed in commit a9ed2ac; ``doc/verification.rst``, Flat
-timing).
+The layouts were built in order: the base slice (GDS at 17:52), the stepping-B slice by its
+metal-only ECO (17:53), the base top (18:01) and the stepping-B top by its metal-only ECO
+(18:03). The two slices' whole runs went side by side (17:54 to 18:26); the two tops' runs went
+one after the other under the lock ``build/signoff.top``: the base top from 18:26 to 19:29, then
+the stepping-B top until 20:31. No two top runs shared the machine, and no sign-off run was
+started by hand. ``make signoff`` ended at 21:23 with no error; ``make release`` had not ended at 21:40, when this record was written.
 
-The layouts were built in order: the base slice (GDS at 12:48), the stepping-B slice by its
-metal-only ECO (12:49), the base top (12:54) and the stepping-B top by its metal-only ECO
-(12:55). All four final DEFs equal, byte for byte, those of the working checkout from which runs
-spares-slice, stepping-b-metal and spares-top were read. The two slices' whole runs went side by
-side (reports at 13:10 and 13:11); the two tops' runs went one after the other, under the lock
-``build/signoff.top``: the stepping-B top from 13:10 to 14:13, then the base top until 15:05.
+The base top is the one of run spares-top, section Run reset-gates: the reset ports' bypass
+gates fixed beside their synchronizers and the grid's spare flops on the core clock (commit
+955249b). The slices equal runs spares-slice and stepping-b-metal in every sign-off figure, to
+the last digit.
+
+Earlier starts of this record's run, none of which is the release:
+
+* A clean clone of commit fe1a04c (12:01 to 12:45) was stopped after both slices' whole runs
+  had passed, because its flat timing check counted the spare gates' open outputs as drivers
+  without parasitics and would have failed (fixed in commit a9ed2ac; ``doc/verification.rst``,
+  Flat timing).
+* A clean clone of commit a9ed2ac ran ``make signoff`` from 12:46 to 15:49 and gave SIGNOFF PASS
+  in all four whole runs, with every measurement passing; it was moved on once during the run
+  (to commit 4d02da3, a change of the idle-power measurement), so it was not one unattended run
+  of one commit. Its tops read the core resets' bound of one period at +0.2 ps (base) and
+  +1.1 ps (stepping B), with ``por_n``'s bypass gate placed 383 um from its port
+  (``runs/spares-top.rst``, Sign-off checks); the fix of commit 955249b changed the top, so
+  its figures do not describe this release.
+* A clean clone of commit 7a899d6 was stopped a minute in: its ``flow/handoff.mk`` still named
+  release 1.1's layout runs (changed in commit 85351ee). A clean clone of commit 85351ee was
+  stopped after both slices' whole runs had passed, to take the fix of commit 955249b.
+* A clean clone of commit 955249b built all four layouts and passed both slices' whole runs
+  (tbu_slice 28 passed, tbu_slice_b 29); its machine was shut down while the tops' runs went,
+  and its build folder was lost with it.
 
 Whole runs
 ----------
@@ -43,105 +59,148 @@ Whole runs
 ============ ================= =========== ==============================================
 level        verdict           report      not applicable
 ============ ================= =========== ==============================================
-tbu_slice    PASS, 28 passed   13:11       frozen, antenna, rebuilt, levels, faults, record
-tbu_slice_b  PASS, 29 passed   13:10       antenna, rebuilt, levels, faults, record
-tbu_b        PASS, 30 passed   14:13       antenna, rebuilt, faults, record
-tbu          PASS, 29 passed   15:05       frozen, antenna, rebuilt, faults, record
+tbu_slice    PASS, 28 passed   18:26       frozen, antenna, rebuilt, levels, faults, record
+tbu_slice_b  PASS, 29 passed   18:26       antenna, rebuilt, levels, faults, record
+tbu          PASS, 29 passed   19:29       frozen, antenna, rebuilt, faults, record
+tbu_b        PASS, 30 passed   20:31       antenna, rebuilt, faults, record
 ============ ================= =========== ==============================================
 
-``record`` is N/A in a recording run; the clone's ``runs/signoff.csv`` after the runs is the
-one committed with this record.
+``record`` is N/A in a recording run; the clone's ``runs/signoff.csv`` after the four runs is
+the one committed with this record. ``antenna`` has nothing to judge (the kit has no antenna
+rules), nor ``rebuilt`` and ``faults`` (none listed), ``frozen`` in the base levels, or
+``levels`` in the slices.
 
 Sign-off
 --------
 
-Slack is at SS for setup and at FF for hold; drop at TT with the workload's activity; power at
-TT (SRAM part estimated).
+Slack is at SS for setup and at FF for hold; drop at TT with the workload's activity, the worse
+rail; power at TT (SRAM part estimated).
 
-============ =============== ======== ======== ======= ========= =========
-level        whole run       setup    hold     drop    power     clock
-                                                                 slew, TT
-============ =============== ======== ======== ======= ========= =========
-tbu_slice    PASS, 28 passed +31.6 ps +11.2 ps 0.52%   37.86 mW  26.3 ps
-tbu_slice_b  PASS, 29 passed +31.3 ps +11.2 ps 0.53%   37.83 mW  26.3 ps
-tbu_b        PASS, 30 passed +1.1 ps  +11.9 ps 0.66%   312.95 mW 27.8 ps
-tbu          PASS, 29 passed +0.2 ps  +11.9 ps 0.66%   313.23 mW 27.8 ps
-============ =============== ======== ======== ======= ========= =========
+============ =============== ======== ======== ============= ========= ========= ======================
+level        whole run       setup    hold     drop          power     clock     release run
+                                                                       slew, TT
+============ =============== ======== ======== ============= ========= ========= ======================
+tbu_slice    PASS, 28 passed +31.6 ps +11.2 ps 0.55% ``VDD`` 37.86 mW  26.3 ps   running at 21:40
+tbu_slice_b  PASS, 29 passed +31.3 ps +11.2 ps 0.55% ``VDD`` 37.83 mW  26.3 ps   running at 21:40
+tbu          PASS, 29 passed +4.6 ps  +11.5 ps 0.66% ``VSS`` 313.19 mW 26.6 ps   not started at 21:40
+tbu_b        PASS, 30 passed +4.6 ps  +11.5 ps 0.66% ``VSS`` 312.91 mW 26.6 ps   not started at 21:40
+============ =============== ======== ======== ============= ========= ========= ======================
+
+The release column gives each level's release run (below, Release runs).
 
 The stepping-B slice's ``frozen`` check against the base slice's final DEF: base layers, pins,
-pin order, outline and clock tree 0 changes; 0 cells added, removed, resized or moved, 86 nets
-routed again; ``eco_cells`` 0 (at most 300). The stepping-B top's: the same five items 0
-changes, 0 cells, 25 nets routed again, ``eco_cells`` 0.
+pin order, outline and clock tree 0 changes; 0 cells added, removed, resized or moved;
+``eco_cells`` 0 (at most 300). The stepping-B top's: the same five items 0 changes; 0 cells added,
+removed, resized or moved, 28 nets routed again; ``eco_cells`` 0 (at most 0).
 
-Both tops' worst setup path is the core resets' bound of one period from the port, into the
-test-mode bypass of the reset synchronizer (``por_n`` to ``_30424_/A3``; ``runs/spares-top.rst``,
-Sign-off checks); their worst ``clk`` paths are AXI read-data inputs near +11 ps.
+The tops' worst setup path is an AXI read-data input, ``m_axi_rdata[115]`` into
+``u_rd_merge.r_beat[115]``, +4.6 ps at SS in the base and in stepping B, against +11.8 ps in
+release 1.1; the next are ``m_axi_rdata[130]``, ``[109]`` and ``[90]`` at +7.5, +9.5 and
++10.0 ps (base, ``timing/func/SS/setup.rpt``). The core resets' bound of one period from the
+port now reads +173.5 ps on ``por_n`` and +173.7 ps on ``rst_n`` (base), into the first stages
+of their synchronizers, with the bypass gates beside them (it read +0.2 ps in the earlier
+clean run above). The worst hold path is inside the write merge's chain
+(``u_wr_merge.u_chain.stage_payload[3][35]`` into the scan input of ``[30]``), +11.5 ps at FF.
 
 Excerpts of the whole runs' reports (``build/signoff/NAME/report.json``, item texts)::
 
    tbu_slice     slack/setup/func/SS: 0.031588 ns (at least 0), u_bc_fifo.entry[0][155]$_DFFE_PP_/QN to u_walker.value[2][19]$_DFFE_PP_/D
    tbu_slice     slack/hold/func/FF: 0.011155 ns (at least 0), u_wq.tail_addr[2][9]$_DFFE_PP_/QN to u_wq.tail_addr[2][5]$_DFFE_PP_/SI
-   tbu_slice     ir/drop/VSS: 0.52357 % (at most 2), 3.67 mV at clkbuf_leaf_7__07297_ (105.57, 122.58)
+   tbu_slice     ir/drop/VDD: 0.54714 % (at most 2), 3.83 mV at clkbuf_leaf_7__07297_ (105.57, 122.85)
    tbu_slice     rtl/registers: 6581 of 6736 registers' next states proved equal to the RTL
    tbu_slice     drc/deck: ran 258 rules
    tbu_slice     lvs/shorts: 0 shorts
    tbu_slice_b   slack/setup/func/SS: 0.031334 ns (at least 0), u_bc_fifo.entry[0][155]$_DFFE_PP_/QN to u_walker.value[2][19]$_DFFE_PP_/D
    tbu_slice_b   slack/hold/func/FF: 0.011155 ns (at least 0), u_wq.tail_addr[2][9]$_DFFE_PP_/QN to u_wq.tail_addr[2][5]$_DFFE_PP_/SI
+   tbu_slice_b   ir/drop/VDD: 0.54914 % (at most 2), 3.84 mV at clkbuf_leaf_7__07297_ (105.57, 122.85)
    tbu_slice_b   frozen/base_layers: 0 changes
    tbu_slice_b   frozen/clock_tree: 0 changes
    tbu_slice_b   rtl/registers: 6592 of 6746 registers' next states proved equal to the RTL
    tbu_slice_b   goals/eco_cells: 0 (at most 300)
    tbu_slice_b   drc/deck: ran 258 rules
    tbu_slice_b   lvs/shorts: 0 shorts
-   tbu_b         slack/setup/func/SS: 0.001127 ns (at least 0), por_n to _30424_/A3
-   tbu_b         slack/hold/func/FF: 0.011895 ns (at least 0), u_wr_merge.u_chain.stage_payload[3][139]$_DFFE_PP_/QN to u_wr_merge.u_chain.stage_payload[3][102]$_DFFE_PP_/SI
-   tbu_b         ir/drop/VSS: 0.658 % (at most 1), 4.61 mV at g_slice[1].u_slice (253.998, 249.676)
-   tbu_b         frozen/base_layers: 0 changes
-   tbu_b         frozen/clock_tree: 0 changes
-   tbu_b         rtl/registers: 6867 of 7093 registers' next states proved equal to the RTL
-   tbu_b         levels/tbu_slice: build/signoff/tbu_slice_b/report.json says PASS
-   tbu_b         goals/eco_cells: 0 (at most 0)
-   tbu_b         drc/deck: ran 258 rules
-   tbu_b         lvs/shorts: 0 shorts
-   tbu           slack/setup/func/SS: 0.000212 ns (at least 0), por_n to _30424_/A3
-   tbu           slack/hold/func/FF: 0.011895 ns (at least 0), u_wr_merge.u_chain.stage_payload[3][139]$_DFFE_PP_/QN to u_wr_merge.u_chain.stage_payload[3][102]$_DFFE_PP_/SI
+   tbu           slack/setup/func/SS: 0.004611 ns (at least 0), m_axi_rdata[115] to u_rd_merge.r_beat[115]$_DFF_P_/D
+   tbu           slack/hold/func/FF: 0.011548 ns (at least 0), u_wr_merge.u_chain.stage_payload[3][35]$_DFFE_PP_/QN to u_wr_merge.u_chain.stage_payload[3][30]$_DFFE_PP_/SI
    tbu           ir/drop/VSS: 0.65857 % (at most 1), 4.61 mV at g_slice[1].u_slice (253.998, 249.676)
    tbu           rtl/registers: 6867 of 7093 registers' next states proved equal to the RTL
    tbu           levels/tbu_slice: build/signoff/tbu_slice/report.json says PASS
    tbu           drc/deck: ran 258 rules
    tbu           lvs/shorts: 0 shorts
+   tbu_b         slack/setup/func/SS: 0.004611 ns (at least 0), m_axi_rdata[115] to u_rd_merge.r_beat[115]$_DFF_P_/D
+   tbu_b         slack/hold/func/FF: 0.011548 ns (at least 0), u_wr_merge.u_chain.stage_payload[3][35]$_DFFE_PP_/QN to u_wr_merge.u_chain.stage_payload[3][30]$_DFFE_PP_/SI
+   tbu_b         ir/drop/VSS: 0.658 % (at most 1), 4.61 mV at g_slice[1].u_slice (253.998, 249.676)
+   tbu_b         frozen/base_layers: 0 changes
+   tbu_b         frozen/clock_tree: 0 changes
+   tbu_b         rtl/registers: 6865 of 7093 registers' next states proved equal to the RTL
+   tbu_b         levels/tbu_slice: build/signoff/tbu_slice_b/report.json says PASS
+   tbu_b         goals/eco_cells: 0 (at most 0)
+   tbu_b         drc/deck: ran 258 rules
+   tbu_b         lvs/shorts: 0 shorts
 
 Measurements
 ------------
 
-``make -j2 measure measure-b`` (15:06 to 15:45), ``make equiv-slice-final`` (15:45) and ``make
-bench-netlist-b`` ran after the four whole runs, as ``make signoff`` runs them. Every
+``make -j2 measure measure-b`` (20:31 to 21:17), ``make equiv-slice-final`` (21:18) and ``make
+bench-netlist-b`` (to 21:23) ran after the four whole runs, as ``make signoff`` runs them. Every
 measurement passed for both revisions::
 
-   MEASURE vt 11.08% 28% PASS            (top; slice 7.62%, unit 8.02%; the same in stepping B)
+   MEASURE vt 12.04% 28% PASS            (top; slice 7.62%, unit 8.13%; the same in stepping B)
    MEASURE scan 422 500 PASS             (both revisions: 16 chains, 6,740 flops, longest 422)
-   MEASURE scan_top 459 500 PASS         (every chain of the top's final netlist; both revisions)
-   MEASURE xprop 0 0 PASS                (every control output known; both revisions)
-   MEASURE idle_ratio 9.91 15 PASS       (14.610 of 147.475 mW; stepping B 9.90%, 14.610 of 147.541 mW)
-   MEASURE flat 2.151184 0 PASS          (stepping B 2.176330)
+   MEASURE scan_top 459 500 PASS         (all 144 chains of the top's final netlist; both revisions)
+   MEASURE xprop 0 0 PASS                (all 11 control outputs known; both revisions)
+   MEASURE idle_ratio 9.88 15 PASS       (14.572 of 147.483 mW; stepping B 14.572 of 147.548 mW)
+   MEASURE flat 4.997436 0 PASS          (stepping B 5.001586)
 
-The flat check's worst paths between registers are +28.1 ps of setup at SS (stepping B
-+28.0 ps) and +11.2 ps of hold at FF; its worst port path is the core resets' bound above, at
-+2.2 ps (the top's own sign-off reads +0.2 ps there). ``make equiv-slice-final``: EQUIVALENT.
-``make bench-netlist-b``: the discard run (with case ``discard_first``) on the stepping-B top RTL
-with all eight slices as the stepping-B slice's final netlist, BENCH PASS, and
-``BENCH_NETLIST PASS``. ``make signoff`` ended at 15:49 with no error.
+The flat check's worst paths between registers are +30.0 ps of setup at SS
+(``u_setup.stage3_c[0][6]`` into ``u_setup.record_data[99]``) and +11.2 ps of hold at FF
+(inside ``g_slice[3]``), in both revisions; its port paths read +5.0 ps of setup at SS
+(``m_axi_rdata[115]``, which the tops' own runs read at +4.6 ps) and +18.7 ps of hold at FF
+(``m_axi_awready``; +18.6 ps in stepping B). ``make equiv-slice-final``: EQUIVALENT. ``make
+bench-netlist-b``: the discard run (with case ``discard_first``) on the stepping-B top RTL with
+all eight slices as the stepping-B slice's final netlist, BENCH PASS, and ``BENCH_NETLIST
+PASS``. ``make signoff`` ended at 21:23 with no error.
 
-The clone's ``runs/signoff.csv`` after the four recording runs is committed with this record.
+Release runs
+------------
+
+``make -j4 release SIGNOFF_SLOTS=2 SIGNOFF_JOBS=7`` started at 21:23, as soon as ``make signoff``
+had ended, in the same clone and from the same script. Its runs use the layouts that ``make
+signoff`` built (``build/signoff/NAME.release``): the two slices' side by side, then the tops'
+one after the other under the lock ``build/signoff.top``, each after its slice's.
+
+============ ====================== ====== ==============================================
+level        verdict                report not applicable
+============ ====================== ====== ==============================================
+tbu_slice    running at 21:40       --     --
+tbu_slice_b  running at 21:40       --     --
+tbu          not started at 21:40   --     --
+tbu_b        not started at 21:40   --     --
+============ ====================== ====== ==============================================
+
+This record was written at 21:40 UTC, before ``make release`` had ended. Release 1.2 is released
+when all four release runs have passed; until then release 1.1 stays the released design.
+
+Hand-off views
+--------------
+
+``make handoff`` (20:36 to 20:38, above) wrote all 48 files of both revisions
+(``build/handoff/MANIFEST.txt``: commit c1414db, the router's version, KLayout 0.30.8; layout
+runs spares-slice, stepping-b-metal and spares-top). Each revision's top views come from its
+own top: the base from ``build/tbu/final/tbu.def`` with the parasitics of the whole run
+``build/signoff/tbu``, stepping B from ``build/stepping_b/top/tbu.def`` with those of
+``build/signoff/tbu_b``. The two tops' abstracts (``tbu.lef``) are the same file, byte for byte;
+their netlists differ in the two rewired revision bits. The views' figures are in
+``doc/integration.rst``.
 
 Pictures
 --------
 
 ``runs/pictures/tbu_slice_spares.png`` (the base slice, every spare highlighted),
-``runs/pictures/tbu_spares.png`` (the base top, the spares in the spine band) and
+``runs/pictures/tbu_spares.png`` (the base top, the spares in the spine band),
 ``runs/pictures/tbu_slice_b_spares_taken.png`` (the stepping-B slice, the 45 spares that its
 change took) and ``runs/pictures/tbu_b_rev_ties.png`` (the stepping-B top, the revision field's
-32 tie cells under the central channel) were drawn by ``make pictures-spares`` from the working
-checkout's final DEFs, which this run built again byte for byte.
+32 tie cells in the spine band at x 317 to 331 um and y 138 to 149 um) are drawn by ``make
+pictures-spares`` from the final DEFs. Drawn again from this run's final DEFs, all four came out byte for
+byte equal to the committed files.
 
 ``signoff/pending`` is empty: nothing failed in this run. There is no ``tb/pending``.

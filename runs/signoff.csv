@@ -1,35 +1,35 @@
 name,figure,value
 tbu,bench_replay_latency_cycles,9
 tbu,bench_single_tile_cycles_per_prim,1.997
-tbu,cell_area_um2,5887.54
+tbu,cell_area_um2,5877.33
 tbu,core_area_um2,212669
 tbu,die_area_um2,214896
 tbu,excepted_endpoints,1496
 tbu,exceptions,22
-tbu,hold_slack_ns,0.011895
+tbu,hold_slack_ns,0.011548
 tbu,max_delays_ns,12.909
 tbu,period_ns,0.909
-tbu,power_mw,313.234
-tbu,setup_slack_ns,0.000212
+tbu,power_mw,313.195
+tbu,setup_slack_ns,0.004611
 tbu,synth_cells,25199
-tbu,timed_endpoints,39375
-tbu,wire_length_um,1.33701e+06
+tbu,timed_endpoints,39379
+tbu,wire_length_um,1.33346e+06
 tbu_b,bench_replay_latency_cycles,9
 tbu_b,bench_single_tile_cycles_per_prim,1.997
-tbu_b,cell_area_um2,5887.54
+tbu_b,cell_area_um2,5877.33
 tbu_b,core_area_um2,212669
 tbu_b,die_area_um2,214896
 tbu_b,eco_cells,0
 tbu_b,excepted_endpoints,1496
 tbu_b,exceptions,22
-tbu_b,hold_slack_ns,0.011895
+tbu_b,hold_slack_ns,0.011548
 tbu_b,max_delays_ns,12.909
 tbu_b,period_ns,0.909
-tbu_b,power_mw,312.945
-tbu_b,setup_slack_ns,0.001127
+tbu_b,power_mw,312.905
+tbu_b,setup_slack_ns,0.004611
 tbu_b,synth_cells,25273
-tbu_b,timed_endpoints,39383
-tbu_b,wire_length_um,1.337e+06
+tbu_b,timed_endpoints,39387
+tbu_b,wire_length_um,1.33346e+06
 tbu_slice,bench_replay_latency_cycles,9
 tbu_slice,bench_single_tile_cycles_per_prim,1.997
 tbu_slice,cell_area_um2,5635.24

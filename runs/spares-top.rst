@@ -181,3 +181,12 @@ The bound now has the margin of any register path. The worst path of the top is 
 read-data input, whose slack moves with the placement between +4.6 and +15.4 ps (+15.4 ps on a
 first build with the bypass gates alone, which the placed-design check failed as above); the
 cause is the port budget read above, not the scripts. Run release-1.2 signs off this top.
+
+Run release-1.2 built this top again from the sources of commit c1414db, in a clean clone
+(``runs/release-1.2.rst``). Its routing log gives +21.6 ps of setup and +12.1 ps of hold after
+the last repair round, and its whole sign-off run +4.6 ps of setup on ``m_axi_rdata[115]`` and
++11.5 ps of hold, as the trial above. Its routed database, read by ``make report-route-top`` on a
+copy, holds 42,721 cells of 5,877.3 um2 (utilization 78.4%) and 7,127 scan flops. Its spare
+flops take their clocks as the rule above says: 37 on ``u_wr_merge``'s gate, 19 on
+``u_setup``'s, 16 on ``u_rp_merge``'s, 12 on ``u_rd_merge``'s, 9 on ``u_bcast``'s and 6 on
+``clk`` (placement log), none on ``pclk``. Its sign-off figures are in ``runs/release-1.2.rst``.

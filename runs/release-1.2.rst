@@ -27,7 +27,7 @@ metal-only ECO (17:53), the base top (18:01) and the stepping-B top by its metal
 one after the other under the lock ``build/signoff.top``: the base top from 18:26 to 19:29, then
 the stepping-B top until 20:31. No two top runs shared the machine, and no sign-off run was
 started by hand. ``make signoff`` ended at 21:23 with no error;
-``make release`` had not ended at 22:01, when this record was written.
+``make release`` had not ended at 22:47, when this record was written.
 
 The base top is the one of run spares-top, section Run reset-gates: the reset ports' bypass
 gates fixed beside their synchronizers and the grid's spare flops on the core clock (commit
@@ -83,8 +83,8 @@ level        whole run       setup    hold     drop          power     clock    
 ============ =============== ======== ======== ============= ========= ========= ======================
 tbu_slice    PASS, 28 passed +31.6 ps +11.2 ps 0.55% ``VDD`` 37.86 mW  26.3 ps   PASS, 29 passed
 tbu_slice_b  PASS, 29 passed +31.3 ps +11.2 ps 0.55% ``VDD`` 37.83 mW  26.3 ps   PASS, 30 passed
-tbu          PASS, 29 passed +4.6 ps  +11.5 ps 0.66% ``VSS`` 313.19 mW 26.6 ps   waiting at 22:01
-tbu_b        PASS, 30 passed +4.6 ps  +11.5 ps 0.66% ``VSS`` 312.91 mW 26.6 ps   running at 22:01
+tbu          PASS, 29 passed +4.6 ps  +11.5 ps 0.66% ``VSS`` 313.19 mW 26.6 ps   running at 22:47
+tbu_b        PASS, 30 passed +4.6 ps  +11.5 ps 0.66% ``VSS`` 312.91 mW 26.6 ps   PASS, 31 passed
 ============ =============== ======== ======== ============= ========= ========= ======================
 
 The release column gives each level's release run (below, Release runs).
@@ -174,11 +174,11 @@ level        verdict                report not applicable
 ============ ====================== ====== ==============================================
 tbu_slice    PASS, 29 passed        21:48  frozen, antenna, rebuilt, levels, faults
 tbu_slice_b  PASS, 30 passed        21:46  antenna, rebuilt, levels, faults
-tbu          waiting at 22:01       --     --
-tbu_b        running at 22:01       --     --
+tbu          running at 22:47       --     --
+tbu_b        PASS, 31 passed        22:46  antenna, rebuilt, faults
 ============ ====================== ====== ==============================================
 
-This record was written at 22:01 UTC, before ``make release`` had ended. Release 1.2 is released
+This record was written at 22:47 UTC, before ``make release`` had ended. Release 1.2 is released
 when all four release runs have passed; until then release 1.1 stays the released design.
 
 Hand-off views

@@ -27,7 +27,7 @@ metal-only ECO (17:53), the base top (18:01) and the stepping-B top by its metal
 one after the other under the lock ``build/signoff.top``: the base top from 18:26 to 19:29, then
 the stepping-B top until 20:31. No two top runs shared the machine, and no sign-off run was
 started by hand. ``make signoff`` ended at 21:23 with no error;
-``make release`` had not ended at 22:47, when this record was written.
+``make release`` ended at 23:45 with no error.
 
 The base top is the one of run spares-top, section Run reset-gates: the reset ports' bypass
 gates fixed beside their synchronizers and the grid's spare flops on the core clock (commit
@@ -83,7 +83,7 @@ level        whole run       setup    hold     drop          power     clock    
 ============ =============== ======== ======== ============= ========= ========= ======================
 tbu_slice    PASS, 28 passed +31.6 ps +11.2 ps 0.55% ``VDD`` 37.86 mW  26.3 ps   PASS, 29 passed
 tbu_slice_b  PASS, 29 passed +31.3 ps +11.2 ps 0.55% ``VDD`` 37.83 mW  26.3 ps   PASS, 30 passed
-tbu          PASS, 29 passed +4.6 ps  +11.5 ps 0.66% ``VSS`` 313.19 mW 26.6 ps   running at 22:47
+tbu          PASS, 29 passed +4.6 ps  +11.5 ps 0.66% ``VSS`` 313.19 mW 26.6 ps   PASS, 30 passed
 tbu_b        PASS, 30 passed +4.6 ps  +11.5 ps 0.66% ``VSS`` 312.91 mW 26.6 ps   PASS, 31 passed
 ============ =============== ======== ======== ============= ========= ========= ======================
 
@@ -174,12 +174,12 @@ level        verdict                report not applicable
 ============ ====================== ====== ==============================================
 tbu_slice    PASS, 29 passed        21:48  frozen, antenna, rebuilt, levels, faults
 tbu_slice_b  PASS, 30 passed        21:46  antenna, rebuilt, levels, faults
-tbu          running at 22:47       --     --
+tbu          PASS, 30 passed        23:45  frozen, antenna, rebuilt, faults
 tbu_b        PASS, 31 passed        22:46  antenna, rebuilt, faults
 ============ ====================== ====== ==============================================
 
-This record was written at 22:47 UTC, before ``make release`` had ended. Release 1.2 is released
-when all four release runs have passed; until then release 1.1 stays the released design.
+Each release run passed ``record`` against the figures that the whole runs had recorded, and
+gave the whole run's slack, drop and power.
 
 Hand-off views
 --------------
@@ -191,7 +191,8 @@ own top: the base from ``build/tbu/final/tbu.def`` with the parasitics of the wh
 ``build/signoff/tbu``, stepping B from ``build/stepping_b/top/tbu.def`` with those of
 ``build/signoff/tbu_b``. The two tops' abstracts (``tbu.lef``) are the same file, byte for byte;
 their netlists differ in the two rewired revision bits. The views' figures are in
-``doc/integration.rst``.
+``doc/integration.rst``. The script's own ``make handoff``, the third command, wrote the views
+again after ``make release`` had ended (from 23:45).
 
 Pictures
 --------

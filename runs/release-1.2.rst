@@ -192,7 +192,7 @@ own top: the base from ``build/tbu/final/tbu.def`` with the parasitics of the wh
 ``build/signoff/tbu_b``. The two tops' abstracts (``tbu.lef``) are the same file, byte for byte;
 their netlists differ in the two rewired revision bits. The views' figures are in
 ``doc/integration.rst``. The script's own ``make handoff``, the third command, wrote the views
-again after ``make release`` had ended (from 23:45).
+again after ``make release`` had ended (23:45 to 23:47, 48 files, exit 0).
 
 Pictures
 --------

@@ -195,13 +195,22 @@ $(HANDOFF)/%/tbu/tbu.gds: $(HANDOFF)/%/tbu_slice/tbu_slice.gds flow/handoff/merg
 	@grep -E '^(top|cells|FAIL)' $(HANDOFF)/$*/work/tbu/gds.log
 	$(call handoff-origin,$@,$(call handoff-input,$*,TOP_GDS) with its tbu_slice cell taken from $<)
 
+# The top's abstract must then have the top's pins as the pin table gives
+# them (release 1.2's pins, flow/tbu/config.mk), in both revisions; a
+# difference fails the make and removes the abstract.
+HANDOFF_TOP_PIN_TABLE ?= flow/tbu/pins.csv
+
 $(HANDOFF)/%/tbu/tbu.lef $(HANDOFF)/%/tbu/tbu.v $(HANDOFF)/%/tbu/tbu_physical.v: \
-  $(HANDOFF)/%/tbu_slice/tbu_slice.lef flow/handoff/write_layout.tcl flow/handoff/read_layout.tcl flow/handoff/compare_pins.tcl
+  $(HANDOFF)/%/tbu_slice/tbu_slice.lef flow/handoff/write_layout.tcl flow/handoff/read_layout.tcl flow/handoff/compare_pins.tcl \
+  $(HANDOFF_TOP_PIN_TABLE)
 	mkdir -p $(HANDOFF)/$*/work/tbu
 	tclsh flow/handoff/compare_pins.tcl $< $(call handoff-input,$*,TOP_SLICE_LEF) > $(HANDOFF)/$*/work/tbu/pins.log \
 	  || { cat $(HANDOFF)/$*/work/tbu/pins.log; exit 1; }
 	@tail -1 $(HANDOFF)/$*/work/tbu/pins.log
 	$(call handoff-layout,tbu,$(HANDOFF_TOP_DEF),$(HANDOFF_TOP_LEFS))
+	tclsh flow/handoff/compare_pins.tcl $(HANDOFF)/$*/tbu/tbu.lef $(HANDOFF_TOP_PIN_TABLE) > $(HANDOFF)/$*/work/tbu/top_pins.log \
+	  || { cat $(HANDOFF)/$*/work/tbu/top_pins.log; rm -f $(HANDOFF)/$*/tbu/tbu.lef; exit 1; }
+	@tail -1 $(HANDOFF)/$*/work/tbu/top_pins.log
 
 $(HANDOFF)/%/tbu/tbu_SS.spef $(HANDOFF)/%/tbu/tbu_TT.spef $(HANDOFF)/%/tbu/tbu_FF.spef: \
   $(HANDOFF)/%/tbu_slice/tbu_slice.lef flow/handoff/write_spef.tcl flow/handoff/read_layout.tcl

@@ -27,6 +27,9 @@
 #   REVISION_BITS          top: bits of the revision field (16)
 #   REVISION_PAIR_SPACING  top: most distance in um between the centres of a
 #                          bit's two tie cells
+#   PIN_TABLE              top: the pin table (flow/tbu/pins.csv) that every
+#                          signal pin must match in layer and shape
+source [file join [file dirname [info script]] .. flow tbu pin_table.tcl]
 read_db $::env(FLOORPLAN_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -259,6 +262,62 @@ if {$level eq "top"} {
   verdict [expr {[llength $wrong] == 0}] "ports: [llength $wrong] ports off their edge"
   foreach text [lrange $wrong 0 9] {
     puts "  $text"
+  }
+
+  # Pins fixed: every signal pin on its layer with its shape as the pin table
+  # gives them (release 1.2's pins), every signal port in the table and every
+  # row a signal port; a table that cannot be read fails
+  set table_path [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : ""}]
+  if {$table_path eq ""} {
+    verdict 0 "pins: no pin table given (PIN_TABLE)"
+  } elseif {[catch {read_pin_table $table_path} table]} {
+    verdict 0 "pins: the pin table cannot be read: $table"
+  } else {
+    set away {}
+    set unlisted {}
+    set count 0
+    foreach port [$block getBTerms] {
+      if {[$port getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr count
+      set name [$port getName]
+      if {![dict exists $table $name]} {
+        lappend unlisted $name
+        continue
+      }
+      set row [dict get $table $name]
+      set shapes {}
+      foreach bpin [$port getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      set wanted [list [dict get $row layer] {*}[pin_table_box $row $dbu]]
+      if {$shapes ne [list $wanted]} {
+        set found [lmap shape $shapes {
+          lassign $shape layer x0 y0 x1 y1
+          format "%s (%.3f %.3f) (%.3f %.3f)" $layer [um $x0] [um $y0] [um $x1] [um $y1]
+        }]
+        lassign $wanted layer x0 y0 x1 y1
+        lappend away [format "%s at %s, the table's %s (%.3f %.3f) (%.3f %.3f)" $name \
+          [expr {[llength $found] ? [join $found {, }] : "no shape"}] $layer [um $x0] [um $y0] [um $x1] [um $y1]]
+      }
+    }
+    set ports [lmap port [$block getBTerms] { expr {[$port getSigType] in {POWER GROUND} ? [continue] : [$port getName]} }]
+    set unknown [lmap name [dict keys $table] { expr {$name in $ports ? [continue] : $name} }]
+    verdict [expr {[llength $away] + [llength $unlisted] + [llength $unknown] == 0}] \
+      "pins: [llength $away] of $count signal pins away from their position in $table_path,\
+ [llength $unlisted] ports without a row, [llength $unknown] rows that name no signal port"
+    foreach text [lrange $away 0 9] {
+      puts "  $text"
+    }
+    foreach name [lrange $unlisted 0 9] {
+      puts "  $name has no row"
+    }
+    foreach name [lrange $unknown 0 9] {
+      puts "  row $name names no signal port"
+    }
   }
 }
 

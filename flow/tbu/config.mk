@@ -61,8 +61,12 @@ export MACRO_ROWS_HALO_Y = 1
 # Power grid
 export PDN_TCL = flow/tbu/pdn.tcl
 
-# Pins: primitive, clock, resets and test west, AXI and replay east, APB north
+# Pins: every signal pin placed and fixed where release 1.2 put it, from the
+# pin table (flow/tbu/pins.csv, written once by flow/tbu/write_pin_table.py
+# from release 1.2's top): primitive, clock, resets and test west, AXI and
+# replay east, APB north. The pin placer then moves none.
 export PRE_IO_PLACEMENT_TCL = flow/tbu/pins.tcl
+export PIN_TABLE = flow/tbu/pins.csv
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 

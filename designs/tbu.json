@@ -25,6 +25,7 @@
     "rtl/top/apb_regs.sv",
     "rtl/top/rst_ctl.sv",
     "rtl/top/cmd_ctl.sv",
+    "rtl/top/slice_gates.sv",
     "rtl/top/tbu.sv"
   ],
   "inc": [],

@@ -46,6 +46,7 @@
       "rtl/top/apb_regs.sv",
       "rtl/top/rst_ctl.sv",
       "rtl/top/cmd_ctl.sv",
+      "rtl/top/slice_gates.sv",
       "rtl/top/tbu.sv",
       "tb/tb_pkg.sv",
       "tb/tb_clock.sv",

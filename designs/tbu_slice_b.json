@@ -46,6 +46,7 @@
       "build/stepping_b/src/rtl/top/apb_regs.sv",
       "build/stepping_b/src/rtl/top/rst_ctl.sv",
       "build/stepping_b/src/rtl/top/cmd_ctl.sv",
+      "build/stepping_b/src/rtl/top/slice_gates.sv",
       "build/stepping_b/src/rtl/top/tbu.sv",
       "build/stepping_b/src/tb/tb_pkg.sv",
       "build/stepping_b/src/tb/tb_clock.sv",

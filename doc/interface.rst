@@ -179,6 +179,18 @@ primitive that covers a whole tile can set the tile's occluder.
   whatever its ``opaque`` and ``depth_test``. You need not turn visibility off for draws that
   may discard. Send their records with ``discard = 1`` and their other flags as they are.
 
+Idle
+----
+
+While the unit idles (no pass runs, no transfer is queued or outstanding and the core is out of
+reset), every clock gate of the unit is closed, each slice's branch gate at the spine among them:
+the slices' clocks stop at the spine, and only the top's clock trunk and its delay chains, the
+gates' enable registers and the top registers on the ungated ``clk`` run. A command, a core or
+power-on reset, or ``scan_en = 1`` opens the gates again; nothing at the ports waits for them.
+The rule for each slice's gate and the reason for each of its terms are in the specification,
+section Clock gating, Slice branch gates. A command reaches the slices two ``clk`` cycles after
+it is taken in ``clk`` (one more than in release 1.2), and the primitive port opens with it.
+
 Resets
 ------
 

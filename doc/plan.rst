@@ -215,6 +215,61 @@ outstanding or requested, in one of the two cycles before the edge. ``rp_merge``
 ``n + 2`` exactly when a replay pass runs at the top in cycle ``n``. The top's reset in one of
 the three cycles before an edge lifts these limits.
 
+Slice branch gates
+^^^^^^^^^^^^^^^^^^
+
+Each slice's clock pin is driven by a gate of its own, ``slice_gates.g_gate[i].u_clk_gate``, at
+the foot of the slice's branch on the spine trunk, so that the branch wire, the slice's tree and
+every slice register stop while the slice has nothing to do; the slice's root gate stays behind
+it. The gate's enable register, ``slice_gates.enable[i]``, resets to 1, is placed beside the gate
+and is clocked from a balanced leaf of the top's tree like every other top register, so that the
+term logic has a whole cycle from the registers that feed it and only the few um from the
+register to the gate see the gate's early clock. The register is set from cycle ``n`` when a term
+of the table holds for the slice in cycle ``n``, and the gate then passes edge ``n + 2``.
+
+Each term is taken early enough that the slice is clocked in every cycle in which a transfer is
+on its pins (so that its own clock sees every such cycle), at the edge that takes the transfer,
+and in the cycle after the last term ends. A transfer that a top register raises in cycle ``n``
+is foreseen in cycle ``n - 2``; a signal that the slice drives changed at an edge that the slice
+took, and its term holds while the signal is 1. For this, ``cmd_valid`` (and ``bin_start`` with
+it) rises two edges after the command is taken in ``clk``, one more than in release 1.2, so that
+the gates open on the command itself.
+
+=========== ================================================ =================================================
+term        holds for slice ``i`` in cycle ``n`` when        reason
+=========== ================================================ =================================================
+reset       ``core_stop`` is 1: core reset is on, or the     The slice must take ``slice_reset`` and then
+            reset controller has not left its wait state     raise ``reset_done``; behind a closed gate
+                                                             ``reset_done`` never comes, the controller never
+                                                             leaves its wait state and every command ends
+                                                             with ``apb_pslverr``.
+command     a command is taken in ``clk`` (``cmd_issue``),   The slice takes ``cmd_valid``, ``cmd_code`` and
+            ``cmd_valid`` is 1, the pass runs at the top     the configuration, runs its pass and raises
+            and the slice's done has not come back through   ``cmd_done``, a one-cycle pulse that the top
+            the top's registers, or ``cmd_done`` is 1        takes through two registers.
+broadcast   a record is in setup's last stage or waits to    Records reach the slices without a handshake;
+            be sent, a record is sent or in flight, or the   the slice must take each and return its credit,
+            slice has not returned every credit              a one-cycle pulse.
+requests    ``wr_valid``, ``rd_valid`` or ``rp_valid`` is 1  The ready of each port is a one-cycle pulse,
+            at the slice's pins                              which the slice must see.
+responses   ``b_valid`` or an R beat for the slice is at     B and R reach the slices without a handshake.
+            its pins, or any write or read is in a merge's   The merges count transfers by port and not by
+            queue or outstanding at the AXI port             slice, so every slice is clocked while any
+                                                             transfer is queued or outstanding: more than the
+                                                             rule asks, costing power only while a pass runs.
+events      ``overflow_event`` or ``axi_error_event`` is 1   An event is a level while the slice's error
+                                                             backlog drains; the slice must be clocked to
+                                                             lower it, or the top counts it in every cycle.
+=========== ================================================ =================================================
+
+No term comes from the APB side. The configuration and the command code reach the slices only
+from ``cmd_ctl``'s registers, which load them with a command, so the command term covers them; a
+term built from APB writes would put a ``pclk`` signal into a core clock gate outside the
+qualified crossing. Where a case is not plainly covered by a term, a term is added rather than
+left out: a gate that closes with work pending loses a transfer, which the bench's scoreboards
+see, while one that stays open costs only power. With ``scan_en = 1`` every branch gate passes
+every edge. In the idle window of the idle-power measurement every branch gate is closed.
+
 Scan
 ~~~~
 

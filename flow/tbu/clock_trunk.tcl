@@ -2,10 +2,10 @@
 
 # From clk a balanced trunk runs along the middle of the spine to a tap at
 # each slice column: a tree of buffers whose branches split at the centre of
-# the columns below them, with repeaters on long branches. Each tap drives one
-# branch to each slice's clock pin and a delay chain for the spine registers
-# of its column, whose tree the tree builder makes below the chain. The chains
-# are evened out after the tree (clock_balance.tcl), so that the spine
+# the columns below them, with repeaters on long branches. Each tap drives,
+# through each slice's branch gate, one branch to that slice's clock pin, and
+# a delay chain for the spine registers of its column, whose tree the tree
+# builder makes below the chain. The chains are evened out after the tree (clock_balance.tcl), so that the spine
 # registers are clocked with the slices' registers, the slices' insertion
 # delay after their pins.
 source flow/common/cts_pre.tcl
@@ -62,11 +62,11 @@ set columns {}
 set spine_bottom [um [[$block getDieArea] yMin]]
 set spine_top [um [[$block getDieArea] yMax]]
 set centre [expr {($spine_bottom + $spine_top) / 2}]
-foreach iterm [$clk_net getITerms] {
-  set inst [$iterm getInst]
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set iterm [$inst findITerm clk]
   set box [$iterm getBBox]
   set x [expr {round(([$box xMin] + [$box xMax]) / 2.0)}]
   dict lappend columns $x $iterm
@@ -94,6 +94,30 @@ proc column_of {x} {
   return $best
 }
 
+# The slices' branch gates: a gate whose output drives a slice's clock pin
+# (rtl/top/slice_gates.sv), fixed at the foot of that slice's branch
+# (place_slice_gates.tcl); each goes between its column's tap and the branch
+set slice_gates {}
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      dict set slice_gates "[[$load getInst] getName]/[[$load getMTerm] getName]" $inst
+    }
+  }
+}
+foreach column_pins [dict values $columns] {
+  foreach pin $column_pins {
+    if {![dict exists $slice_gates "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]} {
+      error "Clock trunk: no branch gate drives [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+  }
+}
+puts "Clock trunk: [dict size $slice_gates] slice branch gates"
+
 # Sort the other sinks of clk by column; clock gates by the columns of
 # their registers, each column but the gate's largest getting a copy of the
 # gate beside its registers
@@ -101,7 +125,7 @@ set leaf_sinks {}
 set gated_nets {}
 foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [lsearch -exact [dict values $slice_gates] $inst] >= 0} {
     continue
   }
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -189,8 +213,11 @@ proc branch {name net x indexes} {
 set ::taps {}
 branch clk_trunk $root $root_x $all
 
-# At each tap: one branch to each slice's clock pin, and the delay chain of
-# the column's spine registers
+# At each tap: each slice's branch gate, and the delay chain of the column's
+# spine registers. The gate stays where it was fixed, at the foot of the
+# branch; its output drives the branch buffer beside it, one row farther from
+# the middle line, which drives the branch to the slice's clock pin. The
+# gate's output net joins the trunk's nets
 set leaf_nets {}
 dict for {column tap} $::taps {
   lassign $tap net x
@@ -198,9 +225,17 @@ dict for {column tap} $::taps {
     set box [$pin getBBox]
     set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set row [expr {$pin_y > $spine_y ? "north" : "south"}]
-    set y [expr {$row eq "north" ? $spine_top - 1.0 : $spine_bottom + 1.0}]
-    set slice_net [trunk_buffer "clk_slice_${column}_$row" $::branch_cell $x $y $net]
+    set gate [dict get $slice_gates "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    [$gate findITerm CLK] connect $net
+    set gated [[$gate findITerm GCLK] getNet]
+    $pin disconnect
+    lappend ::trunk_insts $gate
+    lappend ::trunk_nets $gated
+    lassign [$gate getLocation] gate_x gate_y
+    set y [expr {[um $gate_y] + ($row eq "north" ? 1.0 : -1.0)}]
+    set slice_net [trunk_buffer "clk_slice_${column}_$row" $::branch_cell $x $y $gated]
     $pin connect $slice_net
+    puts "Clock trunk: column $column $row slice [[$pin getInst] getName] behind gate [$gate getName]"
   }
   set chain $net
   for {set k 1} {$k <= $::chain_length} {incr k} {

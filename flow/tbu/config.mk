@@ -84,6 +84,11 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export PRE_GLOBAL_PLACE_TCL = flow/tbu/place_syncs.tcl
 export SYNC_PORTS = rst_n por_n presetn
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/tbu/place_gp_skip_io_post.tcl
+# The slices' branch gates, fixed beside each column's clock tap 1.5 um to the
+# slice's side of the spine's middle line, each enable register 3 um west of
+# its gate (flow/tbu/place_slice_gates.tcl)
+export SLICE_GATE_OFFSET = 1.5
+export SLICE_GATE_REGISTER_GAP = 3.0
 # Setup repair after the placement's own repair, before legalization
 export POST_RESIZE_TCL = flow/tbu/place_repair.tcl
 export PLACE_SETUP_MARGIN = 0

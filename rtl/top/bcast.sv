@@ -12,7 +12,8 @@ module bcast #(
   output logic                              send_ok_next,
   output logic [NUM_SLICES-1:0]             bc_valid,
   output logic [NUM_SLICES-1:0][291:0]      bc_data,
-  input  logic [NUM_SLICES-1:0]             bc_credit
+  input  logic [NUM_SLICES-1:0]             bc_credit,
+  output logic [NUM_SLICES-1:0]             bc_owed
 );
 
   // One spine register per pair of slice columns
@@ -27,6 +28,7 @@ module bcast #(
   logic [2:0]            credits_next [NUM_SLICES];
   logic [NUM_SLICES-1:0] credit_left;
   logic [NUM_SLICES-1:0] credit_owed;
+  logic [NUM_SLICES-1:0] credit_out;
   logic [GROUPS-1:0]     group_valid;
   logic [291:0]          group_data [GROUPS];
 
@@ -37,7 +39,11 @@ module bcast #(
     assign credits_next[i] = credits[i] - {2'd0, send} + {2'd0, credit_returned[i]};
     assign credit_left[i] = credits_next[i] != 3'd0;
     assign credit_owed[i] = credits_next[i] != 3'd4;
+    assign credit_out[i] = credits[i] != 3'd4;
   end
+
+  // Slice i has a record in flight or a credit to return in this cycle or the next
+  assign bc_owed = credit_owed | credit_out;
 
   assign send_ok_next = &credit_left;
 

@@ -16,6 +16,8 @@ module cmd_ctl #(
   output logic                  ack_toggle,
   output logic                  done_toggle,
   output logic                  pass_active,
+  output logic                  cmd_issue,
+  output logic [NUM_SLICES-1:0] cmd_pending,
   output logic                  cmd_valid,
   output logic [2:0]            cmd_code,
   output logic [5:0]            cfg_last_column,
@@ -43,6 +45,7 @@ module cmd_ctl #(
   logic                  apb_reset_sync;
   logic                  cmd_seen;
   logic                  command;
+  logic                  cmd_issued;
   logic [NUM_SLICES-1:0] done_event;
   logic [NUM_SLICES-1:0] done_seen;
   logic                  pass_done;
@@ -83,6 +86,11 @@ module cmd_ctl #(
 
   assign command = (cmd_sync != cmd_seen) & !core_stop & !apb_reset_sync;
 
+  // The command raises cmd_valid two edges later, through cmd_issued: the
+  // slices' branch gates open on cmd_issue, so that each slice is clocked in
+  // the cycle in which cmd_valid is on its pins and in the cycle that takes it
+  assign cmd_issue = command;
+
   // Capture the configuration with the command (held stable by the APB side)
   always_ff @(posedge clk) begin
     if (command) begin
@@ -98,12 +106,14 @@ module cmd_ctl #(
   // Start the pass in every slice and acknowledge it
   always_ff @(posedge clk) begin
     if (reset) begin
+      cmd_issued <= 1'b0;
       cmd_valid <= 1'b0;
       bin_start <= 1'b0;
       ack_toggle <= 1'b0;
     end else begin
-      cmd_valid <= command;
-      bin_start <= command & (apb_cmd_code == CMD_BIN);
+      cmd_issued <= command;
+      cmd_valid <= cmd_issued;
+      bin_start <= cmd_issued & (cmd_code == CMD_BIN);
       if (command) begin
         ack_toggle <= !ack_toggle;
       end
@@ -145,6 +155,9 @@ module cmd_ctl #(
       end
     end
   end
+
+  // Slice i has the pass's command and its cmd_done has not come back
+  assign cmd_pending = {NUM_SLICES{pass_active}} & ~done_seen;
 
   // Count overflows, AXI errors and replayed records
   assign overflow_sum = count_ones(overflow_event);

@@ -13,6 +13,7 @@ module setup (
   output logic [31:0]  prim_count,
   output logic         record_valid,
   output logic         record_valid_next,
+  output logic         record_soon,
   output logic [291:0] record_data,
   input  logic         send_ok,
   input  logic         send_ok_next
@@ -136,6 +137,9 @@ module setup (
   assign stage3_valid_next = stall ? stage3_valid : stage2_valid;
   assign record_valid_next = stall ? record_valid : stage3_valid & stage4_keep;
   assign stall_next = record_valid_next & !send_ok_next;
+
+  // A record in the last stage or waiting: the broadcast may send one within two cycles
+  assign record_soon = stage3_valid | record_valid;
 
   // Input register, ready and primitive count on the free-running clock
   always_ff @(posedge clk) begin

@@ -82,6 +82,12 @@ module tbu #(
   logic                             write_idle;
   logic                             read_idle;
 
+  // Slice clocks, each gated at the foot of its branch
+  logic [NUM_SLICES-1:0]            slice_clk;
+  logic                             cmd_issue;
+  logic [NUM_SLICES-1:0]            cmd_pending;
+  logic [NUM_SLICES-1:0]            slice_bc_owed;
+
   // Commands and configuration
   logic                             apb_reset;
   logic                             cmd_toggle;
@@ -115,6 +121,7 @@ module tbu #(
   // Setup and broadcast
   logic                             record_valid;
   logic                             record_valid_next;
+  logic                             record_soon;
   logic [291:0]                     record_data;
   logic                             send_ok;
   logic                             send_ok_next;
@@ -215,6 +222,8 @@ module tbu #(
     .ack_toggle            (ack_toggle),
     .done_toggle           (done_toggle),
     .pass_active           (pass_active),
+    .cmd_issue             (cmd_issue),
+    .cmd_pending           (cmd_pending),
     .cmd_valid             (cmd_valid),
     .cmd_code              (cmd_code),
     .cfg_last_column       (cfg_last_column),
@@ -249,6 +258,7 @@ module tbu #(
     .prim_count        (prim_count),
     .record_valid      (record_valid),
     .record_valid_next (record_valid_next),
+    .record_soon       (record_soon),
     .record_data       (record_data),
     .send_ok           (send_ok),
     .send_ok_next      (send_ok_next)
@@ -268,7 +278,8 @@ module tbu #(
     .send_ok_next      (send_ok_next),
     .bc_valid          (slice_bc_valid),
     .bc_data           (slice_bc_data),
-    .bc_credit         (slice_bc_credit)
+    .bc_credit         (slice_bc_credit),
+    .bc_owed           (slice_bc_owed)
   );
 
   // Writes onto AW and W
@@ -352,6 +363,32 @@ module tbu #(
     .empty         (replay_empty)
   );
 
+  // Clock gates of the slices' branches
+  slice_gates #(
+    .NUM_SLICES (NUM_SLICES)
+  ) u_slice_gates (
+    .clk             (clk),
+    .reset           (top_reset),
+    .scan_en         (scan_en),
+    .core_stop       (core_stop),
+    .cmd_issue       (cmd_issue),
+    .cmd_valid       (cmd_valid),
+    .cmd_pending     (cmd_pending),
+    .cmd_done        (slice_cmd_done),
+    .record_soon     (record_soon),
+    .bc_owed         (slice_bc_owed),
+    .wr_valid        (slice_wr_valid),
+    .rd_valid        (slice_rd_valid),
+    .rp_valid        (slice_rp_valid),
+    .b_valid         (slice_b_valid),
+    .r_valid         (slice_r_valid),
+    .r_slice         (slice_r_slice),
+    .axi_busy        (!(write_empty & read_empty)),
+    .overflow_event  (slice_overflow_event),
+    .axi_error_event (slice_axi_error_event),
+    .slice_clk       (slice_clk)
+  );
+
   // Single-beat AXI transfers of one 32-byte line, ID = issuing slice
   assign m_axi_awaddr = {aw_line, 5'd0};
   assign m_axi_awid = {1'b0, aw_slice};
@@ -372,7 +409,7 @@ module tbu #(
   // Slices
   for (genvar i = 0; i < NUM_SLICES; i++) begin : g_slice
     tbu_slice u_slice (
-      .clk             (clk),
+      .clk             (slice_clk[i]),
       .reset_in        (slice_reset[i]),
       .reset_done      (slice_reset_done[i]),
       .slice_id        (3'(i)),

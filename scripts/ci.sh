@@ -51,6 +51,14 @@ stepping_b_sources() {
   signoff run signoff/tbu_slice_b.toml --only lock,design -j 8 --out build/ci/signoff.tbu_slice_b
 }
 
+# The top from what CI builds itself to its pin placement: the slice's views
+# from CI's placed slice, the top's black-box synthesis, then the placed-design
+# check of the top against the pin table, and against the table with one pin
+# moved, which must fail on that pin (flow/ci_top.mk)
+top_pins() {
+  make --no-print-directory ci-top-pins
+}
+
 step cases cases_current
 step signoff-sources signoff_sources
 step stepping-b stepping_b_sources
@@ -60,6 +68,7 @@ step unit-apb make --no-print-directory unit-apb
 step flow make --no-print-directory ci-flow
 step equivalence make --no-print-directory ci-equivalence
 step early make --no-print-directory ci-early
+step top-pins top_pins
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

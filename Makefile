@@ -9,6 +9,7 @@ include measure.mk
 -include eco/eco.mk
 include flow/handoff.mk
 include flow/stepping_b.mk
+include flow/ci_top.mk
 
 .PHONY: help cases bench bench-4state unit-apb check-design ci early signoff-slice signoff-top signoff clean
 
@@ -24,11 +25,11 @@ help:
 	@echo "make check-floorplan                placed layout against the floorplan and scan targets"
 	@echo "make final-slice final-top          final DEF, GDS and the slice's views"
 	@echo "make synth-slice place-slice synth-top place-top   implementation stages"
-	@echo "make measure        the project's own measurements (measure.mk)"
+	@echo "make measure        the project's own measurements (measure.mk; measure-layout, measure-runs, measure-b)"
 	@echo "make handoff        GDS, LEF, Liberty, netlists, SPEF and SDC of both revisions (handoff-base, handoff-b)"
 	@echo "make reserves-b synth-slice-b eco-slice-b final-top-b   stepping B: reserves, synthesis, the ECO on the routed slice, the top (flow/stepping_b.mk)"
-	@echo "make -j4 signoff    every level of both revisions from a clean checkout to sign-off, one run at a time"
-	@echo "make -j4 release    the same, then the release run of every level"
+	@echo "make -j4 signoff    every level of both revisions from a clean checkout to its whole sign-off run, and the measurements"
+	@echo "make -j4 release    the release cycle from a clean checkout: recording runs, the release run of every level, the measurements"
 
 # Reference model and bench
 cases:
@@ -113,41 +114,40 @@ runs/pictures/tbu_slice_b_spares_taken.png: $(STEPPING_B)/slice/tbu_slice.def $(
 runs/pictures/tbu_b_rev_ties.png: $(STEPPING_B)/top/tbu.def
 	HIGHLIGHT='u_apb_regs.u_rev_ties.*' HIDE_NETS=1 $(call PICTURE,$(STEPPING_B)/slice/tbu_slice.lef,700)
 
-# Every level of both revisions from the sources to sign-off, then the
+# Every level of both revisions from the sources to sign-off, and the
 # project's own measurements. The layouts are built in order (slice, top,
 # stepping-B slice by ECO, stepping-B top); the stages of one layout run one
 # after another (-j1), each on its level's pinned threads.
 #
 # A level's sign-off run starts once its layout is built and, for a top, once
 # the run of its slice has ended: the top's levels check reads the slice's own
-# run, and its power, IR drop and record read the slice's power from it.
+# run, and its power, IR drop and record read the slice's power from it (the
+# newest run under build/signoff that judged the slice's GDS and says PASS).
 # The runs go one at a time (SIGNOFF_SLOTS = 1): a whole top run holds 10 to
 # 13 GB in its main process and up to 7 GB more in each routing tile that it
 # checks. SIGNOFF_SLOTS = 2 lets two runs go side by side: a slice beside a
 # top fits in 47 GB, but the two tops side by side with a slice's release run
 # beside them reached 43 GB in run release-1.1, and the out-of-memory killer
-# stopped one of them. So a top's run, whole or release, also holds the lock
-# build/signoff.top while it runs: two top runs never go side by side, and
-# with SIGNOFF_SLOTS = 2 a slice's run may go beside a top's.
+# stopped one of them. So every run of a top, whole, recording or release,
+# also holds the lock build/signoff.top while it runs: two top runs never go
+# side by side, and with SIGNOFF_SLOTS = 2 a slice's run may go beside a top's.
 # SIGNOFF_JOBS sets each run's parallel jobs (the DRC windows, mostly).
-# SIGNOFF_ARGS goes to every whole run, and SIGNOFF_RECORD=1 adds --record
-# (each recording run rewrites runs/signoff.csv at its end).
+# SIGNOFF_ARGS goes to every whole and recording run, and SIGNOFF_RECORD=1
+# adds --record to the whole runs of make signoff (each recording run
+# rewrites runs/signoff.csv at its end).
 #
-#   make signoff    the four whole runs (build/signoff/NAME), then the measurements
-#                   and the proof of the routed slice against the RTL
-#   make release    the four release runs (build/signoff/NAME.release), a top's
-#                   after its slice's, on the layouts that make signoff built
+#   make signoff    the four whole runs (build/signoff/NAME) and the measurements
+#   make release    the release cycle: the recording runs (build/signoff/NAME.record),
+#                   then the four release runs (build/signoff/NAME) and the measurements
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SLOTS ?= 1
 SIGNOFF_RECORD ?=
 signoff-run = scripts/signoff_slot.sh $(SIGNOFF_SLOTS) signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)$(if $(SIGNOFF_RECORD), --record)
 signoff-top-lock = mkdir -p build && flock build/signoff.top
-signoff-release-run = scripts/signoff_slot.sh $(SIGNOFF_SLOTS) signoff run $(1) -j $(SIGNOFF_JOBS) --release --out build/signoff/$(basename $(notdir $(1))).release
 
 .PHONY: layout-slice layout-top layout-slice-b layout-top-b
 .PHONY: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run
-.PHONY: release-slice-run release-top-run release-slice-b-run release-top-b-run release
 
 layout-slice:
 	$(MAKE) -j1 synth-slice floorplan-slice place-slice cts-slice route-slice final-slice
@@ -173,23 +173,124 @@ signoff-slice-b-run: layout-slice-b
 signoff-top-b-run: layout-top-b signoff-slice-b-run
 	$(signoff-top-lock) $(call signoff-run,signoff/tbu_b.toml)
 
-signoff: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run
-	$(MAKE) -j2 measure measure-b
-	$(MAKE) equiv-slice-final
-	$(MAKE) bench-netlist-b
+signoff: signoff-slice-run signoff-top-run signoff-slice-b-run signoff-top-b-run signoff-measure-b-runs
 
-# The release runs judge the layouts that make signoff built, and rebuild
-# nothing: the flow's stages would be entered again while a run reads them
-release-slice-run:
+# The release cycle, from a clean checkout to the release runs of every level.
+# signoff refuses --record in a release run ("CI and releases compare figures
+# with the record; write it in a run of your own"), so each level has a
+# recording run, then a release run that applies the release bars and whose
+# record check compares its figures with the ones just recorded:
+#
+# - each slice's recording run is a whole run (build/signoff/NAME.record): the
+#   top's runs read the slice's power and verdict from a whole run that says
+#   PASS, and a slice's run takes as long with --only, its timing checks being
+#   its longest part;
+# - each top's recording run runs only the checks that give the figures
+#   recorded in runs/signoff.csv (RECORD_CHECKS; frozen and goals give
+#   eco_cells in stepping B), not DRC, LVS, mutants or the gate simulations,
+#   which the release run makes;
+# - the release run (build/signoff/NAME, the folder that the measurements and
+#   make handoff read) makes every check of a whole run, and record too.
+#
+# A top's recording run follows its slice's recording run, a level's release
+# run its own recording run, and a top's release run its slice's release run.
+# The tops' runs hold the lock one after another; the stepping-B top's release
+# run follows the base top's, so that the base's measurements go beside it.
+# The stepping-B slice's release run waits for both tops' recording runs, so
+# that with two slots it never takes the slot that they need.
+#
+# The checks whose figures signoff records (per check, report.json of the
+# whole runs of run release-1.2): bench (bench_single_tile_cycles_per_prim,
+# bench_replay_latency_cycles), size (synth_cells), placement (die, core and
+# cell areas), routing (wire_length_um), power (power_mw), slack (period_ns,
+# setup_slack_ns, hold_slack_ns), constrained (timed_endpoints), exceptions
+# (exceptions, excepted_endpoints, max_delays_ns), goals (eco_cells, from the
+# figures of frozen). With --only, --record renews those checks' figures; a
+# recorded figure of a check left out keeps its committed value, which the
+# release run's record check then compares with.
+RECORD_CHECKS ?= bench,size,placement,routing,power,slack,constrained,exceptions,frozen,goals
+signoff-record-run = scripts/signoff_slot.sh $(SIGNOFF_SLOTS) signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)$(if $(2), --only $(2)) --record --out build/signoff/$(basename $(notdir $(1))).record
+signoff-release-run = scripts/signoff_slot.sh $(SIGNOFF_SLOTS) signoff run $(1) -j $(SIGNOFF_JOBS) --release
+
+.PHONY: record-slice-run record-top-run record-slice-b-run record-top-b-run
+.PHONY: release-slice-run release-top-run release-slice-b-run release-top-b-run release
+
+record-slice-run: layout-slice
+	$(call signoff-record-run,signoff/tbu_slice.toml)
+
+record-slice-b-run: layout-slice-b
+	$(call signoff-record-run,signoff/tbu_slice_b.toml)
+
+record-top-run: layout-top record-slice-run
+	$(signoff-top-lock) $(call signoff-record-run,signoff/tbu.toml,$(RECORD_CHECKS))
+
+record-top-b-run: layout-top-b record-slice-b-run
+	$(signoff-top-lock) $(call signoff-record-run,signoff/tbu_b.toml,$(RECORD_CHECKS))
+
+release-slice-run: record-slice-run
 	$(call signoff-release-run,signoff/tbu_slice.toml)
 
-release-top-run: release-slice-run
-	$(signoff-top-lock) $(call signoff-release-run,signoff/tbu.toml)
-
-release-slice-b-run:
+release-slice-b-run: record-slice-b-run record-top-run record-top-b-run
 	$(call signoff-release-run,signoff/tbu_slice_b.toml)
 
-release-top-b-run: release-slice-b-run
+release-top-run: record-top-run release-slice-run
+	$(signoff-top-lock) $(call signoff-release-run,signoff/tbu.toml)
+
+release-top-b-run: record-top-b-run release-slice-b-run release-top-run
 	$(signoff-top-lock) $(call signoff-release-run,signoff/tbu_b.toml)
 
-release: release-slice-run release-top-run release-slice-b-run release-top-b-run
+release: release-slice-run release-top-run release-slice-b-run release-top-b-run release-measure-b-runs
+
+# The measurements, the proof of the routed slice and the discard bench on
+# the stepping-B slice's netlist go in one lane, one job at a time (a job's
+# sub-make at -j1), so that beside a top's run there is never more than one
+# of them (the idle-power bench takes about 12 GB to build). Each job starts
+# once its inputs exist and the job before it has ended: those that read
+# layouts alone while the slices' runs go, the idle power and flat timing of
+# a revision once its top's and slice's runs have ended (measure.mk). In
+# make release the base's go beside the stepping-B top's release run, and
+# stepping B's after it; make signoff does the same with its whole runs.
+.PHONY: measure-lane-equiv measure-lane-bench-b measure-lane-layout measure-lane-layout-b
+.PHONY: signoff-measure-runs signoff-measure-b-runs release-measure-runs release-measure-b-runs
+measure-lane = @echo "measurement lane: $@ started $$(date -u +%FT%TZ)"
+measure-lane-end = @echo "measurement lane: $@ ended $$(date -u +%FT%TZ)"
+
+measure-lane-equiv: layout-slice
+	$(measure-lane)
+	$(MAKE) -j1 equiv-slice-final
+	$(measure-lane-end)
+
+measure-lane-bench-b: layout-slice-b measure-lane-equiv
+	$(measure-lane)
+	$(MAKE) -j1 bench-netlist-b
+	$(measure-lane-end)
+
+measure-lane-layout: layout-top measure-lane-bench-b
+	$(measure-lane)
+	$(MAKE) -j1 measure-layout
+	$(measure-lane-end)
+
+measure-lane-layout-b: layout-top-b measure-lane-layout
+	$(measure-lane)
+	$(MAKE) -j1 measure-b-layout
+	$(measure-lane-end)
+
+signoff-measure-runs: signoff-slice-run signoff-top-run measure-lane-layout-b
+	$(measure-lane)
+	$(MAKE) -j1 measure-runs
+	$(measure-lane-end)
+
+signoff-measure-b-runs: signoff-slice-b-run signoff-top-b-run signoff-measure-runs
+	$(measure-lane)
+	$(MAKE) -j1 measure-b-runs
+	$(measure-lane-end)
+
+release-measure-runs: release-slice-run release-top-run measure-lane-layout-b
+	$(measure-lane)
+	$(MAKE) -j1 measure-runs
+	$(measure-lane-end)
+
+release-measure-b-runs: release-slice-b-run release-top-b-run release-measure-runs
+	$(measure-lane)
+	$(MAKE) -j1 measure-b-runs
+	$(measure-lane-end)

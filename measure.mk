@@ -6,7 +6,8 @@
 MEASURE_DIR := build/measure
 
 # Inputs: the final DEFs of the flow, and the whole sign-off runs of both
-# levels, which hold layout/final.v and parasitics/CORNER.spef
+# levels (make signoff's whole runs, or make release's release runs, which
+# are whole runs too), which hold layout/final.v and parasitics/CORNER.spef
 MEASURE_SLICE_DEF ?= build/tbu_slice/final/tbu_slice.def
 MEASURE_TOP_DEF ?= build/tbu/final/tbu.def
 MEASURE_SLICE_RUN ?= build/signoff/tbu_slice
@@ -39,6 +40,14 @@ MEASURE_BENCH := tb/tb_pkg.sv tb/tb_clock.sv tb/tb_apb_master.sv tb/tb_prim_sour
 .PHONY: measure measure-b measure-vt measure-idle measure-scan measure-xprop measure-flat
 
 measure: measure-vt measure-scan measure-scan-top measure-xprop measure-idle measure-flat
+
+# The same in two parts, for a cycle that starts each as soon as its inputs
+# exist: measure-layout reads the final DEFs alone (Vt share, scan shift,
+# four-state reset check), measure-runs reads the sign-off runs of both levels
+# too (idle power, flat timing)
+.PHONY: measure-layout measure-runs
+measure-layout: measure-vt measure-scan measure-scan-top measure-xprop
+measure-runs: measure-idle measure-flat
 
 # Simulation models of the cells, from the Liberty functions of every threshold
 $(MEASURE_CELL_MODELS): $(TYPICAL_CELL_LIBS)
@@ -117,9 +126,18 @@ measure-flat:
 # bench's stepping-B results, and the patched RTL in the four-state run
 STEPPING_B_XPROP_RTL = $(addprefix build/stepping_b/src/rtl/slice/,walker.sv zstate.sv tbu_slice.sv)
 
+.PHONY: measure-b-layout measure-b-runs
+MEASURE_B_SETTINGS = MEASURE_DIR=build/measure_b \
+  MEASURE_SLICE_DEF=build/stepping_b/slice/tbu_slice.def MEASURE_TOP_DEF=build/stepping_b/top/tbu.def \
+  MEASURE_SLICE_RUN=build/signoff/tbu_slice_b MEASURE_TOP_RUN=build/signoff/tbu_b \
+  MEASURE_SLICE_LEF=build/stepping_b/slice/tbu_slice.lef MEASURE_BENCH_ARGS=+stepping=B \
+  MEASURE_XPROP_REPLACE='$(STEPPING_B_XPROP_RTL)'
+
 measure-b:
-	$(MAKE) --no-print-directory measure MEASURE_DIR=build/measure_b \
-	  MEASURE_SLICE_DEF=build/stepping_b/slice/tbu_slice.def MEASURE_TOP_DEF=build/stepping_b/top/tbu.def \
-	  MEASURE_SLICE_RUN=build/signoff/tbu_slice_b MEASURE_TOP_RUN=build/signoff/tbu_b \
-	  MEASURE_SLICE_LEF=build/stepping_b/slice/tbu_slice.lef MEASURE_BENCH_ARGS=+stepping=B \
-	  MEASURE_XPROP_REPLACE='$(STEPPING_B_XPROP_RTL)'
+	$(MAKE) --no-print-directory measure $(MEASURE_B_SETTINGS)
+
+measure-b-layout:
+	$(MAKE) --no-print-directory measure-layout $(MEASURE_B_SETTINGS)
+
+measure-b-runs:
+	$(MAKE) --no-print-directory measure-runs $(MEASURE_B_SETTINGS)

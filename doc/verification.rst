@@ -5,9 +5,9 @@ The top-level bench (``tb/tbu_tb.sv``) drives ``tbu`` through its ports only and
 every memory write and every replay record with the reference model (``model/tbu_model.py``),
 whose expected results for each run are generated into ``tests/cases/`` by
 ``model/gen_cases.py``. The same bench tests the slice where it stands, as
-``dut.g_slice[0].u_slice`` and its seven copies. Three checkers bound into the design add the
+``dut.g_slice[0].u_slice`` and its seven copies. Four checkers bound into the design add the
 clock gates, the SRAM enables and the tile state words, which no port shows (`Clock gate and SRAM
-checks`_ and `State word check`_).
+checks`_, `State word check`_ and `Slice branch gate check`_).
 
 Bench parts
 -----------
@@ -34,6 +34,9 @@ part                           what it does
                                ``rd_merge`` and ``rp_merge`` against the specification
 ``tb_state_checker``           bound into every slice: the 512 words that its state banks hold
                                against the model's at the end of every bin pass
+``tb_slice_gate_checker``      bound into the top: each slice's branch gate at the spine, open
+                               wherever the slice needs its clock and closed in the idle window
+                               (`Slice branch gate check`_)
 ``tb/unit/top_apb_tb.sv``      unit bench of ``apb_regs``, ``cmd_ctl`` and ``rst_ctl``: registers,
                                the command crossing and each reset alone; run by
                                ``make unit-apb`` on both revisions (`Revision ID`_)
@@ -208,6 +211,50 @@ Each failure was seen once on a scratch copy under ``build/mutants/``:
    * - stepping B's expected results on the base RTL (``STEPPING=B scripts/run_bench.sh``)
      - ``discard``, ``workload``
      - ``slice 1: 18 state words differ from the model at the end of bin pass 0`` (discard)
+
+Slice branch gate check
+-----------------------
+
+``tb_slice_gate_checker`` (bound by ``tb/tb_slice_gate_bind.sv``) checks each slice's gate at the
+foot of its branch (specification, Slice branch gates), written from the plan, apart from the
+RTL. It samples every ``clk`` cycle in its middle and counts the rising edges of each slice's
+clock at the gate's output, on ``slice_clk`` and at the slice's clock pin, which must agree. From
+the slice ports at the top it follows each slice's terms: an input valid (``cmd_valid``,
+``bc_valid``, ``b_valid``, an R beat for the slice, ``slice_reset``), an output owed
+(``wr_valid``, ``rd_valid`` or ``rp_valid`` held, an event output, ``cmd_done`` or ``bc_credit``
+high, a record whose credit has not come back, a command whose ``cmd_done`` has not come back),
+or a transfer outstanding, counted at the slice's ports from ``wr_valid & wr_ready`` to
+``b_valid`` and from ``rd_valid & rd_ready`` to its R beat. Its rules:
+
+* When a term holds for the slice in cycle ``n``, the gate passes edges ``n``, ``n + 1`` and
+  ``n + 2``: the slice's clock has an edge in the cycle (the bound slice checkers sample its pins
+  on it), at the edge that takes the transfer, and in the cycle after.
+* While ``core_stop`` or the top's reset is 1 in cycle ``n`` the gate passes edge ``n + 2``
+  (through the enable register, one edge late as every gate of the unit).
+* With ``scan_en = 1`` every branch gate passes every edge.
+* In the idle window every branch gate is closed. No signal marks the bench's idle window where
+  a bound checker can see it (``scripts/measure_idle.sh`` takes it from 22 cycles after the
+  workload's "replay done" note), so the checker takes it from the unit's state by the same rule:
+  an edge that begins a quiet cycle and follows at least 22 quiet cycles. A cycle is quiet with
+  no pass active at the top, no core stop, reset or power-on clear, ``scan_en = 0``, no AXI valid
+  at the port and no term of any slice. The measured window lies inside it.
+
+At the end of a run it prints its figures (``slice gates:`` lines): the edges required open, the
+edges checked closed in the idle windows, the edges passed that no rule required, and the last
+edge that a gate passed after the unit's activity ended. A run in which no edge was required
+open or no idle window was checked prints ``ERROR`` and ``BENCH FAIL``. It is built into every
+run of ``scripts/run_bench.sh``, so into ``make bench`` and ``make bench-b``.
+
+Seen to fail: ``scripts/check_slice_gate_case.sh`` applies the patch of the hand-written case
+``tests/cases/slice_gate_no_pending`` (the command term of every branch gate without
+``cmd_pending``) to a copy of the sources outside the checkout, runs ``workload``, ``frame`` and
+``core_reset`` there, and requires each to end; it passes only if one fails. All three fail in
+the cycle after the first ``cmd_valid`` with ``slice 0: branch clock gate closed where it must
+be open``. Leaving out the write-response and outstanding-write terms instead fails no run: a
+slice raises ``cmd_done`` only once each of its writes has its B, so the command term covers
+them. A copy with the gate of slice 3 open at all times fails every run with ``slice 3: branch
+clock gate open in the idle window``, and one with the gates' test enable tied to 0 fails
+``scan_clock`` with ``branch clock gate closed with scan_en = 1``.
 
 Stepping B
 ----------

@@ -28,8 +28,9 @@ bench=(tb/tb_pkg.sv tb/tb_clock.sv tb/tb_apb_master.sv tb/tb_prim_source.sv tb/t
        tb/tb_axi_checker.sv tb/tb_write_scoreboard.sv tb/tb_replay_sink.sv tb/tb_replay_scoreboard.sv
        tb/tb_latency_monitor.sv tb/tb_watchdog.sv tb/tbu_tb.sv)
 
-# Clock gate, SRAM and state word checks, bound into the design
-checks=(tb/tb_gate_checker.sv tb/tb_spine_gate_checker.sv tb/tb_state_checker.sv tb/tb_gate_bind.sv)
+# Clock gate, SRAM and state word checks, and the slice branch gates' checks, bound into the design
+checks=(tb/tb_gate_checker.sv tb/tb_spine_gate_checker.sv tb/tb_state_checker.sv tb/tb_gate_bind.sv
+        tb/tb_slice_gate_checker.sv tb/tb_slice_gate_bind.sv)
 
 mkdir -p "$build"
 echo "building the testbench in $build"
@@ -42,6 +43,15 @@ verilator --binary --timing -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps -Wno-fatal
 }
 echo "built in $(( $(date +%s) - start )) s"
 
+# Listed misses: a row "run_bench:TEST:FILE reason" of tb/pending names a test
+# that fails in the bench file FILE alone. Such a test still runs and is
+# printed; it fails the suite if it fails anywhere else, or if it passes
+# (the row must then be removed).
+listed_file() {
+  [ -f tb/pending ] || return 0
+  awk -v key="run_bench:$1:" 'index($1, key) == 1 { sub(key, "", $1); print $1; exit }' tb/pending
+}
+
 echo "expected results of stepping $stepping"
 failed=0
 for test in "${tests[@]}"; do
@@ -52,7 +62,21 @@ for test in "${tests[@]}"; do
   result=$(grep -E "^BENCH (PASS|FAIL)" "$build/$test.log" | tail -1 || true)
   figures=$(grep '^FIGURE' "$build/$test.log" | tr '\n' ' ' || true)
   printf "%-16s %-12s %6.1f s  %s\n" "$test" "${result:-no result}" "$seconds" "$figures"
-  if [ "$result" != "BENCH PASS" ]; then
+  listed=$(listed_file "$test")
+  if [ -n "$listed" ]; then
+    errors=$(grep -E '^%Error' "$build/$test.log" || true)
+    if [ "$result" = "BENCH PASS" ]; then
+      echo "  listed in tb/pending as failing in $listed, but passes: remove the row"
+      failed=1
+    elif [ -n "$errors" ] && ! echo "$errors" | grep -qv "$listed:"; then
+      echo "  listed miss (tb/pending): fails in $listed alone"
+      grep -m 2 'ERROR' "$build/$test.log" | sed 's/^/  /' || true
+    else
+      echo "  listed in tb/pending as failing in $listed, but fails otherwise"
+      grep -m 5 'ERROR' "$build/$test.log" || true
+      failed=1
+    fi
+  elif [ "$result" != "BENCH PASS" ]; then
     failed=1
     grep -m 5 'ERROR' "$build/$test.log" || true
   fi

@@ -159,10 +159,17 @@ export POST_GLOBAL_ROUTE_TCL = flow/common/grt_post.tcl
 export STATIC_SLEW_MARGIN = 40
 export STATIC_WIRE_LENGTH = 100
 
-# Repair once more on the extracted detailed routes
+# Repair once more on the extracted detailed routes. The setup margin takes
+# in what sign-off's extraction and its pick of the port budgets' reference
+# register add on the top's input port paths, the thinnest paths in sign-off:
+# on release 1.2's layout they read 14.8 to 16.5 ps (extraction) and up to
+# 5 ps (reference) worse than in the flow's final repair (runs/top-setup-gap.rst).
+# The hold margin keeps the input paths that this repair speeds up clear of
+# hold in the shift mode, which the flow does not time: with 3 ps, one of
+# them missed there by 1.7 ps (run top-setup-gap, third layout)
 export POST_DETAIL_ROUTE_TCL = flow/common/drt_post.tcl
-export ROUTED_SETUP_MARGIN = 20
-export ROUTED_HOLD_MARGIN = 3
+export ROUTED_SETUP_MARGIN = 35
+export ROUTED_HOLD_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100

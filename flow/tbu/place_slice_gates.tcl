@@ -13,13 +13,6 @@
 #
 # Settings: SLICE_GATE_OFFSET (um from the middle line to the gate's row) and
 # SLICE_GATE_REGISTER_GAP (um from the gate's west edge to the register's).
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set rows [$block getRows]
-set site_width [[[lindex $rows 0] getSite] getWidth]
-set gate_offset [expr {round($::env(SLICE_GATE_OFFSET) * $dbu)}]
-set register_gap [expr {round($::env(SLICE_GATE_REGISTER_GAP) * $dbu)}]
-
 # Fix a cell on the row nearest y at the free site nearest x, two sites clear
 # of the fixed cells of that row (as the reset synchronizers are fixed)
 proc slice_gates_fix {block rows site_width inst want_x want_y} {
@@ -67,63 +60,74 @@ proc slice_gates_fix {block rows site_width inst want_x want_y} {
   error "Slice gates: no free site for [$inst getName] near its branch point"
 }
 
-# The spine band between the rows of slices, from the slices' outlines
-set die [$block getDieArea]
-set centre [expr {([$die yMin] + [$die yMax]) / 2}]
-set spine_bottom [$die yMin]
-set spine_top [$die yMax]
-set slices {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  lappend slices $inst
-  set box [$inst getBBox]
-  if {[$box yMax] <= $centre} {
-    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
-  } else {
-    set spine_top [expr {min($spine_top, [$box yMin])}]
-  }
-}
-set middle [expr {($spine_bottom + $spine_top) / 2}]
+# Kept in a procedure: the flow sources every hook in one scope
+proc place_slice_gates {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [$block getRows]
+  set site_width [[[lindex $rows 0] getSite] getWidth]
+  set gate_offset [expr {round($::env(SLICE_GATE_OFFSET) * $dbu)}]
+  set register_gap [expr {round($::env(SLICE_GATE_REGISTER_GAP) * $dbu)}]
 
-# Each slice's gate: the driver of its clock pin; its enable register: the
-# driver of the gate's enable
-set placed 0
-foreach slice $slices {
-  set pin [$slice findITerm clk]
-  set net [$pin getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    error "Slice gates: the clock pin of [$slice getName] is not driven by a clock gate"
+  # The spine band between the rows of slices, from the slices' outlines
+  set die [$block getDieArea]
+  set centre [expr {([$die yMin] + [$die yMax]) / 2}]
+  set spine_bottom [$die yMin]
+  set spine_top [$die yMax]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend slices $inst
+    set box [$inst getBBox]
+    if {[$box yMax] <= $centre} {
+      set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } else {
+      set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
   }
-  set gate [$driver getInst]
-  # The register may drive the enable through an inverter (a flop with QN alone)
-  set between {}
-  set enable [[[$gate findITerm ENA] getNet] getFirstOutput]
-  while {$enable ne "NULL" && [regexp {^(INV|BUF)} [[[$enable getInst] getMaster] getName]] && [llength $between] < 2} {
-    lappend between [$enable getInst]
-    set enable [[[[$enable getInst] findITerm A] getNet] getFirstOutput]
+  set middle [expr {($spine_bottom + $spine_top) / 2}]
+
+  # Each slice's gate: the driver of its clock pin; its enable register: the
+  # driver of the gate's enable
+  set placed 0
+  foreach slice $slices {
+    set pin [$slice findITerm clk]
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "Slice gates: the clock pin of [$slice getName] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    # The register may drive the enable through an inverter (a flop with QN alone)
+    set between {}
+    set enable [[[$gate findITerm ENA] getNet] getFirstOutput]
+    while {$enable ne "NULL" && [regexp {^(INV|BUF)} [[[$enable getInst] getMaster] getName]] && [llength $between] < 2} {
+      lappend between [$enable getInst]
+      set enable [[[[$enable getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$enable eq "NULL" || ![regexp {^(SDF|DFF)} [[[$enable getInst] getMaster] getName]]} {
+      error "Slice gates: the enable of [$gate getName] is not driven by a register"
+    }
+    set register [$enable getInst]
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set side [expr {[[$slice getBBox] yMin] >= $centre ? 1 : -1}]
+    set y [expr {$middle + $side * $gate_offset}]
+    lassign [slice_gates_fix $block $rows $site_width $gate [expr {$x - [[$gate getMaster] getWidth]}] $y] gate_x gate_y
+    lassign [slice_gates_fix $block $rows $site_width $register [expr {$gate_x - $register_gap}] $y] register_x register_y
+    foreach cell $between {
+      slice_gates_fix $block $rows $site_width $cell [expr {($gate_x + $register_x) / 2}] $y
+    }
+    puts [format "Slice gates: %s at %.3f %.3f um, enable register %s at %.3f %.3f um, for %s (clock pin at x %.3f um)" \
+      [$gate getName] [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}] \
+      [$register getName] [expr {double($register_x) / $dbu}] [expr {double($register_y) / $dbu}] \
+      [$slice getName] [expr {double($x) / $dbu}]]
+    incr placed
   }
-  if {$enable eq "NULL" || ![regexp {^(SDF|DFF)} [[[$enable getInst] getMaster] getName]]} {
-    error "Slice gates: the enable of [$gate getName] is not driven by a register"
+  if {$placed != [llength $slices] || $placed == 0} {
+    error "Slice gates: $placed gates placed for [llength $slices] slices"
   }
-  set register [$enable getInst]
-  set pin_box [$pin getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set side [expr {[[$slice getBBox] yMin] >= $centre ? 1 : -1}]
-  set y [expr {$middle + $side * $gate_offset}]
-  lassign [slice_gates_fix $block $rows $site_width $gate [expr {$x - [[$gate getMaster] getWidth]}] $y] gate_x gate_y
-  lassign [slice_gates_fix $block $rows $site_width $register [expr {$gate_x - $register_gap}] $y] register_x register_y
-  foreach cell $between {
-    slice_gates_fix $block $rows $site_width $cell [expr {($gate_x + $register_x) / 2}] $y
-  }
-  puts [format "Slice gates: %s at %.3f %.3f um, enable register %s at %.3f %.3f um, for %s (clock pin at x %.3f um)" \
-    [$gate getName] [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}] \
-    [$register getName] [expr {double($register_x) / $dbu}] [expr {double($register_y) / $dbu}] \
-    [$slice getName] [expr {double($x) / $dbu}]]
-  incr placed
 }
-if {$placed != [llength $slices] || $placed == 0} {
-  error "Slice gates: $placed gates placed for [llength $slices] slices"
-}
+place_slice_gates

@@ -114,6 +114,20 @@ runs/pictures/tbu_slice_b_spares_taken.png: $(STEPPING_B)/slice/tbu_slice.def $(
 runs/pictures/tbu_b_rev_ties.png: $(STEPPING_B)/top/tbu.def
 	HIGHLIGHT='u_apb_regs.u_rev_ties.*' HIDE_NETS=1 $(call PICTURE,$(STEPPING_B)/slice/tbu_slice.lef,700)
 
+# Release 1.3's base top with the slices' branch gates highlighted: at each
+# column's clock tap on the spine's middle line, the two gates, their enable
+# registers and the branch buffers (one row farther out) that drive the
+# slices' clock pins; signal routing left out
+.PHONY: picture-slice-gates
+picture-slice-gates: runs/pictures/tbu_slice_gates.png
+
+$(TOP_WORK)/slice_gates.txt: $(TOP_FINAL)/tbu.def
+	awk '/^COMPONENTS/ {on = 1} /^END COMPONENTS/ {on = 0} on && $$1 == "-" && ($$2 ~ /^u_slice_gates[.]/ || $$2 ~ /^clk_slice_/) {print $$2}' $< > $@
+	test $$(wc -l < $@) -eq 24
+
+runs/pictures/tbu_slice_gates.png: $(TOP_FINAL)/tbu.def $(TOP_WORK)/slice_gates.txt
+	HIGHLIGHT_FILE=$(TOP_WORK)/slice_gates.txt HIDE_NETS=1 $(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,700)
+
 # Every level of both revisions from the sources to sign-off, and the
 # project's own measurements. The layouts are built in order (slice, top,
 # stepping-B slice by ECO, stepping-B top); the stages of one layout run one

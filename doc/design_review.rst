@@ -431,3 +431,62 @@ check that covers it and the run that made that check.
      - passed in the working checkout: 99 groups, none in a channel or the die-edge margin (run
        spares-top); the clean run release-1.2 built the top again (run reset-gates' scripts), with
        the same 99 groups in the same band (placement log), and its whole run passed
+
+Release-1.3 review
+------------------
+
+Rows D1 to D3 come from a review by reading of the plan for release 1.3 (each slice's clock
+gated at the foot of its branch on the spine: Tile binning unit: architecture plan, section 10),
+before the work. Nothing was run in it. Each row names the check that covers it and the run that
+made that check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 12 8
+
+   * - id
+     - case
+     - severity
+     - fix or reason
+     - covered by
+     - status
+   * - D1
+     - An enable register on the ungated trunk is clocked at the gate's early arrival, some 0.3 ns
+       before the balanced registers that feed it, so the terms from the ends of the spine would
+       have about 545 ps over some 450 um, and its scan connection to a balanced neighbour would
+       miss hold by about that delay at FF.
+     - serious
+     - Each enable register is clocked from a balanced leaf of the top's tree and fixed beside
+       its gate (``flow/tbu/place_slice_gates.tcl``), so the term logic has a whole cycle and only
+       the register-to-gate wire sees the gate's early clock. The term logic is timed as any top
+       path.
+     - sign-off ``slack`` of the base top at SS and FF in both modes; the worst enable and
+       register-to-gate paths read from the flow's timing of the placed top; ``measure-flat``
+     - passed in the working checkout (run top-setup-gap, layout 5: sign-off +35.9 ps setup,
+       +5.3 ps hold, both modes). At the tree stage of that layout (the flow's estimate, with the
+       constraints' 5% derates), the enable registers' inputs had 66 to 178 ps of setup slack at
+       SS, the register-to-gate paths 316 to 341 ps, and the enable registers' scan inputs 20 to
+       50 ps of hold at FF. The clean run of release 1.3 is in ``runs/release-1.3.rst``.
+   * - D2
+     - A term built from APB configuration writes is not needed (the configuration and command
+       code reach the slices only from ``cmd_ctl``'s registers, loaded with a command) and would
+       put a ``pclk`` signal into a core clock gate outside the qualified crossing.
+     - minor
+     - No term comes from the APB side; the command term covers the configuration.
+     - sign-off ``crossings`` of the top; bench ``frame`` and ``workload`` (configuration written
+       while the unit idles, then a command)
+     - passed on the RTL: ``frame`` and ``workload`` pass with the slice gate checker bound
+       (``make bench``, commit 5b03f22). ``crossings``: see ``runs/release-1.3.rst``.
+   * - D3
+     - After a core reset the slices' ``reset_done`` comes only after their registered reset
+       has fallen; were the gates closed when "the reset pipeline has finished", ``reset_done``
+       would wait behind a closed gate, the reset controller would never leave its wait state
+       and every command would end with ``apb_pslverr``.
+     - minor
+     - Every slice gate is held open while ``core_stop`` is 1, that is until the reset
+       controller has seen ``reset_done`` from every slice; the enable registers reset to 1.
+     - bench ``core_reset``, ``apb_reset``, ``reset_sweep`` and ``por`` (resets alone, together
+       and in mid-traffic at their minimum lengths, with an access in the first cycle after
+       each); the slice gate checker
+     - passed on the RTL (``make bench``, commit 5b03f22); with the ``core_stop`` term removed,
+       every bench test fails in the slice gate checker (cycle 78)

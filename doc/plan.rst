@@ -230,8 +230,12 @@ of the table holds for the slice in cycle ``n``, and the gate then passes edge `
 Each term is taken early enough that the slice is clocked in every cycle in which a transfer is
 on its pins (so that its own clock sees every such cycle), at the edge that takes the transfer,
 and in the cycle after the last term ends. A transfer that a top register raises in cycle ``n``
-is foreseen in cycle ``n - 2``; a signal that the slice drives changed at an edge that the slice
-took, and its term holds while the signal is 1. For this, ``cmd_valid`` (and ``bin_start`` with
+is foreseen in cycle ``n - 2``. A signal that the slice drives changes at an edge that the slice
+takes, and its own term holds while it is 1, which gives the slice every edge from the second
+after the change; the edge right after the change comes from the term that clocked the slice:
+the slice changes its outputs only in a pass or in reset, whose command or reset term holds
+until two edges after ``cmd_done`` or ``reset_done``, and after a pass only while its error
+backlog drains, with its event output held at 1 from a cycle of the pass. For this, ``cmd_valid`` (and ``bin_start`` with
 it) rises two edges after the command is taken in ``clk``, one more than in release 1.2, so that
 the gates open on the command itself.
 

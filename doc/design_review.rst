@@ -466,7 +466,9 @@ made that check.
        +5.3 ps hold, both modes). At the tree stage of that layout (the flow's estimate, with the
        constraints' 5% derates), the enable registers' inputs had 66 to 178 ps of setup slack at
        SS, the register-to-gate paths 316 to 341 ps, and the enable registers' scan inputs 20 to
-       50 ps of hold at FF. The clean run of release 1.3 is in ``runs/release-1.3.rst``.
+       50 ps of hold at FF. In the clean run release-1.3 (the same top, DEF for DEF) the base
+       top's release run gave SIGNOFF PASS with +35.9 ps setup and +5.3 ps hold in both modes,
+       and ``measure-flat`` passed (+31.6 ps setup and +11.2 ps hold between registers).
    * - D2
      - A term built from APB configuration writes is not needed (the configuration and command
        code reach the slices only from ``cmd_ctl``'s registers, loaded with a command) and would
@@ -475,8 +477,9 @@ made that check.
      - No term comes from the APB side; the command term covers the configuration.
      - sign-off ``crossings`` of the top; bench ``frame`` and ``workload`` (configuration written
        while the unit idles, then a command)
-     - passed on the RTL: ``frame`` and ``workload`` pass with the slice gate checker bound
-       (``make bench``, commit 5b03f22). ``crossings``: see ``runs/release-1.3.rst``.
+     - passed: ``frame`` and ``workload`` pass with the slice gate checker bound (``make
+       bench``, commit 5b03f22); ``crossings`` passed in both tops' release runs of run
+       release-1.3 (0 crossings with no entry, no new entry).
    * - D3
      - After a core reset the slices' ``reset_done`` comes only after their registered reset
        has fallen; were the gates closed when "the reset pipeline has finished", ``reset_done``
@@ -488,5 +491,7 @@ made that check.
      - bench ``core_reset``, ``apb_reset``, ``reset_sweep`` and ``por`` (resets alone, together
        and in mid-traffic at their minimum lengths, with an access in the first cycle after
        each); the slice gate checker
-     - passed on the RTL (``make bench``, commit 5b03f22); with the ``core_stop`` term removed,
-       every bench test fails in the slice gate checker (cycle 78)
+     - passed on the RTL (``make bench``, commit 5b03f22) and in the sign-off bench of every
+       release run of run release-1.3 (``core_reset``, ``apb_reset``, ``reset_sweep``, ``por``);
+       with the ``core_stop`` term removed, every bench test fails in the slice gate checker
+       (cycle 78)

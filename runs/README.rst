@@ -69,6 +69,17 @@ release-1.2           tbu       sign-off         +4.6     0         +11.5  0    
 release-1.2           tbu B     sign-off         +4.6     0         +11.5  0          0     214,896    die
 release-1.2           flat      sign-off runs    +5.0     0         +11.2  --         --    --         --
 release-1.2           flat B    sign-off runs    +5.0     0         +11.2  --         --    --         --
+top-setup-gap         tbu       routed, 1        +21.6    0         +2.9   0          0     --         --
+top-setup-gap         tbu       sign-off, timing -1.9     -2.0      +11.2  --         --    --         --
+top-setup-gap         tbu       routed, 3        +23.1    0         +11.2  0          0     --         --
+top-setup-gap         tbu       sign-off, timing +20.1    0         +7.1   --         --    --         --
+top-setup-gap         tbu       routed, 5        +23.8    0         +12.9  0          0     --         --
+top-setup-gap         tbu       sign-off, timing +35.9    0         +5.3   --         --    --         --
+release-1.3           tbu_slice sign-off         +31.6    0         +11.2  0          0     19,458     core
+release-1.3           slice B   sign-off         +31.3    0         +11.2  0          0     19,458     core
+release-1.3           tbu       sign-off         +35.9    0         +5.3   0          0     214,896    die
+release-1.3           tbu B     sign-off         +34.5    0         +5.3   0          0     214,896    die
+release-1.3           flat      sign-off runs    +31.6    0         +11.2  --         --    --         --
 ===================== ========= ================ ======== ========= ====== ========== ===== ========== =====
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
@@ -106,3 +117,10 @@ is the ``slack`` check alone. ``release-1.2.rst`` records every level of both re
 from a clean checkout of commit c1414db (the base top of run reset-gates), signed off and
 recorded, and their release runs; its routed top row gives the slack of the flow's routing log
 and the cell area of ``make report-route-top``. Rows ``slice B`` and ``tbu B`` are stepping B's.
+``top-setup-gap.rst`` records what the top's worst setup path is made of between the flow and
+sign-off (on release 1.2's clean build) and the layouts of the top with the slices' branch gates
+(working checkout; rows 1, 3 and 5 are its layouts of those numbers, sign-off rows the ``slack``
+check alone, with setup missed by 1.9 ps in layout 1). ``release-1.3.rst`` records every level of
+both revisions built from a clean checkout of commit 304dbde by ``make release`` (the base top of
+layout 5 of run top-setup-gap, the slices of release 1.2): recording runs and release runs; its
+sign-off rows are the release runs'.

@@ -10,7 +10,7 @@ the ``version`` of every ``report.json`` of this run).
 The run
 -------
 
-A clean clone of commit 304dbde at ``/work/rel13``, with ``../shared`` beside it and ``build/``
+A clean clone of commit 304dbde, with ``build/``
 a link to an empty folder, ran these three commands one after the other from a script,
 unattended, from 01:29 (UTC, all times below)::
 
@@ -55,7 +55,10 @@ release runs of the tops took 73 and 75 minutes, most of it in DRC; CI ran besid
 ``make handoff`` wrote the 48 hand-off views of both revisions (``MANIFEST.txt`` names commit
 304dbde). Each top's abstract was compared with the pin table after it was written: 1,449 signal
 pins compared, 0 differ, in both revisions; the base ``tbu.lef`` compared with release 1.2's
-(``flow/handoff/compare_pins.tcl``): 1,451 pins and the size, 0 differ.
+(``flow/handoff/compare_pins.tcl``): 1,451 pins and the size, 0 differ. The manifest names run spares-top
+as the layout run of both tops, where they are layout 5 of run top-setup-gap: ``flow/handoff.mk``
+still named the earlier run at commit 304dbde, and was corrected after this run. The name is
+text in the manifest alone.
 
 Layouts
 -------

@@ -63,6 +63,10 @@ step cases cases_current
 step signoff-sources signoff_sources
 step stepping-b stepping_b_sources
 step bench-checks scripts/run_bench.sh
+# The slice branch gate checks seen to fail: the bench on a copy of the RTL
+# with the command-pending term of the gates' enable taken out must fail
+# (tests/cases/slice_gate_no_pending)
+step slice-gate-case scripts/check_slice_gate_case.sh
 step bench-checks-b make --no-print-directory bench-b
 step unit-apb make --no-print-directory unit-apb
 step flow make --no-print-directory ci-flow

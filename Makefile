@@ -76,8 +76,8 @@ runs/pictures/tbu_placed.png: $(TOP_WORK)/place/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
 runs/pictures/tbu_routed.png: $(TOP_FINAL)/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
-# The base top built from base inputs (run sixth-layouts) and the stepping-B
-# top made by ECO on it (run stepping-b-top-eco); tbu_routed.png is release 1.0's
+# The base top and the stepping-B top made by ECO on it, as the last release
+# built them (runs/release-1.3.rst, Pictures); tbu_routed.png is release 1.0's
 runs/pictures/tbu_sixth_routed.png: $(TOP_FINAL)/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
 runs/pictures/tbu_b_routed.png: $(STEPPING_B)/top/tbu.def

@@ -72,6 +72,29 @@ Layouts
 * The stepping-B top is made on a copy of the routed base top by rewiring bits 0 and 1 of the
   revision field (``flow/stepping_b/top_eco.tcl``).
 
+Pictures
+--------
+
+Drawn with ``scripts/layout_picture.tcl`` (the Makefile's picture targets) from this run's final
+DEFs (``build/tbu/final/tbu.def``, ``build/stepping_b/top/tbu.def``); the slices did not change,
+so release 1.2's slice pictures stand for them.
+
+* ``pictures/tbu_slice_gates.png``: the base top with the eight branch gates, their enable
+  registers and the branch buffers highlighted (``make picture-slice-gates``; the picture drawn
+  from this run's DEF is byte-identical to the committed one, drawn from the same layout in the
+  working checkout).
+* ``pictures/tbu_sixth_routed.png``: the routed base top.
+* ``pictures/tbu_b_routed.png`` and ``pictures/tbu_b_rev_ties.png``: the routed stepping-B top,
+  and its revision field's 32 tie cells highlighted.
+* ``pictures/tbu_spares.png``: the base top's spare cells highlighted; drawn again from this run's
+  DEF it is byte-identical to release 1.2's picture (the spare grid did not move).
+
+.. image:: pictures/tbu_slice_gates.png
+   :width: 480
+
+.. image:: pictures/tbu_b_routed.png
+   :width: 480
+
 Recording and release runs
 --------------------------
 

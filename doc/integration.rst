@@ -831,14 +831,6 @@ Known limits
 * The slice's sign-off power figure is 37.68 mW (37.66 mW in stepping B) against 37.86 mW (37.83 mW)
   in release 1.2, with the same layout: the slice's sign-off run takes its activity from the unit's
   bench, in which the slice's clock now stops at the spine between its passes.
-* The bench's ``scan_clock`` run is a listed miss (``tb/pending``), and the bench is locked for this
-  release. The locked slice gate checker (``tb/tb_gate_checker.sv``, bound into each slice) samples
-  the slice's pins on the slice's clock pin, which the slice's branch gate now drives: with the unit
-  idle the branch is closed when ``scan_en`` rises at the port, so that checker has no sample of
-  that cycle and judges the first shift edge, which the gate's test enable passes, as a functional
-  edge with the slice's root gate open after quiet cycles. No enable can open the branch in the
-  cycle before ``scan_en`` rises at the port. ``make bench`` passes with the row listed, and fails
-  if ``scan_clock`` passes or fails anywhere but in that checker.
 * The SRAMs are the platform's ``fakeram_256x64`` and ``fakeram7_64x256``. Their Liberty views have
   a typical corner only, so the constraints derate their cell delays by 10% (0.90 early, 1.10 late)
   at every corner. Every timing figure on an SRAM path, the power and the IR drop are estimates.

@@ -91,11 +91,16 @@ Clock gate and SRAM checks
 
 The two checkers watch nets inside the design (gate outputs, SRAM pins, a few pass signals at the
 top), so ``tb/tb_gate_bind.sv`` binds them in and the port-level bench files never name them.
-``scripts/run_bench.sh`` (``make bench``, and a step of ``make ci``) builds them into all 13 runs.
+``scripts/run_bench.sh`` (``make bench``, and a step of ``make ci``) builds them into every run.
 They sample every ``clk`` cycle, follow each slice's pass at its pins, count the outstanding
 transfers at the pins, and apply the rules of the specification (Clock gating and SRAM accesses)
 with the cycle offsets given there. A broken rule prints ``ERROR``, ``BENCH FAIL`` and stops the
 run with ``$error``.
+
+The slice checker judges shift mode by ``scan_en`` as each rising edge of the slice's clock sees
+it. The slice's branch gate on the spine stops that clock while the unit idles, so the checker
+does not sample every cycle; with ``scan_en`` taken at the edge, ``scan_clock`` runs to its end
+with every check live (the slice gate checker's summary: ``800 checked in shift mode``).
 
 The sign-off command runs neither the checkers nor ``scan_clock``. The bench that
 ``designs/tbu.json`` and ``designs/tbu_slice.json`` name must stay at the ports and hold at most 12
@@ -166,6 +171,30 @@ changes (written on its reads, read at the write pointer, read at even words) pa
 ``depth_off``. Two changes fail ``scan_clock`` first at a scoreboard: the ``rd_merge`` enable (a
 repeated write) and the reads at even words (a wrong replay record). A test enable tied to 0
 passes every run but ``scan_clock``, the only run with ``scan_en = 1``.
+``tests/cases/replay_gate_no_test_enable`` keeps the replay gate's case: its patch ties the
+test enable of ``u_replay_gate`` in ``rtl/slice/tbu_slice.sv`` to 0, and
+``scripts/check_slice_gate_case.sh tests/cases/replay_gate_no_test_enable`` (a step of ``make
+ci``) runs ``scan_clock`` on a patched copy of the sources and passes only if it fails. It fails
+at cycle 3297 with ``slice 0: replay clock gate closed with scan_en = 1``.
+
+Listed misses
+-------------
+
+A test that fails for a reason not yet mended may stay in ``make bench`` as a listed miss, a row
+of ``tb/pending``::
+
+   run_bench:TEST:FILE  message "TEXT"; reason
+
+``scripts/run_bench.sh`` still runs and prints the test. The suite fails if the test passes (the
+row must then go), if any ``%Error`` line of its log names a file other than FILE, if any
+``ERROR`` line lacks TEXT, or if the row names no file or no message, so a row covers one
+failure and no other. ``tb/pending`` has no rows: every test of ``make bench`` and ``make
+bench-b`` passes. The rule was seen to fail on the patched copy of
+``tests/cases/replay_gate_no_test_enable``, whose ``scan_clock`` fails with ``replay clock gate
+closed with scan_en = 1`` in ``tb/tb_gate_checker.sv``: a row naming that file and message gives
+a listed miss (exit 0); a row naming the message ``root clock gate open where it must be
+closed``, a row naming ``tb_axi_checker.sv``, and a row naming no message each fail the suite
+(exit 1).
 
 State word check
 ----------------

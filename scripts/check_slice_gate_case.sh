@@ -1,6 +1,8 @@
 #!/bin/bash
-# Failing case of the slice branch gate checks: the bench must fail on the RTL
-# with one enable term of the slice branch gates taken out
+# Failing cases of the clock gate checks: the bench must fail on the RTL with
+# one enable term of the slice branch gates taken out
+# (tests/cases/slice_gate_no_pending), and with the test enable of a slice's
+# replay gate tied to 0 (tests/cases/replay_gate_no_test_enable)
 #
 # Usage: scripts/check_slice_gate_case.sh [CASE [TEST ...]]
 # CASE is a folder of tests/cases with the patch rtl.patch (default

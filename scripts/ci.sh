@@ -67,6 +67,10 @@ step bench-checks scripts/run_bench.sh
 # with the command-pending term of the gates' enable taken out must fail
 # (tests/cases/slice_gate_no_pending)
 step slice-gate-case scripts/check_slice_gate_case.sh
+# The slice clock gate checker seen to fail on a gate's test enable: the bench
+# on a copy of the RTL with the replay gate's test enable tied to 0 must fail
+# in scan_clock (tests/cases/replay_gate_no_test_enable)
+step replay-gate-case scripts/check_slice_gate_case.sh tests/cases/replay_gate_no_test_enable
 step bench-checks-b make --no-print-directory bench-b
 step unit-apb make --no-print-directory unit-apb
 step flow make --no-print-directory ci-flow

@@ -43,13 +43,15 @@ verilator --binary --timing -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps -Wno-fatal
 }
 echo "built in $(( $(date +%s) - start )) s"
 
-# Listed misses: a row "run_bench:TEST:FILE reason" of tb/pending names a test
-# that fails in the bench file FILE alone. Such a test still runs and is
-# printed; it fails the suite if it fails anywhere else, or if it passes
-# (the row must then be removed).
-listed_file() {
+# Listed misses: a row of tb/pending
+#   run_bench:TEST:FILE  message "TEXT"; reason
+# names a test that fails in the bench file FILE alone, with the error TEXT
+# alone. Such a test still runs and is printed; it fails the suite if it
+# passes (the row must then be removed), if an %Error line names another
+# file, if an ERROR line lacks TEXT, or if the row names no message.
+listed_row() {
   [ -f tb/pending ] || return 0
-  awk -v key="run_bench:$1:" 'index($1, key) == 1 { sub(key, "", $1); print $1; exit }' tb/pending
+  awk -v key="run_bench:$1:" 'index($1, key) == 1 { print; exit }' tb/pending
 }
 
 echo "expected results of stepping $stepping"
@@ -62,17 +64,24 @@ for test in "${tests[@]}"; do
   result=$(grep -E "^BENCH (PASS|FAIL)" "$build/$test.log" | tail -1 || true)
   figures=$(grep '^FIGURE' "$build/$test.log" | tr '\n' ' ' || true)
   printf "%-16s %-12s %6.1f s  %s\n" "$test" "${result:-no result}" "$seconds" "$figures"
-  listed=$(listed_file "$test")
-  if [ -n "$listed" ]; then
+  row=$(listed_row "$test")
+  if [ -n "$row" ]; then
+    listed=$(echo "$row" | awk '{ sub(/^run_bench:[^:]*:/, "", $1); print $1 }')
+    message=$(echo "$row" | sed -n 's/^[^ ]*  *message "\([^"]*\)".*/\1/p')
     errors=$(grep -E '^%Error' "$build/$test.log" || true)
-    if [ "$result" = "BENCH PASS" ]; then
+    messages=$(grep 'ERROR' "$build/$test.log" || true)
+    if [ -z "$listed" ] || [ -z "$message" ]; then
+      echo "  tb/pending row of $test names no file or no message \"TEXT\""
+      failed=1
+    elif [ "$result" = "BENCH PASS" ]; then
       echo "  listed in tb/pending as failing in $listed, but passes: remove the row"
       failed=1
-    elif [ -n "$errors" ] && ! echo "$errors" | grep -qv "$listed:"; then
-      echo "  listed miss (tb/pending): fails in $listed alone"
+    elif [ -n "$errors" ] && ! echo "$errors" | grep -qv "$listed:" \
+        && [ -n "$messages" ] && ! echo "$messages" | grep -qvF "$message"; then
+      echo "  listed miss (tb/pending): fails in $listed alone, with \"$message\" alone"
       grep -m 2 'ERROR' "$build/$test.log" | sed 's/^/  /' || true
     else
-      echo "  listed in tb/pending as failing in $listed, but fails otherwise"
+      echo "  listed in tb/pending as failing in $listed with \"$message\", but fails otherwise"
       grep -m 5 'ERROR' "$build/$test.log" || true
       failed=1
     fi

@@ -25,7 +25,13 @@ module merge_chain #(
   logic [WIDTH-1:0]               stage_payload [COLUMNS];
   logic [COLUMNS-1:0]             stage_ready;
   logic [NUM_SLICES-1:0]          pending;
+  logic [NUM_SLICES-1:0]          served;
+  logic [NUM_SLICES-1:0]          request;
   logic [NUM_SLICES-1:0]          grant;
+
+  // A slice requests when its valid was seen unserved, or at once when it handed over a request in
+  // the previous cycle and is valid again, so that it can hand over one every second cycle
+  assign request = pending | (served & slice_valid);
 
   assign stage_ready[COLUMNS-1] = out_ready;
   assign out_valid = stage_valid[COLUMNS-1];
@@ -69,8 +75,8 @@ module merge_chain #(
 
     // Reserve the stage for a waiting slice when it will be empty next cycle
     assign empty_next = free & !reserved & !up_take;
-    assign pick_south = pending[SOUTH] & (!pending[NORTH] | !south_last);
-    assign grant[NORTH] = empty_next & pending[NORTH] & !pick_south;
+    assign pick_south = request[SOUTH] & (!request[NORTH] | !south_last);
+    assign grant[NORTH] = empty_next & request[NORTH] & !pick_south;
     assign grant[SOUTH] = empty_next & pick_south;
 
     assign stage_valid_next[c] = (stage_valid[c] & !stage_ready[c]) | up_take
@@ -114,9 +120,11 @@ module merge_chain #(
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= '0;
+      served <= '0;
       slice_ready <= '0;
     end else begin
       pending <= slice_valid & ~slice_ready;
+      served <= slice_valid & slice_ready;
       slice_ready <= grant;
     end
   end

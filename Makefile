@@ -15,7 +15,7 @@ include flow/ci_top.mk
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
-	@echo "make bench          run every bench test on the RTL (Verilator)"
+	@echo "make bench          run every bench test on the RTL (Verilator), and the binning rate bench"
 	@echo "make bench-4state   run every bench test in the four-state simulator"
 	@echo "make unit-apb       the top's APB unit bench on the base RTL and on stepping B's patched copy"
 	@echo "make bench-netlist-b   the discard run on stepping B's top RTL with every slice as its final netlist"
@@ -37,6 +37,7 @@ cases:
 
 bench:
 	scripts/run_bench.sh
+	scripts/run_rate_bench.sh
 
 bench-4state:
 	tools/bench_4state.sh

@@ -15,11 +15,13 @@ Each case holds:
 These are the base revision's results. Where stepping B's results differ, tests/cases/NAME_b/
 holds its cfg.hex, writes.hex, replay.hex, latency.hex and state.hex; the primitives stay in
 NAME/.
-A case without a NAME_b/ folder has the same results in both revisions.
+A case without a NAME_b/ folder has the same results in both revisions. A case whose name ends
+in _6 is for a unit of 6 slices.
 
 Run from the project root: python3 model/gen_cases.py
 """
 
+import contextlib
 import os
 import random
 import sys
@@ -831,6 +833,66 @@ def case_discard_first():
     assert os.path.isdir(os.path.join(CASES_ROOT, "discard_first_b")), "the revisions give one result"
 
 
+# Binning rate with list writes at the entry rate
+
+RATE_PRIMS = 1000
+RATE_SLOT = 5
+
+# The rate is taken from this record to the last, after the pipeline's buffers have filled
+RATE_FIRST = 64
+
+
+@contextlib.contextmanager
+def slice_count(count):
+    """Run the model for a unit of COUNT slices. The model reads NUM_SLICES and COLUMNS as
+    module constants, so they are set for the duration and restored after."""
+    saved = (m.NUM_SLICES, m.COLUMNS)
+    m.NUM_SLICES = count
+    m.COLUMNS = count // 2
+    try:
+        yield
+    finally:
+        m.NUM_SLICES, m.COLUMNS = saved
+
+
+def rate_case(name, slice_id, order):
+    """One bin pass of RATE_PRIMS tiny opaque triangles, each on one tile of a slice, on the
+    slice's local tiles in the order given, in turn. A six-slice case has one bin pass, so its
+    state words stand at slice * 512 + local tile index, as for eight slices."""
+    rng = random.Random(13 + m.NUM_SLICES)
+    cfg = m.Config(16 * m.COLUMNS, 64, 0x0A00000000, 0x0B00000000, 12)
+    prims = []
+    number = 0x2A0000
+    for index in range(RATE_PRIMS):
+        tx, ty = m.tile_of(slice_id, order[index % len(order)])
+        prims.append(tiny(tx, ty, rng.randrange(0, 0xFFFFFF), number))
+        number += 1
+    end_pass(prims)
+    for prim in prims:
+        record = m.setup(prim, cfg.width, cfg.height)
+        touched = [s for s in range(m.NUM_SLICES) if m.walk(record, s)]
+        assert touched == [slice_id], "a rate primitive must touch one tile of its slice"
+    frame, _ = write_case(name, cfg, prims, (RATE_FIRST, RATE_PRIMS - 1))
+    assert len(frame.prim_counts) == 1
+    return sum(1 for w in frame.writes if w[2] == m.KIND_LIST)
+
+
+def case_rate():
+    """List writes at the entry rate of one slice, on the 8-slice unit and on a 6-slice unit.
+
+    rate_fill: slice 0, local tiles 0 to 63 in turn. Each tile's open line fills after ten
+    entries, so the 64 lines of the slice are written within 64 primitives.
+    rate_evict: the last slice, the eight local tiles of combiner slot RATE_SLOT in turn, so
+    every entry takes the slot from another tile and writes that tile's line."""
+    for suffix, slices in (("", 8), ("_6", 6)):
+        with slice_count(slices):
+            lines = rate_case("rate_fill" + suffix, 0, list(range(m.SLOTS)))
+            assert lines == 2 * m.SLOTS, lines
+            slot_tiles = [RATE_SLOT + m.SLOTS * k for k in range(m.LOCAL_TILES // m.SLOTS)]
+            lines = rate_case("rate_evict" + suffix, slices - 1, slot_tiles)
+            assert lines == RATE_PRIMS, lines
+
+
 def main():
     global CASES_ROOT
     if len(sys.argv) > 1:
@@ -848,6 +910,7 @@ def main():
     case_backpressure()
     case_discard()
     case_discard_first()
+    case_rate()
 
 
 if __name__ == "__main__":

@@ -63,6 +63,10 @@ step cases cases_current
 step signoff-sources signoff_sources
 step stepping-b stepping_b_sources
 step bench-checks scripts/run_bench.sh
+# The binning rate runs (tb/tbu_rate_tb.sv): streams whose slices write a
+# line at every second entry or at every entry, held to 2.0 cycles a
+# primitive, on both revisions and on 8 and 6 slices
+step rate-bench scripts/run_rate_bench.sh
 # The slice branch gate checks seen to fail: the bench on a copy of the RTL
 # with the command-pending term of the gates' enable taken out must fail
 # (tests/cases/slice_gate_no_pending)

@@ -1,0 +1,111 @@
+#!/bin/bash
+# Build and run the binning rate testbench in Verilator
+#
+# Usage: scripts/run_rate_bench.sh [TEST ...]   (rate_fill and rate_evict when none is named)
+#
+# Each test runs on the base RTL against the base's expected results and on stepping B's RTL
+# (a copy with eco/stepping_b.patch applied) against stepping B's, each on 8 and on 6 slices.
+# STEPPING=A or STEPPING=B runs one revision and SLICES="8" or SLICES="6" one slice count.
+# MERGE_CHAIN names a file that is built in place of rtl/top/merge_chain.sv, RATE_BENCH_DIR
+# the work folder (build/rate_bench) and BENCH_JOBS the build's threads (4).
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+steppings=${STEPPING:-A B}
+slice_counts=${SLICES:-8 6}
+merge_chain=${MERGE_CHAIN:-rtl/top/merge_chain.sv}
+dir=${RATE_BENCH_DIR:-build/rate_bench}
+tests=("$@")
+if [ ${#tests[@]} -eq 0 ]; then
+  tests=(rate_fill rate_evict)
+fi
+
+[ -f "$merge_chain" ] || { echo "no merge chain $merge_chain"; exit 1; }
+
+bench=(tb/tb_pkg.sv tb/tb_clock.sv tb/tb_apb_master.sv tb/tb_prim_source.sv tb/tb_axi_memory.sv
+       tb/tb_axi_checker.sv tb/tb_write_scoreboard.sv tb/tb_replay_sink.sv tb/tb_replay_scoreboard.sv
+       tb/tb_watchdog.sv tb/tbu_rate_tb.sv)
+
+# Clock gate, SRAM and state word checks, and the slice branch gates' checks, bound into the design
+checks=(tb/tb_gate_checker.sv tb/tb_spine_gate_checker.sv tb/tb_state_checker.sv tb/tb_gate_bind.sv
+        tb/tb_slice_gate_checker.sv)
+
+# RTL of one revision, with the merge chain taken from $merge_chain
+rtl_files() {
+  local root=$1
+  local file
+  for file in "$root"/common/*.sv "$root"/macro/*.sv "$root"/slice/*.sv "$root"/top/*.sv; do
+    if [ "${file#"$root"/}" = "top/merge_chain.sv" ]; then
+      echo "$merge_chain"
+    else
+      echo "$file"
+    fi
+  done
+  ls tb/cells/*.sv
+}
+
+mkdir -p "$dir"
+
+# Patch a copy of the RTL for stepping B; keep the last copy when it is the same, so that
+# Verilator can reuse its build
+if [[ " $steppings " == *" B "* ]]; then
+  rm -rf "$dir/stepping_b.new"
+  mkdir -p "$dir/stepping_b.new"
+  cp -r rtl "$dir/stepping_b.new/"
+  patch -s -p1 -d "$dir/stepping_b.new" < eco/stepping_b.patch || { echo "eco/stepping_b.patch does not apply"; exit 1; }
+  if diff -r -q "$dir/stepping_b.new" "$dir/stepping_b" > /dev/null 2>&1; then
+    rm -rf "$dir/stepping_b.new"
+  else
+    rm -rf "$dir/stepping_b"
+    mv "$dir/stepping_b.new" "$dir/stepping_b"
+  fi
+  echo "stepping B's RTL in $dir/stepping_b/rtl"
+fi
+if [ "$merge_chain" != rtl/top/merge_chain.sv ]; then
+  echo "merge chain from $merge_chain"
+fi
+
+failed=0
+for stepping in $steppings; do
+  root=rtl
+  if [ "$stepping" = B ]; then
+    root=$dir/stepping_b/rtl
+  fi
+  for slices in $slice_counts; do
+    build=$dir/${stepping}_${slices}
+    case "$slices" in
+      8) binds=(tb/tb_slice_gate_bind.sv) ;;
+      6) binds=(tb/tb_slice_gate_bind_6.sv) ;;
+      *) echo "no slice gate bind for $slices slices"; exit 1 ;;
+    esac
+    mapfile -t rtl < <(rtl_files "$root")
+
+    # Build the bench for this revision and slice count
+    mkdir -p "$build"
+    echo "building the rate bench for stepping $stepping, $slices slices, in $build"
+    start=$(date +%s)
+    verilator --binary --timing -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      --top-module tbu_rate_tb -GNUM_SLICES="$slices" -Mdir "$build/obj" -o tbu_rate_tb -CFLAGS -O1 \
+      "${rtl[@]}" "${bench[@]}" "${checks[@]}" "${binds[@]}" > "$build/build.log" 2>&1 || {
+      tail -40 "$build/build.log"
+      echo "build failed"
+      exit 1
+    }
+    echo "built in $(( $(date +%s) - start )) s"
+
+    # Run each test on its own
+    for test in "${tests[@]}"; do
+      start=$(date +%s.%N)
+      "$build/obj/tbu_rate_tb" +test="$test" +stepping="$stepping" +period_ns=0.909 > "$build/$test.log" 2>&1 || true
+      seconds=$(echo "$(date +%s.%N) - $start" | bc)
+      result=$(grep -E "^BENCH (PASS|FAIL)" "$build/$test.log" | tail -1 || true)
+      figures=$(grep '^FIGURE' "$build/$test.log" | tr '\n' ' ' || true)
+      printf "%-11s %s %s  %-12s %5.1f s  %s\n" "$test" "$stepping" "$slices" "${result:-no result}" "$seconds" "$figures"
+      if [ "$result" != "BENCH PASS" ]; then
+        failed=1
+        grep -m 5 'ERROR' "$build/$test.log" || true
+      fi
+    done
+  done
+done
+exit $failed

@@ -24,7 +24,7 @@ HANDOFF_BASE_TOP_DEF ?= $(TOP_FINAL)/tbu.def
 HANDOFF_BASE_TOP_GDS ?= $(TOP_FINAL)/tbu.gds
 HANDOFF_BASE_TOP_STAMP ?= $(TOP_WORK)/synth/inputs.sha256
 HANDOFF_BASE_TOP_SIGNOFF ?= build/signoff/tbu
-HANDOFF_BASE_TOP_RUN ?= top-setup-gap
+HANDOFF_BASE_TOP_RUN ?= merge-grant
 # The slice abstract that the top was placed and routed against: the base
 # slice's (flow/tbu/config.mk)
 HANDOFF_BASE_TOP_SLICE_LEF ?= build/tbu_slice/views/tbu_slice.lef
@@ -33,7 +33,7 @@ HANDOFF_BASE_CONSTRAINTS ?= constraints
 # Stepping B: the slice from its metal-only ECO on a copy of the routed base
 # slice, and the top from its own metal-only ECO on a copy of the routed base
 # top (flow/stepping_b.mk), made as run spares-top describes in its section
-# Stepping-B top on the base top of run top-setup-gap, layout 5; both tops were routed against the base slice's abstract,
+# Stepping-B top on the base top of run merge-grant; both tops were routed against the base slice's abstract,
 # whose pins are the stepping-B slice's
 HANDOFF_B_SLICE_ODB ?= $(STEPPING_B)/eco/tbu_slice.odb
 HANDOFF_B_SLICE_DEF ?= $(STEPPING_B)/slice/tbu_slice.def
@@ -46,7 +46,7 @@ HANDOFF_B_TOP_DEF ?= $(STEPPING_B)/top/tbu.def
 HANDOFF_B_TOP_GDS ?= $(STEPPING_B)/top/tbu.gds
 HANDOFF_B_TOP_STAMP ?= $(STEPPING_B)/top/eco/inputs.sha256
 HANDOFF_B_TOP_SIGNOFF ?= build/signoff/tbu_b
-HANDOFF_B_TOP_RUN ?= top-setup-gap
+HANDOFF_B_TOP_RUN ?= merge-grant
 HANDOFF_B_TOP_SLICE_LEF ?= $(HANDOFF_BASE_TOP_SLICE_LEF)
 HANDOFF_B_CONSTRAINTS ?= $(STEPPING_B_SRC)/constraints
 

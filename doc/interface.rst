@@ -46,8 +46,11 @@ Primitive port
 --------------
 
 ``prim_ready`` is 1 only during a ``bin`` pass, out of reset, before the record with ``last`` is
-accepted, and while the broadcast has room. With no backpressure the port accepts one record a
-cycle. A record accepted with ``last = 1`` ends the pass's input: ``prim_ready`` stays 0 until
+accepted, and while the broadcast has room. The port accepts one record a cycle while setup
+drops the records (null, off screen, zero area, culled). Every other record waits for a credit of
+every slice, and a credit returns six cycles after its record was sent, so such records are
+accepted at most four in six cycles. ``prim_valid`` and ``prim_data`` may change while
+``prim_ready`` is 0; the record on the port at the accepting edge is taken. A record accepted with ``last = 1`` ends the pass's input: ``prim_ready`` stays 0 until
 the next ``bin`` command. A pause of any length in ``prim_valid`` does not end the pass.
 
 AXI4 manager port

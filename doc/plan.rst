@@ -411,7 +411,8 @@ bits       field      meaning
 319:292    reserved   0
 ========== ========== ====================================================================
 
-``bcast`` sends a record only when every slice has a credit. A slice has a 4-entry input FIFO
+``bcast`` sends a record only when every slice has a credit, and a credit spent on a record
+sent in cycle ``n`` can be spent again in cycle ``n + 6``. A slice has a 4-entry input FIFO
 and returns one credit (``bc_credit`` pulse) for each record it pops. The credit counters start
 at 4 when reset ends.
 
@@ -517,7 +518,11 @@ slot's valid bit in a register. For each accepted tile the tile pipeline reads t
 the slot record and the slot's line in one cycle (read), registers them (capture), computes the
 update (update) and writes all three back in the next cycle (write). The next operation reads
 two cycles after the last, so reads and writes alternate and the slice appends one entry every
-two cycles at most.
+two cycles at most. Binning takes two cycles a primitive when the primitive's box gives each
+slice at most four candidate tiles, of which the edge test accepts at most one, and while its
+line writes stay within what the write path carries: one line every 2 cycles for a slice and one
+a cycle for the unit at the AXI port. Where tiles keep taking each other's slots, nearly every
+entry writes a line, and binning runs at the rate of the line writes.
 
 With ``Lh`` the entry's length against the slot's base and ``La`` its length as a first
 (absolute) entry:
@@ -625,15 +630,18 @@ APB registers
 -------------
 
 ``apb_pready`` is 1 in the access phase except for a ``CMD`` write, which waits for the core's
-acknowledge. Reads of unmapped addresses return 0; writes to them are ignored. ``apb_pslverr`` is
-1 only for a ``CMD`` write that was refused.
+acknowledge. Reads of unmapped addresses return 0; writes to them are ignored. Addresses with
+``apb_paddr[1:0]`` other than 0 are unmapped. ``apb_pslverr`` is 1 only for a ``CMD`` write that
+was refused. ``presetn`` sets every RW register, IRQ_STATUS, the counters and STATUS[6:4] to 0,
+so write STRIDE_LOG2 before the first command.
 
 ======= ============== ===== =================================================================
 offset  name           type  contents
 ======= ============== ===== =================================================================
 0x000   ID             RO    [31:16] part, ``0x7B1A``; [15:0] revision, ``0x0001`` in the base
                              and ``0x0002`` in stepping B
-0x004   CMD            WO    [2:0] 1 clear, 2 bin, 3 flush, 4 visibility, 5 replay
+0x004   CMD            WO    [2:0] 1 clear, 2 bin, 3 flush, 4 visibility, 5 replay; bits
+                             31:3 ignored; reads 0
 0x008   STATUS         RO    [0] busy, [1] core in reset, [6:4] last command, [8] AXI error
                              seen, [9] overflow seen
 0x00C   SCREEN         RW    [5:0] W - 1, [13:8] H - 1
@@ -652,7 +660,8 @@ offset  name           type  contents
 
 Configuration registers may be written at any time. The core captures them with each command,
 so a write during a pass takes effect at the next command. The counters are captured into the
-``pclk`` domain with each done event, so they show the values at the end of the last pass.
+``pclk`` domain with each done event, so they show the values at the end of the last pass. A
+core reset leaves them as the last done event captured them.
 ``STATUS[8]`` and ``STATUS[9]`` are sticky from the ``clear`` command on, like the counters
 they go with. ``STATUS[0]`` reads 0 while ``STATUS[1]`` is 1.
 
@@ -662,8 +671,10 @@ same in every revision, so a driver matches ``ID[31:16]`` alone and takes the re
 revision field is read from tie cells, one pair for each bit, so that a later stepping changes
 it in metal alone (`Revision field`_).
 
-An access whose setup phase falls while ``presetn`` is low or in the three ``pclk`` cycles
-after it rises is answered once the slave has left reset, with ``apb_pready`` low until then.
+No access may be in progress when ``presetn`` falls or begin in the three ``pclk`` cycles after
+it falls. An access whose setup phase falls later while ``presetn`` is low, or in the three
+``pclk`` cycles after it rises, is answered once the slave has left reset, with ``apb_pready``
+low until then, and is then performed.
 
 Command handshake. A ``CMD`` write with an undefined code, while ``busy = 1``, or while the core
 is in reset completes with ``apb_pslverr = 1`` and no effect. A ``CMD`` write still waiting for
@@ -693,6 +704,8 @@ write counts are zero.
 
 The order of a frame is ``clear``, one or more ``bin``, ``flush``, ``visibility``, then ``replay``
 once or more. Another order never hangs the unit, but the lists and bitmaps are then undefined.
+SCREEN, LIST_BASE, VIS_BASE and STRIDE_LOG2 must stay the same from a frame's ``clear`` to its
+last ``replay``; otherwise the lists and bitmaps are undefined.
 
 Overflow and errors
 -------------------

@@ -37,6 +37,8 @@ part                           what it does
 ``tb_slice_gate_checker``      bound into the top: each slice's branch gate at the spine, open
                                wherever the slice needs its clock and closed in the idle window
                                (`Slice branch gate check`_)
+``tb/tbu_rate_tb.sv``          binning rate bench: the unit with 8 or 6 slices on two streams
+                               whose slices write lines at their entry rate (`Binning rate`_)
 ``tb/unit/top_apb_tb.sv``      unit bench of ``apb_regs``, ``cmd_ctl`` and ``rst_ctl``: registers,
                                the command crossing and each reset alone; run by
                                ``make unit-apb`` on both revisions (`Revision ID`_)
@@ -85,6 +87,44 @@ run                 what it covers
                     frame, so that every gate passes the clock through its test enable alone; a
                     reset and the frame again follow
 =================== =================================================================================
+
+Binning rate
+------------
+
+``tb/tbu_rate_tb.sv`` holds binning to the statement of work's one primitive per two cycles
+where every primitive writes lines: its slice must hand a line to the write merge at least every
+second cycle. It is a bench top of its own, since ``tb/tbu_tb.sv`` is locked; it reuses the
+bench parts above, passes its parameter ``NUM_SLICES`` to the unit, and builds with the bound
+checks of ``scripts/run_bench.sh`` (``tb/tb_slice_gate_bind_6.sv`` binds the slice gate checker
+on six slices). The L2 is always ready, with B 1 to 8 cycles after W. A clear, then one bin pass
+with ``prim_valid`` at 1 in every cycle and the records offered before the command, then flush
+and visibility:
+
+============== ===============================================================================
+run            stream
+============== ===============================================================================
+``rate_fill``  1,000 small opaque one-tile triangles, depth test on, on local tiles 0 to 63 of
+               slice 0 in turn: the 64 open lines fill within 64 primitives and are written
+               together
+``rate_evict`` 1,000 such triangles on the eight tiles of combiner slot 5 of the last slice in
+               turn: every entry after the first takes the slot from another tile and writes
+               that tile's line
+============== ===============================================================================
+
+The rate is taken from the accepting cycles of records 64 to 999, after the broadcast's buffers
+have filled, and must be at most 2.0 cycles a primitive (``FIGURE rate_fill_cycles_per_prim``,
+``rate_evict_cycles_per_prim``). Every write and the state words are compared with the model,
+which ``model/gen_cases.py`` runs with six slices for the ``_6`` cases; replay runs on eight
+slices only, since the bench's record-to-slice function assumes four columns.
+``scripts/run_rate_bench.sh`` runs both streams on both revisions with 8 and 6 slices (``make
+bench``, and the step ``rate-bench`` of ``make ci``); ``MERGE_CHAIN=FILE`` builds another merge
+chain in place of ``rtl/top/merge_chain.sv``.
+
+Seen to fail on the merge chain of commit 0ae475f, which granted a slice one request every
+third cycle: ``rate_fill`` 2.064 and ``rate_evict`` 3.001 cycles a primitive in all eight runs,
+an AW every 3 cycles, the rate check the only error. On commit 748b03d: 2.000 in all eight
+runs, an AW every 2 cycles. The rate check is strict: one cycle lost in the window reads 2.001
+and fails.
 
 Clock gate and SRAM checks
 --------------------------

@@ -311,6 +311,15 @@ The AXI port uses single-beat transfers only: ``AxLEN = 0``, ``AxSIZE = 5`` (32 
 of reset, so R and B are never stalled. A response other than OKAY is counted in
 ``AXI_ERRORS``; the data of an errored R beat are used as they are.
 
+The write and read requests of the slices reach the port through merge chains along the spine
+(``wr_merge``, ``rd_merge``), one stage per column. Each stage takes its upstream stage or one of
+its column's two slices; a slice's ``wr_valid`` or ``rd_valid`` is registered at the stage, and
+the stage grants the slice, with a registered ``wr_ready`` or ``rd_ready``, in the cycle after
+it sees the request. A slice that handed over a request and is valid again in the next cycle is
+granted in that cycle, so a slice hands over one request every second cycle while its stage is
+free. The upstream stage goes first unless a local slice has waited through one of its
+transfers, and the two slices of a column take turns, so no slice waits for ever.
+
 Primitive record
 ----------------
 

@@ -65,7 +65,7 @@ PICTURE = DEF=$< PNG=$@ HEIGHT_PX=$(2) EXTRA_LEFS='$(1)' FLOW_HOME=$(FLOW_HOME) 
 .PHONY: pictures
 pictures: runs/pictures/tbu_slice_placed.png runs/pictures/tbu_slice_routed.png \
   runs/pictures/tbu_placed.png runs/pictures/tbu_routed.png runs/pictures/tbu_slice_b_routed.png \
-  runs/pictures/tbu_sixth_routed.png runs/pictures/tbu_b_routed.png
+  runs/pictures/tbu_merge_grant_routed.png runs/pictures/tbu_b_merge_grant_routed.png
 
 runs/pictures/tbu_slice_placed.png: $(SLICE_WORK)/place/tbu_slice.def
 	$(call PICTURE,,480)
@@ -77,15 +77,18 @@ runs/pictures/tbu_placed.png: $(TOP_WORK)/place/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
 runs/pictures/tbu_routed.png: $(TOP_FINAL)/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
-# The base top and the stepping-B top made by ECO on it, as the last release
-# built them (runs/release-1.3.rst, Pictures); tbu_routed.png is release 1.0's
-runs/pictures/tbu_sixth_routed.png: $(TOP_FINAL)/tbu.def
+# The base top and the stepping-B top made by ECO on it, as run merge-grant
+# built them (runs/merge-grant.rst, Pictures); the pictures of earlier tops
+# were drawn by the targets of their own commits (tbu_routed.png: release
+# 1.0; tbu_sixth_routed.png, tbu_b_routed.png: release 1.3)
+runs/pictures/tbu_merge_grant_routed.png: $(TOP_FINAL)/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
-runs/pictures/tbu_b_routed.png: $(STEPPING_B)/top/tbu.def
+runs/pictures/tbu_b_merge_grant_routed.png: $(STEPPING_B)/top/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
 
-# Pictures of release 1.2, with the signal routing left out so that the
-# highlighted cells show: the routed base slice and top with every spare cell
+# Pictures with the signal routing left out so that the highlighted cells
+# show (the slices' as release 1.2 built them, the tops' as run merge-grant
+# did): the routed base slice and top with every spare cell
 # highlighted (at the top: the groups in the spine band, none in a channel or
 # the die-edge margin), the stepping-B slice with the spares that its
 # change took (the ECO's map, build/stepping_b/eco/eco.txt), and the
@@ -93,14 +96,14 @@ runs/pictures/tbu_b_routed.png: $(STEPPING_B)/top/tbu.def
 .PHONY: pictures-spares picture-spares-slice picture-spares-top picture-spares-slice-b picture-ties-top-b
 pictures-spares: picture-spares-slice picture-spares-top picture-spares-slice-b picture-ties-top-b
 picture-spares-slice: runs/pictures/tbu_slice_spares.png
-picture-spares-top: runs/pictures/tbu_spares.png
+picture-spares-top: runs/pictures/tbu_merge_grant_spares.png
 picture-spares-slice-b: runs/pictures/tbu_slice_b_spares_taken.png
-picture-ties-top-b: runs/pictures/tbu_b_rev_ties.png
+picture-ties-top-b: runs/pictures/tbu_b_merge_grant_rev_ties.png
 
 runs/pictures/tbu_slice_spares.png: $(SLICE_FINAL)/tbu_slice.def
 	HIGHLIGHT='spare_*' HIDE_NETS=1 $(call PICTURE,,700)
 
-runs/pictures/tbu_spares.png: $(TOP_FINAL)/tbu.def
+runs/pictures/tbu_merge_grant_spares.png: $(TOP_FINAL)/tbu.def
 	HIGHLIGHT='spare_*' HIDE_NETS=1 $(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,700)
 
 $(STEPPING_B)/eco/taken.txt: $(STEPPING_B)/eco/tbu_slice.odb
@@ -112,21 +115,21 @@ runs/pictures/tbu_slice_b_spares_taken.png: $(STEPPING_B)/slice/tbu_slice.def $(
 
 # The stepping-B top after its change in metal: the revision field's 32 tie
 # cells highlighted, at the APB read logic under the central channel
-runs/pictures/tbu_b_rev_ties.png: $(STEPPING_B)/top/tbu.def
+runs/pictures/tbu_b_merge_grant_rev_ties.png: $(STEPPING_B)/top/tbu.def
 	HIGHLIGHT='u_apb_regs.u_rev_ties.*' HIDE_NETS=1 $(call PICTURE,$(STEPPING_B)/slice/tbu_slice.lef,700)
 
-# Release 1.3's base top with the slices' branch gates highlighted: at each
+# The base top with the slices' branch gates highlighted: at each
 # column's clock tap on the spine's middle line, the two gates, their enable
 # registers and the branch buffers (one row farther out) that drive the
 # slices' clock pins; signal routing left out
 .PHONY: picture-slice-gates
-picture-slice-gates: runs/pictures/tbu_slice_gates.png
+picture-slice-gates: runs/pictures/tbu_merge_grant_slice_gates.png
 
 $(TOP_WORK)/slice_gates.txt: $(TOP_FINAL)/tbu.def
 	awk '/^COMPONENTS/ {on = 1} /^END COMPONENTS/ {on = 0} on && $$1 == "-" && ($$2 ~ /^u_slice_gates[.]/ || $$2 ~ /^clk_slice_/) {print $$2}' $< > $@
 	test $$(wc -l < $@) -eq 24
 
-runs/pictures/tbu_slice_gates.png: $(TOP_FINAL)/tbu.def $(TOP_WORK)/slice_gates.txt
+runs/pictures/tbu_merge_grant_slice_gates.png: $(TOP_FINAL)/tbu.def $(TOP_WORK)/slice_gates.txt
 	HIGHLIGHT_FILE=$(TOP_WORK)/slice_gates.txt HIDE_NETS=1 $(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,700)
 
 # Every level of both revisions from the sources to sign-off, and the

@@ -80,6 +80,13 @@ release-1.3           slice B   sign-off         +31.3    0         +11.2  0    
 release-1.3           tbu       sign-off         +35.9    0         +5.3   0          0     214,896    die
 release-1.3           tbu B     sign-off         +34.5    0         +5.3   0          0     214,896    die
 release-1.3           flat      sign-off runs    +31.6    0         +11.2  --         --    --         --
+merge-grant           tbu       routed           +32.4    0         +9.3   0          0     --         --
+merge-grant           tbu_slice sign-off         +31.6    0         +11.2  0          0     19,458     core
+merge-grant           slice B   sign-off         +31.3    0         +11.2  0          0     19,458     core
+merge-grant           tbu       sign-off         +32.2    0         +11.6  0          0     214,896    die
+merge-grant           tbu B     sign-off         +32.2    0         +11.6  0          0     214,896    die
+merge-grant           flat      sign-off runs    +31.6    0         +11.2  --         --    --         --
+merge-grant           flat B    sign-off runs    +31.3    0         +11.2  --         --    --         --
 ===================== ========= ================ ======== ========= ====== ========== ===== ========== =====
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
@@ -123,4 +130,7 @@ sign-off (on release 1.2's clean build) and the layouts of the top with the slic
 check alone, with setup missed by 1.9 ps in layout 1). ``release-1.3.rst`` records every level of
 both revisions built from a clean checkout of commit 304dbde by ``make release`` (the base top of
 layout 5 of run top-setup-gap, the slices of release 1.2): recording runs and release runs; its
+sign-off rows are the release runs'. ``merge-grant.rst`` records the top laid out again on the merge chains'
+grant after a handshake and every level of both revisions built from a clean checkout of commit
+538552b by ``make release``; its routed row gives the slack of the flow's routing log, and its
 sign-off rows are the release runs'.

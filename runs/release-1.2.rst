@@ -206,3 +206,86 @@ pictures-spares`` from the final DEFs. Drawn again from this run's final DEFs, a
 byte equal to the committed files.
 
 ``signoff/pending`` is empty: nothing failed in this run. There is no ``tb/pending``.
+
+
+Targets and open items at release
+---------------------------------
+
+The README's table of release 1.2 (commit c1414db), every figure from this run but the spare and channel rows, whose runs it names:
+
+====================================== ===================== =========================== =========================== ======================================
+target                                 limit                 base                        stepping B                  run
+====================================== ===================== =========================== =========================== ======================================
+sign-off verdict, slice                SIGNOFF PASS          PASS (28), release PASS     PASS (29), release PASS     release-1.2 (whole and release runs)
+sign-off verdict, top                  SIGNOFF PASS          PASS (29), release PASS     PASS (30), release PASS     release-1.2 (whole and release runs)
+core clock, setup at SS, slice / top   909 ps, slack >= 0    +31.6 / +4.6 ps             +31.3 / +4.6 ps             release-1.2 (sign-off ``slack``)
+hold at FF, slice / top                slack >= 0            +11.2 / +11.5 ps            +11.2 / +11.5 ps            release-1.2 (sign-off ``slack``)
+flat timing, setup at SS / hold at FF  slack >= 0            +30.0 / +11.2 ps            +30.0 / +11.2 ps            release-1.2 (``measure-flat``)
+flat timing, port paths, setup / hold  slack >= 0            +5.0 / +18.7 ps             +5.0 / +18.6 ps             release-1.2 (``measure-flat``)
+binning throughput                     <= 2.0 cycles/prim.   1.997                       1.997                       release-1.2 (bench ``workload``)
+replay latency                         <= 11 cycles          9                           9                           release-1.2 (bench ``replay_latency``)
+cells, slice / top (synthesis)         58,000 / 34,000       30,488 / 25,199             30,158 / 25,273             release-1.2 (sign-off ``size``)
+slices, total cells (synthesis)        6 or 8, about 250,000 8, 269,103                  8, 266,537                  release-1.2 (sign-off ``size``)
+spare cells placed, slice / top        (project goal)        1,201 / 1,584               1,201 / 1,584, 45 taken     spares-slice, spares-top
+stepping-B slice ECO                   <= 300 a slice        --                          metal only: 0 added + 0     release-1.2 (sign-off ``goals``)
+                                                                                         moved, 45 spares taken
+stepping-B top ECO                     metal only            --                          metal only: 0 cells, 2      release-1.2 (sign-off ``frozen``)
+                                                                                         nets rewired
+frozen items against the base          0 changes             --                          0 in each of 5 items,       release-1.2 (sign-off ``frozen``)
+                                                                                         slice and top
+slice die area (frozen outline)        19,500 to 20,300 um2  20,109 um2, 52.5%           20,109 um2, 52.5%           release-1.2 (sign-off ``goals``)
+top die area (frozen outline)          <= 219,000 um2        214,896 um2                 214,896 um2                 release-1.2 (sign-off ``goals``)
+channels between slices                <= 12 um              8.1 um                      8.1 um                      fifth-layouts (``check-floorplan``)
+static IR drop, slice / top            2.0% / 1.0%           0.55% / 0.66%               0.55% / 0.66%               release-1.2 (sign-off ``ir``)
+power at TT, slice / top               (estimate)            37.86 / 313.19 mW           37.83 / 312.91 mW           release-1.2 (sign-off ``power``)
+SLVT share, slice / top / unit         <= 28% each level     7.62 / 12.04 / 8.13%        7.62 / 12.04 / 8.13%        release-1.2 (``measure-vt``)
+idle / full-load cell power, unit      <= 15%                9.88% (SRAM part estimated) 9.88% (SRAM part estimated) release-1.2 (``measure-idle``)
+scan chains of a slice, shifted        <= 500 flops          16, longest 422             16, longest 422             release-1.2 (``measure-scan``)
+scan chains of the unit, shifted       <= 500 flops          144, longest 459            144, longest 459            release-1.2 (``measure-scan-top``)
+outputs known after reset (4-state)    every control output  all 11                      all 11                      release-1.2 (``measure-xprop``)
+clock slew at TT, slice / top          <= 60 ps              26.3 / 26.6 ps              26.3 / 26.6 ps              release-1.2 (sign-off ``clocks``)
+lines, branches covered, slice         >= 90%                99.2%, 98.4%                99.2%, 98.4%                release-1.2 (sign-off ``coverage``)
+lines, branches covered, top           >= 90%                99.5%, 99.1%                99.5%, 99.1%                release-1.2 (sign-off ``coverage``)
+mutants caught, all / control, slice   26/30 and 14/20       28/30, 20/20                28/30, 20/20                release-1.2 (sign-off ``mutants``)
+mutants caught, all / control, top     26/30 and 14/20       29/30, 17/20                29/30, 17/20                release-1.2 (sign-off ``mutants``)
+routed base slice against the RTL      EQUIVALENT            EQUIVALENT                  --                          release-1.2 (``equiv-slice-final``)
+discard bench on the B slice netlist   BENCH PASS            --                          PASS                        release-1.2 (``bench-netlist-b``)
+====================================== ===================== =========================== =========================== ======================================
+
+The spare cells are counted apart from the synthesis cells: they are placed by the flow, not
+synthesised, and are no logic added to reach a size. The stepping-B top's synthesis count is
+that of the patched top RTL synthesised against the stepping-B slice's views, which ``equiv``
+and ``rtl`` prove against; its layout is the base top's, with bits 0 and 1 of the revision
+field wired to the other tie cell of their pairs. The channels between slices come from the
+floorplan script, which has not changed since run fifth-layouts.
+
+Release 1.2's open items were:
+
+* The SRAMs are the platform's stand-ins with typical-only views; timing on SRAM paths, power
+  and IR drop are estimates (``doc/integration.rst``, Known limits).
+* The top's worst setup path is an AXI read-data input, ``m_axi_rdata[115]`` into
+  ``u_rd_merge.r_beat[115]`` at +4.6 ps at SS, less margin than release 1.1's +11.8 ps. Its slack moves with the placement between +4.6 and +15.4 ps (run
+  reset-gates); the cause is the port budget of the AXI inputs, and placing those input
+  registers at their pins was tried and lost setup after hold repair (``runs/spares-top.rst``,
+  The AXI read-data inputs).
+* In the flat timing check of stepping B, the broadcast of ``bc_data[289]`` reaches the last
+  buffer before the slice pin with +1.2 ps at SS (the sign-off run of the stepping-B top, which
+  ends the path at the slice pin with the slice's input budget, reads +65.3 ps;
+  ``doc/integration.rst``, Stepping B). It passes with little margin.
+* The slice's setup margin fell from +42.2 ps to +31.6 ps: its clock tree is one level deeper
+  since the spares (``runs/spares-slice.rst``).
+* The top's signal pins were placed again with the spares: 1,399 of its 1,449 signal pins
+  stand elsewhere than in release 1.1, on the same edges and in the same bands, so a chip
+  floorplan made with release 1.1's ``tbu.lef`` must take release 1.2's (``doc/integration.rst``,
+  Pins).
+* Of the six mutants that the sign-off draw leaves alive, five are caught by the bench's own
+  clock-gate, SRAM and state-word checks, which the sign-off mutant count cannot see; one (the
+  reset value of a disabled state SRAM's address) has no check that catches it, and the
+  specification leaves that address free (``doc/verification.rst``, Mutants).
+* The base slice's ``rtl`` miss of the clean run of 91cfd82 (release 1.0) has no known cause:
+  1608 of 6274 registers' next states differed there, with 382 registers of unpacked arrays
+  unpaired. It has not come back in any later whole run of the slice, this run's among them
+  ("6581 of 6736 registers' next states proved equal to the RTL"). The smallest own check
+  stands beside it: ``make equiv-slice-final`` proves the routed base slice's final netlist
+  equal to the RTL (with ``scan_en`` held at 0), and reported NOT-EQUIVALENT on a copy with one
+  AND2 made an OR2.

@@ -267,3 +267,74 @@ Open
   and 25,199); the cause has not been looked into. Its layout is the base top's with two nets
   rewired.
 
+
+Targets and open items at release
+---------------------------------
+
+The README's table of release 1.3 (commit 304dbde), every figure from this run:
+
+====================================== ===================== =========================== =========================== ======================================
+target                                 limit                 base                        stepping B                  run
+====================================== ===================== =========================== =========================== ======================================
+sign-off verdict, slice                SIGNOFF PASS          release PASS (29)           release PASS (30)           release-1.3 (release runs)
+sign-off verdict, top                  SIGNOFF PASS          release PASS (30)           release PASS (31)           release-1.3 (release runs)
+core clock, setup at SS, slice / top   909 ps, slack >= 0    +31.6 / +35.9 ps            +31.3 / +34.5 ps            release-1.3 (sign-off ``slack``)
+hold at FF, slice / top                slack >= 0            +11.2 / +5.3 ps             +11.2 / +5.3 ps             release-1.3 (sign-off ``slack``)
+flat timing, setup at SS / hold at FF  slack >= 0            +31.6 / +11.2 ps            +31.3 / +11.2 ps            release-1.3 (``measure-flat``)
+flat timing, port paths, setup / hold  slack >= 0            +34.9 / +4.6 ps             +34.9 / +4.6 ps             release-1.3 (``measure-flat``)
+binning throughput                     <= 2.0 cycles/prim.   1.997                       1.997                       release-1.3 (bench ``workload``)
+replay latency                         <= 11 cycles          9                           9                           release-1.3 (bench ``replay_latency``)
+cells, slice / top (synthesis)         58,000 / 34,000       30,488 / 25,329             30,158 / 26,831             release-1.3 (sign-off ``size``)
+slices, total cells (synthesis)        6 or 8, about 250,000 8, 268,824                  8, 267,686                  release-1.3 (sign-off ``size``)
+stepping-B slice ECO                   <= 300 a slice        --                          metal only: 0 added + 0     release-1.3 (sign-off ``goals``)
+                                                                                         moved
+stepping-B top ECO                     metal only            --                          metal only: 0 cells         release-1.3 (sign-off ``frozen``)
+frozen items against the base          0 changes             --                          0 in each of 5 items,       release-1.3 (sign-off ``frozen``)
+                                                                                         both levels
+slice die area (frozen outline)        19,500 to 20,300 um2  20,109 um2                  20,109 um2                  release-1.3 (sign-off ``goals``)
+top die area (frozen outline)          <= 219,000 um2        214,896 um2                 214,896 um2                 release-1.3 (sign-off ``goals``)
+static IR drop, slice / top            2.0% / 1.0%           0.55% / 0.66%               0.55% / 0.66%               release-1.3 (sign-off ``ir``)
+power at TT, slice / top               (estimate)            37.68 / 311.93 mW           37.66 / 311.71 mW           release-1.3 (sign-off ``power``)
+SLVT share, slice / top / unit         <= 28% each level     7.62 / 11.64 / 8.10%        7.62 / 11.64 / 8.10%        release-1.3 (``measure-vt``)
+idle / full-load cell power, unit      <= 15% (goal 3%)      1.61% (9.88% in 1.2)        1.61% (9.88% in 1.2)        release-1.3 (``measure-idle``)
+full-load cell power, unit             <= 1% over 1.2's      147.69 mW (+0.14%)          147.76 mW (+0.14%)          release-1.3 (``measure-idle``)
+clock gates closed in the idle window  every gate            80 of 80                    80 of 80                    release-1.3 (``measure-idle``)
+top signal pins against release 1.2    0 moved               0 of 1,449 moved            0 of 1,449 moved            release-1.3 (``make handoff``)
+scan chains of a slice, shifted        <= 500 flops          16, longest 422             16, longest 422             release-1.3 (``measure-scan``)
+scan chains of the unit, shifted       <= 500 flops          144, longest 459            144, longest 459            release-1.3 (``measure-scan-top``)
+outputs known after reset (4-state)    every control output  all 11                      all 11                      release-1.3 (``measure-xprop``)
+clock slew at TT, slice / top          <= 60 ps              26.3 / 31.1 ps              26.3 / 31.1 ps              release-1.3 (sign-off ``clocks``)
+lines, branches covered, slice         >= 90%                99.2%, 98.4%                99.2%, 98.4%                release-1.3 (sign-off ``coverage``)
+lines, branches covered, top           >= 90%                99.5%, 99.1%                99.5%, 99.1%                release-1.3 (sign-off ``coverage``)
+mutants caught, all / control, slice   26/30 and 14/20       28/30, 20/20                28/30, 20/20                release-1.3 (sign-off ``mutants``)
+mutants caught, all / control, top     26/30 and 14/20       28/30, 17/20                28/30, 17/20                release-1.3 (sign-off ``mutants``)
+routed base slice against the RTL      EQUIVALENT            EQUIVALENT                  --                          release-1.3 (``equiv-slice-final``)
+discard bench on the B slice netlist   BENCH PASS            --                          PASS                        release-1.3 (``bench-netlist-b``)
+clean cycle, ``make release``          4 h 30 min (goal)     4 h 01 min                  (the same run)              release-1.3
+====================================== ===================== =========================== =========================== ======================================
+
+Release 1.3's open items were:
+
+* The SRAMs are the platform's stand-ins with typical-only views; timing on SRAM paths, power
+  and IR drop are estimates (``doc/integration.rst``, Known limits).
+* ``scan_clock`` is a listed miss of ``make bench`` (``tb/pending``): the locked slice checker
+  cannot follow a slice clock that is gated at the spine when ``scan_en`` rises while the unit
+  idles. The new slice gate checker passes every shift edge of that test.
+* Most terms of the slice gates' enable are not seen by the bench: with any one of them left out
+  but the command, reset and enable-reset terms, every test still passes, since a slice's
+  pass keeps its command term on (``doc/verification.rst``, Slice branch gate check). The AXI
+  term is shared by all slices (the merges count transfers by port), so a slice that has
+  finished stays clocked while another has a transfer outstanding: 6.4% of the slice edges of
+  the workload run, in the visibility and replay passes.
+* The top's sign-off hold is +5.3 ps (release 1.2: +11.5 ps), on the AXI read-data inputs,
+  whose setup margin the final repair raised; the flat check's port paths read +4.6 ps of hold
+  at FF.
+* The sign-off mutant draw of the top leaves two mutants alive in the slice's logic
+  (``runs/release-1.3.rst``, Sign-off mutants); release 1.2's draw left one.
+* The stepping-B top's synthesis count is 26,831 cells against the base top's 25,329 (release
+  1.2: 25,273 against 25,199); its layout is the base top's with two nets rewired. The cause of
+  the larger count has not been looked into.
+* The base slice's ``rtl`` miss of the clean run of 91cfd82 (release 1.0) has no known cause;
+  it has not come back in any later whole run of the slice, this run's among them ("6581 of
+  6736 registers' next states proved equal to the RTL"). ``make equiv-slice-final`` proves the
+  routed base slice's final netlist equal to the RTL.

@@ -1,35 +1,35 @@
 name,figure,value
 tbu,bench_replay_latency_cycles,9
 tbu,bench_single_tile_cycles_per_prim,1.997
-tbu,cell_area_um2,5989.97
+tbu,cell_area_um2,6015.5
 tbu,core_area_um2,212669
 tbu,die_area_um2,214896
 tbu,excepted_endpoints,1492
 tbu,exceptions,22
-tbu,hold_slack_ns,0.005321
+tbu,hold_slack_ns,0.011576
 tbu,max_delays_ns,12.909
 tbu,period_ns,0.909
-tbu,power_mw,311.932
-tbu,setup_slack_ns,0.035911
-tbu,synth_cells,25329
-tbu,timed_endpoints,39429
-tbu,wire_length_um,1.34714e+06
+tbu,power_mw,312.442
+tbu,setup_slack_ns,0.032208
+tbu,synth_cells,25417
+tbu,timed_endpoints,39495
+tbu,wire_length_um,1.34916e+06
 tbu_b,bench_replay_latency_cycles,9
 tbu_b,bench_single_tile_cycles_per_prim,1.997
-tbu_b,cell_area_um2,5989.97
+tbu_b,cell_area_um2,6015.5
 tbu_b,core_area_um2,212669
 tbu_b,die_area_um2,214896
 tbu_b,eco_cells,0
 tbu_b,excepted_endpoints,1492
 tbu_b,exceptions,22
-tbu_b,hold_slack_ns,0.005322
+tbu_b,hold_slack_ns,0.011576
 tbu_b,max_delays_ns,12.909
 tbu_b,period_ns,0.909
-tbu_b,power_mw,311.709
-tbu_b,setup_slack_ns,0.034456
-tbu_b,synth_cells,26831
-tbu_b,timed_endpoints,39437
-tbu_b,wire_length_um,1.34714e+06
+tbu_b,power_mw,312.162
+tbu_b,setup_slack_ns,0.032209
+tbu_b,synth_cells,26331
+tbu_b,timed_endpoints,39503
+tbu_b,wire_length_um,1.34916e+06
 tbu_slice,bench_replay_latency_cycles,9
 tbu_slice,bench_single_tile_cycles_per_prim,1.997
 tbu_slice,cell_area_um2,5635.24
@@ -39,7 +39,7 @@ tbu_slice,excepted_endpoints,0
 tbu_slice,exceptions,4
 tbu_slice,hold_slack_ns,0.011155
 tbu_slice,period_ns,0.909
-tbu_slice,power_mw,37.6822
+tbu_slice,power_mw,37.6859
 tbu_slice,setup_slack_ns,0.031588
 tbu_slice,synth_cells,30488
 tbu_slice,timed_endpoints,28922
@@ -54,7 +54,7 @@ tbu_slice_b,excepted_endpoints,0
 tbu_slice_b,exceptions,4
 tbu_slice_b,hold_slack_ns,0.011155
 tbu_slice_b,period_ns,0.909
-tbu_slice_b,power_mw,37.6602
+tbu_slice_b,power_mw,37.6581
 tbu_slice_b,setup_slack_ns,0.031334
 tbu_slice_b,synth_cells,30158
 tbu_slice_b,timed_endpoints,28946

@@ -680,10 +680,11 @@ same in every revision, so a driver matches ``ID[31:16]`` alone and takes the re
 revision field is read from tie cells, one pair for each bit, so that a later stepping changes
 it in metal alone (`Revision field`_).
 
-No access may be in progress when ``presetn`` falls or begin in the three ``pclk`` cycles after
-it falls. An access whose setup phase falls later while ``presetn`` is low, or in the three
-``pclk`` cycles after it rises, is answered once the slave has left reset, with ``apb_pready``
-low until then, and is then performed.
+An access in progress when ``presetn`` falls is abandoned, because the master is reset with it,
+and a ``CMD`` write among them may or may not start its pass. No access may begin in the three
+``pclk`` cycles after ``presetn`` falls. An access whose setup phase falls later while
+``presetn`` is low, or in the three ``pclk`` cycles after it rises, is answered once the slave
+has left reset, with ``apb_pready`` low until then, and is then performed.
 
 Command handshake. A ``CMD`` write with an undefined code, while ``busy = 1``, or while the core
 is in reset completes with ``apb_pslverr = 1`` and no effect. A ``CMD`` write still waiting for

@@ -198,9 +198,9 @@ setup      a primitive is in stages 0 to 3 or the output record in cycle ``n + 1
            record will not wait for credits then (a record waiting for credits stops the pipeline
            and its clock)
 bcast      a record is queued in cycle ``n + 1`` or sent in cycle ``n``, or a slice is owed a credit
-wr_merge   a request is in the chain or its skid entry, AWVALID or WVALID is 1, an AW is accepted,
+wr_merge   a request is in the chain or its skid entries, AWVALID or WVALID is 1, an AW is accepted,
            or a write is outstanding
-rd_merge   a request is in the chain or its skid entry, ARVALID is 1, an AR is accepted, or a read
+rd_merge   a request is in the chain or its skid entries, ARVALID is 1, an AR is accepted, or a read
            is outstanding
 rp_merge   a replay pass runs at the top
 ========== =========================================================================================
@@ -312,13 +312,24 @@ of reset, so R and B are never stalled. A response other than OKAY is counted in
 ``AXI_ERRORS``; the data of an errored R beat are used as they are.
 
 The write and read requests of the slices reach the port through merge chains along the spine
-(``wr_merge``, ``rd_merge``), one stage per column. Each stage takes its upstream stage or one of
-its column's two slices; a slice's ``wr_valid`` or ``rd_valid`` is registered at the stage, and
-the stage grants the slice, with a registered ``wr_ready`` or ``rd_ready``, in the cycle after
-it sees the request. A slice that handed over a request and is valid again in the next cycle is
-granted in that cycle, so a slice hands over one request every second cycle while its stage is
-free. The upstream stage goes first unless a local slice has waited through one of its
-transfers, and the two slices of a column take turns, so no slice waits for ever.
+(``wr_merge``, ``rd_merge``), one stage per column. Each stage holds one request, its head, and
+takes its upstream stage's head or one of its column's two slices. In each cycle a stage decides
+who fills its head in the next: one of its slices, through a registered ``wr_ready`` or
+``rd_ready``, or the upstream stage, through a registered ``go`` that tells the upstream stage
+that its head is taken. It decides so only when its head will be free at the end of the next
+cycle: empty, or taken downstream then, which the stage downstream has decided in the same
+cycle. The last stage's ``go`` comes from the output's two skid entries, which take a request in
+the next cycle while they hold at most one, counting the one handed over in this cycle. So a
+stage hands a request on in every cycle in which it holds one and the port takes them, and a
+chain carries one request a cycle to the port. ``AWREADY``, ``WREADY`` and ``ARREADY`` reach the
+output registers and the skid and outstanding counters, never the chain.
+
+A slice's ``wr_valid`` or ``rd_valid`` is registered at the stage, and the stage grants the
+slice in the cycle after it sees the request. A slice that handed over a request and is valid
+again in the next cycle is granted in that cycle, so a slice hands over one request every second
+cycle; the other slice of the column can be granted in the cycle between. The upstream stage goes
+first unless it will hold nothing or a local slice has waited through one of its transfers, and
+the two slices of a column take turns, so no slice waits for ever.
 
 Primitive record
 ----------------
@@ -935,7 +946,7 @@ tbu (own)      22,716                ``NUM_SLICES = 6``
 The top is 48% over its estimate. Its registers are mostly wide data held along the spine: the
 320-bit broadcast record in setup's output and one copy for each pair of slice columns, the
 256-bit R data with one spine copy for each pair of columns, the write merge's address and
-256-bit data in each column stage with a skid entry at the AXI port, and a skid entry for each
+256-bit data in each column stage with two skid entries at the AXI port, and a skid entry for each
 slice's replay record. The 7,028 registers and the six 16 x 16 multipliers account for most of
 the cells. The slice is 5% over, mainly in the two readers (about 9,700 cells together).
 

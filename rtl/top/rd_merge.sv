@@ -39,12 +39,16 @@ module rd_merge #(
   logic [34:0]        chain_addr;
   logic               chain_empty;
   logic               chain_active_next;
-  logic               chain_take;
+  logic               chain_room;
 
-  logic               skid_valid;
-  logic               skid_valid_next;
-  logic [2:0]         skid_id;
-  logic [34:0]        skid_addr;
+  logic [1:0]         skid_count;
+  logic [1:0]         skid_count_next;
+  logic               skid_write;
+  logic               skid_read;
+  logic [2:0]         skid_id [2];
+  logic [34:0]        skid_addr [2];
+  logic               skid_pop;
+  logic               skid_push;
 
   logic               ar_free;
   logic               load;
@@ -69,7 +73,7 @@ module rd_merge #(
       gate_enable <= 1'b1;
     end else begin
       // A superset of the next cycle's needs, from registers and the slices' valids only
-      gate_enable <= chain_active_next | chain_valid | skid_valid | arvalid | ar_accepted
+      gate_enable <= chain_active_next | chain_valid | (skid_count != 2'd0) | arvalid | ar_accepted
                    | (outstanding != 10'd0);
     end
   end
@@ -93,43 +97,62 @@ module rd_merge #(
     .slice_ready   (rd_ready),
     .slice_payload (rd_addr),
     .out_valid     (chain_valid),
-    .out_ready     (!skid_valid),
+    .out_room      (chain_room),
     .out_id        (chain_id),
     .out_payload   (chain_addr),
     .empty         (chain_empty),
     .active_next   (chain_active_next)
   );
 
-  // Load AR; the skid entry keeps the chain's ready registered
-  assign chain_take = chain_valid & !skid_valid;
+  // The chain hands over an address in every cycle in which it says so, and is told one cycle
+  // ahead whether it may: the two skid entries hold the addresses that AR cannot take yet, and
+  // the chain may hand over in the next cycle while they hold at most one counting this cycle's,
+  // so that arready reaches no register of the chain
+  assign chain_room = (skid_count == 2'd0) | ((skid_count == 2'd1) & !chain_valid);
+
+  // Load AR from the older skid entry or else from the chain
   assign ar_free = !arvalid | arready;
-  assign load = ar_free & !core_stop & !outstanding[9] & (skid_valid | chain_take);
-  assign skid_valid_next = skid_valid ? !load : chain_take & !load;
+  assign load = ar_free & !core_stop & !outstanding[9] & ((skid_count != 2'd0) | chain_valid);
   assign arvalid_next = (arvalid & !arready) | load;
+
+  // The skid entries are written in turn and read in turn, so that no enable or select of
+  // theirs depends on a ready port. An address from the chain enters them unless they are empty
+  // and it goes straight to the port.
+  assign skid_push = chain_valid & !(load & (skid_count == 2'd0));
+  assign skid_pop = load & (skid_count != 2'd0);
+  always_comb begin
+    skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+  end
 
   // Clear the valids at once on a power-on request
   always_ff @(posedge gated_clk) begin
     if (reset | axi_clear) begin
-      skid_valid <= 1'b0;
+      skid_count <= 2'd0;
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
       arvalid <= 1'b0;
     end else begin
-      skid_valid <= skid_valid_next;
+      skid_count <= skid_count_next;
+      skid_write <= skid_write ^ skid_push;
+      skid_read <= skid_read ^ skid_pop;
       arvalid <= arvalid_next;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (!skid_valid) begin
-      skid_id <= chain_id;
-      skid_addr <= chain_addr;
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    always_ff @(posedge gated_clk) begin
+      if (chain_valid & (skid_write == 1'(e))) begin
+        skid_id[e] <= chain_id;
+        skid_addr[e] <= chain_addr;
+      end
     end
   end
 
   // Load the address whenever AR is free, so that only arready enables it; arvalid qualifies it
   always_ff @(posedge gated_clk) begin
     if (ar_free) begin
-      arid <= skid_valid ? skid_id : chain_id;
-      araddr <= skid_valid ? skid_addr : chain_addr;
+      arid <= (skid_count != 2'd0) ? skid_id[skid_read] : chain_id;
+      araddr <= (skid_count != 2'd0) ? skid_addr[skid_read] : chain_addr;
     end
   end
 
@@ -197,6 +220,6 @@ module rd_merge #(
   end
 
   assign idle = !arvalid & !ar_accepted & (outstanding == 10'd0);
-  assign empty = idle & !skid_valid & chain_empty;
+  assign empty = idle & (skid_count == 2'd0) & chain_empty;
 
 endmodule

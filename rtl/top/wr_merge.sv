@@ -37,12 +37,16 @@ module wr_merge #(
   logic [290:0]                        chain_payload;
   logic                                chain_empty;
   logic                                chain_active_next;
-  logic                                chain_take;
+  logic                                chain_room;
 
-  logic                                skid_valid;
-  logic                                skid_valid_next;
-  logic [2:0]                          skid_id;
-  logic [290:0]                        skid_payload;
+  logic [1:0]                          skid_count;
+  logic [1:0]                          skid_count_next;
+  logic                                skid_write;
+  logic                                skid_read;
+  logic [2:0]                          skid_id [2];
+  logic [290:0]                        skid_payload [2];
+  logic                                skid_pop;
+  logic                                skid_push;
 
   logic                                out_free;
   logic                                load;
@@ -63,7 +67,7 @@ module wr_merge #(
       gate_enable <= 1'b1;
     end else begin
       // A superset of the next cycle's needs, from registers and the slices' valids only
-      gate_enable <= chain_active_next | chain_valid | skid_valid | awvalid | wvalid | aw_accepted
+      gate_enable <= chain_active_next | chain_valid | (skid_count != 2'd0) | awvalid | wvalid | aw_accepted
                    | (outstanding != 10'd0);
     end
   end
@@ -91,46 +95,65 @@ module wr_merge #(
     .slice_ready   (wr_ready),
     .slice_payload (slice_payload),
     .out_valid     (chain_valid),
-    .out_ready     (!skid_valid),
+    .out_room      (chain_room),
     .out_id        (chain_id),
     .out_payload   (chain_payload),
     .empty         (chain_empty),
     .active_next   (chain_active_next)
   );
 
-  // Load AW and W together once both are free; the skid entry keeps the chain's ready registered
-  assign chain_take = chain_valid & !skid_valid;
+  // The chain hands over a line in every cycle in which it says so, and is told one cycle ahead
+  // whether it may: the two skid entries hold the lines that AW and W cannot take yet, and the
+  // chain may hand over in the next cycle while they hold at most one line counting this cycle's,
+  // so that awready and wready reach no register of the chain
+  assign chain_room = (skid_count == 2'd0) | ((skid_count == 2'd1) & !chain_valid);
+
+  // Load AW and W together once both are free, from the older skid entry or else from the chain
   assign out_free = (!awvalid | awready) & (!wvalid | wready);
-  assign load = out_free & !core_stop & !outstanding[9] & (skid_valid | chain_take);
-  assign skid_valid_next = skid_valid ? !load : chain_take & !load;
+  assign load = out_free & !core_stop & !outstanding[9] & ((skid_count != 2'd0) | chain_valid);
   assign awvalid_next = (awvalid & !awready) | load;
   assign wvalid_next = (wvalid & !wready) | load;
+
+  // The skid entries are written in turn and read in turn, so that no enable or select of
+  // theirs depends on a ready port. A line from the chain enters them unless they are empty
+  // and it goes straight to the port.
+  assign skid_push = chain_valid & !(load & (skid_count == 2'd0));
+  assign skid_pop = load & (skid_count != 2'd0);
+  always_comb begin
+    skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+  end
 
   // Clear the valids at once on a power-on request
   always_ff @(posedge gated_clk) begin
     if (reset | axi_clear) begin
-      skid_valid <= 1'b0;
+      skid_count <= 2'd0;
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
       awvalid <= 1'b0;
       wvalid <= 1'b0;
     end else begin
-      skid_valid <= skid_valid_next;
+      skid_count <= skid_count_next;
+      skid_write <= skid_write ^ skid_push;
+      skid_read <= skid_read ^ skid_pop;
       awvalid <= awvalid_next;
       wvalid <= wvalid_next;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (!skid_valid) begin
-      skid_id <= chain_id;
-      skid_payload <= chain_payload;
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    always_ff @(posedge gated_clk) begin
+      if (chain_valid & (skid_write == 1'(e))) begin
+        skid_id[e] <= chain_id;
+        skid_payload[e] <= chain_payload;
+      end
     end
   end
 
   // Load the line whenever AW and W are free, so that only the ready ports enable it; the valids qualify it
   always_ff @(posedge gated_clk) begin
     if (out_free) begin
-      awid <= skid_valid ? skid_id : chain_id;
-      {awaddr, wdata} <= skid_valid ? skid_payload : chain_payload;
+      awid <= (skid_count != 2'd0) ? skid_id[skid_read] : chain_id;
+      {awaddr, wdata} <= (skid_count != 2'd0) ? skid_payload[skid_read] : chain_payload;
     end
   end
 
@@ -188,6 +211,6 @@ module wr_merge #(
   end
 
   assign idle = !awvalid & !wvalid & !aw_accepted & (outstanding == 10'd0);
-  assign empty = idle & !skid_valid & chain_empty;
+  assign empty = idle & (skid_count == 2'd0) & chain_empty;
 
 endmodule

@@ -877,13 +877,74 @@ def rate_case(name, slice_id, order):
     return sum(1 for w in frame.writes if w[2] == m.KIND_LIST)
 
 
+def across(tiles, z, number):
+    """A small triangle across the edge between two neighbouring tiles, side by side or one
+    above the other, that covers no tile corner."""
+    (ax, ay), (bx, by) = sorted(tiles)
+    if ay == by:
+        assert bx == ax + 1, tiles
+        edge = TILE * bx
+        y0 = TILE * ay
+        vertices = [m.pixels(edge - 10, y0 + 8, z), m.pixels(edge + 10, y0 + 11, z),
+                    m.pixels(edge - 4, y0 + 23, z)]
+    else:
+        assert ax == bx and by == ay + 1, tiles
+        edge = TILE * by
+        x0 = TILE * ax
+        vertices = [m.pixels(x0 + 8, edge - 10, z), m.pixels(x0 + 24, edge - 7, z),
+                    m.pixels(x0 + 11, edge + 10, z)]
+    return m.Primitive(vertices, number)
+
+
+def rate_slot_case(name, groups):
+    """One bin pass of RATE_PRIMS primitives; primitive i touches one tile in each slice of
+    groups[i % len(groups)], a group of one slice or of two slices whose tiles of one local
+    index are neighbours. Every tile is one of the local tiles of combiner slot RATE_SLOT, and
+    each primitive takes a tile that differs from the one that holds the slot in each of its
+    slices, so that every entry after a slice's first writes the line of the tile it displaces."""
+    rng = random.Random(17 + m.NUM_SLICES)
+    cfg = m.Config(16 * m.COLUMNS, 64, 0x0A00000000, 0x0B00000000, 12)
+    slot_tiles = [RATE_SLOT + m.SLOTS * k for k in range(m.LOCAL_TILES // m.SLOTS)]
+    holder = {}
+    prims = []
+    number = 0x2B0000
+    for index in range(RATE_PRIMS):
+        group = groups[index % len(groups)]
+        turn = index % len(slot_tiles)
+        while any(holder.get(s) == turn for s in group):
+            turn = (turn + 1) % len(slot_tiles)
+        for s in group:
+            holder[s] = turn
+        tiles = [m.tile_of(s, slot_tiles[turn]) for s in group]
+        z = rng.randrange(0, 0xFFFFFF)
+        if len(tiles) == 1:
+            prims.append(tiny(tiles[0][0], tiles[0][1], z, number))
+        else:
+            prims.append(across(tiles, z, number))
+        number += 1
+    end_pass(prims)
+    for prim, index in zip(prims, range(RATE_PRIMS)):
+        group = groups[index % len(groups)]
+        record = m.setup(prim, cfg.width, cfg.height)
+        touched = {s: len(m.walk(record, s)) for s in range(m.NUM_SLICES) if m.walk(record, s)}
+        assert touched == {s: 1 for s in group}, (index, group, touched)
+    frame, _ = write_case(name, cfg, prims, (RATE_FIRST, RATE_PRIMS - 1))
+    assert len(frame.prim_counts) == 1
+    return sum(1 for w in frame.writes if w[2] == m.KIND_LIST)
+
+
 def case_rate():
     """List writes at the entry rate of one slice, on the 8-slice unit and on a 6-slice unit.
 
     rate_fill: slice 0, local tiles 0 to 63 in turn. Each tile's open line fills after ten
     entries, so the 64 lines of the slice are written within 64 primitives.
     rate_evict: the last slice, the eight local tiles of combiner slot RATE_SLOT in turn, so
-    every entry takes the slot from another tile and writes that tile's line."""
+    every entry takes the slot from another tile and writes that tile's line.
+    rate_mixed, rate_side and rate_stack: line writes from several slices, at most one a
+    cycle at two cycles a primitive, every entry on the tiles of combiner slot RATE_SLOT.
+    rate_mixed takes one slice and two side-by-side slices in turn (0.75 lines a cycle),
+    rate_side two side-by-side slices and rate_stack the two slices of one merge stage, one
+    above the other (one line a cycle each)."""
     for suffix, slices in (("", 8), ("_6", 6)):
         with slice_count(slices):
             lines = rate_case("rate_fill" + suffix, 0, list(range(m.SLOTS)))
@@ -891,6 +952,20 @@ def case_rate():
             slot_tiles = [RATE_SLOT + m.SLOTS * k for k in range(m.LOCAL_TILES // m.SLOTS)]
             lines = rate_case("rate_evict" + suffix, slices - 1, slot_tiles)
             assert lines == RATE_PRIMS, lines
+            columns = slices // 2
+            if slices == 8:
+                side = [(0, 1), (2, 3), (4, 5), (6, 7)]
+            else:
+                side = [(0, 1), (3, 4), (2, 5)]
+            single = [(s,) for s in range(slices)]
+            mixed = [group for pair in zip(single, side * slices) for group in pair]
+            lines = rate_slot_case("rate_mixed" + suffix, mixed)
+            assert lines >= 1480, lines
+            lines = rate_slot_case("rate_side" + suffix, side)
+            assert lines >= 1980, lines
+            stack = [(c, c + columns) for c in range(columns)]
+            lines = rate_slot_case("rate_stack" + suffix, stack)
+            assert lines >= 1980, lines
 
 
 def main():

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Build and run the binning rate testbench in Verilator
 #
-# Usage: scripts/run_rate_bench.sh [TEST ...]   (rate_fill and rate_evict when none is named)
+# Usage: scripts/run_rate_bench.sh [TEST ...]   (all five tests when none is named)
 #
 # Each test runs on the base RTL against the base's expected results and on stepping B's RTL
 # (a copy with eco/stepping_b.patch applied) against stepping B's, each on 8 and on 6 slices.
@@ -17,7 +17,7 @@ merge_chain=${MERGE_CHAIN:-rtl/top/merge_chain.sv}
 dir=${RATE_BENCH_DIR:-build/rate_bench}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(rate_fill rate_evict)
+  tests=(rate_fill rate_evict rate_mixed rate_side rate_stack)
 fi
 
 [ -f "$merge_chain" ] || { echo "no merge chain $merge_chain"; exit 1; }
@@ -65,6 +65,17 @@ if [ "$merge_chain" != rtl/top/merge_chain.sv ]; then
   echo "merge chain from $merge_chain"
 fi
 
+# Listed misses: a row of tb/pending
+#   run_rate_bench:TEST:STEPPING_SLICES  message "TEXT"; reason
+# (STEPPING_SLICES as A_8) names a run that fails with the error TEXT alone. Such a run
+# still runs and is printed; it fails the suite if it passes (the row must then be
+# removed), if an ERROR line lacks TEXT, if a %Error line appears, or if the row names
+# no message.
+listed_row() {
+  [ -f tb/pending ] || return 0
+  awk -v key="run_rate_bench:$1:$2" '$1 == key { print; exit }' tb/pending
+}
+
 failed=0
 for stepping in $steppings; do
   root=rtl
@@ -101,7 +112,25 @@ for stepping in $steppings; do
       result=$(grep -E "^BENCH (PASS|FAIL)" "$build/$test.log" | tail -1 || true)
       figures=$(grep '^FIGURE' "$build/$test.log" | tr '\n' ' ' || true)
       printf "%-11s %s %s  %-12s %5.1f s  %s\n" "$test" "$stepping" "$slices" "${result:-no result}" "$seconds" "$figures"
-      if [ "$result" != "BENCH PASS" ]; then
+      row=$(listed_row "$test" "${stepping}_${slices}")
+      if [ -n "$row" ]; then
+        message=$(echo "$row" | sed -n 's/^[^ ]*  *message "\([^"]*\)".*/\1/p')
+        messages=$(grep 'ERROR' "$build/$test.log" || true)
+        if [ -z "$message" ]; then
+          echo "  tb/pending row of $test ${stepping}_${slices} names no message \"TEXT\""
+          failed=1
+        elif [ "$result" = "BENCH PASS" ]; then
+          echo "  listed in tb/pending as failing, but passes: remove the row"
+          failed=1
+        elif [ "$result" = "BENCH FAIL" ] && ! grep -q '^%Error' "$build/$test.log" \
+            && [ -n "$messages" ] && ! echo "$messages" | grep -qvF "$message"; then
+          echo "  listed miss (tb/pending): fails with \"$message\" alone"
+        else
+          echo "  listed in tb/pending as failing with \"$message\", but fails otherwise"
+          grep -m 5 'ERROR\|%Error' "$build/$test.log" || true
+          failed=1
+        fi
+      elif [ "$result" != "BENCH PASS" ]; then
         failed=1
         grep -m 5 'ERROR' "$build/$test.log" || true
       fi

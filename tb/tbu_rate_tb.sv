@@ -634,7 +634,7 @@ module tbu_rate_tb #(
     real period;
     logic [31:0] seed;
     if (!$value$plusargs("test=%s", tests)) begin
-      tests = "rate_fill,rate_evict";
+      tests = "rate_fill,rate_evict,rate_mixed,rate_side,rate_stack";
     end
     void'($value$plusargs("stepping=%s", stepping));
     if (stepping != "A" && stepping != "B") begin
@@ -670,6 +670,9 @@ module tbu_rate_tb #(
       case (test)
         "rate_fill": test_rate(test);
         "rate_evict": test_rate(test);
+        "rate_mixed": test_rate(test);
+        "rate_side": test_rate(test);
+        "rate_stack": test_rate(test);
         default: error($sformatf("unknown test %s", test));
       endcase
     end

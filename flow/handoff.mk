@@ -24,7 +24,7 @@ HANDOFF_BASE_TOP_DEF ?= $(TOP_FINAL)/tbu.def
 HANDOFF_BASE_TOP_GDS ?= $(TOP_FINAL)/tbu.gds
 HANDOFF_BASE_TOP_STAMP ?= $(TOP_WORK)/synth/inputs.sha256
 HANDOFF_BASE_TOP_SIGNOFF ?= build/signoff/tbu
-HANDOFF_BASE_TOP_RUN ?= merge-grant
+HANDOFF_BASE_TOP_RUN ?= chain-rate
 # The slice abstract that the top was placed and routed against: the base
 # slice's (flow/tbu/config.mk)
 HANDOFF_BASE_TOP_SLICE_LEF ?= build/tbu_slice/views/tbu_slice.lef
@@ -46,7 +46,7 @@ HANDOFF_B_TOP_DEF ?= $(STEPPING_B)/top/tbu.def
 HANDOFF_B_TOP_GDS ?= $(STEPPING_B)/top/tbu.gds
 HANDOFF_B_TOP_STAMP ?= $(STEPPING_B)/top/eco/inputs.sha256
 HANDOFF_B_TOP_SIGNOFF ?= build/signoff/tbu_b
-HANDOFF_B_TOP_RUN ?= merge-grant
+HANDOFF_B_TOP_RUN ?= chain-rate
 HANDOFF_B_TOP_SLICE_LEF ?= $(HANDOFF_BASE_TOP_SLICE_LEF)
 HANDOFF_B_CONSTRAINTS ?= $(STEPPING_B_SRC)/constraints
 

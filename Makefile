@@ -65,7 +65,7 @@ PICTURE = DEF=$< PNG=$@ HEIGHT_PX=$(2) EXTRA_LEFS='$(1)' FLOW_HOME=$(FLOW_HOME) 
 .PHONY: pictures
 pictures: runs/pictures/tbu_slice_placed.png runs/pictures/tbu_slice_routed.png \
   runs/pictures/tbu_placed.png runs/pictures/tbu_routed.png runs/pictures/tbu_slice_b_routed.png \
-  runs/pictures/tbu_merge_grant_routed.png runs/pictures/tbu_b_merge_grant_routed.png
+  runs/pictures/tbu_chain_rate_routed.png runs/pictures/tbu_b_chain_rate_routed.png
 
 runs/pictures/tbu_slice_placed.png: $(SLICE_WORK)/place/tbu_slice.def
 	$(call PICTURE,,480)
@@ -81,9 +81,9 @@ runs/pictures/tbu_routed.png: $(TOP_FINAL)/tbu.def
 # built them (runs/merge-grant.rst, Pictures); the pictures of earlier tops
 # were drawn by the targets of their own commits (tbu_routed.png: release
 # 1.0; tbu_sixth_routed.png, tbu_b_routed.png: release 1.3)
-runs/pictures/tbu_merge_grant_routed.png: $(TOP_FINAL)/tbu.def
+runs/pictures/tbu_chain_rate_routed.png: $(TOP_FINAL)/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
-runs/pictures/tbu_b_merge_grant_routed.png: $(STEPPING_B)/top/tbu.def
+runs/pictures/tbu_b_chain_rate_routed.png: $(STEPPING_B)/top/tbu.def
 	$(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,500)
 
 # Pictures with the signal routing left out so that the highlighted cells
@@ -96,14 +96,14 @@ runs/pictures/tbu_b_merge_grant_routed.png: $(STEPPING_B)/top/tbu.def
 .PHONY: pictures-spares picture-spares-slice picture-spares-top picture-spares-slice-b picture-ties-top-b
 pictures-spares: picture-spares-slice picture-spares-top picture-spares-slice-b picture-ties-top-b
 picture-spares-slice: runs/pictures/tbu_slice_spares.png
-picture-spares-top: runs/pictures/tbu_merge_grant_spares.png
+picture-spares-top: runs/pictures/tbu_chain_rate_spares.png
 picture-spares-slice-b: runs/pictures/tbu_slice_b_spares_taken.png
-picture-ties-top-b: runs/pictures/tbu_b_merge_grant_rev_ties.png
+picture-ties-top-b: runs/pictures/tbu_b_chain_rate_rev_ties.png
 
 runs/pictures/tbu_slice_spares.png: $(SLICE_FINAL)/tbu_slice.def
 	HIGHLIGHT='spare_*' HIDE_NETS=1 $(call PICTURE,,700)
 
-runs/pictures/tbu_merge_grant_spares.png: $(TOP_FINAL)/tbu.def
+runs/pictures/tbu_chain_rate_spares.png: $(TOP_FINAL)/tbu.def
 	HIGHLIGHT='spare_*' HIDE_NETS=1 $(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,700)
 
 $(STEPPING_B)/eco/taken.txt: $(STEPPING_B)/eco/tbu_slice.odb
@@ -115,7 +115,7 @@ runs/pictures/tbu_slice_b_spares_taken.png: $(STEPPING_B)/slice/tbu_slice.def $(
 
 # The stepping-B top after its change in metal: the revision field's 32 tie
 # cells highlighted, at the APB read logic under the central channel
-runs/pictures/tbu_b_merge_grant_rev_ties.png: $(STEPPING_B)/top/tbu.def
+runs/pictures/tbu_b_chain_rate_rev_ties.png: $(STEPPING_B)/top/tbu.def
 	HIGHLIGHT='u_apb_regs.u_rev_ties.*' HIDE_NETS=1 $(call PICTURE,$(STEPPING_B)/slice/tbu_slice.lef,700)
 
 # The base top with the slices' branch gates highlighted: at each
@@ -123,13 +123,13 @@ runs/pictures/tbu_b_merge_grant_rev_ties.png: $(STEPPING_B)/top/tbu.def
 # registers and the branch buffers (one row farther out) that drive the
 # slices' clock pins; signal routing left out
 .PHONY: picture-slice-gates
-picture-slice-gates: runs/pictures/tbu_merge_grant_slice_gates.png
+picture-slice-gates: runs/pictures/tbu_chain_rate_slice_gates.png
 
 $(TOP_WORK)/slice_gates.txt: $(TOP_FINAL)/tbu.def
 	awk '/^COMPONENTS/ {on = 1} /^END COMPONENTS/ {on = 0} on && $$1 == "-" && ($$2 ~ /^u_slice_gates[.]/ || $$2 ~ /^clk_slice_/) {print $$2}' $< > $@
 	test $$(wc -l < $@) -eq 24
 
-runs/pictures/tbu_merge_grant_slice_gates.png: $(TOP_FINAL)/tbu.def $(TOP_WORK)/slice_gates.txt
+runs/pictures/tbu_chain_rate_slice_gates.png: $(TOP_FINAL)/tbu.def $(TOP_WORK)/slice_gates.txt
 	HIGHLIGHT_FILE=$(TOP_WORK)/slice_gates.txt HIDE_NETS=1 $(call PICTURE,$(SLICE_VIEWS)/tbu_slice.lef,700)
 
 # Every level of both revisions from the sources to sign-off, and the

@@ -946,9 +946,12 @@ tbu (own)      22,716                ``NUM_SLICES = 6``
 The top is 48% over its estimate. Its registers are mostly wide data held along the spine: the
 320-bit broadcast record in setup's output and one copy for each pair of slice columns, the
 256-bit R data with one spine copy for each pair of columns, the write merge's address and
-256-bit data in each column stage with two skid entries at the AXI port, and a skid entry for each
+256-bit data in each column stage with a skid entry at the AXI port, and a skid entry for each
 slice's replay record. The 7,028 registers and the six 16 x 16 multipliers account for most of
-the cells. The slice is 5% over, mainly in the two readers (about 9,700 cells together).
+the cells. The slice is 5% over, mainly in the two readers (about 9,700 cells together). The
+merge chains' later changes, among them a second skid entry at each AXI output, bring the top to
+27,259 cells with 7,399 registers and the unit to 270,754 cells (sign-off ``size``, run
+chain-rate).
 
 Stepping B
 ----------

@@ -87,6 +87,13 @@ merge-grant           tbu       sign-off         +32.2    0         +11.6  0    
 merge-grant           tbu B     sign-off         +32.2    0         +11.6  0          0     214,896    die
 merge-grant           flat      sign-off runs    +31.6    0         +11.2  --         --    --         --
 merge-grant           flat B    sign-off runs    +31.3    0         +11.2  --         --    --         --
+chain-rate            tbu       routed           +27.4    0         +12.1  0          0     --         --
+chain-rate            tbu_slice sign-off         +31.6    0         +11.2  0          0     19,458     core
+chain-rate            slice B   sign-off         +31.3    0         +11.2  0          0     19,458     core
+chain-rate            tbu       sign-off         +27.7    0         +12.0  0          0     214,896    die
+chain-rate            tbu B     sign-off         +28.1    0         +12.0  0          0     214,896    die
+chain-rate            flat      sign-off runs    +31.6    0         +11.2  --         --    --         --
+chain-rate            flat B    sign-off runs    +31.3    0         +11.2  --         --    --         --
 ===================== ========= ================ ======== ========= ====== ========== ===== ========== =====
 
 Overflow 0 means that global routing left edges over the adjusted capacity only, each with free
@@ -133,4 +140,8 @@ layout 5 of run top-setup-gap, the slices of release 1.2): recording runs and re
 sign-off rows are the release runs'. ``merge-grant.rst`` records the top laid out again on the merge chains'
 grant after a handshake and every level of both revisions built from a clean checkout of commit
 538552b by ``make release``; its routed row gives the slack of the flow's routing log, and its
-sign-off rows are the release runs'.
+sign-off rows are the release runs'. ``chain-rate.rst`` records the merge chains made to carry one request a
+cycle to the port (and the designs tried before), the top laid out again on them, and every
+level of both revisions built from a clean checkout of commit 7da00e5 by ``make release``; its
+routed row gives the slack of the flow's routing log, and its sign-off rows are the release
+runs'.

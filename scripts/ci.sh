@@ -63,18 +63,24 @@ step cases cases_current
 step signoff-sources signoff_sources
 step stepping-b stepping_b_sources
 step bench-checks scripts/run_bench.sh
-# The binning rate runs (tb/tbu_rate_tb.sv): streams whose slices write a
+# The binning stream bench (tb/tbu_rate_tb.sv): streams whose slices write a
 # line at every second entry or at every entry, held to 2.0 cycles a
-# primitive, on both revisions and on 8 and 6 slices
+# primitive, and core resets in the stream, on both revisions and on 8 and 6
+# slices
 step rate-bench scripts/run_rate_bench.sh
 # The slice branch gate checks seen to fail: the bench on a copy of the RTL
 # with the command-pending term of the gates' enable taken out must fail
 # (tests/cases/slice_gate_no_pending)
-step slice-gate-case scripts/check_slice_gate_case.sh
+step slice-gate-case scripts/check_fault_case.sh
 # The slice clock gate checker seen to fail on a gate's test enable: the bench
 # on a copy of the RTL with the replay gate's test enable tied to 0 must fail
 # in scan_clock (tests/cases/replay_gate_no_test_enable)
-step replay-gate-case scripts/check_slice_gate_case.sh tests/cases/replay_gate_no_test_enable
+step replay-gate-case scripts/check_fault_case.sh tests/cases/replay_gate_no_test_enable
+# The resets in the stream seen to fail at the ports: the stream bench, with
+# no check bound into the design, on a copy of the RTL with setup's stage 3
+# valid bit left out of the reset must fail in stream_reset
+# (tests/cases/setup_stage3_no_reset)
+step setup-reset-case scripts/check_fault_case.sh tests/cases/setup_stage3_no_reset
 step bench-checks-b make --no-print-directory bench-b
 step unit-apb make --no-print-directory unit-apb
 step flow make --no-print-directory ci-flow

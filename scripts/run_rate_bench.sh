@@ -7,20 +7,28 @@
 # (a copy with eco/stepping_b.patch applied) against stepping B's, each on 8 and on 6 slices.
 # STEPPING=A or STEPPING=B runs one revision and SLICES="8" or SLICES="6" one slice count.
 # MERGE_CHAIN names a file that is built in place of rtl/top/merge_chain.sv, RATE_BENCH_DIR
-# the work folder (build/rate_bench) and BENCH_JOBS the build's threads (4).
+# the work folder (build/rate_bench) and BENCH_JOBS the build's threads (4). CHECKS=ports
+# builds the bench without the checks bound into the design (clock gates, state words, slice
+# branch gates), so that only what the unit does at its ports is checked, in build folders
+# named STEPPING_SLICES_ports.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 steppings=${STEPPING:-A B}
 slice_counts=${SLICES:-8 6}
 merge_chain=${MERGE_CHAIN:-rtl/top/merge_chain.sv}
+checks_kind=${CHECKS:-all}
 dir=${RATE_BENCH_DIR:-build/rate_bench}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(rate_fill rate_evict rate_mixed rate_side rate_stack)
+  tests=(rate_fill rate_evict rate_mixed rate_side rate_stack stream_reset)
 fi
 
 [ -f "$merge_chain" ] || { echo "no merge chain $merge_chain"; exit 1; }
+case "$checks_kind" in
+  all|ports) ;;
+  *) echo "CHECKS=$checks_kind: not all or ports"; exit 1 ;;
+esac
 
 bench=(tb/tb_pkg.sv tb/tb_clock.sv tb/tb_apb_master.sv tb/tb_prim_source.sv tb/tb_axi_memory.sv
        tb/tb_axi_checker.sv tb/tb_write_scoreboard.sv tb/tb_replay_sink.sv tb/tb_replay_scoreboard.sv
@@ -89,6 +97,12 @@ for stepping in $steppings; do
       6) binds=(tb/tb_slice_gate_bind_6.sv) ;;
       *) echo "no slice gate bind for $slices slices"; exit 1 ;;
     esac
+    design_checks=("${checks[@]}" "${binds[@]}")
+    if [ "$checks_kind" = ports ]; then
+      build=${build}_ports
+      design_checks=()
+      echo "checks at the ports alone: no check bound into the design"
+    fi
     mapfile -t rtl < <(rtl_files "$root")
 
     # Build the bench for this revision and slice count
@@ -97,7 +111,7 @@ for stepping in $steppings; do
     start=$(date +%s)
     verilator --binary --timing -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --top-module tbu_rate_tb -GNUM_SLICES="$slices" -Mdir "$build/obj" -o tbu_rate_tb -CFLAGS -O1 \
-      "${rtl[@]}" "${bench[@]}" "${checks[@]}" "${binds[@]}" > "$build/build.log" 2>&1 || {
+      "${rtl[@]}" "${bench[@]}" "${design_checks[@]}" > "$build/build.log" 2>&1 || {
       tail -40 "$build/build.log"
       echo "build failed"
       exit 1

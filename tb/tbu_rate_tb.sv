@@ -1,4 +1,5 @@
-// Binning rate testbench
+// Binning stream testbench: the primitive stream offered in every cycle of the bin pass, for the
+// binning rate runs and for core resets in the stream
 module tbu_rate_tb #(
   parameter int NUM_SLICES = 8
 );
@@ -11,6 +12,9 @@ module tbu_rate_tb #(
 
   // Most cycles a primitive that the specification allows
   localparam real RATE_LIMIT = 2.0;
+
+  // Resets in the stream: each kind of reset at this many cycle offsets
+  localparam int RESET_OFFSETS = 20;
 
   // Clocks
   logic clk;
@@ -145,14 +149,17 @@ module tbu_rate_tb #(
   int write_pass = CMD_NONE;
   logic irq_expected = 1'b0;
   logic pass_ended = 1'b0;
+  logic request_grace = 1'b0;
   logic aw_allowed;
   logic ar_allowed;
   logic replay_expected;
 
-  // Once the done interrupt of a pass has risen, that pass makes no more requests or records
-  assign aw_allowed = !pass_ended && (pass_code == CMD_BIN || pass_code == CMD_FLUSH || pass_code == CMD_VISIBILITY);
-  assign ar_allowed = !pass_ended && (pass_code == CMD_VISIBILITY || pass_code == CMD_REPLAY);
-  assign replay_expected = !pass_ended && pass_code == CMD_REPLAY;
+  // Once the done interrupt of a pass has risen, that pass makes no more requests or records;
+  // in the first cycles of a core reset, requests decided before it may still appear
+  assign aw_allowed = request_grace
+                      || (!pass_ended && (pass_code == CMD_BIN || pass_code == CMD_FLUSH || pass_code == CMD_VISIBILITY));
+  assign ar_allowed = request_grace || (!pass_ended && (pass_code == CMD_VISIBILITY || pass_code == CMD_REPLAY));
+  assign replay_expected = request_grace || (!pass_ended && pass_code == CMD_REPLAY);
 
   // Components
   tb_apb_master u_apb (
@@ -345,6 +352,43 @@ module tbu_rate_tb #(
     end
   end
 
+  // Where the bin pass's last record is when a reset reaches setup, at the first clk edge with
+  // top_reset high, whose values the reset clears: 0 to 3 setup's stages, 4 its record
+  // register, 5 none of them. Counted for each kind of reset, 0 rst_n and 1 por_n, at the
+  // first reset after the test arms the count.
+  localparam int PLACES = 6;
+  int reset_kind = 0;
+  logic place_armed = 1'b0;
+  int last_places [2][PLACES] = '{default: '{default: 0}};
+  logic top_reset_before = 1'b0;
+
+  function automatic int last_record_place();
+    if (dut.u_setup.stage0_valid && dut.u_setup.stage0_data[196]) begin
+      return 0;
+    end
+    if (dut.u_setup.stage1_valid && dut.u_setup.stage1_attributes[28]) begin
+      return 1;
+    end
+    if (dut.u_setup.stage2_valid && dut.u_setup.stage2_attributes[28]) begin
+      return 2;
+    end
+    if (dut.u_setup.stage3_valid && dut.u_setup.stage3_attributes[28]) begin
+      return 3;
+    end
+    if (dut.u_setup.record_valid && dut.u_setup.record_data[290]) begin
+      return 4;
+    end
+    return 5;
+  endfunction
+
+  always @(posedge clk) begin
+    if (place_armed && dut.top_reset && !top_reset_before) begin
+      last_places[reset_kind][last_record_place()]++;
+      place_armed = 1'b0;
+    end
+    top_reset_before = dut.top_reset;
+  end
+
   // Case data; with +stepping=B the expected results come from the case's _b folder where it has one
   string case_name = "";
   string expected_folder = "";
@@ -426,7 +470,10 @@ module tbu_rate_tb #(
     note($sformatf("case %s on %0d slices: %0d primitives, %0d writes (%0d list lines), %0d records", case_name,
                    NUM_SLICES, case_prims, case_writes, case_list_writes, case_records));
     note($sformatf("stepping %s: expected results from %s", stepping, expected_folder));
+  endtask
 
+  // Write the case's configuration
+  task automatic configure();
     apb_write(REG_SCREEN, case_cfg[CFG_SCREEN]);
     apb_write(REG_LIST_BASE_LO, case_cfg[CFG_LIST_BASE_LO]);
     apb_write(REG_LIST_BASE_HI, case_cfg[CFG_LIST_BASE_HI]);
@@ -438,13 +485,11 @@ module tbu_rate_tb #(
     expect_register(REG_STRIDE_LOG2, case_cfg[CFG_STRIDE_LOG2], "STRIDE_LOG2");
   endtask
 
-  // Issue a command, wait for its done interrupt and check what the bench can see of the pass
-  task automatic run_pass(input int code);
-    logic [31:0] status;
+  // Issue a command
+  task automatic start_pass(input int code);
     logic [31:0] unused;
     logic slave_error;
     logic aborted;
-    longint deadline;
     pass_code = code;
     write_pass = code;
     pass_ended = 1'b0;
@@ -461,6 +506,13 @@ module tbu_rate_tb #(
     if (slave_error || aborted) begin
       error($sformatf("command %0d refused", code));
     end
+  endtask
+
+  // Issue a command, wait for its done interrupt and check what the bench can see of the pass
+  task automatic run_pass(input int code);
+    logic [31:0] status;
+    longint deadline;
+    start_pass(code);
 
     // Wait for the done interrupt
     deadline = cycle + 50000;
@@ -549,16 +601,15 @@ module tbu_rate_tb #(
     note("out of reset");
   endtask
 
-  // One rate run: clear, the bin pass with its records offered from before the command, flush,
-  // visibility and replay, every write compared with the model
-  task automatic test_rate(input string test);
+  // One frame of the loaded case: clear, the bin pass with its records offered from before the
+  // command, flush, visibility and replay, every write compared with the model. With measure,
+  // the binning rate over the records that the case names is held to RATE_LIMIT.
+  task automatic play_frame(input string test, input logic measure);
     logic [31:0] value;
     int first;
     int last;
     real per_prim;
     real aw_spacing;
-    power_on();
-    load_case(test);
     u_source.gap_pct = 0;
     u_source.rewind(0);
     u_writes.rearm(case_writes);
@@ -582,15 +633,17 @@ module tbu_rate_tb #(
     // Measure over the records that the case names: from record 64, well after the first 22 or
     // so, which fill the pipeline's buffers at one a cycle, to the last record (999), since the
     // drain comes after the last acceptance
-    first = int'(case_cfg[CFG_THIN_FIRST]);
-    last = int'(case_cfg[CFG_THIN_LAST]);
-    per_prim = real'(u_source.accept_cycle[last] - u_source.accept_cycle[first]) / real'(last - first);
-    aw_spacing = (aw_count > 1) ? real'(aw_last - aw_first) / real'(aw_count - 1) : 0.0;
-    note($sformatf("records %0d to %0d: %0.3f cycles a primitive; %0d list lines written in the bin pass, AW every %0.3f cycles",
-                   first, last, per_prim, aw_count, aw_spacing));
-    $display("FIGURE %s_cycles_per_prim %0.3f", test, per_prim);
-    if (per_prim > RATE_LIMIT) begin
-      error($sformatf("%s: %0.3f cycles a primitive, more than %0.1f", test, per_prim, RATE_LIMIT));
+    if (measure) begin
+      first = int'(case_cfg[CFG_THIN_FIRST]);
+      last = int'(case_cfg[CFG_THIN_LAST]);
+      per_prim = real'(u_source.accept_cycle[last] - u_source.accept_cycle[first]) / real'(last - first);
+      aw_spacing = (aw_count > 1) ? real'(aw_last - aw_first) / real'(aw_count - 1) : 0.0;
+      note($sformatf("records %0d to %0d: %0.3f cycles a primitive; %0d list lines written in the bin pass, AW every %0.3f cycles",
+                     first, last, per_prim, aw_count, aw_spacing));
+      $display("FIGURE %s_cycles_per_prim %0.3f", test, per_prim);
+      if (per_prim > RATE_LIMIT) begin
+        error($sformatf("%s: %0.3f cycles a primitive, more than %0.1f", test, per_prim, RATE_LIMIT));
+      end
     end
 
     run_pass(CMD_FLUSH);
@@ -626,6 +679,142 @@ module tbu_rate_tb #(
                    u_writes.reads_seen, u_records.received));
   endtask
 
+  // One rate run: the frame from power-on, with the binning rate measured
+  task automatic test_rate(input string test);
+    power_on();
+    load_case(test);
+    configure();
+    play_frame(test, 1'b1);
+  endtask
+
+  // Drop the running pass: the bench expects nothing more of it, and the port may still take
+  // records in the next grace_cycles cycles
+  task automatic abandon_pass(input int grace_cycles);
+    pass_code = CMD_NONE;
+    write_pass = CMD_NONE;
+    irq_expected = 1'b0;
+    pass_ended = 1'b0;
+    stream_open = 1'b0;
+    u_source.abort(grace_cycles);
+    u_records.disarm();
+  endtask
+
+  // A core reset alone: rst_n low for three cycles; STATUS must show the core in reset, then out
+  // of it, never busy, with no AXI transfer left outstanding
+  task automatic core_reset();
+    logic [31:0] status;
+    logic seen;
+    int reads;
+    request_grace = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (3) @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (6) @(posedge clk);
+        abandon_pass(0);
+        request_grace = 1'b0;
+      end
+    join
+    seen = 1'b0;
+    reads = 0;
+    status = 32'h2;
+    while (reads < 400) begin
+      apb_read(REG_STATUS, status);
+      reads++;
+      if (status[1]) begin
+        seen = 1'b1;
+        if (status[0]) begin
+          error($sformatf("STATUS %08h: busy while the core is in reset", status));
+        end
+      end
+      if (!status[1] && seen) begin
+        break;
+      end
+    end
+    if (status[1]) begin
+      error("core stays in reset");
+      finish(0);
+    end
+    if (!seen) begin
+      error("STATUS never showed the core in reset");
+    end
+    if (status[0]) begin
+      error($sformatf("STATUS %08h after a core reset: busy is 1", status));
+    end
+    if (u_memory.outstanding() != 0) begin
+      error($sformatf("core left reset with %0d AXI transfers outstanding", u_memory.outstanding()));
+    end
+    if (u_checker.aw_accepted != u_checker.w_accepted) begin
+      error($sformatf("core left reset with %0d AW and %0d W", u_checker.aw_accepted, u_checker.w_accepted));
+    end
+
+    // The done of a pass that ended before the reset may be set
+    apb_write(REG_IRQ_STATUS, 32'd1);
+  endtask
+
+  // Core resets in the stream: rst_n alone, then por_n with every reset, each at RESET_OFFSETS
+  // offsets, one a cycle, from the acceptance of the bin pass's third record from the end, so
+  // that the pass's last record is in each of setup's stages and in its record register when a
+  // reset reaches setup. After each reset the unit idles for 200 cycles, in which it must make
+  // no request at its ports and raise no interrupt, and then plays the whole frame, every write
+  // compared with the model. Each kind of reset must find the last record in every stage and
+  // in the record register at least once.
+  task automatic test_stream_reset(input string test);
+    int anchor;
+    power_on();
+    load_case(test);
+    configure();
+    anchor = case_prims - 3;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < RESET_OFFSETS; offset++) begin
+        u_source.gap_pct = 0;
+        u_source.rewind(0);
+        u_writes.rearm(case_writes);
+        run_pass(CMD_CLEAR);
+        start_pass(CMD_BIN);
+        wait (u_source.next > anchor);
+        repeat (offset) @(posedge clk);
+        reset_kind = kind;
+        place_armed = 1'b1;
+        if (kind == 0) begin
+          core_reset();
+        end else begin
+          abandon_pass(6);
+          power_on();
+          configure();
+        end
+        if (place_armed) begin
+          error("the reset did not reach setup");
+          place_armed = 1'b0;
+        end
+        repeat (200) @(posedge clk);
+        if (apb_irq) begin
+          error("apb_irq high after the reset, with no pass run since");
+        end
+        note($sformatf("%s %0d cycles after record %0d was taken, then the frame again",
+                       kind == 0 ? "rst_n" : "por_n", offset, anchor));
+        play_frame(test, 1'b0);
+      end
+    end
+
+    for (int kind = 0; kind < 2; kind++) begin
+      note($sformatf("%s: the last record at the reset in stage 0, 1, 2, 3, the record register, none: %0d %0d %0d %0d %0d %0d",
+                     kind == 0 ? "rst_n" : "por_n", last_places[kind][0], last_places[kind][1],
+                     last_places[kind][2], last_places[kind][3], last_places[kind][4], last_places[kind][5]));
+      for (int place = 0; place < PLACES - 1; place++) begin
+        if (last_places[kind][place] == 0) begin
+          error($sformatf("no %s reset found the last record in setup's %s", kind == 0 ? "rst_n" : "por_n",
+                          place == 4 ? "record register" : $sformatf("stage %0d", place)));
+        end
+      end
+    end
+  endtask
+
   // Play each test of a comma-separated +test list in turn, each from its own power-on
   initial begin
     string tests;
@@ -634,7 +823,7 @@ module tbu_rate_tb #(
     real period;
     logic [31:0] seed;
     if (!$value$plusargs("test=%s", tests)) begin
-      tests = "rate_fill,rate_evict,rate_mixed,rate_side,rate_stack";
+      tests = "rate_fill,rate_evict,rate_mixed,rate_side,rate_stack,stream_reset";
     end
     void'($value$plusargs("stepping=%s", stepping));
     if (stepping != "A" && stepping != "B") begin
@@ -673,6 +862,7 @@ module tbu_rate_tb #(
         "rate_mixed": test_rate(test);
         "rate_side": test_rate(test);
         "rate_stack": test_rate(test);
+        "stream_reset": test_stream_reset("rate_fill");
         default: error($sformatf("unknown test %s", test));
       endcase
     end

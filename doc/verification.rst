@@ -37,9 +37,10 @@ part                           what it does
 ``tb_slice_gate_checker``      bound into the top: each slice's branch gate at the spine, open
                                wherever the slice needs its clock and closed in the idle window
                                (`Slice branch gate check`_)
-``tb/tbu_rate_tb.sv``          binning rate bench: the unit with 8 or 6 slices on five streams
+``tb/tbu_rate_tb.sv``          binning stream bench: the unit with 8 or 6 slices on five streams
                                that write lines at a slice's entry rate or at the AXI port's
-                               rate (`Binning rate`_)
+                               rate (`Binning rate`_), and core resets in the stream
+                               (`Resets in the stream`_)
 ``tb/unit/top_apb_tb.sv``      unit bench of ``apb_regs``, ``cmd_ctl`` and ``rst_ctl``: registers,
                                the command crossing and each reset alone; run by
                                ``make unit-apb`` on both revisions (`Revision ID`_)
@@ -132,9 +133,11 @@ The rate is taken from the accepting cycles of records 64 to 999, after the broa
 have filled, and must be at most 2.0 cycles a primitive (``FIGURE TEST_cycles_per_prim``).
 Every write and the state words are compared with the model, which ``model/gen_cases.py`` runs with six slices for the ``_6`` cases; replay runs on eight
 slices only, since the bench's record-to-slice function assumes four columns.
-``scripts/run_rate_bench.sh`` runs the five streams on both revisions with 8 and 6 slices (``make
-bench``, and the step ``rate-bench`` of ``make ci``); ``MERGE_CHAIN=FILE`` builds another merge
-chain in place of ``rtl/top/merge_chain.sv``.
+``scripts/run_rate_bench.sh`` runs the five streams and ``stream_reset`` (`Resets in the
+stream`_) on both revisions with 8 and 6 slices (``make bench``, and the step ``rate-bench`` of
+``make ci``); ``MERGE_CHAIN=FILE`` builds another merge chain in place of
+``rtl/top/merge_chain.sv``, and ``CHECKS=ports`` builds the bench without the checks bound into
+the design.
 
 Seen to fail on the merge chain of commit 0ae475f, which granted a slice one request every
 third cycle: ``rate_fill`` 2.064 and ``rate_evict`` 3.001 cycles a primitive in all eight runs,
@@ -163,6 +166,53 @@ accepted less those queued when record 999 is accepted, over 935 records: 55 and
 slices. The lines queued at the window's ends depend on which slices wait at that moment, and
 the bench does not hold them equal; ``rate_side`` reads 1.998 in the same way, with 53 lines
 queued at its start and 55 at its end.
+
+Resets in the stream
+--------------------
+
+A core reset ends the running pass and resets every register of the core (specification, Core
+reset sequence), so the unit must come out of it as from power-on: no request or record before
+the next command, and the next frame gives the model's results. ``stream_reset`` in
+``tb/tbu_rate_tb.sv`` holds the unit to that with records in every part of setup when the reset
+reaches it. On case ``rate_fill`` (``rate_fill_6`` on six
+slices), with the stream offered in every cycle, it starts the bin pass and, at each of 20
+offsets, one a cycle from the acceptance of record 997 (the third from the end), gives a reset:
+first ``rst_n`` alone for three cycles, then ``por_n`` with every reset (the bench's
+power-on, which also resets APB and the L2, after which the configuration is written again).
+After ``rst_n``, ``STATUS`` must show the core in reset and then out of it, never busy, with no
+AXI transfer outstanding. Then the unit idles for 200 cycles, in which the AXI checker allows no
+request, the replay scoreboard no record and the interrupt check no interrupt, and plays the
+whole frame: clear, the bin pass, which must take all 1,000 records with ``PRIM_COUNT`` 1000,
+flush, visibility and replay (8 slices), every write compared with the model.
+
+At the first ``clk`` edge at which the top's reset is high, the bench notes where the pass's
+last record is: in one of setup's stages 0 to 3, in its record register, or past them. Each kind
+of reset must find it in every stage and in the record register at least once, or the run
+fails. On both revisions, with 8 and with 6 slices, the bench prints, for stages 0, 1, 2, 3,
+the record register and past setup: ``rst_n`` 1 2 2 2 2 11 and ``por_n`` 3 2 2 2 2 9. This
+check was seen to fail on a copy of the bench with 3 offsets in place of 20 (``rst_n`` 1 2 0 0
+0 0, ``por_n`` 3 0 0 0 0 0): ``no rst_n reset found the last record in setup's stage 2``, and
+the same for each place not found.
+
+The runs of ``tb/tbu_tb.sv`` give no core reset while setup holds a record: ``core_reset``
+resets in bin only once the stream has gone through setup and a write is held, ``reset_sweep``
+resets in flush, ``por`` in visibility, and ``apb_reset`` leaves the core running. A copy of the
+RTL with setup's stage 3 valid bit left out of the reset (``rtl/top/setup.sv``, the reset branch
+of ``stage3_valid``) passes all 14 of them; a probe on that copy found no reset in them that
+reached setup with stage 3 valid. That copy is the hand-written case
+``tests/cases/setup_stage3_no_reset``. ``scripts/check_fault_case.sh
+tests/cases/setup_stage3_no_reset`` (the step ``setup-reset-case`` of ``make ci``) runs
+``stream_reset`` on it with ``CHECKS=ports``, so with the unit's ports alone checked, on the base
+revision with 8 slices, and passes only if it fails. It fails after the first reset: the record
+left valid in stage 3 goes to the slices after the reset, and where it is the pass's last the
+slices take it as the end of the next bin pass, which ends before its last record is taken
+(``bin pass ended before its last record was accepted``, then ``PRIM_COUNT 20, expected 1000``
+and AWs after the pass's done). With the bound checks in, the same copy fails earlier, at the
+first reset, in the spine gate checker (``bcast clock gate open where it must be closed (pass
+0)``): the broadcast sends the record while no pass runs. In a probe on case ``small`` with
+``rst_n`` and ``por_n`` earlier in the stream, where the record left valid was not the pass's
+last, the frame after each reset matched the model at the ports, and only the bound checks
+failed.
 
 Clock gate and SRAM checks
 --------------------------
@@ -251,7 +301,7 @@ repeated write) and the reads at even words (a wrong replay record). A test enab
 passes every run but ``scan_clock``, the only run with ``scan_en = 1``.
 ``tests/cases/replay_gate_no_test_enable`` keeps the replay gate's case: its patch ties the
 test enable of ``u_replay_gate`` in ``rtl/slice/tbu_slice.sv`` to 0, and
-``scripts/check_slice_gate_case.sh tests/cases/replay_gate_no_test_enable`` (a step of ``make
+``scripts/check_fault_case.sh tests/cases/replay_gate_no_test_enable`` (a step of ``make
 ci``) runs ``scan_clock`` on a patched copy of the sources and passes only if it fails. It fails
 at cycle 3297 with ``slice 0: replay clock gate closed with scan_en = 1``.
 
@@ -362,7 +412,7 @@ edge that a gate passed after the unit's activity ended. A run in which no edge 
 open or no idle window was checked prints ``ERROR`` and ``BENCH FAIL``. It is built into every
 run of ``scripts/run_bench.sh``, so into ``make bench`` and ``make bench-b``.
 
-Seen to fail: ``scripts/check_slice_gate_case.sh`` applies the patch of the hand-written case
+Seen to fail: ``scripts/check_fault_case.sh`` applies the patch of the hand-written case
 ``tests/cases/slice_gate_no_pending`` (the command term of every branch gate without
 ``cmd_pending``) to a copy of the sources outside the checkout, runs ``workload``, ``frame`` and
 ``core_reset`` there, and requires each to end; it passes only if one fails. All three fail in

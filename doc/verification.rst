@@ -214,6 +214,36 @@ first reset, in the spine gate checker (``bcast clock gate open where it must be
 last, the frame after each reset matched the model at the ports, and only the bound checks
 failed.
 
+The same probe left each other valid bit of setup out of its reset in turn, and the valid of
+the broadcast's spine registers, and ran ``stream_reset`` with the bound checks and with
+``CHECKS=ports`` (base, 8 slices):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - valid bit left out of the reset
+     - ports alone
+     - with the bound checks
+   * - ``stage0_valid``, ``stage1_valid``, ``stage2_valid`` (``setup``)
+     - fails: ``bin pass ended before its last record was accepted``
+     - fails: ``setup clock gate open where it must be closed (pass 0)``
+   * - ``record_valid`` (``setup``)
+     - passes
+     - fails: ``bcast clock gate open where it must be closed (pass 0)``
+   * - ``group_valid`` (``bcast``)
+     - passes
+     - passes
+
+A ``record_valid`` left valid sends its record in the first cycle after the top's reset, while
+the slices are still in reset (theirs ends two cycles later), so no slice takes it; the broadcast
+has spent a credit of each slice that never comes back, and counts it owed, with its gate open,
+until the next reset. With three credits a slice still sends one record every second cycle, and
+no run of the bench shows that fault at the ports. A ``group_valid`` held through the reset
+drives ``bc_valid`` only while the slices are in reset: the first cycle after the top's reset
+loads it with a send of 0, one cycle before the slices take ``bc_valid`` again, so no output and
+no bound check can show it.
+
 Clock gate and SRAM checks
 --------------------------
 
